@@ -1,0 +1,203 @@
+=========================
+Scallop-MAR interface
+=========================
+
+This document gives everything that can be seen at the ports and registers of
+``mar_top``, fully enough to verify the block from outside. Function and
+arithmetic are in *Scallop-MAR matting alpha refiner* (the specification).
+
+Ports
+=====
+
+==========================  =====  =========  ==========================================================
+port                        dir    clock      meaning
+==========================  =====  =========  ==========================================================
+``clk_isp``                 in                datapath clock, 943 ps
+``isp_rst_n``               in     async      datapath reset, active low
+``clk_cfg``                 in                register port clock, 4 ns
+``cfg_rst_n``               in     async      register port reset, active low
+``tck``                     in                TAP clock, 20 ns
+``trst_n``                  in     async      TAP reset, active low
+``s_axis_tdata[31:0]``      in     clk_isp    pixel: R [31:24], G [23:16], B [15:8], mask [7:0]
+``s_axis_tvalid``           in     clk_isp    pixel valid
+``s_axis_tready``           out    clk_isp    pixel accepted
+``s_axis_tuser``            in     clk_isp    first pixel of a frame
+``s_axis_tlast``            in     clk_isp    last pixel of a line
+``m_axis_tdata[7:0]``       out    clk_isp    alpha
+``m_axis_tvalid``           out    clk_isp    alpha valid
+``m_axis_tready``           in     clk_isp    alpha accepted
+``m_axis_tuser``            out    clk_isp    first alpha of a frame
+``m_axis_tlast``            out    clk_isp    last alpha of a line
+``stats_in_data[255:0]``    in     clk_isp    pass-through statistics bus
+``stats_in_valid``          in     clk_isp    its valid
+``stats_out_data[255:0]``   out    clk_isp    the same, two cycles later
+``stats_out_valid``         out    clk_isp    its valid, two cycles later
+``cfg_req``                 in     clk_cfg    register request
+``cfg_write``               in     clk_cfg    1 write, 0 read
+``cfg_addr[7:0]``           in     clk_cfg    register address
+``cfg_wdata[31:0]``         in     clk_cfg    write data
+``cfg_ack``                 out    clk_cfg    transfer done, one cycle
+``cfg_rdata[31:0]``         out    clk_cfg    read data, valid with ``cfg_ack``
+``tms``                     in     tck        TAP mode select
+``tdi``                     in     tck        TAP data in
+``tdo``                     out    tck        TAP data out, changes on the rising edge
+``tdo_en``                  out    tck        TAP output enable
+``scan_en``                 in     both       scan shift enable (active with test mode only)
+``scan_in[11:0]``           in     both       scan chain inputs
+``scan_out[11:0]``          out    both       scan chain outputs
+==========================  =====  =========  ==========================================================
+
+Every budget is the outside share of the period, on inputs and outputs alike
+and in every mode: pixel in 330 ps, alpha out 472 ps, pass-through 424 ps,
+register port 2.0 ns and TAP 10 ns. Inputs are driven by
+``BUFx4_ASAP7_75t_R``; outputs see 10 fF, and ``m_axis_*`` 20 fF.
+
+Streams
+=======
+
+Both streams follow AXI4-Stream: a transfer takes place at a rising edge of
+``clk_isp`` where TVALID and TREADY are both high, and a master never drops
+TVALID or changes its data before the transfer. The block accepts at most one
+pixel every ``SOLVE_CYCLES`` cycles. Every output frame has exactly
+``FRAME_WIDTH`` x ``FRAME_HEIGHT`` alpha values with TUSER on the first and
+TLAST on the last of each line, whatever the input framing (the specification,
+*Stream framing*). The output of a frame is complete without further input:
+the block drains its pipeline at the end of each frame.
+
+Pass-through
+============
+
+``stats_out_data`` and ``stats_out_valid`` equal ``stats_in_data`` and
+``stats_in_valid`` two ``clk_isp`` cycles earlier, in every functional state
+of the block, BIST included. The valid is low during a ``clk_isp`` reset and in
+test mode.
+
+Register port
+=============
+
+A transfer takes place in each ``clk_cfg`` cycle in which ``cfg_req`` and
+``cfg_ack`` are both high. The requester holds ``cfg_req``, ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata`` steady from raising ``cfg_req`` until that
+cycle, and may present the next request in the following cycle. ``cfg_ack`` is
+high for one cycle a transfer and never two cycles in a row. A read or an
+ordinary write is acknowledged in the second cycle of its request. A write to
+``COMMIT`` is acknowledged once the set has crossed into ``clk_isp``, 10 to 20
+``clk_cfg`` cycles later, and no other transfer is served meanwhile.
+``cfg_rdata`` is zero outside a read's acknowledge cycle. Reads of unused
+addresses return zero, writes to them and to read-only registers are
+acknowledged and ignored.
+
+Registers
+=========
+
+=======  =================  ======  ==========  =====================================================================
+address  name               access  reset       fields
+=======  =================  ======  ==========  =====================================================================
+0x00     ``ID``             RO      0x4D410104  [31:16] block code 0x4D41, [15:8] version 0x01, [3:0] ``SOLVE_CYCLES``
+0x04     ``FRAME_WIDTH``    RW      1024        [10:0] pixels a line, 8 to 1024; writes outside are clamped
+0x05     ``FRAME_HEIGHT``   RW      768         [10:0] lines a frame, 8 to 2047; writes outside are clamped
+0x06     ``THRESHOLD``      RW      128         [7:0] T = mask >= ``THRESHOLD``
+0x07     ``EPSILON``        RW      64          [15:0] regularization in intensity squared, at least 16; writes below are clamped to 16
+0x08     ``COMMIT``         WO                  any write sends the register file to the datapath; reads return 0
+0x09     ``STATUS``         RW1C    0           [0] ``EARLY_SOF``, [1] ``SHORT_LINE``, [2] ``DROPPED``, [3] ``BIST_ABORT``
+0x0A     ``COMMITTED``      RO      see fields  [31:21] height, [20:10] width, [7:0] threshold of the committed set
+=======  =================  ======  ==========  =====================================================================
+
+``STATUS`` bits are sticky; writing a one clears a bit. Each event in
+``clk_isp`` reaches ``STATUS`` about four ``clk_cfg`` cycles after it happens.
+An event that coincides with the clearing write of its bit sets the bit again.
+
+Resets
+======
+
+============  =======================  =========================================================================
+reset         minimum length           what it does
+============  =======================  =========================================================================
+``isp_rst_n``  8 ``clk_isp`` cycles     datapath, FIFO, BIST controller and pass-through to their reset state; the
+                                       frame in progress and any output in flight are lost. ``s_axis_tready``,
+                                       ``m_axis_tvalid`` and ``stats_out_valid`` are low from the third
+                                       ``clk_isp`` edge of the reset. Afterwards the datapath asks ``clk_cfg``
+                                       for the committed set and holds ``s_axis_tready`` low until it arrives.
+                                       The register file is kept; BIST results are cleared.
+``cfg_rst_n``  8 ``clk_cfg`` cycles     register file and committed set to their reset values, ``STATUS`` to 0,
+                                       any request in flight dropped. ``cfg_ack`` is low from the third
+                                       ``clk_cfg`` edge of the reset. The datapath keeps its set and its frame.
+``trst_n``     one ``tck`` period       TAP controller to Test-Logic-Reset, instruction to IDCODE, BIST run bit and
+                                       test mode cleared. A BIST run in progress is aborted; one that has
+                                       finished keeps its results. The datapath is undisturbed.
+============  =======================  =========================================================================
+
+All three may be asserted together or in any order. After ``isp_rst_n`` or
+``cfg_rst_n`` ends, the port of that domain accepts a transfer from the next
+cycle on (``cfg_req`` is served from the first cycle; a pixel as soon as the
+set has arrived).
+
+Test access port
+================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
+0b0001). ``tdo`` and ``tdo_en`` are registered on the rising edge of ``tck`` and
+take their next-state values there, so that they change on the same edge as
+the shift registers and the controller state. The chip must retime ``tdo`` and
+``tdo_en`` on the falling edge of its TCK pin, where IEEE 1149.1 places the
+change; the bit then reaches the tester at the next rising edge, as the
+standard requires.
+
+===========  =====  ======  ===================================================================================
+instruction  code   length  data register
+===========  =====  ======  ===================================================================================
+IDCODE       0001   32      0x04D41001: version 0, part 0x4D41, manufacturer field 0 (assigned by the chip)
+BIST_CTRL    0010   1       BIST run bit; captures its value, updates at Update-DR
+BIST_STATUS  0011   73      captures {first failing addresses (8 x 8 bits, macro 7 first), fail bits [7:0], done}
+TEST_MODE    0100   1       test mode bit; captures its value, updates at Update-DR
+BYPASS       1111   1       captures 0
+===========  =====  ======  ===================================================================================
+
+Other codes select BYPASS. ``done`` is bit 0 of BIST_STATUS, fail bit k is bit
+1 + k, and macro k's first failing address takes bits 9 + 8k to 16 + 8k.
+Macro numbers are 0 ``u_band_hist``, 1..3 ``u_guide0..2``, 4..7 ``u_coef0..3``.
+
+Memory BIST
+-----------
+
+A rising edge of the BIST run bit, seen in ``clk_isp`` through a
+synchronizer, starts March C- on all eight macros (about 2,600 ``clk_isp``
+cycles). The datapath stops at once: ``s_axis_tready`` is low, the frame in
+progress is abandoned and ``STATUS.BIST_ABORT`` is set if one was in progress.
+The output FIFO keeps its contents and ``m_axis_tvalid``. When the run ends,
+the output completes the interrupted frame to its configured size with alpha
+0, and the datapath waits for the next start of frame. ``done`` is high once the
+run has finished and while the run bit stays set; the results hold until the
+next run. Clearing the run bit, or ``trst_n``, during a run aborts it; the
+datapath then resumes as above, and ``done`` stays low. Neither reset starts a
+run, because the edge detector is loaded from the synchronizer during reset.
+
+Test mode
+---------
+
+The TEST_MODE bit must be static during scan. It holds ``m_axis_tvalid``,
+``s_axis_tready``, ``cfg_ack`` and ``stats_out_valid`` low, so the neighbours
+see no transfer, and together with ``scan_en`` it forms the internal scan
+enable.
+
+When requests meet
+==================
+
+=============================================  ===========================================================================
+case                                           outcome
+=============================================  ===========================================================================
+``COMMIT`` while a commit is in flight         cannot happen at the port: the first ``COMMIT`` is acknowledged only when its
+                                               crossing ends, and the second is served after it
+register write while a commit is in flight     served after the commit; the set in flight is not changed
+``COMMIT`` racing a start of frame             the set applies to the first frame whose first slot starts after the set
+                                               arrived in ``clk_isp``; a frame never mixes two sets
+``clk_isp`` reset during a commit              the crossing completes or restarts; ``cfg_ack`` for the ``COMMIT`` follows
+                                               the datapath's acknowledge after its reset
+``clk_cfg`` reset during a commit              the request is dropped and the ``COMMIT`` is not acknowledged; the datapath
+                                               keeps the set it had or the one it received
+register access during a ``clk_cfg`` reset     no ``cfg_ack``; the request is served after the reset
+register access during a ``clk_isp`` reset     reads and ordinary writes are served; ``COMMIT`` waits for the datapath
+BIST started during a frame                    see *Memory BIST*
+TAP instruction change during a BIST run       the run continues; the run bit changes only at Update-DR of BIST_CTRL
+``trst_n`` after a finished BIST                nothing starts; results are kept
+=============================================  ===========================================================================

@@ -1,0 +1,386 @@
+=====================================
+Scallop-MAR matting alpha refiner
+=====================================
+
+The matting alpha refiner (MAR) sits in the portrait path of the camera ISP. It
+takes the segmentation network's coarse person mask together with the
+downscaled preview frame as one 32-bit pixel stream, finds the uncertain band
+around the mask edge, and inside that band replaces the mask by the alpha of a
+guided filter whose guide is the RGB frame. Outside the band the mask passes
+through unchanged. The block is one flat ASAP7 macro (level ``mar``, top module
+``mar_top``) clocked at 1.06 GHz, with eight SRAM macros, full scan, memory BIST
+and an IEEE 1149.1 TAP. Ports, registers and protocols are specified in
+*Scallop-MAR interface* (the interface document); this document covers the
+function, the arithmetic, the micro-architecture, the clocks and the floorplan.
+
+Function
+========
+
+A frame has ``FRAME_WIDTH`` x ``FRAME_HEIGHT`` pixels (W x H). Pixel (y, x)
+carries the guide I = (R, G, B) and the mask p, each 8 bits. All windows
+replicate the frame's border pixels, so every pixel has a full neighbourhood.
+
+Band
+----
+
+The thresholded mask is T(y, x) = 1 when p(y, x) >= ``THRESHOLD``. With
+D\ :sub:`k` and E\ :sub:`k` the OR and the AND of T over the k x k window
+centred on a pixel:
+
+* ``band`` = D\ :sub:`7` and not E\ :sub:`7` (the 7x7 window holds both values),
+* ``edge`` = ``band`` and (D\ :sub:`5` = E\ :sub:`5`) (the outer ring of the band,
+  whose 5x5 window is uniform).
+
+Guided filter
+-------------
+
+For every pixel k the solver works on the 3x3 window centred on k. With the
+window sums S\ :sub:`i` = sum I\ :sub:`i`, S\ :sub:`p` = sum p,
+S\ :sub:`ij` = sum I\ :sub:`i` I\ :sub:`j` and S\ :sub:`ip` = sum I\ :sub:`i` p
+(nine pixels, i and j over R, G, B), the exact integer covariance and
+cross-covariance, scaled by 81, are
+
+* C\ :sub:`ij` = 9 S\ :sub:`ij` - S\ :sub:`i` S\ :sub:`j` + 81 eps [i = j]
+* v\ :sub:`i` = 9 S\ :sub:`ip` - S\ :sub:`i` S\ :sub:`p`
+
+and the filter coefficients are a = C\ :sup:`-1` v and
+b = (S\ :sub:`p` - a . S\ :sub:`I`) / 9. The block stores b relative to the
+mid grey guide, b' = b + 128 (a\ :sub:`R` + a\ :sub:`G` + a\ :sub:`B`), which keeps
+it small. Each pixel's alpha uses the means of a and b' over the nine windows
+that cover it:
+
+  alpha = mean(a) . (I - 128) + mean(b')
+
+clamped to 0..255. Pixels in the band take alpha, pixels on the band edge take
+(alpha + p + 1) / 2 rounded down, and all others take p.
+
+Arithmetic
+----------
+
+The reference model (``model/mar_model.py``) is bit-exact with the RTL. Every
+operation below is on integers. ``>>`` is an arithmetic shift (floor),
+``sat16`` clamps to -32768..32767 and ``bitlen(x)`` is the position of the
+leading one plus one.
+
+Ranges. S\ :sub:`i` and S\ :sub:`p` lie in 0..2295 (12 bits), the product sums
+in 0..585,225 (20 bits). ``EPSILON`` is an integer in intensity squared, at
+least 16. C is then symmetric positive definite with entries in 24-bit two's
+complement (diagonal at most 6.63 M), and v fits 22 bits.
+
+1. Covariance: C (six unique entries) and v from the formulas above. Nine
+   12 x 12-bit products.
+2. Cofactors (exact, 48-bit):
+
+   * A00 = C11 C22 - C12\ :sup:`2`, A11 = C00 C22 - C02\ :sup:`2`,
+     A22 = C00 C11 - C01\ :sup:`2`
+   * A01 = C02 C12 - C01 C22, A02 = C01 C12 - C02 C11, A12 = C01 C02 - C00 C12
+
+   Twelve 24 x 24-bit products.
+3. Normalization: m = max(A00, A11, A22) and sA = max(0, bitlen(m) - 23).
+   Every A'\ :sub:`ij` = A\ :sub:`ij` >> sA then fits 24 bits, because no entry
+   of a positive definite matrix exceeds the largest diagonal entry.
+4. Determinant and numerators (50-bit):
+   det' = C00 A'00 + C01 A'01 + C02 A'02 and
+   n\ :sub:`i` = sum\ :sub:`j` A'\ :sub:`ij` v\ :sub:`j`. Twelve 24 x 24-bit products.
+5. Reciprocal. If det' <= 0 then r2 = 2\ :sup:`24` - 1 and e = 1 (saturation;
+   unreachable with ``EPSILON`` >= 16). Otherwise e = bitlen(det') and the
+   mantissa md = det' shifted to exactly 24 bits (left by 24 - e or right by
+   e - 24, truncating), so md / 2\ :sup:`23` is in [1, 2). Then
+
+   * seed: idx = (md >> 17) & 63 and
+     r0 = (2\ :sup:`17` + q) // (2 q) with q = 129 + 2 idx, which is
+     2\ :sup:`9` / (1 + (idx + 0.5) / 64) rounded (9 bits, 257 to 508),
+   * first step: d1 = (2\ :sup:`33` - md r0) >> 16, r1 = (r0 d1) >> 9 (17 bits),
+   * second step: d2 = (2\ :sup:`40` - md r1) >> 15, r2 = (r1 d2) >> 16, capped at
+     2\ :sup:`24` - 1.
+
+   r2 / 2\ :sup:`24` approximates 2\ :sup:`23` / md. Four products.
+6. Coefficient a: sN = max(0, e - 19), n'\ :sub:`i` = n\ :sub:`i` >> sN clamped
+   to 24-bit two's complement, and
+   a\ :sub:`i` = sat16((n'\ :sub:`i` r2 + 2\ :sup:`k-1`) >> k) with k = 12 + e - sN.
+   a is signed Q4.11 (range -16 to +16). Three products.
+7. Offset b': X = S\ :sub:`p` 2\ :sup:`11` - sum\ :sub:`i` a\ :sub:`i` (S\ :sub:`i` - 1152)
+   and b' = sat16(((X + 2304) x 3641) >> 24), which is X / 4608 rounded, in
+   signed Q13.2. Three products.
+8. Output: with SA\ :sub:`i` and SB' the sums of a\ :sub:`i` and b' over the nine
+   windows that cover the pixel,
+   num = sum\ :sub:`i` SA\ :sub:`i` (I\ :sub:`i` - 128) + SB' 2\ :sup:`9` and
+   alpha = clamp(((num + 9216) x 14564) >> 28, 0, 255), which is
+   num / 18432 rounded.
+
+``EPSILON`` has a minimum of 16 because the largest coefficient of any window
+is |a| <= sigma\ :sub:`p` / (2 sqrt(eps)) <= 127.5 / (2 sqrt(eps)): the bound
+comes from a window that is nearly flat, with one channel stepping by about
+sqrt(eps) exactly where the mask steps from 0 to 255 (for example R at 100 and
+101 in a 5:4 split, eps = 0.1 gives a = 181). At eps = 16 the bound is 15.94,
+inside Q4.11. With that bound, |b'| <= 255 + 15.94 x 128 sqrt(3) = 3,790, inside
+Q13.2. A zero or negative determinant saturates the reciprocal.
+
+Stream framing
+--------------
+
+The pixel stream is raster order, one pixel a beat. ``s_axis_tuser`` marks the
+first pixel of a frame and ``s_axis_tlast`` the last pixel of each line. The
+output has exactly the same framing, one alpha a pixel, and every output frame
+has exactly W x H pixels. Errors in the input framing are handled so that the
+block always stays aligned to the stream:
+
+* A pixel with TUSER while a frame is in progress closes that frame early. Its
+  current line is completed by replicating the last pixel, its missing lines by
+  replicating the last line, and then the new frame starts with that pixel.
+  ``STATUS.EARLY_SOF`` is set.
+* A TLAST before column W - 1 ends the line, which is completed by
+  replication. ``STATUS.SHORT_LINE`` is set.
+* Pixels after column W - 1 up to and including the one with TLAST are
+  accepted and dropped, and so are pixels without TUSER while no frame is in
+  progress. ``STATUS.DROPPED`` is set. A pixel with TUSER ends the dropping.
+
+Micro-architecture
+==================
+
+Pixel slots
+-----------
+
+The datapath advances in *pixel slots* of ``SOLVE_CYCLES`` cycles (S, a
+parameter of ``mar_top``, 2 to 8). A one-hot phase counter divides a slot; the
+memory ports and the solver's multipliers are shared between the phases. In
+every slot the block accepts at most one input pixel, shifts every window by
+one column, starts one solve and produces at most one alpha pixel.
+
+A slot runs its S cycles without a break. At the end of each slot the slot
+engine decides whether the next slot starts at once. It starts when the output
+FIFO has room and the slot has its input: a pixel (``s_axis_tready`` is high in
+the last cycle of a slot, or continuously while the engine waits), or nothing
+for padding, flush and drain slots. Otherwise ``run`` falls and every slot
+pipeline register in the datapath holds until a slot can start. ``run`` is the
+only stall, it reaches the datapath as a registered enable, and
+``m_axis_tready`` reaches only the output FIFO.
+
+Each line of the frame takes W + 3 slots: W slots that carry input pixels and
+three padding slots that carry the line's last pixel again, which replicates
+the right border. Each frame takes H + 3 lines: H input lines and three flush
+lines that carry the last line again (read back from the line buffer), which
+replicates the bottom border. A drain follows, of as many empty slots as the
+pipeline is deep, so that the last alpha leaves before the next frame's first
+slot. The next frame's first slot never starts while a pixel of the previous
+frame is in the pipeline, and the received configuration set is applied in
+that first slot. A 1024 x 768 frame takes about (768 + 3) x (1024 + 3) x 4 =
+3.17 M cycles at S = 4.
+
+Rows and columns
+----------------
+
+While input line c streams in (slot x of the line carries input column x):
+
+==========================  ================================  ==================================
+unit                        works on                          needs
+==========================  ================================  ==================================
+band                        row c - 3, column x - 3           T of rows c - 6 .. c, columns x - 6 .. x
+moment                      window centred (c - 2, x - 1)     guide of rows c - 3 .. c - 1, columns x - 2 .. x
+solver                      the same window, later            the moment sums
+output                      row c - 3, column x - 3           a, b' of rows c - 4 .. c - 2, columns x - 4 .. x - 2
+==========================  ================================  ==================================
+
+The line buffers hold exactly what these need. Border replication is applied
+where each field is read: the guide and mask for the moments, T for the band,
+and a and b' for their 3x3 means. So no window is centred outside the frame and
+each stored line of a and b' has exactly W entries. The three line-level
+replacements are:
+
+* top: for c = 2 the moment unit takes row c - 2 in place of row c - 3; for
+  c = 3 the output takes stored row c - 3 in place of row c - 4; the band takes
+  row 0 for any row above it.
+* bottom: flush lines write the last line back into the line buffer, which
+  replicates rows H .. H + 2; for c = H + 2 the output takes stored row c - 3
+  in place of the live row c - 2.
+* left and right: the first slot of a line fills each column window (T,
+  moment column sums, a and b' column sums) with column 0; padding slots and
+  the column clamp min(x, W - 1) replicate column W - 1.
+
+Solver pipeline
+---------------
+
+The solver takes one window a slot and gives its a and b' exactly
+``SOLVER_SLOTS`` slots later (a function of S in ``mar_pkg``). Its steps follow
+the arithmetic above. Each step has an operand bank that is loaded once a slot,
+a set of multipliers that each serve S products of the step in turn, behind an
+operand mux driven by the step's own one-hot phase, and a result bank. The
+multipliers are two-stage pipelines. Steps are offset by S + 2 cycles, so that
+a step loads its operands in the cycle after the previous step's last product
+is registered. The number of multipliers of a step is its product count
+divided by S, rounded up, which is how ``SOLVE_CYCLES`` trades area against
+throughput.
+
+Memories
+--------
+
+All macros are single-port, with the read data registered once in the wrapper.
+
+=================  ===================  ====================================================  ==================================================
+instance           macro                contents                                              accesses
+=================  ===================  ====================================================  ==================================================
+``u_guide0..2``    ``fakeram_256x128``  guide and mask lines c - 3, c - 2, c - 1 (rotating),  one read every four slots, of the word holding
+                                        four 32-bit pixels a word                             columns 4w .. 4w + 3; row c's word is written into
+                                                                                              line c - 3's macro after that macro's read
+``u_coef0..3``     ``fakeram_256x128``  a and b' of rows c - 4 and c - 3, two pixels of       one read of each stored row and one write every
+                                        4 x 16 bits a word, a line in a pair of macros        two slots
+``u_band_hist``    ``fakeram7_256x32``  T of lines c - 6 .. c - 1, four pixels of six bits    one read and one write every four slots
+                                        a word (bits 6k .. 6k + 5 for pixel k)
+=================  ===================  ====================================================  ==================================================
+
+Each wrapper registers the macro inputs (address, write data, write, enable)
+and registers ``rd_out`` at once, with no logic in front of that register. The
+read register is clock-gated to load only in the cycle after a read, because
+the macro's ``rd_out`` is undefined after an edge with ``ce_in`` low; it then
+holds the word for the slots that use it. The word select and the BIST
+comparator both start from the read register. The BIST mux sits in front of
+the input registers. Macro enables are low except in an access phase and held
+low during scan shift. Simulations use the project's plain-write model of both
+macros (``tests/models``), since the kit's behavioural models OR each write
+into the old word.
+
+Configuration
+-------------
+
+The registers live in ``clk_cfg``. Ordinary writes load only the register
+file. A write to ``COMMIT`` copies the register file into the committed set
+and sends the committed set to ``clk_isp`` in one four-phase handshake: the
+request and acknowledge are levels through two-flop synchronizers, and the
+data is held from the rising request to the falling acknowledge. The
+datapath keeps the received set and applies it in the first slot of the next
+frame. After a reset of ``clk_isp`` alone the datapath has no set, holds
+``s_axis_tready`` low and asks for one with a level back into ``clk_cfg``,
+which sends the committed set (never uncommitted register contents). A reset
+of ``clk_cfg`` alone returns the registers and the committed set to their
+defaults and drops a request in progress; the datapath keeps the set it has.
+
+Clocks, resets and modes
+========================
+
+=========  =========  =======================  =============================================
+clock      port       period                   domain
+=========  =========  =======================  =============================================
+clk_isp    clk_isp    943 ps (1.06 GHz)        datapath, line buffers, BIST, pass-through
+clk_cfg    clk_cfg    4.0 ns, asynchronous     register port and register file
+tck        tck        20 ns, asynchronous      TAP
+=========  =========  =======================  =============================================
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Every
+flip-flop has a synchronous reset or none, except the TAP's, which
+``trst_n`` resets asynchronously as IEEE 1149.1 requires. ``isp_rst_n`` and
+``cfg_rst_n`` pass through two-flop reset synchronizers.
+
+=========  =========  =======  =======  ==========================================
+mode       clk_isp    clk_cfg  tck      case analysis
+=========  =========  =======  =======  ==========================================
+func       943 ps     4 ns     20 ns    scan_en 0, test mode 0, BIST select 0
+mbist      943 ps     4 ns     20 ns    scan_en 0, test mode 0, BIST select 1
+tap        943 ps     4 ns     20 ns    scan_en 0, TAP registers free
+shift      10 ns      10 ns    20 ns    scan_en 1, test mode 1
+capture    10 ns      10 ns    20 ns    scan_en 0, test mode 1
+=========  =========  =======  =======  ==========================================
+
+Test
+====
+
+Scan uses SDFH flip-flops in twelve chains whose lengths lie within 2% of each
+other, stitched in placement order from ``scan_in[i]`` to ``scan_out[i]`` on
+the west edge, with a DLLx1 lockup latch wherever a chain passes from one
+clock to the other. The internal scan enable is ``scan_en`` and test mode
+together; it also forces the clock gates on. No chain ends on a synchronizer's
+first stage. In capture the tester pulses only one of ``clk_isp`` and
+``clk_cfg`` in each capture cycle, so that paths between the two domains
+cannot race; shift may pulse both, since lockup latches protect it.
+
+March C- runs on all eight macros at once: up(w0); up(r0, w1); up(r1, w0);
+down(r0, w1); down(r1, w0); up(r0), one operation a cycle, with the all-zero
+word as background 0 and the all-one word as background 1. It is started from
+the TAP and reports done, a pass/fail bit and the first failing address of
+each macro.
+
+Units and their interfaces
+==========================
+
+One module a file under ``rtl/``. Resets are synchronous and active high
+inside the block (``isp_rst``, ``cfg_rst``), from ``mar_reset_sync``.
+``scan_enable`` is ``scan_en`` and test mode together.
+
+=========================  ==========  ====================================================================
+module                     clock       what it does
+=========================  ==========  ====================================================================
+``mar_top``                all         ports, test-mode gating of the handshake outputs, unit wiring
+``mar_linebuf``            clk_isp     AXI4-Stream slave, slot engine (``run``, phase), row and column
+                                       counters, framing, guide and band-history memory control, word select
+``mar_band``               clk_isp     threshold, 7x7 and 5x5 dilate and erode, ``band`` and ``edge``
+``mar_moment``             clk_isp     products and 3x3 sums of the window, as sliding column sums
+``mar_solver``             clk_isp     covariance to a and b' (``mar_pkg::solver_slots(S)`` slots)
+``mar_output``             clk_isp     coefficient line memories, 3x3 means, alpha, blend, FIFO, master
+``mar_stats_pipe``         clk_isp     two register stages of the statistics bus
+``mar_regs``               both        register port, register file, committed set, set crossing, status
+``mar_tap``                tck         IEEE 1149.1 controller, IR and data registers
+``mar_bist``               clk_isp     March C- sequencer for all eight macros
+``mar_bist_collar``        clk_isp     comparator, fail bit and first failing address of one macro
+``mar_sram_256x128``       clk_isp     ``fakeram_256x128`` with BIST mux, input and read registers
+``mar_sram_256x32``        clk_isp     ``fakeram7_256x32`` likewise
+``mar_clock_gate``         any         ``ICGx1_ASAP7_75t_R``
+``mar_sync``               any         two-flop synchronizer, no reset
+``mar_reset_sync``         any         two-flop reset synchronizer, gives an active-high synchronous reset
+=========================  ==========  ====================================================================
+
+Memory wrappers
+---------------
+
+``mar_sram_256x128`` and ``mar_sram_256x32`` (``W`` = 128 or 32) have the ports
+``clk``, ``scan_enable``, ``bist_sel``, ``f_ce``, ``f_we``, ``f_addr[7:0]``,
+``f_wdata[W-1:0]`` (functional), ``b_ce``, ``b_we``, ``b_addr[7:0]``,
+``b_wdata[W-1:0]`` (BIST) and ``rdata[W-1:0]``. A request present at edge E0
+(``ce`` high) is registered there, the macro acts at edge E1, and for a read
+the read register loads at E2, so ``rdata`` holds the word from E2 until the
+E2 of the next read. A write leaves ``rdata`` unchanged. ``scan_enable`` forces
+the registered enable low and the read register's clock gate on.
+
+BIST
+----
+
+``mar_bist`` (``clk``, ``rst``, ``run_request`` from the TAP through its own
+``mar_sync``) gives ``bist_active`` (the datapath stops while it is high),
+``done``, the shared BIST request ``bist_sel``, ``b_ce``, ``b_we``,
+``b_addr[7:0]``, ``b_wbit`` (every data bit of the word), and for the collars
+``collar_start``, ``cmp_en``, ``cmp_addr[7:0]`` and ``cmp_expect``, timed for
+the wrappers' two-edge read latency. ``mar_bist_collar #(WIDTH)`` (``clk``,
+``rst``, ``start``, ``cmp_en``, ``cmp_addr``, ``cmp_expect``,
+``rdata[WIDTH-1:0]``) gives ``fail`` and ``fail_addr[7:0]``.
+
+Register file and crossing
+--------------------------
+
+``mar_regs #(SOLVE_CYCLES)`` has the register port (``clk_cfg``, ``cfg_rst``,
+``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``,
+``cfg_rdata``, ``test_mode``) and, in ``clk_isp`` (``clk_isp``, ``isp_rst``),
+the received set: ``isp_set_valid`` (a set has arrived since the ``clk_isp``
+reset), ``isp_set_new`` (one cycle when a set arrives), ``isp_width[10:0]``,
+``isp_height[10:0]``, ``isp_threshold[7:0]``, ``isp_epsilon[15:0]``, and the
+status events ``isp_event[3:0]`` (one-cycle pulses, bit order of ``STATUS``).
+
+TAP
+---
+
+``mar_tap`` (``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``) gives
+``bist_run`` and ``test_mode`` (levels in ``tck``) and reads ``bist_done``
+(through its own ``mar_sync``), ``bist_fail[7:0]`` and
+``bist_fail_addr[63:0]``, which are static while ``done`` is high. It captures
+them only when the synchronized ``done`` is high, and zeros otherwise.
+
+Solver
+------
+
+``mar_solver #(SOLVE_CYCLES)`` has ``clk``, ``rst``, ``scan_enable``, ``run``,
+``phase[S-1:0]`` (one-hot, bit 0 is the first cycle of a slot), ``in_valid``,
+the sums ``in_sum_r``, ``in_sum_g``, ``in_sum_b``, ``in_sum_p`` (12 bits) and
+``in_sum_rr``, ``in_sum_rg``, ``in_sum_rb``, ``in_sum_gg``, ``in_sum_gb``,
+``in_sum_bb``, ``in_sum_rp``, ``in_sum_gp``, ``in_sum_bp`` (20 bits), and
+``epsilon[15:0]``. Inputs are taken in the run cycle with ``phase[0]`` high.
+``out_valid``, ``out_a_r``, ``out_a_g``, ``out_a_b`` and ``out_b`` (signed 16
+bits) belong to the window that was taken ``mar_pkg::solver_slots(S)`` slots
+earlier; they change only in the run cycle with ``phase[0]`` high and hold for
+the whole slot. Every register of the solver advances only in run cycles.
