@@ -111,9 +111,10 @@ complement (diagonal at most 6.63 M), and v fits 22 bits.
 ``EPSILON`` has a minimum of 16 because the largest coefficient of any window
 is |a| <= sigma\ :sub:`p` / (2 sqrt(eps)) <= 127.5 / (2 sqrt(eps)): the bound
 comes from a window that is nearly flat, with one channel stepping by about
-sqrt(eps) exactly where the mask steps from 0 to 255 (for example R at 100 and
-101 in a 5:4 split, eps = 0.1 gives a = 181). At eps = 16 the bound is 15.94,
-inside Q4.11. With that bound, |b'| <= 255 + 15.94 x 128 sqrt(3) = 3,790, inside
+2 sqrt(eps) exactly where the mask steps from 0 to 255 in a 5:4 split (R at 100
+and 101 gives a = 181 at eps = 0.1; at eps = 16 the worst step is 8, R at 100
+and 108, which gives a = 15.84). At eps = 16 the bound is 15.94, inside Q4.11.
+The output unit sums nine values of a and b', so SA and SB' are 20-bit signed. With that bound, |b'| <= 255 + 15.94 x 128 sqrt(3) = 3,790, inside
 Q13.2. A zero or negative determinant saturates the reciprocal.
 
 Stream framing
@@ -128,7 +129,9 @@ block always stays aligned to the stream:
 * A pixel with TUSER while a frame is in progress closes that frame early. Its
   current line is completed by replicating the last pixel, its missing lines by
   replicating the last line, and then the new frame starts with that pixel.
-  ``STATUS.EARLY_SOF`` is set.
+  ``STATUS.EARLY_SOF`` is set. A TUSER in the first column of a line leaves
+  that line empty, so the last complete line is repeated. A TUSER right after
+  the last pixel of a frame is an ordinary start of frame.
 * A TLAST before column W - 1 ends the line, which is completed by
   replication. ``STATUS.SHORT_LINE`` is set.
 * Pixels after column W - 1 up to and including the one with TLAST are

@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+"""Usage: python3 model/test_mar_model.py"""
+
+import os
+import sys
+import unittest
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import make_cases  # noqa: E402
+import mar_model  # noqa: E402
+from mar_solver_model import solve  # noqa: E402
+
+WIDTH = 8
+HEIGHT = 8
+
+
+def pixel(index):
+    return mar_model.pack_pixel(index & 0xFF, (index >> 8) & 0xFF, 7, 200)
+
+
+def line(row, count, last=True, first=False, start=0):
+    words = [pixel(row * 256 + start + x) for x in range(count)]
+    return [(word, int(first and x == 0), int(last and x == count - 1)) for x, word in enumerate(words)]
+
+
+def clean_frame(base=0):
+    beats = []
+    for y in range(HEIGHT):
+        beats += line(base + y, WIDTH, first=(y == 0))
+    return beats
+
+
+def words(frame):
+    return [[mar_model.pack_pixel(*frame[y, x]) for x in range(frame.shape[1])]
+            for y in range(frame.shape[0])]
+
+
+class Framing(unittest.TestCase):
+
+    def assemble(self, beats):
+        return mar_model.assemble_frames(beats, WIDTH, HEIGHT)
+
+    def test_clean(self):
+        frames, events = self.assemble(clean_frame() + clean_frame(16))
+        self.assertEqual(len(frames), 2)
+        self.assertEqual(events, {"early_sof": 0, "short_line": 0, "dropped": 0})
+        self.assertEqual(words(frames[1])[3][5], pixel(19 * 256 + 5))
+
+    def test_short_line(self):
+        beats = clean_frame()
+        beats[2 * WIDTH + 4] = (beats[2 * WIDTH + 4][0], 0, 1)
+        del beats[2 * WIDTH + 5:3 * WIDTH]
+        frames, events = self.assemble(beats)
+        row = words(frames[0])[2]
+        self.assertEqual(row[5:], [pixel(2 * 256 + 4)] * 3)
+        self.assertEqual(events["short_line"], 1)
+
+    def test_long_line(self):
+        beats = clean_frame()
+        extra = line(99, 3)
+        beats[WIDTH - 1] = (beats[WIDTH - 1][0], 0, 0)
+        beats[WIDTH:WIDTH] = extra
+        frames, events = self.assemble(beats)
+        self.assertEqual(words(frames[0])[0], [pixel(x) for x in range(WIDTH)])
+        self.assertEqual(words(frames[0])[1][0], pixel(256))
+        self.assertEqual(events["dropped"], 3)
+
+    def test_missing_tlast_drops_next_line(self):
+        beats = clean_frame()
+        beats[WIDTH - 1] = (beats[WIDTH - 1][0], 0, 0)
+        beats += line(HEIGHT, WIDTH)
+        frames, events = self.assemble(beats)
+        self.assertEqual(words(frames[0])[1][0], pixel(2 * 256))
+        self.assertEqual(events["dropped"], WIDTH)
+
+    def test_early_sof_mid_line(self):
+        beats = clean_frame()[:5 * WIDTH + 3] + clean_frame(16)
+        frames, events = self.assemble(beats)
+        rows = words(frames[0])
+        self.assertEqual(rows[5], [pixel(5 * 256 + x) for x in range(3)] + [pixel(5 * 256 + 2)] * 5)
+        for y in range(6, HEIGHT):
+            self.assertEqual(rows[y], rows[5])
+        self.assertEqual(words(frames[1])[0][0], pixel(16 * 256))
+        self.assertEqual(events["early_sof"], 1)
+
+    def test_early_sof_at_line_start(self):
+        beats = clean_frame()[:3 * WIDTH] + clean_frame(16)
+        frames, _ = self.assemble(beats)
+        rows = words(frames[0])
+        for y in range(3, HEIGHT):
+            self.assertEqual(rows[y], rows[2])
+
+    def test_early_sof_while_dropping(self):
+        beats = clean_frame()[:2 * WIDTH]
+        beats[-1] = (beats[-1][0], 0, 0)
+        beats += line(77, 2, last=False) + clean_frame(16)
+        frames, events = self.assemble(beats)
+        rows = words(frames[0])
+        self.assertEqual(rows[1], [pixel(256 + x) for x in range(WIDTH)])
+        self.assertEqual(rows[HEIGHT - 1], rows[1])
+        self.assertEqual(events["dropped"], 2)
+
+    def test_leading_pixels_dropped(self):
+        beats = line(50, 5) + line(51, 3, last=False) + clean_frame()
+        frames, events = self.assemble(beats)
+        self.assertEqual(len(frames), 1)
+        self.assertEqual(events["dropped"], 8)
+
+    def test_tuser_with_tlast(self):
+        beats = [(pixel(0), 1, 1)] + clean_frame()[WIDTH:]
+        frames, events = self.assemble(beats)
+        self.assertEqual(words(frames[0])[0], [pixel(0)] * WIDTH)
+        self.assertEqual(events["short_line"], 1)
+
+    def test_unfinished_frame_is_an_error(self):
+        with self.assertRaises(mar_model.FramingError):
+            self.assemble(clean_frame()[:-1])
+
+    def test_output_framing(self):
+        frame = make_cases.random_scene(HEIGHT, WIDTH, 5)
+        output = mar_model.stream_model(mar_model.frame_to_beats(frame), WIDTH, HEIGHT, 128, 64)
+        self.assertEqual(len(output), WIDTH * HEIGHT)
+        self.assertEqual([k for k, beat in enumerate(output) if beat[1]], [0])
+        self.assertEqual([k for k, beat in enumerate(output) if beat[2]],
+                         [y * WIDTH + WIDTH - 1 for y in range(HEIGHT)])
+
+
+class Frame(unittest.TestCase):
+
+    def test_band_of_a_step(self):
+        mask = np.zeros((12, 12), dtype=np.int64)
+        mask[:, 6:] = 255
+        band, edge = mar_model.band_and_edge(mask, 128)
+        self.assertEqual(list(np.nonzero(band[0])[0]), list(range(3, 9)))
+        self.assertEqual(list(np.nonzero(edge[0])[0]), [3, 8])
+
+    def test_replicated_sums(self):
+        frame = make_cases.random_scene(9, 10, 3)
+        sums = mar_model.window_sums(frame)
+        y, x = 0, 9
+        rows = [max(0, min(8, y + dy)) for dy in (-1, 0, 1)]
+        cols = [max(0, min(9, x + dx)) for dx in (-1, 0, 1)]
+        red = sum(int(frame[r, c, 0]) for r in rows for c in cols)
+        red_mask = sum(int(frame[r, c, 0]) * int(frame[r, c, 3]) for r in rows for c in cols)
+        self.assertEqual(sums[y, x, 0], red)
+        self.assertEqual(sums[y, x, 10], red_mask)
+
+    def test_flat_window(self):
+        sums = (9 * 200, 9 * 200, 9 * 200, 9 * 37) + (9 * 40000,) * 6 + (9 * 200 * 37,) * 3
+        self.assertEqual(solve(sums, 16), (0, 0, 0, 148))
+
+    def test_blend(self):
+        frame = make_cases.blob_scene(12, 16, 4)
+        result = mar_model.refine_frame(frame, 128, 64)
+        mask = frame[..., 3].astype(np.int64)
+        edge = result.edge
+        inner = result.band & ~edge
+        self.assertTrue((result.out[edge] == (result.alpha[edge] + mask[edge] + 1) >> 1).all())
+        self.assertTrue((result.out[inner] == result.alpha[inner]).all())
+        self.assertTrue((result.out[~result.band] == mask[~result.band]).all())
+
+
+if __name__ == "__main__":
+    unittest.main()
