@@ -81,8 +81,9 @@ A transfer takes place in each ``clk_cfg`` cycle in which ``cfg_req`` and
 cycle, and may present the next request in the following cycle. ``cfg_ack`` is
 high for one cycle a transfer and never two cycles in a row. A read or an
 ordinary write is acknowledged in the second cycle of its request. A write to
-``COMMIT`` is acknowledged once the set has crossed into ``clk_isp``, 10 to 20
-``clk_cfg`` cycles later, and no other transfer is served meanwhile.
+``COMMIT`` is acknowledged once the set has crossed into ``clk_isp``, at most 20
+``clk_cfg`` cycles after the request with both clocks running (about 9), and no
+other transfer is served meanwhile.
 ``cfg_rdata`` is zero outside a read's acknowledge cycle. Reads of unused
 addresses return zero, writes to them and to read-only registers are
 acknowledged and ignored.
@@ -103,9 +104,10 @@ address  name               access  reset       fields
 0x0A     ``COMMITTED``      RO      see fields  [31:21] height, [20:10] width, [7:0] threshold of the committed set
 =======  =================  ======  ==========  =====================================================================
 
-``STATUS`` bits are sticky; writing a one clears a bit. Each event in
-``clk_isp`` reaches ``STATUS`` about four ``clk_cfg`` cycles after it happens.
-An event that coincides with the clearing write of its bit sets the bit again.
+``STATUS`` bits are sticky; writing a one clears a bit. Events in ``clk_isp``
+are collected and sent as toggles at most every ten ``clk_isp`` cycles, so each
+reaches ``STATUS`` within about six ``clk_cfg`` cycles. An event that coincides
+with the clearing write of its bit sets the bit again.
 
 Resets
 ======
@@ -123,7 +125,7 @@ reset         minimum length           what it does
                                        any request in flight dropped. ``cfg_ack`` is low from the third
                                        ``clk_cfg`` edge of the reset. The datapath keeps its set and its frame.
 ``trst_n``     one ``tck`` period       TAP controller to Test-Logic-Reset, instruction to IDCODE, BIST run bit and
-                                       test mode cleared. A BIST run in progress is aborted; one that has
+                                       test mode cleared (Test-Logic-Reset reached through ``tms`` does the same). A BIST run in progress is aborted; one that has
                                        finished keeps its results. The datapath is undisturbed.
 ============  =======================  =========================================================================
 

@@ -1,0 +1,66 @@
+// fakeram_256x128 with BIST mux, input registers and a clock-gated read register.
+// A request registered at one edge reaches the macro at the next, and a read's word
+// is loaded into the read register one edge later, which then holds it until the next
+// read. The read register must not load after an idle edge, because the macro drives
+// X on rd_out after an edge with ce_in low.
+module mar_sram_256x128 (
+  input  logic         clk,
+  input  logic         scan_enable,
+  input  logic         bist_sel,
+  input  logic         f_ce,
+  input  logic         f_we,
+  input  logic [7:0]   f_addr,
+  input  logic [127:0] f_wdata,
+  input  logic         b_ce,
+  input  logic         b_we,
+  input  logic [7:0]   b_addr,
+  input  logic [127:0] b_wdata,
+  output logic [127:0] rdata
+);
+
+  logic         ce_q;
+  logic         we_q;
+  logic [7:0]   addr_q;
+  logic [127:0] wdata_q;
+  logic         macro_ce;
+  logic [127:0] macro_rdata;
+  logic         read_done;
+  logic         read_clk;
+
+  // input registers
+  always_ff @(posedge clk) begin
+    ce_q    <= bist_sel ? b_ce    : f_ce;
+    we_q    <= bist_sel ? b_we    : f_we;
+    addr_q  <= bist_sel ? b_addr  : f_addr;
+    wdata_q <= bist_sel ? b_wdata : f_wdata;
+  end
+
+  // The enable is gated after its register, which shifts scan data.
+  assign macro_ce = ce_q & ~scan_enable;
+
+  fakeram_256x128 u_macro (
+    .rd_out  (macro_rdata),
+    .addr_in (addr_q),
+    .we_in   (we_q),
+    .wd_in   (wdata_q),
+    .clk     (clk),
+    .ce_in   (macro_ce)
+  );
+
+  // read register
+  always_ff @(posedge clk) begin
+    read_done <= macro_ce & ~we_q;
+  end
+
+  mar_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_done),
+    .test_se (scan_enable),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_rdata;
+  end
+
+endmodule
