@@ -1,0 +1,50 @@
+// Signed multiplier with two register stages.
+// Stage 1 registers the products of a with PARTS slices of b (the top slice
+// signed, the others unsigned); stage 2 registers their shifted sum. The
+// product appears two clock edges after the operands.
+module mar_mul #(
+  parameter int WIDTH_A = 24,
+  parameter int WIDTH_B = 24,
+  parameter int PARTS = 2
+) (
+  input  logic                               clk,
+  input  logic signed [WIDTH_A-1:0]          a,
+  input  logic signed [WIDTH_B-1:0]          b,
+  output logic signed [WIDTH_A+WIDTH_B-1:0]  product
+);
+
+  localparam int SLICE = (WIDTH_B + PARTS - 1) / PARTS;
+  localparam int WIDTH_PARTIAL = WIDTH_A + SLICE + 1;
+
+  logic signed [WIDTH_PARTIAL-1:0] partial [PARTS];
+  logic signed [WIDTH_A+WIDTH_B-1:0] sum;
+
+  for (genvar part = 0; part < PARTS; part++) begin : g_part
+    localparam int LOW = part * SLICE;
+    localparam int HIGH = (part == PARTS - 1) ? WIDTH_B - 1 : LOW + SLICE - 1;
+
+    logic signed [SLICE:0] slice;
+
+    if (part == PARTS - 1) begin : g_top
+      assign slice = (SLICE + 1)'($signed(b[HIGH:LOW]));
+    end else begin : g_low
+      assign slice = $signed({1'b0, b[HIGH:LOW]});
+    end
+
+    always_ff @(posedge clk) begin
+      partial[part] <= a * slice;
+    end
+  end
+
+  always_comb begin
+    sum = '0;
+    for (int part = 0; part < PARTS; part++) begin
+      sum = sum + ((WIDTH_A + WIDTH_B)'(partial[part]) <<< (part * SLICE));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product <= sum;
+  end
+
+endmodule
