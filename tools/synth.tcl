@@ -1,0 +1,50 @@
+# Synthesis of mar_top at SS (0.63 V, 100 C) with RVT, LVT and SLVT cells.
+# Inputs come from the environment: SYNTH_RTL (files), SYNTH_TOP, SYNTH_SDC, SYNTH_OUT (folder),
+# SYNTH_THREADS and SYNTH_PARAMS (NAME=VALUE words for the top).
+
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set out $::env(SYNTH_OUT)
+file mkdir $out
+
+# libraries, standard cells first so that the time unit is ps
+foreach vt {R L SL} {
+    foreach group {AO_%sVT_SS_nldm_211120.lib.gz INVBUF_%sVT_SS_nldm_220122.lib.gz OA_%sVT_SS_nldm_211120.lib.gz
+                   SIMPLE_%sVT_SS_nldm_211120.lib.gz SEQ_%sVT_SS_nldm_220123.lib} {
+        read_liberty $lib_dir/asap7sc7p5t_[format $group $vt]
+    }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram7_256x32.lib
+read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} { read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef
+read_lef $::env(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+# cells left out
+# DFFHQx4 and DFFLQx4 have no scan twin, and scan flops come in by a swap after the floorplan.
+# Clock gates are instantiated in the RTL and kept, never inferred.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF*}
+
+set_thread_count $::env(SYNTH_THREADS)
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set params {}
+foreach word $::env(SYNTH_PARAMS) { lappend params -parameter $word }
+read_rtl -top $::env(SYNTH_TOP) {*}$params {*}$::env(SYNTH_RTL)
+link_design
+
+# Keep every instantiated clock gate, an always-enabled one too.
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+if {[llength $gates]} { set_dont_touch $gates }
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -effort medium
+report_results
+report_cell_usage -flat > $out/cells.rpt
+report_design_area > $out/area.rpt
+report_checks -path_count 20 -group_path_count 5 > $out/timing.rpt
+write_register_record -flat $out/registers.tsv
+write_netlist -flat $out/synth.v

@@ -1,0 +1,21 @@
+# Tool commands for the flow; the Makefile calls only these variables and functions.
+
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+export PLATFORM_DIR
+SYNTH_THREADS ?= 4
+FLOW_THREADS ?= 8
+
+# synthesis: $(call synthesize,RTL files,SDC,output folder,top parameters)
+synthesize = SYNTH_RTL="$(1)" SYNTH_TOP=mar_top SYNTH_SDC=$(2) SYNTH_OUT=$(3) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMS="$(4)" gatesyn tools/synth.tcl
+
+# layout step: $(call layout,script)
+layout = FLOW_THREADS=$(FLOW_THREADS) laypnr -exit $(1)
+
+# simulation: $(call simulate,file list,testbench top,seed)
+simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# equivalence: $(call equivalence,job file)
+equivalence = eqcheck --config $(1)
+
+TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
