@@ -1,0 +1,179 @@
+=====================================
+Scallop-MAR floorplan and power grid
+=====================================
+
+The refiner is one flat block with eight SRAM macros and about 48,000 standard cells.
+The macros are 84 um tall, so they fit only as one row, and we put that row along the
+north edge. Below it a logic strip runs the data flow from west to east, and a narrow
+corridor near the east edge carries the statistics bus straight through from north to
+south. This document derives the sizes that ``flow/floorplan.tcl`` and ``flow/pdn.tcl``
+build, and records what the runs gave.
+
+Outline
+=======
+
+The core is sized from the synthesized netlist at 53% utilization, counting the macros,
+with an aspect of 1.5:1 (wider east-west):
+
+  core area = (standard-cell area + macro area) / 0.53,
+  height = sqrt(core area / 1.5), width = 1.5 x height
+
+Height is rounded to whole rows (0.27 um) and width to whole sites (0.054 um). The die
+adds a margin of 1.08 um on each side for the pins.
+
+============================  ===========  ======================================
+item                          area (um2)   note
+============================  ===========  ======================================
+7 x ``fakeram_256x128``       9,831.4      16.72 x 84 um each
+1 x ``fakeram7_256x32``       351.1        8.36 x 42 um
+standard cells, planned       6,570        48,000 cells, the 218 x 145 um plan
+standard cells, synthesized   7,663.5      51,777 cells at ``SOLVE_CYCLES`` 4
+core at 53%                   33,686       224.80 x 149.85 um (555 rows)
+============================  ===========  ======================================
+
+The standard-cell area is taken from the LEF sizes of the netlist's cells (Liberty gives
+7,456.6 um2 for the same netlist). Before the full RTL compiled, the flow ran on a
+stand-in top with the real ports and the eight memory wrappers. Its own cells cover only
+about 1,000 um2, so the outline was then sized for the planned 6,570 um2
+(``LEAST_CELL_AREA`` in the Makefile), which gave a 217.89 x 145.26 um core. With the real
+RTL the outline follows its synthesized area, and ``LEAST_CELL_AREA`` is 0.
+
+Macro row
+=========
+
+The fakeram pins are all on the west edge of the master, on M4. We therefore place the
+macros in facing pairs: the western macro of a pair is mirrored (MY), so that its pins
+face east, and the eastern one stays R0, with its pins facing west. The two share a pin
+channel of 12 um, where the wrappers' input and read registers and the hold buffers on
+the macro inputs sit. Between pairs the macros stand back to back, 2.16 um apart, and
+that gap is blocked for cells. Every macro has a 1 um keep-out on all sides, so that no
+cell covers a pin and the rows stop short of the macro.
+
+From west to east (x of the lower-left corner, which does not depend on the core size):
+
+====  ================  ===================  ===========  ==========
+pair  macro             master               orientation  x (um)
+====  ================  ===================  ===========  ==========
+1     ``u_band_hist``   ``fakeram7_256x32``  MY           2.08
+1     ``u_guide0``      ``fakeram_256x128``  R0           22.44
+2     ``u_guide1``      ``fakeram_256x128``  MY           41.32
+2     ``u_guide2``      ``fakeram_256x128``  R0           70.04
+3     ``u_coef0``       ``fakeram_256x128``  MY           88.92
+3     ``u_coef1``       ``fakeram_256x128``  R0           117.64
+4     ``u_coef2``       ``fakeram_256x128``  MY           136.52
+4     ``u_coef3``       ``fakeram_256x128``  R0           165.24
+====  ================  ===================  ===========  ==========
+
+All macros have their top edge 1 um below the core's north edge. The row is
+8.36 + 7 x 16.72 + 4 x 12 + 3 x 2.16 = 179.88 um long and, with its keep-outs, ends at
+x = 182.96 um. In the run on the real RTL the 256x128 macros reach down to y = 65.93 um,
+which leaves a logic strip of about 65 um below them. ``u_band_hist`` is only 42 um tall, and the area below it
+joins the strip. Each macro's ``clk`` pin gets its own ``BUFx4`` clock buffer, placed two
+um into the channel beside the pin at the floorplan, so that the tree builder treats it
+as one sink among the wrapper registers from the start.
+
+The macros are found by master (any instance of a ``CLASS BLOCK`` master) and ordered
+by the instance names of the specification, so the script holds no instance list.
+
+Statistics corridor
+===================
+
+The pass-through bus has 257 bits in and 257 out, and nothing else reads it. Its pins
+go in an 18 um stretch of the north edge (``stats_in_*``) and the same stretch of the
+south edge (``stats_out_*``), from x = 184.96 to 202.96 um, 2 um east of the macro row.
+The first register stage settles near the north pins and the second near the south pins,
+so the corridor stays a column of 514 flops and their wires. The pins alternate between
+M5 and M7, which gives 375 + 281 = 656 tracks for 257 pins in each stretch. The solver
+and the output logic sit west of the corridor; only the alpha stream crosses it to the
+output registers in the strip east of it (23 um wide on the real RTL), next to the
+``m_axis_*`` pins. The corridor is not fenced: at 53% the placer also spreads solver and
+output logic into it and east of it, which the routing stage will have to watch.
+
+Pins
+====
+
+==========  ========  ====================================================  ===========
+edge        layers    ports                                                 range (um)
+==========  ========  ====================================================  ===========
+west        M4, M6    ``s_axis_*``, ``cfg_*``, TAP, ``scan_*``, clocks,      y 2.0-63.93
+                      resets (146 pins)
+north       M5, M7    ``stats_in_*`` (257)                                  x 184.96-202.96
+south       M5, M7    ``stats_out_*`` (257)                                 x 184.96-202.96
+east        M4, M6    ``m_axis_*`` (12)                                     whole edge
+==========  ========  ====================================================  ===========
+
+The west pins stay below the macro row (from 2 um up to 2 um below it), next to the input, register port and TAP logic.
+Signals route on M1 to M7; M8 and M9 are kept for the power mesh.
+
+Power grid
+==========
+
+The grid is sized for about 70 mW, 45 mW of it in the macros. It is fed from bumps on
+a 50 um grid in a VDD/VSS checkerboard, which land on the M9 straps.
+
+=====  ==========  ===========  ==========  ==========================================
+layer  direction   width (um)   pitch (um)  role
+=====  ==========  ===========  ==========  ==========================================
+M1     horizontal  0.018        0.54        cell rails
+M2     horizontal  0.018        0.54        rails doubled on M2
+M5     vertical    0.12         5.4         first strap layer over the rails
+M6     horizontal  0.288        5.4         strap layer
+M7     vertical    0.544        10.8        strap layer
+M8     horizontal  1.6          25          mesh under the bumps
+M9     vertical    1.6          25          mesh, bump landing
+=====  ==========  ===========  ==========  ==========================================
+
+Each pitch holds one VDD and one VSS strap, so either net has an M9 strap every 25 um and
+every bump lies within 12.5 um of one of its own. The default via arrays break the
+rules in two places: between M6 and M7 the V6 cuts stand 34 nm apart where 45 are needed,
+and between M8 and M9 the V8 arrays break the wire rules. Both connections therefore get
+an explicit cut pitch (0.078 um and 0.114 um).
+
+The macros block M1 to M4 only. The core's M5 to M9 straps run on over them, and a macro
+grid adds M5 straps at 2.16 um pitch across each macro, joined to the macro's M4 supply
+pins below and to the core's M6 above.
+
+Taps are ``TAPCELL_ASAP7_75t_R`` every 25 um in each row, inside the kit's 30 um, with
+end caps at both ends of every row, also beside the macros.
+
+Scan flops
+==========
+
+Synthesis uses only ``DFFHQNx1`` to ``x3`` for plain flops. After the floorplan every one
+of them is replaced by the ``SDFH`` flop of the same drive and threshold, under the same
+name. SE goes to the internal scan enable, which the flow finds as the net on the SE pins
+of the clock gates. SI shares one tie-low net, marked dont_touch, until the chains are
+stitched in placement order; that net is not buffered and is expected to show as one
+electrical violation until then.
+
+Runs
+====
+
+Both runs used ``make place`` with 8 threads; synthesis ran at SS with 4 threads. The
+real RTL is the state of ``rtl/`` when ``make early`` was run; an earlier state of the
+same day gave 50,686 cells and +14.8 ps.
+
+===================================  =======================  =======================
+figure                               stand-in top             real RTL
+===================================  =======================  =======================
+cells after synthesis                6,035 (2,419 flops)      51,777 (11,079 flops)
+standard-cell area (LEF)             979 um2                  7,663.5 um2
+SLVT share after synthesis           0.4%                     11.9%
+core                                 217.89 x 145.26 um       224.80 x 149.85 um
+utilization at the floorplan         52.9% (planned area)     53.0%
+taps and end caps                    1,044 and 3,628          1,231 and 3,662
+scan flops after the swap            2,419                    11,067
+design area after placement          n/a                      18,995 um2 (56%)
+SLVT share after placement           n/a                      10.8% of all instances
+worst setup slack at placement       met                      +16.4 ps, TNS 0
+===================================  =======================  =======================
+
+Timing at placement is at SS with ideal clocks, 5% derates (10% on the macros), the
+setup uncertainty of 28.3 ps, scan flops and clock gates in place. The worst paths of the
+real RTL are the moment products, from the line buffer's column registers
+(``u_linebuf.col_top``, ``col_bottom``, ``phase``) to ``u_moment.product``, 18 to 24
+cells deep, and the solver's shared multipliers, from an operand select or hold
+register to a partial product (``u_solver.u_product.g_mul[1].u_mul.partial``,
+``u_solver.u_second_error.partial``), about 20 cells deep. All lie within 25 ps of the
+clock. Placement inserted 176 buffers and resized 12,370 cells, 10,411 of them by
+threshold flavour.

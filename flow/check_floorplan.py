@@ -1,0 +1,223 @@
+#!/usr/bin/env python3
+"""Holds a placed mar_top DEF and the flow settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+CELL_LEFS = [f"{PLATFORM}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
+MACRO_LEFS = [f"{PLATFORM}/lef/{name}.lef" for name in ("fakeram_256x128", "fakeram7_256x32")]
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+        if not match:
+            continue
+        name, value = match.groups()
+        if value.startswith("{") and value.endswith("}"):
+            settings[name] = value[1:-1].split()
+        elif not value.startswith("["):
+            settings[name] = value
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "blockages": [], "special_layers": set(), "rows": []}
+    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(v) for v in die.groups())
+    for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, nx, ny, sx, sy = (int(v) for v in row.groups())
+        design["rows"].append((x, y, x + nx * sx, y))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for item in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item, re.S)
+        if match:
+            name, master, _, x, y, orient = match.groups()
+            design["components"][name.replace("\\", "")] = (master, int(x), int(y), orient)
+        elif re.search(r"-\s+\S+\s+\S+", item):
+            name = re.search(r"-\s+(\S+)", item).group(1)
+            design["components"][name.replace("\\", "")] = (None, 0, 0, None)
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for item in section.split(";"):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", item)
+        if not name:
+            continue
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", item)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        design["pins"][name.group(1).replace("\\", "")] = (
+            layer.group(1) if layer else None,
+            (int(place.group(1)), int(place.group(2))) if place else None)
+    blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if blockages:
+        for rect in re.finditer(r"PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages.group(1)):
+            design["blockages"].append(tuple(int(v) for v in rect.groups()))
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if special:
+        for layer in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)", special.group(1)):
+            design["special_layers"].add(layer.group(1))
+    design["signal_route_layers"] = set()
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if nets:
+        for layer in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)", nets.group(1)):
+            design["signal_route_layers"].add(layer.group(1))
+    return design
+
+
+def netlist_cells(path):
+    cells = {}
+    for match in re.finditer(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+|fakeram\w+)\s+\S", open(path).read(), re.M):
+        cells[match.group(1)] = cells.get(match.group(1), 0) + 1
+    return cells
+
+
+def layer_number(layer):
+    match = re.fullmatch(r"M(\d+)", layer or "")
+    return int(match.group(1)) if match else 99
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True, help="the synthesized netlist, before the scan swap")
+    parser.add_argument("--settings", required=True)
+    args = parser.parse_args()
+
+    failures = []
+
+    def check(condition, message):
+        if not condition:
+            failures.append(message)
+
+    settings = read_settings(args.settings)
+    sizes = read_lef_sizes(CELL_LEFS + MACRO_LEFS)
+    design = read_def(args.def_file)
+    dbu = design["dbu"]
+    um = lambda value: value / dbu
+
+    # outline
+    rows = design["rows"]
+    check(rows, "no placement rows in the DEF")
+    margin = float(settings["core_margin"])
+    die = design["die"]
+    core = (die[0] + margin * dbu, die[1] + margin * dbu, die[2] - margin * dbu, die[3] - margin * dbu)
+    core_width, core_height = um(core[2] - core[0]), um(core[3] - core[1])
+    aspect = core_width / core_height
+    check(abs(aspect - float(settings["core_aspect"])) < 0.02,
+          f"core aspect {aspect:.3f}, planned {settings['core_aspect']}")
+
+    cells = netlist_cells(args.netlist)
+    unknown = [name for name in cells if name not in sizes]
+    check(not unknown, f"netlist cells without a LEF size: {unknown[:5]}")
+    cell_area = sum(count * sizes[name][0] * sizes[name][1] for name, count in cells.items()
+                    if name in sizes and not name.startswith("fakeram"))
+    macro_area = sum(count * sizes[name][0] * sizes[name][1] for name, count in cells.items()
+                     if name.startswith("fakeram"))
+    sized_area = max(cell_area, float(os.environ.get("LEAST_CELL_AREA", "0")))
+    utilization = (sized_area + macro_area) / (core_width * core_height)
+    target = float(settings["core_utilization"])
+    check(abs(utilization - target) < 0.01,
+          f"floorplan utilization {100 * utilization:.1f}% against the planned {100 * target:.0f}%")
+
+    # macro row
+    order = settings["macro_row"]
+    macros = {name: value for name, value in design["components"].items()
+              if value[0] and value[0].startswith("fakeram")}
+    check(len(macros) == len(order), f"{len(macros)} macros placed, {len(order)} planned")
+    row = sorted(macros.items(), key=lambda item: item[1][1])
+    halo = float(settings["macro_halo"])
+    channel = float(settings["pin_channel"])
+    boxes = []
+    for index, (name, (master, x, y, orient)) in enumerate(row):
+        width, height = sizes[master]
+        if index < len(order):
+            check(name.startswith(order[index]),
+                  f"macro {index} from the west is {name}, planned {order[index]}")
+        top = um(y) + height
+        check(abs(um(core[3]) - halo - top) < 0.3, f"{name} top edge at {top:.2f} um, not on the north row")
+        want = "MY" if index % 2 == 0 else "N"
+        check(orient in ({"MY", "FN"} if want == "MY" else {"N", "R0"}),
+              f"{name} has orientation {orient}, planned {'mirrored' if want == 'MY' else 'R0'} (facing pairs)")
+        box = (x, y, x + round(width * dbu), y + round(height * dbu))
+        boxes.append(box)
+        covered = any(b[0] <= box[0] - halo * dbu + 1 and b[1] <= box[1] - halo * dbu + 1
+                      and b[2] >= box[2] + halo * dbu - 1 and b[3] >= box[3] + halo * dbu - 1
+                      for b in design["blockages"])
+        check(covered, f"{name} has no keep-out of {halo} um round it")
+    for index in range(0, len(boxes) - 1, 2):
+        gap = um(boxes[index + 1][0] - boxes[index][2])
+        check(abs(gap - channel) < 0.1, f"pin channel after {row[index][0]} is {gap:.2f} um, planned {channel}")
+    row_east = um(max(box[2] for box in boxes)) if boxes else 0.0
+
+    # pins by edge
+    edges = {"left": settings["west_ports"], "right": settings["east_ports"],
+             "top": settings["north_ports"], "bottom": settings["south_ports"]}
+    hor_layers, ver_layers = settings["pin_hor_layers"], settings["pin_ver_layers"]
+    corridor = float(settings["corridor_width"])
+    for name, (layer, place) in design["pins"].items():
+        base = name.split("[")[0]
+        side = [edge for edge, patterns in edges.items() if any(fnmatch.fnmatch(base, p) for p in patterns)]
+        if name in ("VDD", "VSS"):
+            continue
+        check(len(side) == 1, f"pin {name} matches {len(side)} edges in the settings")
+        check(place is not None, f"pin {name} is not placed")
+        if len(side) != 1 or place is None:
+            continue
+        x, y = place
+        found = {"left": abs(x - die[0]) < dbu, "right": abs(x - die[2]) < dbu,
+                 "bottom": abs(y - die[1]) < dbu, "top": abs(y - die[3]) < dbu}
+        check(found[side[0]], f"pin {name} at ({um(x):.2f}, {um(y):.2f}) is not on the {side[0]} edge")
+        layers = hor_layers if side[0] in ("left", "right") else ver_layers
+        check(layer in layers, f"pin {name} on {layer}, planned {layers}")
+        if side[0] in ("top", "bottom"):
+            check(row_east < um(x) < row_east + corridor + 4.0,
+                  f"pin {name} at x {um(x):.2f} is outside the statistics corridor east of the macro row")
+
+    # layers
+    check(settings.get("signal_layers") == "M1-M7", f"signal layers {settings.get('signal_layers')}, planned M1-M7")
+    check(all(layer_number(layer) <= 7 for layer, _ in design["pins"].values() if layer),
+          "a signal pin lies above M7")
+    check(all(layer_number(layer) <= 7 for layer in design["signal_route_layers"]),
+          f"signal wires on {sorted(design['signal_route_layers'])}")
+    check({"M8", "M9"} <= design["special_layers"], "the power mesh has no M8 and M9 straps")
+
+    # scan flops
+    flops = {name: value for name, value in design["components"].items()
+             if value[0] and re.match(r"DFFHQN|SDFH", value[0])}
+    plain = [name for name, value in flops.items() if value[0].startswith("DFFHQN")]
+    check(not plain, f"{len(plain)} DFFHQN flops left unswapped, such as {plain[:3]}")
+    planned = sum(count for name, count in cells.items() if name.startswith("DFFHQN"))
+    scan = len(flops) - len(plain)
+    check(scan == planned, f"{scan} SDFH flops placed against {planned} DFFHQN in the netlist")
+    unplaced = [name for name, value in design["components"].items() if value[0] is None]
+    check(not unplaced, f"{len(unplaced)} instances unplaced, such as {unplaced[:3]}")
+
+    print(f"core {core_width:.2f} x {core_height:.2f} um, utilization {100 * utilization:.1f}%, "
+          f"{len(macros)} macros, {len(design['pins'])} pins, {scan} scan flops")
+    for message in failures:
+        print(f"FAIL: {message}")
+    print("floorplan check " + ("failed" if failures else "passed"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,138 @@
+# Floorplan of mar_top: outline, macro row, keep-outs, taps, power grid, pins and scan flops
+source flow/setup.tcl
+
+read_verilog $out_dir/synth/synth.v
+link_design $top
+read_sdc $flow_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# outline from the netlist's area
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set sized_area [expr {max($cell_area, $least_cell_area)}]
+set core_area [expr {($sized_area + $macro_area) / $core_utilization}]
+set row_height 0.27
+set site_width 0.054
+set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
+puts [format "floorplan: cells %.1f um2 (sized for %.1f), macros %.1f um2, core %.3f x %.3f um" \
+    $cell_area $sized_area $macro_area $core_width $core_height]
+
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+    -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# macro row along the north edge
+# Pairs face each other across a pin channel: fakeram pins sit on the master's west edge,
+# so the western macro of each pair is mirrored (MY) and the eastern one stays R0.
+proc macro_named {macros prefix} {
+    set found [lsearch -all -inline -glob [lmap inst $macros { $inst getName }] "${prefix}*"]
+    if {[llength $found] != 1} { error "macro row: $prefix matches [llength $found] macros" }
+    return [lindex $found 0]
+}
+set core_top [expr {$core_margin + $core_height}]
+set x [expr {$core_margin + $macro_halo}]
+set row_bottom $core_top
+set placed_macros {}
+foreach prefix $macro_row {
+    set name [macro_named $macros $prefix]
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    set west_of_pair [expr {[llength $placed_macros] % 2 == 0}]
+    set y [expr {$core_top - $macro_halo - $height}]
+    place_macro -macro_name $name -location [list $x $y] -orientation [expr {$west_of_pair ? "MY" : "R0"}]
+    $inst setPlacementStatus FIRM
+    lappend placed_macros $inst
+    set row_bottom [expr {min($row_bottom, $y)}]
+    set x [expr {$x + $width + ($west_of_pair ? $pin_channel : $pair_gap)}]
+}
+set row_east [expr {$x - $pair_gap + $macro_halo}]
+puts [format "floorplan: macro row from x %.2f to %.2f, bottom at y %.2f" $core_margin $row_east $row_bottom]
+
+# keep-outs: a halo round each macro, and the narrow gaps between pairs
+foreach inst $placed_macros {
+    set box [$inst getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+foreach {east_inst west_inst} [lrange $placed_macros 1 end-1] {
+    set low [expr {min([[$east_inst getBBox] yMin], [[$west_inst getBBox] yMin])}]
+    odb::dbBlockage_create $block [[$east_inst getBBox] xMax] $low [[$west_inst getBBox] xMin] \
+        [expr {round($core_top * $dbu)}]
+}
+
+# statistics corridor east of the macro row
+set corridor_west [expr {$row_east + 2.0}]
+set corridor_east [expr {$corridor_west + $corridor_width}]
+if {$corridor_east > $core_margin + $core_width - 4.0} { error "floorplan: no room east of the corridor" }
+puts [format "floorplan: statistics corridor from x %.2f to %.2f" $corridor_west $corridor_east]
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# power grid
+source flow/pdn.tcl
+
+# pins by edge
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set west_top [expr {$row_bottom - 2.0}]
+set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:[format %.2f-%.2f 2.0 $west_top]
+set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
+set_io_pin_constraint -pin_names [get_ports $north_ports] -region top:[format %.2f-%.2f $corridor_west $corridor_east]
+set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:[format %.2f-%.2f $corridor_west $corridor_east]
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 1.0 \
+    -min_distance 1 -min_distance_in_tracks
+
+# clock buffer beside each macro's clk pin, a sink of the tree from the start
+foreach inst $placed_macros {
+    set name [$inst getName]
+    set pin [$inst findITerm clk]
+    set buffer [string map {. _ [ _ ] _} $name]_clkbuf
+    set added [insert_buffer -load_pins [get_pins $name/clk] -buffer_cell BUFx4_ASAP7_75t_R \
+        -buffer_name $buffer -net_name ${buffer}_out]
+    set box [$pin getBBox]
+    set cell [$block findInst [get_full_name $added]]
+    set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+    set bx [expr {[$box xMin] + $side * round(($macro_halo + 1.0) * $dbu)}]
+    if {$side < 0} { set bx [expr {$bx - [[$cell getMaster] getWidth]}] }
+    set by [expr {[$box yMin] - round(3 * $row_height * $dbu)}]
+    $cell setLocation $bx $by
+    $cell setPlacementStatus PLACED
+}
+
+# scan flops
+source flow/scan_swap.tcl
+
+# record
+set std_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} { set std_area [expr {$std_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}] }
+}
+puts [format "floorplan: utilization %.1f%% (cells and macros over the core, taps included)" \
+    [expr {100.0 * ($std_area + $macro_area) / ($core_width * $core_height)}]]
+write_db $out_dir/floorplan.odb
+write_def $out_dir/floorplan.def
+write_verilog $out_dir/floorplan.v

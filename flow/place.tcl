@@ -1,0 +1,49 @@
+# Placement of mar_top: timing-driven global placement, repair and legalization
+source flow/setup.tcl
+
+read_db $out_dir/floorplan.odb
+read_sdc $flow_sdc
+source $platform_dir/setRC.tcl
+# Clock wires go on M5, whose resistance is 19 ohm/um against the platform's 51 for clocks.
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+
+# The SI pins share one tie net until the chains are stitched; it gets no buffers.
+set_dont_touch [get_nets scan_si_low]
+
+# global placement
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# repair
+estimate_parasitics -placement
+repair_design
+if {$place_repair_timing} {
+    repair_timing -setup -skip_pin_swap
+}
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+file mkdir $out_dir/place
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded \
+    > $out_dir/place/setup.rpt
+report_checks -path_delay min -group_path_count 5 > $out_dir/place/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/place/electrical.rpt
+report_design_area > $out_dir/place/area.rpt
+report_cell_usage > $out_dir/place/cells.rpt
+report_worst_slack -max > $out_dir/place/wns.rpt
+report_tns >> $out_dir/place/wns.rpt
+foreach clock {clk_isp clk_cfg tck} {
+    report_checks -path_delay max -path_group $clock -format end >> $out_dir/place/wns.rpt
+}
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+puts [format "place: worst setup slack %.1f ps, TNS %.1f ps" $worst $total]
+
+write_db $out_dir/placed.odb
+write_def $out_dir/placed.def
+write_verilog $out_dir/placed.v
