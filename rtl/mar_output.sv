@@ -1,0 +1,500 @@
+// Output side of the datapath: the coefficient line buffers, the 3x3 sums of a and b'
+// as sliding column sums, alpha, the blend, and the output FIFO behind the stream
+// master. Each slot takes the solver's a and b' of row c-2 at one column, adds the two
+// stored rows c-4 and c-3, and writes the new row over row c-4. The slot counters here
+// run LAG_SLOTS slots behind the slot engine, so that they name the pixel whose
+// coefficients arrive; its guide pixel and band flags reach it through a delay line.
+module mar_output #(
+  parameter int SOLVE_CYCLES = 4,
+  parameter int LAG_SLOTS = 14
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    port_block,
+  input  logic                    run,
+  input  logic [SOLVE_CYCLES-1:0] phase,
+  input  logic                    frame_first,
+  input  logic [10:0]             frame_width,
+  input  logic [10:0]             frame_height,
+  input  logic                    bist_active,
+  // guide pixel at row c-3 and band flags
+  input  logic [31:0]             pixel_in,
+  input  logic                    band_in,
+  input  logic                    edge_in,
+  // solver
+  input  logic signed [15:0]      a_r,
+  input  logic signed [15:0]      a_g,
+  input  logic signed [15:0]      a_b,
+  input  logic signed [15:0]      b_in,
+  // coefficient line buffer
+  output logic [3:0]              coef_ce,
+  output logic                    coef_we,
+  output logic [7:0]              coef_addr,
+  output logic [127:0]            coef_wdata,
+  input  logic [127:0]            coef_rdata0,
+  input  logic [127:0]            coef_rdata1,
+  input  logic [127:0]            coef_rdata2,
+  input  logic [127:0]            coef_rdata3,
+  // alpha stream
+  output logic [7:0]              m_tdata,
+  output logic                    m_tvalid,
+  output logic                    m_tuser,
+  output logic                    m_tlast,
+  input  logic                    m_tready,
+  // to the slot engine
+  output logic                    room,
+  output logic                    busy
+);
+
+  localparam int S = SOLVE_CYCLES;
+  localparam int LAST = S - 1;
+  localparam int MULTIPLIERS = (3 + S - 1) / S;
+  localparam int PRODUCT_CYCLES = (3 + MULTIPLIERS - 1) / MULTIPLIERS;
+  localparam int PIXEL_DELAY = LAG_SLOTS + 3;
+  localparam int BAND_DELAY = LAG_SLOTS - 1;
+  localparam int DEPTH = 4;
+
+  // stage offsets in cycles from the start of the output slot
+  localparam int OFF_SUM = 4 + PRODUCT_CYCLES;
+  localparam int PH_COLUMN = 2 % S;
+  localparam int PH_MEAN = 3 % S;
+  localparam int PH_SB = 4 % S;
+  localparam int PH_SUM = OFF_SUM % S;
+  localparam int PH_NUM = (OFF_SUM + 1) % S;
+  localparam int PH_LIMIT = (OFF_SUM + 2) % S;
+  localparam int PH_TIMES7 = (OFF_SUM + 3) % S;
+  localparam int PH_TIMES455 = (OFF_SUM + 4) % S;
+  localparam int PH_ALPHA = (OFF_SUM + 5) % S;
+  localparam int PH_PUSH = (OFF_SUM + 6) % S;
+
+  // 9216 is half of 18432, the rounding term of num / 18432
+  localparam logic signed [30:0] ROUND = 31'sd9216;
+  localparam logic signed [30:0] LIMIT = 31'sd8388608 - 31'sd9216;
+
+  // slot counters
+  logic [7:0]   pre;
+  logic         active;
+  logic [10:0]  xo;
+  logic [11:0]  co;
+  logic [10:0]  j;
+  logic         fill;
+
+  // coefficient memories
+  logic         read_now;
+  logic         write_now;
+  logic [8:0]   read_word;
+  logic [63:0]  live;
+  logic [63:0]  cbuf;
+  logic [127:0] coef_rdata [4];
+  logic [127:0] word4;
+  logic [127:0] word3;
+  logic [63:0]  stored4;
+  logic [63:0]  stored3;
+  logic [63:0]  stored4_used;
+  logic [63:0]  live_used;
+
+  // column sums
+  logic signed [16:0] pair_sum [4];
+  logic signed [15:0] live_q [4];
+  logic         fill_a;
+  logic         shift_a;
+  logic         hold_a;
+  logic signed [18:0] column_pair [4];
+  logic signed [17:0] column_b [4];
+  logic signed [17:0] column_c [4];
+
+  // delay line
+  logic [31:0]  pixel_chain [PIXEL_DELAY];
+  logic [1:0]   band_chain [BAND_DELAY];
+
+  // alpha pipeline
+  logic signed [19:0] op_mean [3];
+  logic signed [7:0]  op_pixel [3];
+  logic signed [19:0] sb_mean;
+  logic signed [19:0] sb_q;
+  logic signed [27:0] product [3];
+  logic signed [27:0] mult [MULTIPLIERS];
+  logic signed [28:0] sum01;
+  logic signed [29:0] sum2b;
+  logic signed [30:0] num;
+  logic         low;
+  logic         high;
+  logic [22:0]  t;
+  logic [22:0]  t_u;
+  logic [22:0]  t_v;
+  logic [25:0]  u;
+  logic [31:0]  v;
+  logic [8:0]   a9_next;
+  logic [8:0]   a9;
+  logic [1:0]   limit_u;
+  logic [1:0]   limit_v;
+  logic [1:0]   limit_y;
+  logic [7:0]   alpha;
+  logic [7:0]   blend_mean;
+  logic [7:0]   blended;
+
+  // control along the alpha pipeline: {band, edge, mask}
+  localparam int CTL_STAGES = 8;
+  localparam int CTL_OFFSET [CTL_STAGES] = '{3, 4, OFF_SUM, OFF_SUM + 1, OFF_SUM + 2,
+                                             OFF_SUM + 3, OFF_SUM + 4, OFF_SUM + 5};
+  logic [9:0]   ctl [CTL_STAGES];
+  logic         valid_a;
+  logic         valid_b;
+  logic         valid [CTL_STAGES];
+
+  // FIFO
+  logic [9:0]   fifo [DEPTH];
+  logic [1:0]   wr_ptr;
+  logic [1:0]   rd_ptr;
+  logic [2:0]   count;
+  logic         push_pipe;
+  logic         push_fill;
+  logic         push;
+  logic         pop;
+  logic         ready;
+  logic [10:0]  px;
+  logic [10:0]  py;
+  logic         last_pixel;
+  logic         m_tvalid_q;
+  logic         m_tvalid_next;
+
+  // Slot counters. (xo, co) is the slot engine's (x, c) of LAG_SLOTS slots ago.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy   <= 1'b0;
+      fill   <= 1'b0;
+      active <= 1'b0;
+      pre    <= 8'd0;
+    end else if (bist_active) begin
+      active <= 1'b0;
+      pre    <= 8'd0;
+      if (busy) begin
+        fill <= 1'b1;
+      end
+    end else begin
+      if (run && phase[0] && frame_first) begin
+        busy   <= 1'b1;
+        active <= 1'b0;
+        pre    <= 8'(LAG_SLOTS);
+      end
+      if (run && phase[LAST]) begin
+        if (pre != 8'd0) begin
+          pre <= pre - 8'd1;
+          if (pre == 8'd1) begin
+            active <= 1'b1;
+          end
+        end else if (active && xo == frame_width + 11'd2 && co == {1'b0, frame_height} + 12'd2) begin
+          active <= 1'b0;
+        end
+      end
+      if (push && last_pixel) begin
+        busy <= 1'b0;
+        fill <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run && phase[LAST]) begin
+      if (pre == 8'd1) begin
+        xo <= 11'd0;
+        co <= 12'd0;
+      end else if (xo == frame_width + 11'd2) begin
+        xo <= 11'd0;
+        co <= co + 12'd1;
+      end else begin
+        xo <= xo + 11'd1;
+      end
+    end
+  end
+
+  assign j = xo - 11'd2;
+
+  // Coefficient memories. Rows of even index live in u_coef0/1, odd ones in u_coef2/3,
+  // and word w of a row sits in the macro w / 256 of its pair.
+  assign coef_rdata[0] = coef_rdata0;
+  assign coef_rdata[1] = coef_rdata1;
+  assign coef_rdata[2] = coef_rdata2;
+  assign coef_rdata[3] = coef_rdata3;
+
+  assign read_now  = run & phase[0] & active &
+                     ((xo[0] & (xo >= 11'd3) & (xo <= frame_width)) | (xo == frame_width + 11'd2));
+  assign write_now = run & phase[1] & active & (xo >= 11'd2) & (xo <= frame_width + 11'd1) &
+                     (j[0] | (j == frame_width - 11'd1));
+  assign read_word = (xo == frame_width + 11'd2) ? 9'd0 : 9'((xo - 11'd1) >> 1);
+  assign live      = {a_r, a_g, a_b, b_in};
+
+  always_comb begin
+    coef_ce = 4'd0;
+    if (read_now) begin
+      coef_ce[{1'b0, read_word[8]}] = 1'b1;
+      coef_ce[{1'b1, read_word[8]}] = 1'b1;
+    end else if (write_now) begin
+      coef_ce[{co[0], j[9]}] = 1'b1;
+    end
+  end
+
+  assign coef_we    = write_now;
+  assign coef_addr  = phase[0] ? read_word[7:0] : j[8:1];
+  assign coef_wdata = {live, j[0] ? cbuf : live};
+
+  always_ff @(posedge clk) begin
+    if (run && phase[1]) begin
+      cbuf <= live;
+    end
+  end
+
+  // stage A: stored rows, with the top and bottom replacements
+  assign word4        = coef_rdata[{co[0], j[9]}];
+  assign word3        = coef_rdata[{~co[0], j[9]}];
+  assign stored4      = j[0] ? word4[127:64] : word4[63:0];
+  assign stored3      = j[0] ? word3[127:64] : word3[63:0];
+  assign stored4_used = (co == 12'd3) ? stored3 : stored4;
+  assign live_used    = (co == {1'b0, frame_height} + 12'd2) ? stored3 : live;
+
+  // The stored rows in use were written in this frame.
+  always_ff @(posedge clk) begin
+    if (!rst && run && phase[1] && active && co >= 12'd3 && xo >= 11'd2 && xo <= frame_width + 11'd1) begin
+      assert (!$isunknown(stored3));
+    end
+    if (!rst && run && phase[1] && active && co >= 12'd4 && xo >= 11'd2 && xo <= frame_width + 11'd1) begin
+      assert (!$isunknown(stored4));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run && phase[1]) begin
+      for (int f = 0; f < 4; f++) begin
+        pair_sum[f] <= 17'($signed(stored4_used[48-16*f +: 16])) + 17'($signed(stored3[48-16*f +: 16]));
+        live_q[f]   <= $signed(live_used[48-16*f +: 16]);
+      end
+      fill_a  <= active & (xo == 11'd2);
+      shift_a <= active & (xo >= 11'd3) & (xo <= frame_width + 11'd1);
+      hold_a  <= active & (xo == frame_width + 11'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || bist_active) begin
+      valid_a <= 1'b0;
+      valid_b <= 1'b0;
+    end else begin
+      if (run && phase[1]) begin
+        valid_a <= active & (co >= 12'd3) & (xo >= 11'd3);
+      end
+      if (run && phase[PH_COLUMN]) begin
+        valid_b <= valid_a;
+      end
+    end
+  end
+
+  // stage B: column sums, the first column filling the window and column W repeating W-1.
+  // The bank keeps the newest column and the sum of the two before it.
+  always_ff @(posedge clk) begin
+    if (run && phase[PH_COLUMN]) begin
+      for (int f = 0; f < 4; f++) begin
+        logic signed [17:0] fresh;
+        fresh = 18'(pair_sum[f]) + 18'(live_q[f]);
+        if (fill_a) begin
+          column_pair[f] <= 19'(fresh) <<< 1;
+          column_b[f]    <= fresh;
+          column_c[f]    <= fresh;
+        end else if (shift_a) begin
+          column_pair[f] <= 19'(column_b[f]) + 19'(column_c[f]);
+          column_b[f]    <= column_c[f];
+          column_c[f]    <= fresh;
+        end else if (hold_a) begin
+          column_pair[f] <= 19'(column_b[f]) + 19'(column_c[f]);
+          column_b[f]    <= column_c[f];
+        end
+      end
+    end
+  end
+
+  // delay line for the guide pixel and the band flags
+  always_ff @(posedge clk) begin
+    if (run && phase[1]) begin
+      pixel_chain[0] <= pixel_in;
+      for (int k = 1; k < PIXEL_DELAY; k++) begin
+        pixel_chain[k] <= pixel_chain[k-1];
+      end
+      band_chain[0] <= {band_in, edge_in};
+      for (int k = 1; k < BAND_DELAY; k++) begin
+        band_chain[k] <= band_chain[k-1];
+      end
+    end
+  end
+
+  // stage C: window sums and the operand bank of the products
+  always_ff @(posedge clk) begin
+    if (run && phase[PH_MEAN]) begin
+      for (int k = 0; k < 3; k++) begin
+        op_mean[k]  <= 20'(column_pair[k]) + 20'(column_c[k]);
+        op_pixel[k] <= $signed(pixel_chain[PIXEL_DELAY-1][31-8*k -: 8] ^ 8'h80);
+      end
+      sb_mean <= 20'(column_pair[3]) + 20'(column_c[3]);
+    end else begin
+      for (int i = 0; i < PRODUCT_CYCLES - 1; i++) begin
+        if (run && phase[(4 + i) % S]) begin
+          for (int k = 0; k + MULTIPLIERS < 3; k++) begin
+            op_mean[k]  <= op_mean[k+MULTIPLIERS];
+            op_pixel[k] <= op_pixel[k+MULTIPLIERS];
+          end
+        end
+      end
+    end
+  end
+
+  // shared 20x8 multipliers, one product each per cycle
+  for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_mult
+    assign mult[m] = op_mean[m] * op_pixel[m];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PRODUCT_CYCLES; i++) begin
+      if (run && phase[(4 + i) % S]) begin
+        for (int m = 0; m < MULTIPLIERS; m++) begin
+          if (i * MULTIPLIERS + m < 3) begin
+            product[i * MULTIPLIERS + m] <= mult[m];
+          end
+        end
+      end
+    end
+    if (run && phase[PH_SB]) begin
+      sb_q <= sb_mean;
+    end
+  end
+
+  // num = sum SA_i (I_i - 128) + SB' * 512, then alpha = ((num + 9216) * 3641) >> 26.
+  // Outside 0 <= num + 9216 < 2^23 alpha is clamped, so the product needs only 23 bits
+  // of num, and 3641 t is formed as 8 * 65 * 7 t + t.
+  always_ff @(posedge clk) begin
+    if (run && phase[PH_SUM]) begin
+      sum01 <= 29'(product[0]) + 29'(product[1]);
+      sum2b <= 30'(product[2]) + (30'(sb_q) <<< 9);
+    end
+    if (run && phase[PH_NUM]) begin
+      num <= 31'(sum01) + 31'(sum2b);
+    end
+    if (run && phase[PH_LIMIT]) begin
+      low  <= num < -ROUND;
+      high <= num >= LIMIT;
+      t    <= 23'(num + ROUND);
+    end
+    if (run && phase[PH_TIMES7]) begin
+      u       <= (26'(t) << 3) - 26'(t);
+      t_u     <= t;
+      limit_u <= {low, high};
+    end
+    if (run && phase[PH_TIMES455]) begin
+      v       <= (32'(u) << 6) + 32'(u);
+      t_v     <= t_u;
+      limit_v <= limit_u;
+    end
+    if (run && phase[PH_ALPHA]) begin
+      a9      <= a9_next;
+      limit_y <= limit_v;
+    end
+  end
+
+  assign a9_next = 9'((v + 32'(t_v >> 3)) >> 23);
+
+  // control pipeline
+  for (genvar stage = 0; stage < CTL_STAGES; stage++) begin : g_ctl
+    localparam int PH = CTL_OFFSET[stage] % S;
+
+    logic [9:0] ctl_in;
+    logic       valid_in;
+
+    if (stage == 0) begin : g_head
+      assign ctl_in   = {band_chain[BAND_DELAY-1], pixel_chain[PIXEL_DELAY-1][7:0]};
+      assign valid_in = valid_b;
+    end else begin : g_next
+      assign ctl_in   = ctl[stage-1];
+      assign valid_in = valid[stage-1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (run && phase[PH]) begin
+        ctl[stage] <= ctl_in;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || bist_active) begin
+        valid[stage] <= 1'b0;
+      end else if (run && phase[PH]) begin
+        valid[stage] <= valid_in;
+      end
+    end
+  end
+
+  // blend
+  assign alpha     = limit_y[1] ? 8'd0 : (limit_y[0] | a9[8]) ? 8'd255 : a9[7:0];
+  assign blend_mean = 8'((9'(alpha) + 9'(ctl[CTL_STAGES-1][7:0]) + 9'd1) >> 1);
+  assign blended   = ctl[CTL_STAGES-1][8] ? blend_mean :
+                     ctl[CTL_STAGES-1][9] ? alpha : ctl[CTL_STAGES-1][7:0];
+
+  // FIFO and stream master. TUSER and TLAST follow from the frame's pushed-pixel count;
+  // after a BIST abort the rest of the frame is pushed as alpha 0.
+  assign ready      = m_tready & ~port_block;
+  assign push_pipe  = run & phase[PH_PUSH] & valid[CTL_STAGES-1] & ~bist_active;
+  assign push_fill  = fill & ~bist_active & (count < 3'(DEPTH));
+  assign push       = push_pipe | push_fill;
+  assign pop        = (count != 3'd0) & (~m_tvalid_q | ready);
+  assign last_pixel = (px == frame_width - 11'd1) & (py == frame_height - 11'd1);
+  assign room       = count <= 3'(DEPTH - 2);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo[wr_ptr] <= {(px == 11'd0) & (py == 11'd0), px == frame_width - 11'd1,
+                       push_fill ? 8'd0 : blended};
+    end
+    if (pop) begin
+      {m_tuser, m_tlast, m_tdata} <= fifo[rd_ptr];
+    end
+    if (run && phase[0] && frame_first) begin
+      px <= 11'd0;
+      py <= 11'd0;
+    end else if (push) begin
+      if (px == frame_width - 11'd1) begin
+        px <= 11'd0;
+        py <= py + 11'd1;
+      end else begin
+        px <= px + 11'd1;
+      end
+    end
+  end
+
+  // The slot engine starts a slot only with room for its push.
+  always_ff @(posedge clk) begin
+    if (!rst && push && !pop) begin
+      assert (count < 3'(DEPTH));
+    end
+  end
+
+  // m_tvalid is a copy of m_tvalid_q held low in test mode, so that the port is a
+  // register output.
+  assign m_tvalid_next = pop | (m_tvalid_q & ~ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_ptr     <= 2'd0;
+      rd_ptr     <= 2'd0;
+      count      <= 3'd0;
+      m_tvalid_q <= 1'b0;
+      m_tvalid   <= 1'b0;
+    end else begin
+      if (push) begin
+        wr_ptr <= wr_ptr + 2'd1;
+      end
+      if (pop) begin
+        rd_ptr <= rd_ptr + 2'd1;
+      end
+      m_tvalid_q <= m_tvalid_next;
+      m_tvalid   <= m_tvalid_next & ~port_block;
+      count      <= count + 3'(push) - 3'(pop);
+    end
+  end
+
+endmodule
