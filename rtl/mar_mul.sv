@@ -1,11 +1,12 @@
-// Signed multiplier with two register stages.
-// Stage 1 registers the products of a with PARTS slices of b (the top slice
-// signed, the others unsigned); stage 2 registers their shifted sum. The
-// product appears two clock edges after the operands.
+// Signed multiplier with two or three register stages.
+// With INPUT_STAGE the operands are registered first. The next stage registers
+// the products of a with PARTS slices of b (the top slice signed, the others
+// unsigned) and the last one their shifted sum.
 module mar_mul #(
   parameter int WIDTH_A = 24,
   parameter int WIDTH_B = 24,
-  parameter int PARTS = 2
+  parameter int PARTS = 2,
+  parameter bit INPUT_STAGE = 1'b0
 ) (
   input  logic                               clk,
   input  logic signed [WIDTH_A-1:0]          a,
@@ -16,8 +17,20 @@ module mar_mul #(
   localparam int SLICE = (WIDTH_B + PARTS - 1) / PARTS;
   localparam int WIDTH_PARTIAL = WIDTH_A + SLICE + 1;
 
+  logic signed [WIDTH_A-1:0] a_taken;
+  logic signed [WIDTH_B-1:0] b_taken;
   logic signed [WIDTH_PARTIAL-1:0] partial [PARTS];
   logic signed [WIDTH_A+WIDTH_B-1:0] sum;
+
+  if (INPUT_STAGE) begin : g_input
+    always_ff @(posedge clk) begin
+      a_taken <= a;
+      b_taken <= b;
+    end
+  end else begin : g_direct
+    assign a_taken = a;
+    assign b_taken = b;
+  end
 
   for (genvar part = 0; part < PARTS; part++) begin : g_part
     localparam int LOW = part * SLICE;
@@ -26,13 +39,13 @@ module mar_mul #(
     logic signed [SLICE:0] slice;
 
     if (part == PARTS - 1) begin : g_top
-      assign slice = (SLICE + 1)'($signed(b[HIGH:LOW]));
+      assign slice = (SLICE + 1)'($signed(b_taken[HIGH:LOW]));
     end else begin : g_low
-      assign slice = $signed({1'b0, b[HIGH:LOW]});
+      assign slice = $signed({1'b0, b_taken[HIGH:LOW]});
     end
 
     always_ff @(posedge clk) begin
-      partial[part] <= a * slice;
+      partial[part] <= a_taken * slice;
     end
   end
 

@@ -81,31 +81,41 @@ package mar_pkg;
   //
   // Times count clock edges of run cycles from the edge that takes a window's
   // sums (edge 0). A register loaded at edge n holds its value from cycle n + 1.
-  // A step whose operand bank loads at edge n finishes its results by edge
-  // n + S + 3, so that the next bank loads at edge n + S + 4.
+  // Every solver multiplier registers its operands, its partial products and
+  // their sum, so a product is valid SOLVER_MUL_LATENCY cycles after the cycle
+  // in which its operands are. A step whose operand bank
+  // loads at edge n finishes its results by edge n + S + SOLVER_MUL_LATENCY + 1,
+  // so that the next bank loads one edge later.
+
+  localparam int SOLVER_MUL_LATENCY = 3;
+
+  function automatic int solver_step_edges(int solve_cycles);
+    return solve_cycles + SOLVER_MUL_LATENCY + 2;
+  endfunction
 
   function automatic int solver_cofactor_edge(int solve_cycles);
-    return solve_cycles + 4;
+    return solver_step_edges(solve_cycles);
   endfunction
 
   function automatic int solver_product_edge(int solve_cycles);
-    return 2 * solve_cycles + 8;
+    return 2 * solver_step_edges(solve_cycles);
   endfunction
 
   function automatic int solver_reciprocal_edge(int solve_cycles);
-    return solver_product_edge(solve_cycles) + 4 + step_last_cycle(solve_cycles, 4, 3, 0);
+    return solver_product_edge(solve_cycles) + SOLVER_MUL_LATENCY + 2 + step_last_cycle(solve_cycles, 4, 3, 0);
   endfunction
 
+  // Two Newton steps of two multipliers each, with a register between them
   function automatic int solver_coefficient_edge(int solve_cycles);
-    return solver_reciprocal_edge(solve_cycles) + 12;
+    return solver_reciprocal_edge(solve_cycles) + 4 * SOLVER_MUL_LATENCY + 4;
   endfunction
 
   function automatic int solver_offset_edge(int solve_cycles);
-    return solver_coefficient_edge(solve_cycles) + solve_cycles + 4;
+    return solver_coefficient_edge(solve_cycles) + solver_step_edges(solve_cycles);
   endfunction
 
   function automatic int solver_result_edge(int solve_cycles);
-    return solver_offset_edge(solve_cycles) + 6 + step_last_cycle(solve_cycles, 1, 3, 0);
+    return solver_offset_edge(solve_cycles) + 2 * SOLVER_MUL_LATENCY + 2 + step_last_cycle(solve_cycles, 1, 3, 0);
   endfunction
 
   // The outputs load at edge (solver_slots - 1) S, so that a reader taking

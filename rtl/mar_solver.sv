@@ -38,11 +38,12 @@ module mar_solver
 
   localparam int S = SOLVE_CYCLES;
   localparam int SLOTS = solver_slots(S);
+  localparam int LATENCY = SOLVER_MUL_LATENCY;
 
   // Schedule, in edges from the one that takes the sums
   localparam int COFACTOR_EDGE = solver_cofactor_edge(S);
   localparam int PRODUCT_EDGE = solver_product_edge(S);
-  localparam int PRODUCT_DONE = PRODUCT_EDGE + S + 4;
+  localparam int PRODUCT_DONE = PRODUCT_EDGE + solver_step_edges(S);
   localparam int RECIPROCAL_EDGE = solver_reciprocal_edge(S);
   localparam int COEFFICIENT_EDGE = solver_coefficient_edge(S);
   localparam int OFFSET_EDGE = solver_offset_edge(S);
@@ -51,9 +52,15 @@ module mar_solver
 
   localparam int SUMS_STAGES = hold_stage(S, 0, OFFSET_EDGE);
   localparam int CARRY_STAGES = hold_stage(S, COFACTOR_EDGE, PRODUCT_EDGE);
-  localparam int EXPONENT_STAGES = hold_stage(S, RECIPROCAL_EDGE, COEFFICIENT_EDGE + 3);
-  localparam int MANTISSA_STAGES = hold_stage(S, RECIPROCAL_EDGE + 1, RECIPROCAL_EDGE + 7);
-  localparam int RECIPROCAL_STAGES = hold_stage(S, RECIPROCAL_EDGE + 7, RECIPROCAL_EDGE + 10);
+  localparam int SCALE_EDGE = COEFFICIENT_EDGE + LATENCY + 1;
+  localparam int MANTISSA_EDGE = RECIPROCAL_EDGE + 1;
+  localparam int FIRST_STEP_EDGE = RECIPROCAL_EDGE + LATENCY + 3;
+  localparam int SECOND_ERROR_EDGE = RECIPROCAL_EDGE + 2 * LATENCY + 3;
+  localparam int SECOND_STEP_EDGE = RECIPROCAL_EDGE + 3 * LATENCY + 4;
+
+  localparam int EXPONENT_STAGES = hold_stage(S, RECIPROCAL_EDGE, SCALE_EDGE);
+  localparam int MANTISSA_STAGES = hold_stage(S, MANTISSA_EDGE, SECOND_ERROR_EDGE);
+  localparam int RECIPROCAL_STAGES = hold_stage(S, SECOND_ERROR_EDGE, SECOND_STEP_EDGE);
   localparam int NUMERATOR_STAGES = hold_stage(S, PRODUCT_DONE, COEFFICIENT_EDGE);
   localparam int ALPHA_STAGES = hold_stage(S, OFFSET_EDGE, OUTPUT_EDGE);
 
@@ -66,16 +73,6 @@ module mar_solver
     end
   endfunction
 
-  function automatic logic signed [23:0] clamp24(logic signed [49:0] value);
-    if (value > 50'sd8388607) begin
-      return 24'sd8388607;
-    end
-    if (value < -50'sd8388608) begin
-      return -24'sd8388608;
-    end
-    return value[23:0];
-  endfunction
-
   function automatic logic signed [15:0] sat16(logic signed [49:0] value);
     if (value > 50'sd32767) begin
       return 16'sd32767;
@@ -84,6 +81,16 @@ module mar_solver
       return -16'sd32768;
     end
     return value[15:0];
+  endfunction
+
+  // Number of ones in a code whose ones sit at the bottom
+  function automatic logic [4:0] thermometer_count(logic [23:0] code);
+    thermometer_count = '0;
+    for (int position = 0; position < 24; position++) begin
+      if (code[position] && (position == 23 || !code[position+1])) begin
+        thermometer_count = thermometer_count | 5'(position + 1);
+      end
+    end
   endfunction
 
   // Run clock; it also runs during reset so that control registers clear
@@ -284,7 +291,9 @@ module mar_solver
 
   // Step 3, normalization. The diagonal cofactors are positive, so the
   // leading one of their OR is that of the largest; a thermometer code of it
-  // gathers as they finish and is complete when the bank is.
+  // gathers as they finish and is complete when the bank is. The shift is
+  // counted from the next code and registered beside it, so that the product
+  // bank sees a shift straight from a register.
   logic [23:0] diagonal_high;
   logic [23:0] diagonal_next;
   logic [4:0] cofactor_shift;
@@ -309,13 +318,7 @@ module mar_solver
 
   always_ff @(posedge clk_run) begin
     diagonal_high <= diagonal_next;
-  end
-
-  always_comb begin
-    cofactor_shift = '0;
-    for (int level = 0; level < 24; level++) begin
-      cofactor_shift = cofactor_shift + 5'(diagonal_high[level]);
-    end
+    cofactor_shift <= thermometer_count(diagonal_next);
   end
 
   always_comb begin
@@ -442,7 +445,7 @@ module mar_solver
 
   mar_solver_hold #(
     .SOLVE_CYCLES (S),
-    .LOAD         ((RECIPROCAL_EDGE + 1) % S),
+    .LOAD         (MANTISSA_EDGE % S),
     .WIDTH        (33),
     .STAGES       (MANTISSA_STAGES)
   ) u_mantissa_hold (
@@ -456,9 +459,10 @@ module mar_solver
 
   // First step: d1 = (2^33 - md r0) >> 16, r1 = (r0 d1) >> 9
   mar_mul #(
-    .WIDTH_A (25),
-    .WIDTH_B (10),
-    .PARTS   (2)
+    .WIDTH_A     (25),
+    .WIDTH_B     (10),
+    .PARTS       (2),
+    .INPUT_STAGE (LATENCY == 3)
   ) u_first_error (
     .clk     (clk_run),
     .a       ({1'b0, mantissa_hold[0][32:9]}),
@@ -471,12 +475,13 @@ module mar_solver
   end
 
   mar_mul #(
-    .WIDTH_A (10),
-    .WIDTH_B (18),
-    .PARTS   (2)
+    .WIDTH_A     (10),
+    .WIDTH_B     (18),
+    .PARTS       (2),
+    .INPUT_STAGE (LATENCY == 3)
   ) u_first_step (
     .clk     (clk_run),
-    .a       ({1'b0, mantissa_hold[hold_stage(S, RECIPROCAL_EDGE + 1, RECIPROCAL_EDGE + 5) - 1][8:0]}),
+    .a       ({1'b0, mantissa_hold[hold_stage(S, MANTISSA_EDGE, FIRST_STEP_EDGE) - 1][8:0]}),
     .b       (first_error),
     .product (second_product)
   );
@@ -485,7 +490,7 @@ module mar_solver
 
   mar_solver_hold #(
     .SOLVE_CYCLES (S),
-    .LOAD         ((RECIPROCAL_EDGE + 7) % S),
+    .LOAD         (SECOND_ERROR_EDGE % S),
     .WIDTH        (16),
     .STAGES       (RECIPROCAL_STAGES)
   ) u_reciprocal_hold (
@@ -499,9 +504,10 @@ module mar_solver
 
   // Second step: d2 = (2^40 - md r1) >> 15, r2 = (r1 d2) >> 16
   mar_mul #(
-    .WIDTH_A (25),
-    .WIDTH_B (17),
-    .PARTS   (2)
+    .WIDTH_A     (25),
+    .WIDTH_B     (17),
+    .PARTS       (2),
+    .INPUT_STAGE (LATENCY == 3)
   ) u_second_error (
     .clk     (clk_run),
     .a       ({1'b0, mantissa_hold[MANTISSA_STAGES-1][32:9]}),
@@ -514,9 +520,10 @@ module mar_solver
   end
 
   mar_mul #(
-    .WIDTH_A (17),
-    .WIDTH_B (26),
-    .PARTS   (2)
+    .WIDTH_A     (17),
+    .WIDTH_B     (26),
+    .PARTS       (2),
+    .INPUT_STAGE (LATENCY == 3)
   ) u_second_step (
     .clk     (clk_run),
     .a       ({1'b0, reciprocal_hold[RECIPROCAL_STAGES-1]}),
@@ -534,19 +541,52 @@ module mar_solver
     end
   end
 
-  // Numerators shifted and clamped to 24 bits once all are banked
-  logic [5:0] numerator_exponent;
-  logic [4:0] numerator_shift;
+  // Numerators shifted and clamped to 24 bits once all are banked. Each
+  // numerator has its own copy of the shift, max(length - 19, 0), taken from
+  // the lane with the exponent, so that the shifters start at a register. A
+  // numerator fits when the bits it drops above bit 23 are all sign bits.
+  logic [4:0] numerator_length;
   logic signed [23:0] numerator [3];
   logic [71:0] numerator_hold [NUMERATOR_STAGES];
 
-  assign numerator_exponent = exponent_hold[hold_stage(S, RECIPROCAL_EDGE, PRODUCT_DONE) - 1][5:0];
-  assign numerator_shift = (numerator_exponent > 6'd19) ? 5'(numerator_exponent - 6'd19) : 5'd0;
+  assign numerator_length = determinant_positive ? 5'(bit_length(50'(determinant_sum[48:19]))) : 5'd0;
 
-  always_comb begin
-    for (int index = 0; index < 3; index++) begin
-      numerator[index] = clamp24(product[index + 1] >>> numerator_shift);
+  for (genvar index = 0; index < 3; index++) begin : g_numerator
+    logic [4:0] shift_hold [hold_stage(S, RECIPROCAL_EDGE, PRODUCT_DONE)];
+    logic [4:0] shift;
+    logic signed [49:0] value;
+    logic signed [49:0] shifted;
+    logic [31:0] fits;
+    logic fit;
+
+    mar_solver_hold #(
+      .SOLVE_CYCLES (S),
+      .LOAD         (RECIPROCAL_EDGE % S),
+      .WIDTH        (5),
+      .STAGES       (hold_stage(S, RECIPROCAL_EDGE, PRODUCT_DONE))
+    ) u_shift_hold (
+      .clk         (clk),
+      .run         (run),
+      .scan_enable (scan_enable),
+      .phase       (phase),
+      .d           (numerator_length),
+      .q           (shift_hold)
+    );
+
+    assign shift = shift_hold[hold_stage(S, RECIPROCAL_EDGE, PRODUCT_DONE) - 1];
+    assign value = product[index + 1];
+    assign shifted = value >>> shift;
+
+    for (genvar drop = 0; drop < 32; drop++) begin : g_fits
+      if (drop < 27) begin : g_drop
+        assign fits[drop] = (&value[49:23+drop]) | ~(|value[49:23+drop]);
+      end else begin : g_none
+        assign fits[drop] = 1'b1;
+      end
     end
+
+    assign fit = fits[shift];
+    assign numerator[index] = fit ? shifted[23:0] : (value[49] ? 24'h800000 : 24'h7fffff);
   end
 
   mar_solver_hold #(
@@ -640,7 +680,7 @@ module mar_solver
 
   mar_solver_hold #(
     .SOLVE_CYCLES (S),
-    .LOAD         ((COEFFICIENT_EDGE + 3) % S),
+    .LOAD         (SCALE_EDGE % S),
     .WIDTH        (6),
     .STAGES       (1)
   ) u_scale_hold (
@@ -648,7 +688,7 @@ module mar_solver
     .run         (run),
     .scan_enable (scan_enable),
     .phase       (phase),
-    .d           (exponent_hold[hold_stage(S, RECIPROCAL_EDGE, COEFFICIENT_EDGE + 3) - 1][5:0]),
+    .d           (exponent_hold[EXPONENT_STAGES-1][5:0]),
     .q           (scale_hold)
   );
 
@@ -773,9 +813,10 @@ module mar_solver
   logic [15:0] offset_hold [1];
 
   mar_mul #(
-    .WIDTH_A (30),
-    .WIDTH_B (13),
-    .PARTS   (2)
+    .WIDTH_A     (30),
+    .WIDTH_B     (13),
+    .PARTS       (2),
+    .INPUT_STAGE (LATENCY == 3)
   ) u_offset_scale (
     .clk     (clk_run),
     .a       (offset_sum[0]),

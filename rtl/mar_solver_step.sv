@@ -1,9 +1,10 @@
 // One arithmetic step of the solver: OUTPUTS sums of TERMS signed products.
 // The operand bank in front of the step loads at an edge of phase LOAD and
 // holds for the slot. Each multiplier takes one product a cycle through an
-// operand mux driven by its own registered one-hot phase; the lanes add their
-// products (and the bias or the accumulator) and the result bank takes each
-// output in the cycle after its lane has finished it.
+// operand mux driven by its own registered one-hot phase and registers the
+// chosen operands before it multiplies. The lanes add their products (and the
+// bias or the accumulator) and the result bank takes each output in the cycle
+// after its lane has finished it.
 module mar_solver_step
   import mar_pkg::*;
 #(
@@ -40,6 +41,7 @@ module mar_solver_step
   localparam int LANES = step_lanes(S, OUTPUTS, TERMS);
   localparam int SPAN = step_span(S, OUTPUTS, TERMS);
   localparam int WIDTH_PRODUCT = WIDTH_A + WIDTH_B;
+  localparam int LATENCY = SOLVER_MUL_LATENCY;
 
   logic signed [WIDTH_SUM-1:0] term [MULTIPLIERS];
   logic [MULTIPLIERS-1:0] negate;
@@ -52,8 +54,8 @@ module mar_solver_step
       lane_phase <= '0;
     end else begin
       for (int cycle = 0; cycle < S; cycle++) begin
-        sum_phase[cycle] <= phase[(LOAD + 2 + cycle) % S];
-        lane_phase[cycle] <= phase[(LOAD + 3 + cycle) % S];
+        sum_phase[cycle] <= phase[(LOAD + LATENCY + cycle) % S];
+        lane_phase[cycle] <= phase[(LOAD + LATENCY + 1 + cycle) % S];
       end
     end
   end
@@ -102,9 +104,10 @@ module mar_solver_step
     end
 
     mar_mul #(
-      .WIDTH_A (WIDTH_A),
-      .WIDTH_B (WIDTH_B),
-      .PARTS   (PARTS)
+      .WIDTH_A     (WIDTH_A),
+      .WIDTH_B     (WIDTH_B),
+      .PARTS       (PARTS),
+      .INPUT_STAGE (LATENCY == 3)
     ) u_mul (
       .clk     (clk_run),
       .a       (a),
@@ -128,7 +131,7 @@ module mar_solver_step
         logic [S-1:0] select;
         logic signed [WIDTH_SUM-1:0] choice [S];
         logic signed [WIDTH_SUM-1:0] bias_chosen;
-        logic signed [WIDTH_SUM-1:0] bias_stage;
+        logic signed [WIDTH_SUM-1:0] bias_stage [LATENCY];
 
         always_ff @(posedge clk_run) begin
           if (rst) begin
@@ -157,10 +160,15 @@ module mar_solver_step
           end
         end
 
+        // Bias delayed to meet the products
         always_ff @(posedge clk_run) begin
-          bias_stage <= bias_chosen;
-          bias_delayed <= bias_stage;
+          bias_stage[0] <= bias_chosen;
+          for (int stage = 1; stage < LATENCY; stage++) begin
+            bias_stage[stage] <= bias_stage[stage-1];
+          end
         end
+
+        assign bias_delayed = bias_stage[LATENCY-1];
       end else begin : g_plain
         assign bias_delayed = '0;
       end
