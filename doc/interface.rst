@@ -94,7 +94,7 @@ Registers
 =======  =================  ======  ==========  =====================================================================
 address  name               access  reset       fields
 =======  =================  ======  ==========  =====================================================================
-0x00     ``ID``             RO      0x4D410104  [31:16] block code 0x4D41, [15:8] version 0x01, [3:0] ``SOLVE_CYCLES``
+0x00     ``ID``             RO      0x4D410108  [31:16] block code 0x4D41, [15:8] version 0x01, [3:0] ``SOLVE_CYCLES``
 0x04     ``FRAME_WIDTH``    RW      1024        [10:0] pixels a line, 8 to 1024; writes outside are clamped
 0x05     ``FRAME_HEIGHT``   RW      768         [10:0] lines a frame, 8 to 2047; writes outside are clamped
 0x06     ``THRESHOLD``      RW      128         [7:0] T = mask >= ``THRESHOLD``

@@ -167,8 +167,12 @@ replicates the bottom border. A drain follows, of as many empty slots as the
 pipeline is deep, so that the last alpha leaves before the next frame's first
 slot. The next frame's first slot never starts while a pixel of the previous
 frame is in the pipeline, and the received configuration set is applied in
-that first slot. A 1024 x 768 frame takes about (768 + 3) x (1024 + 3) x 4 =
-3.17 M cycles at S = 4.
+that first slot. A 1024 x 768 frame takes (768 + 3) x (1024 + 3) x S cycles plus the
+drain, 6.33 M cycles (6.0 ms) at the block's S = 8 and 3.17 M at S = 4.
+
+S is set to the value whose synthesized cell count comes nearest the planned
+48,000 cells, 8 for the present RTL (48,151 cells, against 49,063 at S = 6 and
+52,227 at S = 5); the record of runs gives the counts.
 
 Rows and columns
 ----------------

@@ -3,7 +3,7 @@
 // output low so that no neighbour sees a transfer while the scan chains are in use; the
 // units fold it into their port registers.
 module mar_top #(
-  parameter int SOLVE_CYCLES = 4
+  parameter int SOLVE_CYCLES = 8
 ) (
   input  logic         clk_isp,
   input  logic         isp_rst_n,
