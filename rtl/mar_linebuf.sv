@@ -258,20 +258,29 @@ module mar_linebuf #(
   end
 
   // frame and line state
+  // The counters and sizes are reset although the frame state already masks them, so that
+  // a four-state netlist simulation leaves s_axis_tready defined after reset.
   always_ff @(posedge clk) begin
-    if (start_frame) begin
-      width_q     <= set_width;
-      height_q    <= set_height;
-      threshold_q <= set_threshold;
-      epsilon_q   <= set_epsilon;
-      x           <= 11'd0;
-      c           <= 12'd0;
-      rot         <= 2'd0;
-      lane        <= 2'd0;
-      line_flush  <= 1'b0;
-      flush_rest  <= 1'b0;
-      repl_line   <= first_last;
-      pixel_q     <= pending_sof ? pending_q : s_tdata;
+    if (rst) begin
+      width_q    <= 11'd0;
+      height_q   <= 11'd0;
+      x          <= 11'd0;
+      c          <= 12'd0;
+      rot        <= 2'd0;
+      lane       <= 2'd0;
+      line_flush <= 1'b0;
+      flush_rest <= 1'b0;
+      repl_line  <= 1'b0;
+    end else if (start_frame) begin
+      width_q    <= set_width;
+      height_q   <= set_height;
+      x          <= 11'd0;
+      c          <= 12'd0;
+      rot        <= 2'd0;
+      lane       <= 2'd0;
+      line_flush <= 1'b0;
+      flush_rest <= 1'b0;
+      repl_line  <= first_last;
     end else if (start_slot && in_frame) begin
       x         <= next_x;
       c         <= next_c;
@@ -284,9 +293,16 @@ module mar_linebuf #(
       if (early) begin
         flush_rest <= 1'b1;
       end
-      if (take) begin
-        pixel_q <= s_tdata;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_frame) begin
+      threshold_q <= set_threshold;
+      epsilon_q   <= set_epsilon;
+      pixel_q     <= pending_sof ? pending_q : s_tdata;
+    end else if (start_slot && in_frame && take) begin
+      pixel_q <= s_tdata;
     end
     if (early) begin
       pending_q    <= s_tdata;

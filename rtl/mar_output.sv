@@ -451,7 +451,7 @@ module mar_output #(
                        push_fill ? 8'd0 : blended};
     end
     if (pop) begin
-      {m_tuser, m_tlast, m_tdata} <= fifo[rd_ptr];
+      m_tdata <= fifo[rd_ptr][7:0];
     end
     if (run && phase[0] && frame_first) begin
       px <= 11'd0;
@@ -463,6 +463,17 @@ module mar_output #(
       end else begin
         px <= px + 11'd1;
       end
+    end
+  end
+
+  // TUSER and TLAST are reset so that they are never unknown at the port.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_tuser <= 1'b0;
+      m_tlast <= 1'b0;
+    end else if (pop) begin
+      m_tuser <= fifo[rd_ptr][9];
+      m_tlast <= fifo[rd_ptr][8];
     end
   end
 
