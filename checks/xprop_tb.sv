@@ -120,9 +120,14 @@ module xprop_tb;
   endtask
 
   initial begin
+    // At power-up both resets are held together for the longer minimum length, as the
+    // interface requires, because each domain samples the other's handshake levels.
     fork
       begin
-        isp_reset();
+        isp_rst_n = 1'b0;
+        repeat (8) @(posedge clk_cfg);
+        @(posedge clk_isp);
+        #0.2 isp_rst_n = 1'b1;
         isp_watch = 1'b1;
       end
       begin

@@ -5,7 +5,7 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 readers who had no part in it. They worked concrete cases through it and
 reported only faults they could show. A second reading of the plan added
-cases R1 to R6. Every row below is fixed in the specification or the
+cases R1 to R6, and the four-state netlist simulation found R7. Every row below is fixed in the specification or the
 interface document; the last column names the test or run that covers it.
 
 ==== ========================================================================= ======== ============================================================== ==============================================
@@ -48,4 +48,7 @@ R5   A rising-edge ``tdo`` fed from shift bit 0 makes TDO one TCK late.       se
                                                                                                                                                        falling-edge flop
 R6   BIST started during a frame drops TVALID or truncates the output frame.  serious  FIFO and TVALID kept through BIST; the interrupted output     bench run ``bist_frame``
                                                                                         frame is completed with alpha 0
+R7   At power-up ``clk_isp`` can leave reset while the ``clk_cfg`` request    serious  At power-up both resets are held together for 8 ``clk_cfg``   own four-state netlist check ``xprop``
+     level is still unreset; a request that powers up high hands the                    cycles (interface, *Resets*); alone later, each domain sees
+     datapath a garbage set, and no commit follows because it asks for none.           the other's defined levels
 ==== ========================================================================= ======== ============================================================== ==============================================

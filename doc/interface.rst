@@ -129,7 +129,11 @@ reset         minimum length           what it does
                                        finished keeps its results. The datapath is undisturbed.
 ============  =======================  =========================================================================
 
-All three may be asserted together or in any order. After ``isp_rst_n`` or
+At power-up ``isp_rst_n`` and ``cfg_rst_n`` must be asserted together and held
+for at least 8 ``clk_cfg`` cycles, because each domain samples the other's
+handshake levels as soon as it leaves reset, and those are defined only once
+the other domain's reset has taken effect. After that, each reset may be
+asserted alone, together with the others or in any order. After ``isp_rst_n`` or
 ``cfg_rst_n`` ends, the port of that domain accepts a transfer from the next
 cycle on (``cfg_req`` is served from the first cycle; a pixel as soon as the
 set has arrived).
