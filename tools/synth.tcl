@@ -41,7 +41,8 @@ if {[llength $gates]} { set_dont_touch $gates }
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium
+# The stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $out/stages
 report_results
 report_cell_usage -flat > $out/cells.rpt
 report_design_area > $out/area.rpt
