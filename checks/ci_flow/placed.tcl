@@ -1,5 +1,4 @@
-# Placed mar_top in one mode (CHECK_MODE): constraints that match nothing, unconstrained
-# endpoints, macro legality and supply pins. Ends with "ci flow <mode>: PASS" or an error.
+# Placed mar_top against its constraints, macros and supplies, in the mode CHECK_MODE
 source flow/setup.tcl
 
 set mode $::env(CHECK_MODE)
@@ -24,7 +23,8 @@ foreach command {get_cells get_pins get_nets get_ports get_clocks get_lib_cells}
 }
 
 # constraints
-with_output_to_variable sdc_output { read_sdc [format $mode_sdc $mode] }
+set sdc_file constraints/mar_$mode.sdc
+with_output_to_variable sdc_output { read_sdc $sdc_file }
 foreach line [split $sdc_output \n] {
     if {[regexp {WARNING|Warning|not found} $line]} { fail "SDC of $mode: $line" }
 }
