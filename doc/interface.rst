@@ -160,7 +160,9 @@ BYPASS       1111   1       captures 0
 ===========  =====  ======  ===================================================================================
 
 Other codes select BYPASS. ``done`` is bit 0 of BIST_STATUS, fail bit k is bit
-1 + k, and macro k's first failing address takes bits 9 + 8k to 16 + 8k.
+1 + k, and macro k's first failing address takes bits 9 + 8k to 16 + 8k. The
+address of a macro that passed reads 0, and the whole register reads 0 while
+``done`` is low.
 Macro numbers are 0 ``u_band_hist``, 1..3 ``u_guide0..2``, 4..7 ``u_coef0..3``.
 
 Memory BIST
