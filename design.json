@@ -73,8 +73,8 @@
    "+test=resets +seed=5",
    "+test=framing",
    "+test=bist",
-   "+test=bist_fail +mar_fault_macro=u_coef2 +mar_fault_addr=77",
-   "+test=bist_fail +mar_fault_macro=u_band_hist +mar_fault_addr=200",
+   "+test=bist_fail +mar_fault_macro=u_ +mar_fault_addr=77",
+   "+test=bist_fail +mar_fault_macro=u_ +mar_fault_addr=178",
    "+test=bist_frame +seed=3",
    "+test=tap",
    "+test=stats +seed=4",

@@ -16,7 +16,7 @@ DR1  A word read once is used for four slots, but the macro drives X on       se
      reloads X.
 DR2  The kit models OR each write into the old word, so March C- fails from   serious  Own plain-write macro model for every simulation              BIST run through the TAP, random and all-ones
      an X or all-ones start and line buffers store OR-ed pixels.                                                                                       starts
-DR3  A configuration that crosses one write at a time by toggles loses or     serious  Whole set sent by ``COMMIT`` in one four-phase handshake,    bench runs ``resets`` and ``resize``
+DR3  A configuration that crosses one write at a time by toggles loses or     serious  Whole set sent by ``COMMIT`` in one four-phase handshake,    bench runs ``resets`` and ``frames``
      mixes sets around resets and frame starts.                                         applied at the next frame start; re-requested after a
                                                                                         ``clk_isp`` reset
 DR4  A BIST start by toggle is restarted by a later ``trst_n`` or reset, and  serious  Level run bit, synchronized, started on its rising edge;      bench run ``bist``: ``trst_n`` and
@@ -40,7 +40,7 @@ R1   The EPSILON minimum derived from a flat window sets no bound: a nearly   se
      a = 181 at eps 0.1, and a saturates.                                               grey in Q13.2
 R2   Capture pulses both scan clocks together, so paths between the domains   serious  Only one of ``clk_isp`` and ``clk_cfg`` is pulsed in each      capture constraints; test protocol
      race with tester skew.                                                             capture cycle
-R3   A new set applied at a start of frame reaches pixels of the old frame    serious  The next frame's first slot waits until the pipeline has       bench run ``resize`` with back-to-back frames
+R3   A new set applied at a start of frame reaches pixels of the old frame    serious  The next frame's first slot waits until the pipeline has       bench run ``frames`` with back-to-back frames
      still in the pipeline.                                                             drained
 R4   After a ``clk_isp`` reset the datapath receives uncommitted register      serious  A committed copy of the set, loaded only by ``COMMIT``, is     bench run ``resets``
      writes.                                                                            what every crossing sends

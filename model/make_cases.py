@@ -287,6 +287,48 @@ def flat_scene(height, width, seed):
     return compose(guide, mask)
 
 
+# 5x5 blocks whose centre alpha moves by one when bit 0 of a reciprocal seed is
+# inverted; found by search with the solver model at EPSILON 16
+SEED_BLOCKS = [
+    [[[110, 241, 0, 0], [116, 240, 0, 172], [113, 240, 1, 128], [117, 240, 3, 255], [114, 239, 0, 104]],
+     [[114, 240, 0, 53], [114, 243, 1, 110], [117, 241, 1, 198], [120, 240, 5, 255], [112, 241, 0, 0]],
+     [[112, 241, 0, 0], [111, 239, 0, 0], [113, 239, 0, 29], [108, 243, 0, 0], [121, 237, 7, 255]],
+     [[107, 242, 0, 0], [117, 238, 4, 255], [116, 243, 0, 119], [114, 239, 0, 43], [107, 241, 0, 0]],
+     [[109, 241, 0, 0], [114, 240, 0, 185], [112, 241, 0, 69], [115, 239, 0, 189], [115, 242, 0, 143]]],
+    [[[189, 253, 167, 255], [189, 248, 167, 0], [190, 247, 167, 0], [190, 249, 167, 0], [189, 251, 168, 88]],
+     [[191, 248, 168, 0], [189, 254, 167, 255], [189, 254, 167, 255], [188, 253, 169, 213], [190, 254, 169, 200]],
+     [[189, 251, 167, 107], [190, 255, 169, 255], [189, 252, 167, 203], [189, 255, 169, 255], [188, 252, 168, 195]],
+     [[189, 251, 168, 50], [189, 250, 168, 27], [190, 253, 168, 255], [189, 248, 168, 0], [189, 255, 168, 255]],
+     [[188, 254, 169, 255], [190, 255, 169, 255], [191, 255, 167, 255], [189, 248, 167, 0], [190, 252, 167, 120]]],
+    [[[219, 209, 135, 151], [219, 205, 135, 255], [222, 217, 142, 0], [220, 212, 137, 112], [218, 207, 136, 255]],
+     [[222, 207, 136, 195], [219, 208, 136, 255], [223, 215, 141, 0], [223, 212, 138, 0], [220, 210, 137, 83]],
+     [[222, 210, 139, 93], [221, 204, 133, 255], [222, 210, 138, 48], [218, 210, 135, 126], [223, 215, 141, 0]],
+     [[220, 210, 137, 134], [217, 206, 134, 255], [222, 212, 141, 0], [222, 215, 140, 1], [222, 205, 131, 255]],
+     [[218, 207, 135, 255], [219, 209, 135, 199], [222, 216, 140, 0], [220, 214, 137, 0], [224, 215, 141, 0]]],
+]
+
+
+def extremes_scene(height, width, seed):
+    """Steep fits at the left edge next to a white right edge, and the seed blocks in between."""
+    rng = np.random.RandomState(seed)
+    yy, xx = grid(height, width)
+    guide = np.stack([90.0 + 2.0 * xx, 120.0 + 3.0 * yy, 160.0 - 1.5 * xx], axis=-1)
+    guide += noise(rng, guide.shape, 3)
+    mask = np.where((xx + 2.0 * yy) % 11.0 < 5.0, 230.0, 20.0)
+    # left edge: a dark checkerboard that the mask follows, so a is large in every channel
+    value, edge_mask = checkerboard(height, 5, 0.0, 8.0, True)
+    guide[:, 0:5] = value[..., None]
+    mask[:, 0:5] = edge_mask
+    # right edge: white
+    guide[:, -3:] = 255.0
+    mask[:, -3:] = 255.0
+    frame = compose(guide, mask)
+    for index, block in enumerate(SEED_BLOCKS):
+        x = 10 + 5 * index
+        frame[0:5, x:x + 5] = np.array(block, dtype=np.uint8)
+    return frame
+
+
 def random_scene(height, width, seed):
     rng = np.random.RandomState(seed)
     return rng.randint(0, 256, size=(height, width, 4)).astype(np.uint8)
@@ -345,6 +387,7 @@ def build_cases():
     single("resize_0", 24, 12, 128, 64, blob_scene, 71, True)
     single("resize_1", 40, 9, 90, 200, person_scene, 81, True)
     single("flat", 16, 12, 128, 16, flat_scene, 91, False)
+    single("extremes", 40, 10, 128, 16, extremes_scene, 101, False)
     return cases
 
 

@@ -17,8 +17,8 @@ files = [f for f in ["rtl/mar_pkg.sv"] if os.path.exists(f)]
 files += sorted(os.path.join("rtl", f) for f in os.listdir("rtl") if f.endswith(".sv") and "rtl/" + f not in files) if os.path.isdir("rtl") else []
 bench = ["tb/mar_tb.sv"]
 runs = ["+test=workload", "+test=random +seed=11", "+test=regs", "+test=resets +seed=5",
-        "+test=framing", "+test=bist", "+test=bist_fail +mar_fault_macro=u_coef2 +mar_fault_addr=77",
-        "+test=bist_fail +mar_fault_macro=u_band_hist +mar_fault_addr=200", "+test=bist_frame +seed=3",
+        "+test=framing", "+test=bist", "+test=bist_fail +mar_fault_macro=u_ +mar_fault_addr=77",
+        "+test=bist_fail +mar_fault_macro=u_ +mar_fault_addr=178", "+test=bist_frame +seed=3",
         "+test=tap", "+test=stats +seed=4", "+test=frames +seed=6"]
 period = 0.943
 if os.path.exists("design.json"):
