@@ -1,5 +1,5 @@
 # Scallop-MAR, level mar: what follows the implementation
-include = "signoff/mar.limits.toml"
+include = ["signoff/mar.limits.toml", "signoff/mar.power.toml"]
 design = "design.json"
 patience = 3
 
