@@ -9,8 +9,9 @@ FLOW_THREADS ?= 8
 synthesize = SYNTH_RTL="$(1)" SYNTH_TOP=mar_top SYNTH_SDC=$(2) SYNTH_OUT=$(3) \
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMS="$(4)" gatesyn tools/synth.tcl
 
-# layout step: $(call layout,script)
-layout = FLOW_THREADS=$(FLOW_THREADS) laypnr -exit $(1)
+# layout step: $(call layout,script); the scripts source LAYOUT_HOOKS for the tool's own settings
+LAYOUT_FILES := tools/layout_hooks.tcl
+layout = env FLOW_THREADS=$(FLOW_THREADS) LAYOUT_HOOKS=$(LAYOUT_FILES) laypnr -exit $(1)
 
 # simulation: $(call simulate,file list,testbench top,seed)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)

@@ -1,0 +1,19 @@
+# laypnr settings that OpenROAD's commands can't express; the layout scripts call them by point
+
+# Inputs of a gate are timed one by one, as the sign-off timer does. laypnr's default times
+# inputs that carry one signal as switching together, which read the same mbist path 48 ps
+# later than its tap twin and failed setup that sign-off met.
+proc layout_hook_session {} {
+    set_joint_inputs 0
+}
+
+# Port buffers stay through the later repairs.
+proc layout_hook_design {} {
+    set_opt_config -keep_port_buffers 1
+}
+
+# The tree builder spends skew on timing unless it is bounded, and aims the sink slew lower
+# than the Liberty limit.
+proc layout_hook_cts_options {} {
+    return [list -max_skew $::cts_max_skew -max_slew $::cts_max_slew]
+}
