@@ -1,14 +1,19 @@
-# Scallop-MAR build: synthesis and layout through placement
+# Scallop-MAR build: synthesis, layout, GDS and sign-off
 #
 # Each stage runs again only when the content of its inputs changes: a stage's stamp
 # holds the sha256 of its inputs and settings, and is rewritten only when that differs.
 
 FLOW := build/flow
-SOLVE_CYCLES ?= 4
+SHELL := /bin/bash
+SOLVE_CYCLES ?= 8
 SDC_FILES := constraints/mar_common.tcl $(wildcard constraints/mar_*.sdc)
-FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/scenes.tcl
 
 include tools/tools.mk
+FLOW_SCRIPTS += $(LAYOUT_FILES)
+# wall time and peak memory of each layout step, at the end of its log
+STAGE_TIME := /usr/bin/time -f "stage: %e s, peak %M KB"
+include tools/equivalence.mk
 
 # The real RTL once it exists, else the stand-in top, sized as the planned 48,000 cells.
 ifneq ($(wildcard rtl/mar_top.sv),)
@@ -20,8 +25,8 @@ LEAST_CELL_AREA ?= 6570
 endif
 export LEAST_CELL_AREA
 
-.PHONY: all synth floorplan place picture check early clean versions FORCE
-all: place picture check
+.PHONY: all synth floorplan place picture check early cts route gds final picture-routed signoff clean versions FORCE
+all: final check
 
 define stamp
 	@mkdir -p $(dir $@)
@@ -49,18 +54,18 @@ $(FLOW)/stamps/floorplan: $(FLOW)/synth/synth.v FORCE
 
 $(FLOW)/floorplan.def: $(FLOW)/stamps/floorplan
 	@mkdir -p $(FLOW)/logs
-	$(call layout,flow/floorplan.tcl) > $(FLOW)/logs/floorplan.log 2>&1 || { tail -30 $(FLOW)/logs/floorplan.log; exit 1; }
-	@grep -E "^(floorplan|scan swap):" $(FLOW)/logs/floorplan.log
+	$(STAGE_TIME) $(call layout,flow/floorplan.tcl) > $(FLOW)/logs/floorplan.log 2>&1 || { tail -30 $(FLOW)/logs/floorplan.log; exit 1; }
+	@grep -E "^(floorplan|scan swap|stage):" $(FLOW)/logs/floorplan.log
 
 floorplan: $(FLOW)/floorplan.def
 
 # placement
 $(FLOW)/stamps/place: $(FLOW)/floorplan.def FORCE
-	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/place.tcl,FLOW_THREADS=$(FLOW_THREADS))
+	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl,FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW)/placed.def: $(FLOW)/stamps/place
-	$(call layout,flow/place.tcl) > $(FLOW)/logs/place.log 2>&1 || { tail -30 $(FLOW)/logs/place.log; exit 1; }
-	@grep -E "^place:" $(FLOW)/logs/place.log
+	$(STAGE_TIME) $(call layout,flow/place.tcl) > $(FLOW)/logs/place.log 2>&1 || { tail -30 $(FLOW)/logs/place.log; exit 1; }
+	@grep -E "^(place|stage):" $(FLOW)/logs/place.log
 
 place: $(FLOW)/placed.def
 
@@ -76,6 +81,76 @@ $(FLOW)/placed.png: $(FLOW)/stamps/picture
 
 picture: $(FLOW)/placed.png
 
+# clock tree, with setup and hold repair in every mode at SS and FF
+$(FLOW)/stamps/cts: $(FLOW)/placed.def FORCE
+	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/report.tcl flow/slack.tcl flow/cts.tcl,FLOW_THREADS=$(FLOW_THREADS))
+
+$(FLOW)/cts.def: $(FLOW)/stamps/cts
+	$(STAGE_TIME) $(call layout,flow/cts.tcl) > $(FLOW)/logs/cts.log 2>&1 || { tail -30 $(FLOW)/logs/cts.log; exit 1; }
+	@grep -E "^(cts|stage):" $(FLOW)/logs/cts.log
+	@$(call slack_by_mode,cts)
+
+cts: $(FLOW)/cts.def
+
+# routing, fill and the final database, netlists and parasitics
+$(FLOW)/stamps/route: $(FLOW)/cts.def FORCE
+	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/report.tcl flow/slack.tcl flow/route.tcl,FLOW_THREADS=$(FLOW_THREADS))
+
+$(FLOW)/final.def: $(FLOW)/stamps/route
+	$(STAGE_TIME) $(call layout,flow/route.tcl) > $(FLOW)/logs/route.log 2>&1 || { tail -30 $(FLOW)/logs/route.log; exit 1; }
+	@grep -E "^(grt|route|stage):" $(FLOW)/logs/route.log
+	@$(call slack_by_mode,final)
+
+route: $(FLOW)/final.def
+
+# slack of each mode at SS and FF on a saved stage: $(call slack_by_mode,stage)
+slack_by_mode = for mode in $(MODES); do \
+	SLACK_STAGE=$(1) SLACK_MODE=$$mode SLACK_MODES="$(MODES)" $(call layout,flow/slack.tcl) \
+		> $(FLOW)/logs/slack_$(1)_$$mode.log 2>&1 || { tail -30 $(FLOW)/logs/slack_$(1)_$$mode.log; exit 1; }; \
+	grep -E "^$(1) " $(FLOW)/logs/slack_$(1)_$$mode.log; done
+MODES := func mbist tap shift capture
+
+# GDS: the kit's cells merged into the routed DEF; the SRAM macros have no layout and stay black boxes
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BLACK_BOXES := fakeram_256x128 fakeram7_256x32
+
+$(FLOW)/stamps/gds: $(FLOW)/final.def FORCE
+	$(call stamp,$< flow/gds.py $(GDS_LEFS) $(GDS_CELLS),BLACK_BOXES=$(BLACK_BOXES))
+
+$(FLOW)/final.gds: $(FLOW)/stamps/gds
+	rm -f $@
+	klayout -zz -r flow/gds.py -rd platform_lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(FLOW)/final.def \
+		-rd gds_file=$@ -rd top=mar_top -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+		-rd black_boxes="$(BLACK_BOXES)" -rd lyt_file=$(FLOW)/mar.lyt > $(FLOW)/logs/gds.log 2>&1 \
+		|| { tail -20 $(FLOW)/logs/gds.log; exit 1; }
+	@grep -E "^gds:" $(FLOW)/logs/gds.log
+	@test -s $@
+
+gds: $(FLOW)/final.gds
+
+# picture of the routed layout
+$(FLOW)/stamps/picture-routed: $(FLOW)/final.def FORCE
+	$(call stamp,$< flow/picture.tcl,)
+
+$(FLOW)/routed.png: $(FLOW)/stamps/picture-routed
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=routed openroad -no_init -no_splash -exit flow/picture.tcl \
+		> $(FLOW)/logs/picture_routed.log 2>&1 || { tail -20 $(FLOW)/logs/picture_routed.log; exit 1; }
+	@test -s $@
+
+picture-routed: $(FLOW)/routed.png
+
+final: $(FLOW)/final.gds $(FLOW)/routed.png
+
+# Sign-off of the whole block from its sources. The stamps rebuild every stage that a
+# checkout lacks or that changed; OWN_CHECKS lists the project's own check targets,
+# which run after the sign-off command.
+OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-ir check-power-sources
+signoff: final
+	signoff run signoff/mar.toml --out build/signoff/mar; status=$$?; $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
+
 # floorplan and scan targets
 check: $(FLOW)/placed.def
 	python3 flow/check_floorplan.py --def $(FLOW)/placed.def --netlist $(FLOW)/synth/synth.v --settings flow/settings.tcl
@@ -88,4 +163,50 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(FLOW)/synth $(FLOW)/stamps $(FLOW)/logs $(FLOW)/place $(FLOW)/floorplan.* $(FLOW)/placed.* build/signoff-early
+	rm -rf $(FLOW)/synth $(FLOW)/stamps $(FLOW)/logs $(FLOW)/place $(FLOW)/floorplan.* $(FLOW)/placed.* build/signoff-early \
+		$(FLOW)/cts $(FLOW)/cts.* $(FLOW)/route $(FLOW)/grt.* $(FLOW)/route.* $(FLOW)/final.* $(FLOW)/final_pg.v \
+		$(FLOW)/mar.lyt $(FLOW)/routed.png build/signoff/mar
+
+# scan chains: balance, and a shift simulation of the stitched netlist
+SCAN := build/scan
+scan-check: $(FLOW)/final.def
+	python3 checks/chain_balance.py $(FLOW)/scan_chains.txt
+	python3 checks/scan_shift/run.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt \
+		--work $(SCAN)/sim --simulate '$(call simulate,$(SCAN)/sim/files.f,scan_tb,1)'
+.PHONY: scan-check
+
+# the project's own checks on the final layout and netlist
+.PHONY: check-floorplan check-bist check-xprop check-slvt check-clocks check-ir check-power-sources
+check-floorplan: check
+
+check-bist: $(FLOW)/final.def
+	checks/bist_netlist $(FLOW)/final.v
+
+check-xprop: $(FLOW)/final.def
+	checks/xprop rtl
+	checks/xprop $(FLOW)/final.v
+
+check-slvt: $(FLOW)/final.def
+	python3 checks/slvt_share.py $(FLOW)/final.def
+
+# insertion delay, skew and slew of every clock tree pin, each mode at each corner
+check-clocks: $(FLOW)/final.def
+	@mkdir -p build/checks
+	@status=0; for mode in $(MODES); do for corner in SS TT FF; do \
+	  CLOCK_DESIGN=$(FLOW)/final.def CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SPEF=$(FLOW)/final.spef \
+	  timeout 1800 openroad -no_init -exit checks/clock_report.tcl > build/checks/clock_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep '^clock_report' build/checks/clock_$${mode}_$${corner}.log | grep -v ' over '; done; done; exit $$status
+
+# static drop at placement with the bump feed points, the project's own estimate
+check-ir: $(FLOW)/placed.def
+	@mkdir -p build/checks
+	python3 checks/power_sources.py $< --toml build/checks/power_sources.toml --list build/checks/power_sources.txt
+	IR_DEF=$< IR_SOURCES=build/checks/power_sources.txt timeout 1800 openroad -no_init -exit checks/ir_floorplan.tcl \
+		> build/checks/ir_floorplan.log 2>&1; status=$$?; grep '^ir_floorplan' build/checks/ir_floorplan.log; exit $$status
+
+# the committed feed points of the sign-off configuration follow the layout's bump grid
+check-power-sources: $(FLOW)/placed.def
+	@mkdir -p build/checks
+	python3 checks/power_sources.py $< --toml build/checks/mar.power.toml --list build/checks/power_sources.txt
+	@diff <(grep -v '^#' build/checks/mar.power.toml) <(grep -v '^#' signoff/mar.power.toml) > /dev/null \
+		|| { echo "signoff/mar.power.toml differs from the layout's bump grid: regenerate it"; exit 1; }

@@ -108,30 +108,83 @@ Signals route on M1 to M7; M8 and M9 are kept for the power mesh.
 Power grid
 ==========
 
-The grid is sized for about 70 mW, 45 mW of it in the macros. It is fed from bumps on
-a 50 um grid in a VDD/VSS checkerboard, which land on the M9 straps.
+The grid carries 57 mW at the typical corner, 12.1 mW in the standard cells (vectorless,
+input activity 0.2) and 44.9 mW in the macros with their planned additions, so about
+81 mA flows on each rail at 0.7 V. It is fed from bumps on a 50 um grid in a VDD/VSS
+checkerboard, centred on the die. On the 224.5 x 150.4 um die that is four columns and
+three rows from (37.27, 25.19) um, six bumps to a net. The limit is 2.4% of the supply
+(16.8 mV) on each rail, and we aim at 1.8% before routing, because signal wires and
+sign-off's extraction add to the estimate.
 
-=====  ==========  ===========  ==========  ==========================================
-layer  direction   width (um)   pitch (um)  role
-=====  ==========  ===========  ==========  ==========================================
-M1     horizontal  0.018        0.54        cell rails
-M2     horizontal  0.018        0.54        rails doubled on M2
-M5     vertical    0.12         5.4         first strap layer over the rails
-M6     horizontal  0.288        5.4         strap layer
-M7     vertical    0.544        10.8        strap layer
-M8     horizontal  1.6          25          mesh under the bumps
-M9     vertical    1.6          25          mesh, bump landing
-=====  ==========  ===========  ==========  ==========================================
+=====  ==========  ===========  ==========  ===============  ==========================
+layer  direction   width (um)   pitch (um)  signal tracks    role
+=====  ==========  ===========  ==========  ===============  ==========================
+M1     horizontal  0.018        0.54        (rails)          cell rails
+M2     horizontal  0.018        0.54        (rails)          rails doubled on M2
+M5     vertical    0.12         5.4         6%               first strap layer
+M5     vertical    0.12         1.08        31%, macros      macro grid on the M4 pins
+M6     horizontal  0.288        5.4         13%              strap layer
+M7     vertical    0.544        7.2         17%              strap layer
+M8     horizontal  2.0          6.25        none             mesh under the bumps
+M9     vertical    2.0          6.25        none             mesh, bump landing
+=====  ==========  ===========  ==========  ===============  ==========================
 
-Each pitch holds one VDD and one VSS strap, so either net has an M9 strap every 25 um and
-every bump lies within 12.5 um of one of its own. The default via arrays break the
-rules in two places: between M6 and M7 the V6 cuts stand 34 nm apart where 45 are needed,
-and between M8 and M9 the V8 arrays break the wire rules. Both connections therefore get
-an explicit cut pitch (0.078 um and 0.114 um).
+Each pitch holds one VDD and one VSS strap. The signal share counts a strap as its width
+plus one track pitch, for both nets. Over the macros M5 loses another 31% to the macro
+grid, where few signals cross.
 
-The macros block M1 to M4 only. The core's M5 to M9 straps run on over them, and a macro
-grid adds M5 straps at 2.16 um pitch across each macro, joined to the macro's M4 supply
-pins below and to the core's M6 above.
+M8 and M9 are as resistive as M7 (sign-off takes 0.4 ohm a square for both), so the top
+of the grid is built as a dense mesh rather than a few wide straps. Its pitch is an
+eighth of the bump pitch, 6.25 um, and every net's straps lie a quarter pitch (1.5625
+um) to either side of each bump row and column. A bump is modelled as a 16 um square
+pad, about a third of the bump pitch, a usual opening for micro-bumps at that pitch. Its
+own net's M9 straps lie at -7.81, -1.56 and +4.69 um from its centre, so every pad lands
+on three M9 straps, and three M8 straps of the net cross it. The IR estimate and
+sign-off feed each pad at those nine crossings. The straps are 2.0 um wide, which is
+M8's maximum width, and the 1.125 um gap between them clears the 1.0 um spacing of wide
+wires. Note that the old mesh (1.6 um at 25 um) left some 16 um pads with no strap of
+their net at all.
+
+The macros take 79% of the power, and their current goes down through M7, M6 and the
+macro grid's M5 to their M4 pins. The M7 pitch of 7.2 um keeps the M6 straps over a macro
+short, and the macro grid's M5 pitch of 1.08 um lets the small corner macro
+(``u_band_hist``) draw its current from more M4 pins. Both came out of the runs below.
+
+The default via arrays break the rules in two places: between M6 and M7 the V6 cuts stand
+34 nm apart where 45 are needed, and between M8 and M9 the V8 arrays break the wire
+rules. Both connections therefore get an explicit cut pitch (0.078 um and 0.114 um).
+
+The macros block M1 to M4 only. The core's M5 to M9 straps run on over them, and the macro
+grid's M5 straps are joined to the macro's M4 supply pins below and to the core's M6 above.
+
+Feed points are written by ``checks/power_sources.py`` from the placed DEF, and
+``signoff/mar.power.toml`` holds them for sign-off. The bump grid follows the die, so both
+must be generated again whenever the outline changes.
+
+The table gives the worst drop of ``checks/ir_floorplan.tcl`` at 57.0 mW on the placed
+real RTL (core 222.372 x 148.230 um, floorplan and placement with 4 threads). The grid
+variants were rebuilt on one placement, and the last row is a whole run of floorplan,
+grid and placement with the final ``flow/pdn.tcl``. Static drop scales with current, so
+1.25 times the power adds a quarter (1.73% on VSS for the last row). On the old mesh the
+pad model fails, because the VSS pad at (87.27, 25.19) um covers no VSS strap.
+
+==========================================================  ============  ======  ======
+grid                                                        feed          VDD     VSS
+==========================================================  ============  ======  ======
+old: mesh 1.6 um at 25 um, M7 at 10.8 um, macro M5 2.16 um  bump centre   5.44%   5.45%
+old                                                         16 um pads    fails   fails
+mesh 1.6 um at 6.25 um                                      16 um pads    1.51%   2.03%
+mesh 1.6 um at 6.25 um, M7 at 7.2 um                        16 um pads    1.33%   1.73%
+mesh 2.0 um at 6.25 um                                      16 um pads    1.35%   1.80%
+mesh 2.0 um at 6.25 um, M7 at 7.2 um                        16 um pads    1.23%   1.55%
+final: as above, macro M5 at 1.08 um                        16 um pads    1.20%   1.38%
+==========================================================  ============  ======  ======
+
+The worst VSS drop (9.66 mV) is on the pins of ``u_band_hist`` in the north-west corner,
+the spot farthest from the VSS bumps at (37.27, 75.19) and (87.27, 125.19) um. The worst
+VDD drop (8.37 mV) is in the top rows of the pin channel between ``u_coef0`` and
+``u_coef1``, above the last M8 strap. Signal routing and sign-off's own extraction have
+not been applied to these figures.
 
 Taps are ``TAPCELL_ASAP7_75t_R`` every 25 um in each row, inside the kit's 30 um, with
 end caps at both ends of every row, also beside the macros.

@@ -2,7 +2,9 @@
 source flow/setup.tcl
 
 read_db $out_dir/floorplan.odb
-read_sdc $flow_sdc
+# Every mode at SS: the BIST's write data and the TAP paths are timed only in their own modes.
+set scene_corners ss
+source flow/scenes.tcl
 source $platform_dir/setRC.tcl
 # Clock wires go on M5, whose resistance is 19 ohm/um against the platform's 51 for clocks.
 set_wire_rc -clock -layer $clock_wire_layer
@@ -13,6 +15,17 @@ set_dont_touch [get_nets scan_si_low]
 
 # global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# scan chains in placement order
+source flow/scan_stitch.tcl
+# The flops left out of the chains (the TAP's) keep SE and SI on the tie net, which from
+# here on gets buffers like any other net.
+unset_dont_touch [get_nets -quiet scan_si_low]
+
+# port buffers
+# Sign-off wants a buffer at every port that switches; later repairs keep them.
+hook design
+buffer_ports
 
 # repair
 estimate_parasitics -placement

@@ -13,10 +13,23 @@ foreach vt {R L SL} {
         lappend lib_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
     }
 }
-foreach name $macro_masters { lappend lib_files $platform_dir/lib/NLDM/$name.lib }
+set ff_lib_files {}
+foreach vt {R L SL} {
+    foreach group {AO_%sVT_FF_nldm_211120.lib.gz INVBUF_%sVT_FF_nldm_220122.lib.gz OA_%sVT_FF_nldm_211120.lib.gz
+                   SIMPLE_%sVT_FF_nldm_211120.lib.gz SEQ_%sVT_FF_nldm_220123.lib} {
+        lappend ff_lib_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
+# The macros have one Liberty view, which serves both corners.
+foreach name $macro_masters {
+    lappend lib_files $platform_dir/lib/NLDM/$name.lib
+    lappend ff_lib_files $platform_dir/lib/NLDM/$name.lib
+}
 set top mar_top
 set flow_sdc constraints/mar_func.sdc
 set out_dir build/flow
+set modes {func mbist tap shift capture}
+set mode_sdc constraints/mar_%s.sdc
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF*}
 
 # floorplan
@@ -62,3 +75,27 @@ set place_density 0.62
 set place_threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set clock_wire_layer M5
 set place_repair_timing 1
+
+# clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 30
+set cts_max_slew 50
+set hold_margin 10
+# Repairs run on tap and shift alone, at SS and FF, to keep memory near 5 GB (all ten
+# scenes took 21 GB). tap leaves the BIST select and test mode free, so its paths take in
+# those of func and mbist; shift adds hold between clk_isp and clk_cfg to those of capture.
+set repair_modes {tap shift}
+set clock_follow {clk_cfg clk_isp shift_ss}
+set clock_follow_buffer BUFx4_ASAP7_75t_L
+
+# routing
+set route_signal_layers M2-M7
+set route_clock_layers M4-M7
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_threads $place_threads
+# Filler cells of each threshold flavour, which fill the gaps next to cells of that flavour.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${name}_ASAP7_75t_$vt }
+}

@@ -1,0 +1,64 @@
+# Routing of mar_top: global route and repair, fill, detailed route, final database and netlists
+source flow/setup.tcl
+source flow/report.tcl
+
+read_db $out_dir/cts.odb
+hook design
+set ::clock_tree_built 1
+set scene_corners {ss ff}
+set modes $repair_modes
+source flow/scenes.tcl
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+file mkdir $out_dir/route
+
+# global route
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+global_route -congestion_report_file $out_dir/route/congestion.rpt -verbose
+
+# repair on global routes
+estimate_parasitics -global_routing
+write_scene_slacks [lmap scene [lsort [get_scenes]] { get_name $scene }] $out_dir/route/slack_grt_before.rpt grt
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/route/congestion_incremental.rpt
+estimate_parasitics -global_routing
+write_scene_slacks [lmap scene [lsort [get_scenes]] { get_name $scene }] $out_dir/route/slack_grt.rpt grt
+write_db $out_dir/grt.odb
+write_def $out_dir/grt.def
+
+# fill
+# Filler and decap cells go in before detailed routing, so the router sees them; decaps
+# placed after it can break spacing to the wires.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc $out_dir/route/drc.rpt -verbose 1
+check_antennas -report_file $out_dir/route/antenna.rpt
+write_db $out_dir/route.odb
+write_def $out_dir/route.def
+
+# final database and netlists, written before extraction
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $out_dir/final_pg.v
+
+# final timing on extracted wires
+# M8 and M9 carry only the mesh, and the platform gives them no resistance.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/final.spef
+read_spef $out_dir/final.spef
+write_scene_slacks [lmap scene [lsort [get_scenes]] { get_name $scene }] $out_dir/route/slack.rpt route
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/route/electrical.rpt
+report_design_area > $out_dir/route/area.rpt
+report_cell_usage > $out_dir/route/cells.rpt
