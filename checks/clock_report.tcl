@@ -118,6 +118,9 @@ set status 0
 set table [open $out_dir/${mode}_$corner.tsv w]
 puts $table "clock\tpin\tcell\tkind\tslew_ps"
 puts "clock_report: mode $mode, corner $corner, parasitics $parasitics, SDC clock-path max_transition [expr {$sdc_limit eq "" ? "not set" : "$sdc_limit ps"}]"
+# Build the timing graph first; pin properties crash on a design that was never timed.
+report_worst_slack -max > /dev/null
+
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     lassign [walk_clock $clock] nets sinks tree_pins

@@ -48,3 +48,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched in placement order after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the DLLx1 lockup latch where scan chain 1 passes from clk_isp to clk_cfg; it holds the last clk_isp flop's bit while clk_isp is low"
