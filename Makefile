@@ -144,6 +144,35 @@ picture-routed: $(FLOW)/routed.png
 
 final: $(FLOW)/final.gds $(FLOW)/routed.png
 
+# hand-off views for the chip
+VIEWS := build/views
+VIEW_CORNERS := SS TT FF
+VIEW_THREADS ?= 4
+VIEW_SCRIPTS := flow/abstract.tcl flow/mode_sdc.tcl flow/timing_model.tcl
+# one layout session for the views: $(call view_step,script,log name,settings)
+view_step = $(3) VIEW_DIR=$(VIEWS) VIEW_THREADS=$(VIEW_THREADS) $(STAGE_TIME) $(call layout,$(1)) \
+	> $(VIEWS)/logs/$(2).log 2>&1 || { tail -30 $(VIEWS)/logs/$(2).log; exit 1; }; \
+	grep -E "^(abstract|mode_sdc|timing_model|stage):" $(VIEWS)/logs/$(2).log
+
+$(VIEWS)/stamps/views: $(FLOW)/final.def $(FLOW)/final.gds FORCE
+	$(call stamp,$(addprefix $(FLOW)/,final.odb final.v final.spef final.gds) $(SDC_FILES) $(FLOW_SCRIPTS) \
+		$(VIEW_SCRIPTS) checks/views.py,VIEW_CORNERS=$(VIEW_CORNERS))
+
+$(VIEWS)/check.txt: $(VIEWS)/stamps/views
+	rm -f $@ $(VIEWS)/mar_*
+	@mkdir -p $(VIEWS)/logs
+	@$(call view_step,flow/abstract.tcl,abstract,)
+	@for mode in $(MODES); do $(call view_step,flow/mode_sdc.tcl,sdc_$$mode,VIEW_MODE=$$mode); done
+	@for corner in $(VIEW_CORNERS); do $(call view_step,flow/timing_model.tcl,model_$$corner,VIEW_CORNER=$$corner); done
+	cp $(FLOW)/final.v $(VIEWS)/mar_top.v
+	cp $(FLOW)/final.spef $(VIEWS)/mar_top.spef
+	cp $(FLOW)/final.gds $(VIEWS)/mar_top.gds
+	python3 checks/views.py $(VIEWS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@; cat $@
+
+views: $(VIEWS)/check.txt
+.PHONY: views
+
 # Sign-off of the whole block from its sources. The stamps rebuild every stage that a
 # checkout lacks or that changed; OWN_CHECKS lists the project's own check targets,
 # which run after the sign-off command.

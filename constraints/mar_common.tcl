@@ -65,7 +65,11 @@ switch $sdc_mode {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written with sdc_no_drivers set. OpenROAD's write_timing_model
+# counts the clock port's driver into every arc, and the chip then counts its own a second time.
+if {![info exists ::sdc_no_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 set_load 20 [get_ports m_axis_*]
 

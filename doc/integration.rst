@@ -67,3 +67,71 @@ Each port budget is the outside share of the period, in every mode: pixel in
 TAP 10 ns, scan 20% of the ``clk_isp`` period. The block's Liberty views are
 written from an SDC without the driving cells, so the chip's own drivers
 count once.
+
+Hand-off views
+==============
+
+The views of the routed block are made by ``make views`` from the final layout
+database, its netlist and its extracted parasitics, and are written to
+``build/views``. They are made again whenever one of these or the constraints
+change.
+
+====================  ===============================================================
+file                  content
+====================  ===============================================================
+``mar_top.lef``       abstract, class BLOCK, 224.532 by 150.39 um, signal pins on M4
+                      to M7 at the edges, and the VDD and VSS mesh
+``mar_top_SS.lib``    timing model at SS (0.63 V, 100 C)
+``mar_top_TT.lib``    timing model at TT (0.70 V, 25 C)
+``mar_top_FF.lib``    timing model at FF (0.77 V, 0 C)
+``mar_top.v``         final netlist, without supply pins
+``mar_top.spef``      extracted parasitics of the final layout
+``mar_top.gds``       final layout, with the SRAM macros left as black boxes
+``mar_<mode>.sdc``    constraints of each mode (func, mbist, tap, shift, capture) as
+                      the timer holds them after reading
+====================  ===============================================================
+
+The abstract closes every layer that the block uses over the whole outline, so
+the chip reaches the block only at its edge pins and routes around it.
+
+Each Liberty file is written in a session of its own with only that corner's
+cell libraries loaded. With several corners loaded, the fast model would take
+the slow clock-to-output delay and hide hold misses at the chip. The models
+describe the func mode and are written from its constraints without the input
+driving cells (see *Budgets*), which the common constraints skip when
+``sdc_no_drivers`` is set. Note that the SRAM macros have a typical view only,
+which stands in at all three corners, so the parts of an arc that pass through a
+macro are estimates at SS and FF.
+
+Some properties of the models matter at the chip:
+
+- Each clock pin carries the block's clock tree delay (``max_clock_tree_path``,
+  about 340 ps on ``clk_isp`` at SS), which the chip's tree must allow for. The
+  hold checks at the inputs are large for the same reason.
+- The setup and hold checks at the inputs include the block's derates. The
+  clock-to-output arcs and the tree delays are written without them, so the
+  chip's own derates apply to them as to any cell.
+- Exceptions between the clocks stay out of the models. They concern paths
+  inside the block, and without them a model can only be tighter.
+- The area of the cell is the sum of the block's cell areas, not the outline,
+  which the LEF gives.
+
+The mode constraints name internal pins as well as ports (the reference
+registers of the port budgets, and the case analysis on the test mode and BIST
+select registers), so they serve a flat run on ``mar_top.v`` with
+``mar_top.spef``, not a run on the models. Their driving cells are bound to no
+library, so they load at any corner. The test modes are timed this way only.
+
+The target ends with ``checks/views.py``, which fails when the views disagree
+or cannot be read. It requires the following:
+
+- Every signal pin of the abstract is a port of the netlist, of the parasitics
+  and of each Liberty file, with the same direction, and there are no others.
+- The abstract is of class BLOCK and has VDD and VSS, and each signal pin
+  reaches the outline on a metal layer.
+- Each Liberty file has exactly the clocks ``clk_isp``, ``clk_cfg`` and
+  ``tck``, and its library is named after its corner.
+- The ``clk_isp`` to ``m_axis_tdata`` delay (latest and earliest) and the
+  ``clk_isp`` tree delay fall from SS to TT to FF.
+- Each mode's constraints create the three clocks and name only ports of the
+  abstract, and the GDS holds a structure ``mar_top``.

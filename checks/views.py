@@ -1,0 +1,417 @@
+#!/usr/bin/env python3
+"""Agreement of the hand-off views of mar_top: abstract, netlist, timing models, parasitics, GDS and SDC."""
+
+import argparse
+import fnmatch
+import math
+import os
+import re
+import struct
+import sys
+
+CORNERS = ["SS", "TT", "FF"]
+MODES = ["func", "mbist", "tap", "shift", "capture"]
+CLOCKS = {"clk_isp", "clk_cfg", "tck"}
+LEF_DIRECTION = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
+SPEF_DIRECTION = {"I": "input", "O": "output", "B": "inout"}
+
+
+class Failure(Exception):
+    pass
+
+
+def read(path, mode="r"):
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        raise Failure("%s is missing or empty" % path)
+    with open(path, mode) as handle:
+        return handle.read()
+
+
+def bits(name, msb, lsb):
+    if msb is None:
+        return [name]
+    low, high = sorted((int(msb), int(lsb)))
+    return ["%s[%d]" % (name, index) for index in range(low, high + 1)]
+
+
+# abstract
+
+def lef_macro(path, top):
+    text = read(path)
+    found = re.search(r"^MACRO\s+%s\s*$(.*?)^END\s+%s\s*$" % (re.escape(top), re.escape(top)), text, re.M | re.S)
+    if not found:
+        raise Failure("%s: no MACRO %s" % (path, top))
+    body = found.group(1)
+    macro = {"class": None, "size": None, "pins": {}}
+    found = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
+    macro["class"] = found.group(1) if found else None
+    found = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+    if not found:
+        raise Failure("%s: MACRO %s has no SIZE" % (path, top))
+    macro["size"] = (float(found.group(1)), float(found.group(2)))
+
+    for name, pin in re.findall(r"^  PIN\s+(\S+)\s*$(.*?)^  END\s+\1\s*$", body, re.M | re.S):
+        direction = re.search(r"DIRECTION\s+(\w+)", pin)
+        use = re.search(r"USE\s+(\w+)", pin)
+        shapes = []
+        layer = None
+        for line in pin.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and layer:
+                shapes.append((layer, [float(value) for value in words[1:5]]))
+            elif words[:1] in (["POLYGON"], ["VIA"]) and layer:
+                shapes.append((layer, None))
+        macro["pins"][name] = {
+            "direction": direction.group(1) if direction else None,
+            "use": use.group(1) if use else "SIGNAL",
+            "shapes": shapes,
+        }
+    pin_count = len(re.findall(r"^  PIN\s", body, re.M))
+    if pin_count != len(macro["pins"]) or not pin_count:
+        raise Failure("%s: read %d of %d pins" % (path, len(macro["pins"]), pin_count))
+    return macro
+
+
+def check_lef(macro, problems):
+    width, height = macro["size"]
+    if macro["class"] != "BLOCK":
+        problems.append("LEF: class is %s, not BLOCK" % macro["class"])
+    if width <= 0 or height <= 0:
+        problems.append("LEF: size %g by %g" % (width, height))
+    uses = {pin["use"] for pin in macro["pins"].values()}
+    for use in ("POWER", "GROUND"):
+        if use not in uses:
+            problems.append("LEF: no %s pin" % use)
+    for name, pin in sorted(macro["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        rects = [box for layer, box in pin["shapes"] if re.fullmatch(r"M\d+", layer) and box]
+        if not rects:
+            problems.append("LEF: pin %s has no shape on a metal layer" % name)
+            continue
+        # signal pins sit on the outline, where the chip's wires reach them
+        edge = 1e-3
+        if not any(x0 <= edge or y0 <= edge or x1 >= width - edge or y1 >= height - edge
+                   for x0, y0, x1, y1 in rects):
+            problems.append("LEF: pin %s does not reach the outline" % name)
+
+
+# netlist
+
+def verilog_ports(path, top):
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", "", read(path), flags=re.S)
+    found = re.search(r"\bmodule\s+%s\b(.*?)\bendmodule\b" % re.escape(top), text, re.S)
+    if not found:
+        raise Failure("%s: no module %s" % (path, top))
+    ports = {}
+    for direction, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([^;]+);",
+            found.group(1), re.M):
+        for name in names.split(","):
+            for bit in bits(name.strip().lstrip("\\"), msb or None, lsb or None):
+                ports[bit] = direction
+    if not ports:
+        raise Failure("%s: module %s declares no ports" % (path, top))
+    return ports
+
+
+# timing models
+
+TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+')
+
+
+def liberty_tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
+    return TOKEN.findall(text)
+
+
+def liberty_parse(path):
+    tokens = liberty_tokens(read(path))
+    position = 0
+
+    def value(token):
+        return token[1:-1] if token.startswith('"') else token
+
+    def group(kind, args):
+        nonlocal position
+        node = {"kind": kind, "args": args, "attrs": {}, "groups": []}
+        while True:
+            if position >= len(tokens):
+                raise Failure("%s: file ends inside %s(%s)" % (path, kind, ",".join(args)))
+            token = tokens[position]
+            if token == "}":
+                position += 1
+                return node
+            name = token
+            position += 1
+            mark = tokens[position] if position < len(tokens) else ""
+            if mark == ":":
+                words = []
+                position += 1
+                while tokens[position] not in (";", "}"):
+                    words.append(value(tokens[position]))
+                    position += 1
+                if tokens[position] == ";":
+                    position += 1
+                node["attrs"][name] = " ".join(words)
+            elif mark == "(":
+                position += 1
+                inner = []
+                while tokens[position] != ")":
+                    if tokens[position] != ",":
+                        inner.append(value(tokens[position]))
+                    position += 1
+                position += 1
+                if position < len(tokens) and tokens[position] == "{":
+                    position += 1
+                    node["groups"].append(group(name, inner))
+                else:
+                    if position < len(tokens) and tokens[position] == ";":
+                        position += 1
+                    node["attrs"].setdefault(name, inner)
+            else:
+                raise Failure("%s: cannot read near token %d (%s %s)" % (path, position, name, mark))
+
+    try:
+        if tokens[:2] != ["library", "("]:
+            raise Failure("%s: not a Liberty library" % path)
+        position = 2
+        name = value(tokens[position])
+        position += 3
+        library = group("library", [name])
+    except IndexError:
+        raise Failure("%s: file ends early" % path)
+    if position != len(tokens):
+        raise Failure("%s: text after the library group" % path)
+    return library
+
+
+def liberty_pins(library, top, path):
+    cells = [cell for cell in library["groups"] if cell["kind"] == "cell" and cell["args"] == [top]]
+    if len(cells) != 1:
+        raise Failure("%s: expected one cell %s, found %d" % (path, top, len(cells)))
+    types = {}
+    for node in library["groups"]:
+        if node["kind"] == "type":
+            attrs = node["attrs"]
+            types[node["args"][0]] = (int(attrs["bit_from"]), int(attrs["bit_to"]))
+    pins = {}
+    for node in cells[0]["groups"]:
+        if node["kind"] == "pin":
+            pins[node["args"][0]] = node
+        elif node["kind"] == "bus":
+            name = node["args"][0]
+            members = [pin for pin in node["groups"] if pin["kind"] == "pin"]
+            if not members:
+                kind = node["attrs"].get("bus_type")
+                if kind not in types:
+                    raise Failure("%s: bus %s has no pins and no known type" % (path, name))
+                for bit in bits(name, *types[kind]):
+                    members.append({"kind": "pin", "args": [bit], "attrs": {}, "groups": []})
+            for pin in members:
+                pin["attrs"].setdefault("direction", node["attrs"].get("direction"))
+                pins[pin["args"][0]] = pin
+    if not pins:
+        raise Failure("%s: cell %s has no pins" % (path, top))
+    return cells[0], pins
+
+
+def table_values(timing, tables):
+    numbers = []
+    for node in timing["groups"]:
+        if node["kind"] in tables:
+            for row in node["attrs"].get("values", []):
+                numbers += [float(word) for word in row.split(",") if word.strip()]
+    return numbers
+
+
+def clock_to_output(pins, clock, prefix):
+    """Latest and earliest clock-to-output delay over the outputs whose names start with prefix."""
+    numbers = []
+    for name, pin in pins.items():
+        if not name.startswith(prefix):
+            continue
+        for timing in pin["groups"]:
+            if (timing["kind"] == "timing" and timing["attrs"].get("related_pin") == clock
+                    and timing["attrs"].get("timing_type") in ("rising_edge", "falling_edge")):
+                numbers += table_values(timing, ("cell_rise", "cell_fall"))
+    return (max(numbers), min(numbers)) if numbers else None
+
+
+def clock_tree(pins, clock):
+    found = {}
+    for timing in pins[clock]["groups"]:
+        kind = timing["attrs"].get("timing_type")
+        if timing["kind"] == "timing" and kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            numbers = table_values(timing, ("cell_rise", "cell_fall"))
+            if numbers:
+                found[kind] = max(numbers)
+    return found
+
+
+# parasitics and layout
+
+def spef_ports(path, top):
+    ports = {}
+    names = {}
+    design = None
+    section = None
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        raise Failure("%s is missing or empty" % path)
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "*DESIGN":
+                design = words[1].strip('"')
+            elif words[0] in ("*NAME_MAP", "*PORTS"):
+                section = words[0]
+            elif words[0] in ("*D_NET", "*R_NET"):
+                break
+            elif section == "*NAME_MAP" and words[0].startswith("*"):
+                names[words[0]] = words[1]
+            elif section == "*PORTS":
+                name = names.get(words[0], words[0]).replace("\\", "")
+                ports[name] = SPEF_DIRECTION.get(words[1], words[1])
+    if design != top:
+        raise Failure("%s: design is %s, not %s" % (path, design, top))
+    if not ports:
+        raise Failure("%s: no *PORTS section" % path)
+    return ports
+
+
+def gds_has_structure(path, top):
+    data = read(path, "rb")
+    if data[:4] != b"\x00\x06\x00\x02":
+        raise Failure("%s: no GDSII header" % path)
+    name = top.encode()
+    if len(name) % 2:
+        name += b"\x00"
+    return struct.pack(">HBB", 4 + len(name), 0x06, 0x06) + name in data
+
+
+# comparison
+
+def compare_ports(reference, other, label, problems):
+    for name in sorted(set(reference) - set(other)):
+        problems.append("%s: no port %s" % (label, name))
+    for name in sorted(set(other) - set(reference)):
+        problems.append("%s: port %s is not in the abstract" % (label, name))
+    for name in sorted(set(reference) & set(other)):
+        if reference[name] != other[name]:
+            problems.append("%s: %s is %s, the abstract has %s" % (label, name, other[name], reference[name]))
+
+
+def check(folder, top):
+    problems = []
+    notes = []
+
+    macro = lef_macro(os.path.join(folder, top + ".lef"), top)
+    check_lef(macro, problems)
+    lef_ports = {name: LEF_DIRECTION.get(pin["direction"], pin["direction"])
+                 for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    notes.append("abstract: %s, %g x %g um, %d signal pins, %d supply pins"
+                 % (macro["class"], *macro["size"], len(lef_ports), len(macro["pins"]) - len(lef_ports)))
+
+    netlist = verilog_ports(os.path.join(folder, top + ".v"), top)
+    compare_ports(lef_ports, netlist, top + ".v", problems)
+
+    parasitics = spef_ports(os.path.join(folder, top + ".spef"), top)
+    compare_ports(lef_ports, parasitics, top + ".spef", problems)
+
+    if not gds_has_structure(os.path.join(folder, top + ".gds"), top):
+        problems.append("%s.gds: no structure %s" % (top, top))
+
+    delays = {}
+    trees = {}
+    areas = {}
+    for corner in CORNERS:
+        path = os.path.join(folder, "%s_%s.lib" % (top, corner))
+        label = os.path.basename(path)
+        library = liberty_parse(path)
+        cell, pins = liberty_pins(library, top, path)
+        if library["args"] != ["%s_%s" % (top, corner)]:
+            problems.append("%s: library is named %s" % (label, library["args"][0]))
+        if library["attrs"].get("time_unit") != "1ps":
+            problems.append("%s: time unit %s, not 1ps" % (label, library["attrs"].get("time_unit")))
+        compare_ports(lef_ports, {name: pin["attrs"].get("direction") for name, pin in pins.items()},
+                      label, problems)
+        clocks = {name for name, pin in pins.items() if pin["attrs"].get("clock") == "true"}
+        if clocks != CLOCKS:
+            problems.append("%s: clocks are %s, expected %s" % (label, sorted(clocks), sorted(CLOCKS)))
+        areas[corner] = float(cell["attrs"].get("area", "nan"))
+        delays[corner] = clock_to_output(pins, "clk_isp", "m_axis_tdata")
+        trees[corner] = clock_tree(pins, "clk_isp") if "clk_isp" in pins else {}
+        if delays[corner] is None:
+            problems.append("%s: no clk_isp to m_axis_tdata arc" % label)
+        elif not all(math.isfinite(x) and x > 0 for x in delays[corner]):
+            problems.append("%s: clk_isp to m_axis_tdata delay out of range %s" % (label, delays[corner]))
+        if "max_clock_tree_path" not in trees[corner]:
+            problems.append("%s: no clock tree delay on clk_isp" % label)
+        if delays[corner]:
+            notes.append("%s: clk_isp to m_axis_tdata %.1f to %.1f ps, clk_isp tree up to %.1f ps"
+                         % (label, delays[corner][1], delays[corner][0],
+                            trees[corner].get("max_clock_tree_path", float("nan"))))
+
+    if len(set(areas.values())) != 1 or not all(area > 0 for area in areas.values()):
+        problems.append("timing models: cell areas differ or are not positive: %s" % areas)
+    # slow, typical and fast in that order, for the latest and the earliest arrival
+    for index, side in enumerate(("latest", "earliest")):
+        values = [delays[corner][index] for corner in CORNERS if delays[corner]]
+        if len(values) == len(CORNERS) and not values[0] > values[1] > values[2]:
+            problems.append("timing models: %s clk_isp to m_axis_tdata is not SS > TT > FF: %s"
+                            % (side, ", ".join("%.1f" % value for value in values)))
+    values = [trees[corner].get("max_clock_tree_path") for corner in CORNERS]
+    if None not in values and not values[0] > values[1] > values[2]:
+        problems.append("timing models: clk_isp tree delay is not SS > TT > FF: %s" % values)
+
+    for mode in MODES:
+        path = os.path.join(folder, "mar_%s.sdc" % mode)
+        text = read(path)
+        label = os.path.basename(path)
+        clocks = set(re.findall(r"^create_clock\s+-name\s+(\S+)", text, re.M))
+        if clocks != CLOCKS:
+            problems.append("%s: clocks are %s" % (label, sorted(clocks)))
+        named = set()
+        for found in re.findall(r"get_ports\s+(\{[^}]*\}|[^\s\]]+)", text):
+            named.update(found.strip("{}").split())
+        unknown = sorted(name for name in named if name not in lef_ports
+                         and not (re.search(r"[*?]", name) and fnmatch.filter(lef_ports, name)))
+        if unknown:
+            problems.append("%s: names %d ports that the abstract lacks, such as %s"
+                            % (label, len(unknown), " ".join(unknown[:5])))
+        if re.search(r"^set_driving_cell.*-library", text, re.M):
+            problems.append("%s: set_driving_cell names a library of one corner" % label)
+
+    return problems, notes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", help="folder of the views, such as build/views")
+    parser.add_argument("--top", default="mar_top")
+    args = parser.parse_args()
+    try:
+        problems, notes = check(args.folder, args.top)
+    except Failure as error:
+        print("views: FAIL: cannot check: %s" % error)
+        return 1
+    except Exception as error:
+        print("views: FAIL: cannot check: %s: %s" % (type(error).__name__, error))
+        return 1
+    for note in notes:
+        print("views: " + note)
+    for problem in problems:
+        print("views: FAIL: " + problem)
+    if problems:
+        print("views: FAIL: %d mismatches in %s" % (len(problems), args.folder))
+        return 1
+    print("views: PASS: %s agree" % args.folder)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,9 @@
+# Abstract of the final mar_top for the chip's floorplan and router
+source flow/settings.tcl
+set_thread_count $::env(VIEW_THREADS)
+
+read_db $out_dir/final.odb
+# Every layer in use is closed over the whole die, so the chip reaches the block only at
+# its edge pins and routes around it.
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$top.lef
+puts "abstract: [file size $::env(VIEW_DIR)/$top.lef] bytes"
