@@ -42,7 +42,7 @@ $(FLOW)/synth/synth.v: $(FLOW)/stamps/synth
 	@mkdir -p $(FLOW)/synth $(FLOW)/logs
 	$(call synthesize,$(RTL_FILES),constraints/mar_func.sdc,$(FLOW)/synth,SOLVE_CYCLES=$(SOLVE_CYCLES)) \
 		> $(FLOW)/logs/synth.log 2>&1 || { tail -30 $(FLOW)/logs/synth.log; exit 1; }
-	@grep -E "FLOW-040|^cells|^area|worst slack" $(FLOW)/logs/synth.log
+	@grep -aE "FLOW-040|^cells|^area|worst slack" $(FLOW)/logs/synth.log
 	@awk '$$1 ~ /_ASAP7_75t_/ { n++; if ($$1 ~ /_SL$$/) s++ } \
 		END { printf "synth: %d cells, SLVT %.1f%%\n", n, 100*s/n; if (s > 0.35*n) { print "synth: SLVT share over 35%"; exit 1 } }' $@
 
@@ -55,7 +55,7 @@ $(FLOW)/stamps/floorplan: $(FLOW)/synth/synth.v FORCE
 $(FLOW)/floorplan.def: $(FLOW)/stamps/floorplan
 	@mkdir -p $(FLOW)/logs
 	$(STAGE_TIME) $(call layout,flow/floorplan.tcl) > $(FLOW)/logs/floorplan.log 2>&1 || { tail -30 $(FLOW)/logs/floorplan.log; exit 1; }
-	@grep -E "^(floorplan|scan swap|stage):" $(FLOW)/logs/floorplan.log
+	@grep -aE "^(floorplan|scan swap|stage):" $(FLOW)/logs/floorplan.log
 
 floorplan: $(FLOW)/floorplan.def
 
@@ -65,7 +65,7 @@ $(FLOW)/stamps/place: $(FLOW)/floorplan.def FORCE
 
 $(FLOW)/placed.def: $(FLOW)/stamps/place
 	$(STAGE_TIME) $(call layout,flow/place.tcl) > $(FLOW)/logs/place.log 2>&1 || { tail -30 $(FLOW)/logs/place.log; exit 1; }
-	@grep -E "^(place|stage):" $(FLOW)/logs/place.log
+	@grep -aE "^(place|stage):" $(FLOW)/logs/place.log
 
 place: $(FLOW)/placed.def
 
@@ -87,7 +87,7 @@ $(FLOW)/stamps/cts: $(FLOW)/placed.def FORCE
 
 $(FLOW)/cts.def: $(FLOW)/stamps/cts
 	$(STAGE_TIME) $(call layout,flow/cts.tcl) > $(FLOW)/logs/cts.log 2>&1 || { tail -30 $(FLOW)/logs/cts.log; exit 1; }
-	@grep -E "^(cts|stage):" $(FLOW)/logs/cts.log
+	@grep -aE "^(cts|stage):" $(FLOW)/logs/cts.log
 	@$(call slack_by_mode,cts)
 
 cts: $(FLOW)/cts.def
@@ -98,7 +98,7 @@ $(FLOW)/stamps/route: $(FLOW)/cts.def FORCE
 
 $(FLOW)/final.def: $(FLOW)/stamps/route
 	$(STAGE_TIME) $(call layout,flow/route.tcl) > $(FLOW)/logs/route.log 2>&1 || { tail -30 $(FLOW)/logs/route.log; exit 1; }
-	@grep -E "^(grt|route|stage):" $(FLOW)/logs/route.log
+	@grep -aE "^(grt|route|stage):" $(FLOW)/logs/route.log
 	@$(call slack_by_mode,final)
 
 route: $(FLOW)/final.def
@@ -107,7 +107,7 @@ route: $(FLOW)/final.def
 slack_by_mode = for mode in $(MODES); do \
 	SLACK_STAGE=$(1) SLACK_MODE=$$mode SLACK_MODES="$(MODES)" $(call layout,flow/slack.tcl) \
 		> $(FLOW)/logs/slack_$(1)_$$mode.log 2>&1 || { tail -30 $(FLOW)/logs/slack_$(1)_$$mode.log; exit 1; }; \
-	grep -E "^$(1) " $(FLOW)/logs/slack_$(1)_$$mode.log; done
+	grep -aE "^$(1) " $(FLOW)/logs/slack_$(1)_$$mode.log; done
 MODES := func mbist tap shift capture
 
 # GDS: the kit's cells merged into the routed DEF; the SRAM macros have no layout and stay black boxes
@@ -125,7 +125,7 @@ $(FLOW)/final.gds: $(FLOW)/stamps/gds
 		-rd gds_file=$@ -rd top=mar_top -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
 		-rd black_boxes="$(BLACK_BOXES)" -rd lyt_file=$(FLOW)/mar.lyt > $(FLOW)/logs/gds.log 2>&1 \
 		|| { tail -20 $(FLOW)/logs/gds.log; exit 1; }
-	@grep -E "^gds:" $(FLOW)/logs/gds.log
+	@grep -aE "^gds:" $(FLOW)/logs/gds.log
 	@test -s $@
 
 gds: $(FLOW)/final.gds
@@ -176,7 +176,7 @@ views: $(VIEWS)/check.txt
 # Sign-off of the whole block from its sources. The stamps rebuild every stage that a
 # checkout lacks or that changed; OWN_CHECKS lists the project's own check targets,
 # which run after the sign-off command.
-OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-ir check-power-sources
+OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-ir check-ir-final check-power-sources
 signoff: final
 	signoff run signoff/mar.toml --out build/signoff/mar; status=$$?; $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 
@@ -205,7 +205,7 @@ scan-check: $(FLOW)/final.def
 .PHONY: scan-check
 
 # the project's own checks on the final layout and netlist
-.PHONY: check-floorplan check-bist check-xprop check-slvt check-clocks check-ir check-power-sources
+.PHONY: check-floorplan check-bist check-xprop check-slvt check-clocks check-ir check-ir-final check-power-sources
 check-floorplan: check
 
 check-bist: $(FLOW)/final.def
@@ -232,6 +232,13 @@ check-ir: $(FLOW)/placed.def
 	python3 checks/power_sources.py $< --toml build/checks/power_sources.toml --list build/checks/power_sources.txt
 	IR_DEF=$< IR_SOURCES=build/checks/power_sources.txt timeout 1800 openroad -no_init -exit checks/ir_floorplan.tcl \
 		> build/checks/ir_floorplan.log 2>&1; status=$$?; grep '^ir_floorplan' build/checks/ir_floorplan.log; exit $$status
+
+# the same estimate on the routed layout, where the sign-off power check cannot run
+check-ir-final: $(FLOW)/final.def
+	@mkdir -p build/checks/final
+	python3 checks/power_sources.py $< --toml build/checks/final/power_sources.toml --list build/checks/final/power_sources.txt
+	IR_DEF=$< IR_SOURCES=build/checks/final/power_sources.txt IR_OUT=build/checks/final timeout 1800 openroad -no_init -exit checks/ir_floorplan.tcl \
+		> build/checks/final/ir.log 2>&1; status=$$?; grep '^ir_floorplan' build/checks/final/ir.log; exit $$status
 
 # the committed feed points of the sign-off configuration follow the layout's bump grid
 check-power-sources: $(FLOW)/placed.def

@@ -53,3 +53,41 @@ reason = "scan flops are swapped in after the floorplan and stitched in placemen
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "the DLLx1 lockup latch where scan chain 1 passes from clk_isp to clk_cfg; it holds the last clk_isp flop's bit while clk_isp is low"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["isp_rst_n", "cfg_rst_n"]
+reason = "outside reset pins, each into its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done", "u_regs.event_toggle", "u_regs.isp_ack", "u_regs.isp_want", "u_regs.send_req", "u_tap.bist_run"]
+gated_by = ["u_tap.test_mode"]
+reason = "single levels of the set handshake, the status toggles and the BIST run and done bits; test mode holds the handshake levels low ahead of their synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.send_data"]
+reason = "the committed set, held from the rising request to the falling acknowledge and captured under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_collar_*.fail", "u_collar_*.fail_addr"]
+reason = "BIST results, static while done is high, captured into the TAP only when the synchronized done is high"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.test_mode"]
+reason = "the TEST_MODE bit is set through the TAP before scan and stays static during test"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 asynchronous reset of the TAP; the tester releases trst_n while tck is still and tms is high"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.rdata_q*"]
+to = ["scan_out*"]
+reason = "chain 1 ends on clk_cfg flops; scan_out is observed only in shift, where the tester runs both clocks in phase"
