@@ -7,7 +7,8 @@ The macros are 84 um tall, so they fit only as one row, and we put that row alon
 north edge. Below it a logic strip runs the data flow from west to east, and a narrow
 corridor near the east edge carries the statistics bus straight through from north to
 south. This document derives the sizes that ``flow/floorplan.tcl`` and ``flow/pdn.tcl``
-build, and records what the runs gave.
+build, describes the clock tree and the routing that follow, and records what the runs
+gave.
 
 Outline
 =======
@@ -198,6 +199,95 @@ name. SE goes to the internal scan enable, which the flow finds as the net on th
 of the clock gates. SI shares one tie-low net, marked dont_touch, until the chains are
 stitched in placement order; that net is not buffered and is expected to show as one
 electrical violation until then.
+
+Clock tree
+==========
+
+The tree is built on the placed design with every timing scene of the repairs loaded,
+and timed at SS with clock wires estimated on M5 (19 ohm/um, where the platform's
+default for clocks is 51). It uses LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` cells, with a
+``BUFx12`` at each root. Skew is bounded at 30 ps, because otherwise the tree builder
+spends skew on timing, and the sink slew is aimed at 50 ps at SS, so that it stays well
+inside the 60 ps that sign-off allows at typical.
+
+Each macro's ``clk`` pin keeps the ``BUFx4`` that the floorplan put beside it. The
+buffer's input is an ordinary sink of the ``clk_isp`` register tree, so the macros get
+the registers' latency and never a macro tree of their own. The script stops if a clock
+gate, or any cell other than a buffer or an inverter, lies between ``clk_isp`` and a
+macro.
+
+The tree gives ``clk_cfg`` about 180 ps less latency than ``clk_isp``. In shift the tester
+runs both clocks in phase and hold is checked between them, so a chain of eight
+``BUFx4`` cells at the ``clk_cfg`` port brings its mean latency up to that of
+``clk_isp`` (269.5 ps against 257.6 ps in shift at SS). In the other modes the two clocks
+are asynchronous and the crossings are bounded with ``-ignore_clock_latency``, so the
+extra latency costs nothing there.
+
+Once the tree stands, the constraints of each mode are read again, so that the port
+budgets count from the mean clock arrival of the registers, and setup and hold are
+repaired. The repairs run on tap and shift, each at SS and FF. tap leaves the BIST select
+and test mode free, so its paths include those of func and mbist, and shift adds hold
+between ``clk_isp`` and ``clk_cfg``. Loading all five modes at both corners would cost
+about four times the memory (21 GB against 5 GB) for no other path. Hold is repaired to
+a margin of 10 ps, and setup to 15 ps past the clock.
+
+=======  ======  =============  ==============  =========  ==============  =========
+clock    sinks   buffers        latency (ps)    skew (ps)  sink slew (ps)  wire (um)
+=======  ======  =============  ==============  =========  ==============  =========
+clk_isp  11,082  379            253.5 to 278.9  25.4       50.0            16,252
+clk_cfg  201     8 and 8 delay  80.9 to 81.8    0.9        28.0            238
+tck      91      7              119.6 to 123.0  3.4        23.0            332
+=======  ======  =============  ==============  =========  ==============  =========
+
+The figures are the tree builder's own at SS, before the ``clk_cfg`` delay chain. The
+repairs after the tree add about 3,900 hold buffers and global routing another 1,400.
+Most of them sit on the macros' write-data inputs, whose hold time is about 50 ps at
+every corner, and on the input ports, whose budgets start at 0 ps.
+
+Routing
+=======
+
+Signals route on M2 to M7 and clock trunks on M4 to M7. M1 carries the cells' pins and
+rails and M8 and M9 the power mesh. Global routing keeps back half of the M2 capacity,
+30% of M3 and 20% of M4 to M7. Timing is repaired again on the global routes, and then
+filler and decap cells of all three threshold flavours fill every gap in the rows,
+before detailed routing, so that the router sees them. The taps stay where the
+floorplan put them. The kit has no antenna rules, so the antenna check finds nothing to
+repair.
+
+The final database is written as ``final.odb`` and ``final.def``, with ``final.v`` (no
+supply pins) and ``final_pg.v`` (supply pins, no fillers), before extraction. The flow's
+final slack comes from its own extraction (``final.spef``). The GDS merges the kit's
+cell layouts into the routed DEF. The fakeram macros have no layout in the kit, so they
+stay empty cells there, black boxes that sign-off takes as their LEF pins. ``make
+picture-routed`` draws the routed layout to ``routed.png``.
+
+====================  =======================================
+figure                value
+====================  =======================================
+global routing usage  17.4% (M3 the fullest)
+overflow              none
+router violations     0
+signal wire           351,845 um, 536,559 vias
+design area           19,206 um2 (58% of the core)
+cells without fill    61,793 (4,738 taps, 5,316 hold buffers)
+====================  =======================================
+
+=======  =============  ============  ============
+mode     setup SS (ps)  hold SS (ps)  hold FF (ps)
+=======  =============  ============  ============
+func     +30.7          +23.5         +9.6
+mbist    +30.7          +25.1         +9.6
+tap      +30.7          +23.5         +9.6
+shift    +4,528.6       +23.5         +9.6
+capture  +4,528.6       +23.5         +9.6
+=======  =============  ============  ============
+
+These are the S = 8 RTL with the twelve chains stitched and the power mesh of the bump
+grid (the run "setup margin" in the runs table). TNS is 0 in every mode and corner. The
+setup repairs aim 15 ps past the clock, and hold repairs 10 ps. Sign-off timing of the
+same layout is in the runs table; it read setup 5 to 7 ps better and hold within 1 ps of
+the flow on the earlier layouts.
 
 Runs
 ====

@@ -67,7 +67,7 @@ foreach mode $modes { read_sdc -mode $mode [format $mode_sdc $mode] }
 # repair
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

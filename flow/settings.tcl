@@ -82,6 +82,7 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
 set cts_max_slew 50
 set hold_margin 10
+set setup_margin 15
 # Repairs run on tap and shift alone, at SS and FF, to keep memory near 5 GB (all ten
 # scenes took 21 GB). tap leaves the BIST select and test mode free, so its paths take in
 # those of func and mbist; shift adds hold between clk_isp and clk_cfg to those of capture.

@@ -1,0 +1,57 @@
+=============
+Layout runs
+=============
+
+Each layout run of the block from the clock tree on, in order. WNS and TNS are setup at
+SS in the worst mode, and hold is the worst at FF, all from the flow's own timing on the
+extracted routes (on placement estimates where the run stopped at the clock tree).
+Figures in parentheses are those of the sign-off timing groups (``--only
+slack,electrical,clocks,constrained,sdc``) on the same layout. Overflow is that of the
+final global route, and DRC the router's violations after detailed routing. Area is the
+design area without fill, and cells count every instance but the fill, taps and macros
+included. n/r marks a figure that was not recorded.
+
+=====================  ==========  =====================  ========  ===================  ========  ===  ==========  ======
+run                    stage       WNS (ps)               TNS (ps)  hold FF (ps)         overflow  DRC  area (um2)  cells
+=====================  ==========  =====================  ========  ===================  ========  ===  ==========  ======
+S = 4, ten scenes      clock tree  +3.9                   0         +10.0                               n/r         n/r
+S = 4, tap and shift   clock tree  +14.1                  0         +10.0                               n/r         n/r
+S = 4, first route     GDS         +15.4                  0         +3.5                 0         0    n/r         n/r
+S = 8, chains          GDS         +21.4 (+25.1)          0         +4.4 (+6.0)          0         0    19,164      61,199
+tie net, port buffers  GDS         -13.6                  -13.6     +0.4                 0         0    n/r         n/r
+inputs one by one      GDS         +20.7 (+26.1)          0         +9.5 (+9.4)          0         0    19,201      61,759
+bump-grid mesh         GDS         +10.0 (+16.4)          0         +6.7 (+6.5)          0         0    19,215      61,832
+setup margin           GDS         +30.7 (SIGNOFF_SETUP)  0         +9.6 (SIGNOFF_HOLD)  0         0    19,206      61,793
+=====================  ==========  =====================  ========  ===================  ========  ===  ==========  ======
+
+Every run used 8 threads. All runs from "S = 8, chains" on take the S = 8 RTL with the
+twelve scan chains stitched after global placement.
+
+========================================  =============================================
+record                                    runs
+========================================  =============================================
+Clock tree: which modes the repairs see   S = 4, ten scenes; S = 4, tap and shift
+First routed layouts                      S = 4, first route; S = 8, chains
+mbist setup and the router's timer        tie net, port buffers; inputs one by one
+Bump-grid mesh and setup margin           bump-grid mesh; setup margin
+========================================  =============================================
+
+The choice of S itself is recorded in "Trial synthesis and the choice of S".
+
+Stage times
+===========
+
+For the run "setup margin" on 8 threads, with other work on the machine. Synthesis
+(4 threads) takes well under a minute, and the whole flow from synthesis to the GDS and
+the routed picture about three minutes.
+
+=======================  ============  ============
+stage                    wall time     peak memory
+=======================  ============  ============
+floorplan and grid       2 s           0.35 GB
+placement and stitching  36 s          4.3 GB
+clock tree and repair    44 s          5.2 GB
+routing and fill         34 s          4.1 GB
+slack of each mode       6 s           1.2 GB
+GDS                      11 s          0.7 GB
+=======================  ============  ============
