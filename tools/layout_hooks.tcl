@@ -1,8 +1,8 @@
 # laypnr settings that OpenROAD's commands can't express; the layout scripts call them by point
 
 # Inputs of a gate are timed one by one, as the sign-off timer does. laypnr's default times
-# inputs that carry one signal as switching together, which read the same mbist path 48 ps
-# later than its tap twin and failed setup that sign-off met.
+# inputs that carry one signal as switching together, which read one solver path 31 ps
+# slower in mbist than in tap and failed setup that sign-off met.
 proc layout_hook_session {} {
     set_joint_inputs 0
 }
