@@ -11,18 +11,17 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 
-# macros hang on the register tree
-# Each macro's clk pin is driven by its own BUFx4 from the floorplan. The buffer's input is
-# a plain sink, so the macro gets the registers' latency rather than a macro tree of its own.
-set block [ord::get_db_block]
-
 # tree
 set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer
 clock_tree_synthesis {*}[hook cts_options]
 file mkdir $out_dir/cts
 report_cts -out_file $out_dir/cts/tree.rpt
 
-# no clock gate between clk_isp and a macro
+# macros on the register tree
+# Each macro's clk pin keeps the BUFx4 that the floorplan put beside it. The buffer's input
+# is a plain sink of the register tree, so the macro gets the registers' latency and no
+# macro tree of its own. No clock gate may lie between clk_isp and a macro.
+set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set net [[$inst findITerm clk] getNet]

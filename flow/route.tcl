@@ -20,7 +20,7 @@ global_route -congestion_report_file $out_dir/route/congestion.rpt -verbose
 
 # repair on global routes
 estimate_parasitics -global_routing
-write_scene_slacks [lmap scene [lsort [get_scenes]] { get_name $scene }] $out_dir/route/slack_grt_before.rpt grt
+write_scene_slacks [lmap scene [lsort [get_scenes]] { get_name $scene }] $out_dir/route/slack_grt_before.rpt grt-before
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
@@ -41,6 +41,7 @@ check_placement -verbose
 
 # detailed route
 detailed_route -output_drc $out_dir/route/drc.rpt -verbose 1
+# The kit has no antenna rules, so the check finds nothing and there is nothing to repair.
 check_antennas -report_file $out_dir/route/antenna.rpt
 write_db $out_dir/route.odb
 write_def $out_dir/route.def

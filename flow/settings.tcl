@@ -94,7 +94,6 @@ set clock_follow_buffer BUFx4_ASAP7_75t_L
 set route_signal_layers M2-M7
 set route_clock_layers M4-M7
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-set route_threads $place_threads
 # Filler cells of each threshold flavour, which fill the gaps next to cells of that flavour.
 set fill_cells {}
 foreach vt {R L SL} {

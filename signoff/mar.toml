@@ -67,6 +67,12 @@ gated_by = ["u_tap.test_mode"]
 reason = "single levels of the set handshake, the status toggles and the BIST run and done bits; test mode holds the handshake levels low ahead of their synchronizers"
 
 [[crossing]]
+scheme = "other"
+from = ["u_regs.send_data"]
+modes = ["capture"]
+reason = "in capture, test mode holds the set request low ahead of its synchronizer, so the received set loads only what a scan pattern puts on its enable, and the tester pulses one clock at a time"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.send_data"]
 reason = "the committed set, held from the rising request to the falling acknowledge and captured under the synchronized request"
