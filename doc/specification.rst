@@ -212,9 +212,12 @@ The solver takes one window a slot and gives its a and b' exactly
 the arithmetic above. Each step has an operand bank that is loaded once a slot,
 a set of multipliers that each serve S products of the step in turn, behind an
 operand mux driven by the step's own one-hot phase, and a result bank. The
-multipliers are two-stage pipelines. Steps are offset by S + 2 cycles, so that
-a step loads its operands in the cycle after the previous step's last product
-is registered. The number of multipliers of a step is its product count
+multipliers register their operands and then take two more cycles, so a
+product is ready three cycles after its operands. Steps are offset by S plus
+that latency plus one cycle for the adder that combines a step's products, so
+that a step loads its operands in the cycle after the previous step's last
+result is registered. The reciprocal is a seed table and two Newton steps on
+four small multipliers of its own. The number of multipliers of a step is its product count
 divided by S, rounded up, which is how ``SOLVE_CYCLES`` trades area against
 throughput.
 
