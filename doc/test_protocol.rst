@@ -90,17 +90,17 @@ The layout writes the chains to ``scan_chains.txt`` in the layout's build
 folder, one line an element (chain, position from ``scan_in``, instance, clock,
 inverting, flop or lockup), followed by a summary line. The file is written
 again whenever the layout is rebuilt, and it is the reference for pattern
-generation. The current layout gives:
+generation. The layout of the last whole sign-off run (commit 0aa30d0) gives:
 
 =======  ======  ===========================================================
 chain    flops   clocks
 =======  ======  ===========================================================
-0, 2-9   1054    ``clk_isp``
-1        1054    853 of ``clk_isp``, lockup latch, 201 of ``clk_cfg``
-10, 11   1053    ``clk_isp``
+0        940     ``clk_isp``
+1        940     739 of ``clk_isp``, lockup latch, 201 of ``clk_cfg``
+2-11     939     ``clk_isp``
 =======  ======  ===========================================================
 
-That makes 12,646 flops and one lockup latch.
+That makes 11,270 flops and one lockup latch.
 
 Polarity
 --------
@@ -109,8 +109,8 @@ SDFH flip-flops have only a QN output, so every flop inverts the bit it passes
 on. The lockup latch and the output buffer in front of ``scan_out`` do not
 invert. A bit applied at ``scan_in[i]`` before rising edge k appears at
 ``scan_out[i]`` after edge k + L - 1, where L is the chain's length, and it is
-inverted when L is odd. For example, a 1053-flop chain returns ``1011`` as
-``0100``, and a 1054-flop chain returns it unchanged. After a load, the flop at
+inverted when L is odd. For example, a 939-flop chain returns ``1011`` as
+``0100``, and a 940-flop chain returns it unchanged. After a load, the flop at
 position j (from 0 at ``scan_in``) holds its bit inverted j + 1 times, so in its
 true sense when j is odd.
 
@@ -121,7 +121,7 @@ Shift runs at 100 MHz (10 ns) with ``scan_en`` high and ``clk_isp`` and
 ``clk_cfg`` pulsed together in phase. The lockup latch makes the two clocks'
 skew harmless. ``scan_in`` changes at the falling edge of the clocks, and the
 tester strobes ``scan_out`` just before the rising edge. A load takes the
-longest chain's length, 1054 cycles or 10.5 us, and a flush takes that plus a
+longest chain's length, 940 cycles or 9.4 us, and a flush takes that plus a
 margin (32 cycles in the shift simulation).
 
 Capture

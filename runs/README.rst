@@ -21,7 +21,8 @@ S = 8, chains          GDS         +21.4 (+25.1)          0         +4.4 (+6.0) 
 tie net, port buffers  GDS         -13.6                  -13.6     +0.4                 0         0    n/r         n/r
 inputs one by one      GDS         +20.7 (+26.1)          0         +9.5 (+9.4)          0         0    19,201      61,759
 bump-grid mesh         GDS         +10.0 (+16.4)          0         +6.7 (+6.5)          0         0    19,215      61,832
-setup margin           GDS         +30.7 (SIGNOFF_SETUP)  0         +9.6 (SIGNOFF_HOLD)  0         0    19,206      61,793
+setup margin           GDS         +30.7 (n/r)            0         +9.6 (n/r)           0         0    19,206      61,793
+whole sign-off         GDS         +33.6 (+42.1)          0         +8.7 (+8.6)          0         0    n/r         n/r
 =====================  ==========  =====================  ========  ===================  ========  ===  ==========  ======
 
 Every run used 8 threads. All runs from "S = 8, chains" on take the S = 8 RTL with the
@@ -34,6 +35,7 @@ Clock tree: which modes the repairs see   S = 4, ten scenes; S = 4, tap and shif
 First routed layouts                      S = 4, first route; S = 8, chains
 mbist setup and the router's timer        tie net, port buffers; inputs one by one
 Bump-grid mesh and setup margin           bump-grid mesh; setup margin
+Whole sign-off runs                       setup margin; whole sign-off
 ========================================  =============================================
 
 The choice of S itself is recorded in "Trial synthesis and the choice of S".

@@ -22,8 +22,8 @@ figure                             no setup margin   15 ps margin
 =================================  ================  ================
 worst setup, SS (flow)             +10.0 ps          +30.7 ps
 worst hold, FF (flow)              +6.7 ps           +9.6 ps
-worst setup, sign-off              +16.4 ps          see the table
-worst hold, sign-off               +6.5 ps           see the table
+worst setup, sign-off              +16.4 ps          n/r             
+worst hold, sign-off               +6.5 ps           n/r             
 global route usage                 17.3%             17.4%
 overflow                           1 gcell edge      none
 router violations                  0                 0
@@ -32,4 +32,4 @@ design area                        19,215 um2        19,206 um2
 cells without fill                 61,832            61,793
 =================================  ================  ================
 
-With the margin, the clock tree stage takes 44 s and 5.2 GB, routing 34 s and 4.1 GB.
+Figures marked n/r were not recorded. With the margin, the clock tree stage takes 44 s and 5.2 GB, routing 34 s and 4.1 GB.
