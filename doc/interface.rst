@@ -112,22 +112,22 @@ with the clearing write of its bit sets the bit again.
 Resets
 ======
 
-============  =======================  =========================================================================
-reset         minimum length           what it does
-============  =======================  =========================================================================
-``isp_rst_n``  8 ``clk_isp`` cycles     datapath, FIFO, BIST controller and pass-through to their reset state; the
+=============  ======================  =========================================================================
+reset          minimum length          what it does
+=============  ======================  =========================================================================
+``isp_rst_n``  8 ``clk_isp`` cycles    datapath, FIFO, BIST controller and pass-through to their reset state; the
                                        frame in progress and any output in flight are lost. ``s_axis_tready``,
                                        ``m_axis_tvalid`` and ``stats_out_valid`` are low from the third
                                        ``clk_isp`` edge of the reset. Afterwards the datapath asks ``clk_cfg``
                                        for the committed set and holds ``s_axis_tready`` low until it arrives.
                                        The register file is kept; BIST results are cleared.
-``cfg_rst_n``  8 ``clk_cfg`` cycles     register file and committed set to their reset values, ``STATUS`` to 0,
+``cfg_rst_n``  8 ``clk_cfg`` cycles    register file and committed set to their reset values, ``STATUS`` to 0,
                                        any request in flight dropped. ``cfg_ack`` is low from the third
                                        ``clk_cfg`` edge of the reset. The datapath keeps its set and its frame.
-``trst_n``     one ``tck`` period       TAP controller to Test-Logic-Reset, instruction to IDCODE, BIST run bit and
+``trst_n``     one ``tck`` period      TAP controller to Test-Logic-Reset, instruction to IDCODE, BIST run bit and
                                        test mode cleared (Test-Logic-Reset reached through ``tms`` does the same). A BIST run in progress is aborted; one that has
                                        finished keeps its results. The datapath is undisturbed.
-============  =======================  =========================================================================
+=============  ======================  =========================================================================
 
 At power-up ``isp_rst_n`` and ``cfg_rst_n`` must be asserted together and held
 for at least 8 ``clk_cfg`` cycles, because each domain samples the other's

@@ -109,12 +109,12 @@ complement (diagonal at most 6.63 M), and v fits 22 bits.
    num / 18432 rounded.
 
 ``EPSILON`` has a minimum of 16 because the largest coefficient of any window
-is |a| <= sigma\ :sub:`p` / (2 sqrt(eps)) <= 127.5 / (2 sqrt(eps)): the bound
+is \|a\| <= sigma\ :sub:`p` / (2 sqrt(eps)) <= 127.5 / (2 sqrt(eps)): the bound
 comes from a window that is nearly flat, with one channel stepping by about
 2 sqrt(eps) exactly where the mask steps from 0 to 255 in a 5:4 split (R at 100
 and 101 gives a = 181 at eps = 0.1; at eps = 16 the worst step is 8, R at 100
 and 108, which gives a = 15.84). At eps = 16 the bound is 15.94, inside Q4.11.
-The output unit sums nine values of a and b', so SA and SB' are 20-bit signed. With that bound, |b'| <= 255 + 15.94 x 128 sqrt(3) = 3,790, inside
+The output unit sums nine values of a and b', so SA and SB' are 20-bit signed. With that bound, \|b'\| <= 255 + 15.94 x 128 sqrt(3) = 3,790, inside
 Q13.2. A zero or negative determinant saturates the reciprocal.
 
 Stream framing

@@ -97,3 +97,72 @@ scheme = "other"
 from = ["u_regs.rdata_q*"]
 to = ["scan_out*"]
 reason = "chain 1 ends on clk_cfg flops; scan_out is observed only in shift, where the tester runs both clocks in phase"
+
+# planted faults: each review fix undone in the RTL, and each own check given a bad input
+[[fault]]
+patch = "tests/faults/dr1_read_register_every_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr1_band_read_register_every_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr4_run_edge_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr4_trst_keeps_run.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r5_tdo_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr6_early_tlast_no_pad.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r3_no_drain_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r4_resend_register_file.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r6_bist_clears_fifo.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r6_no_frame_fill.patch"
+fails = "bench"
+
+[[fault]]
+name = "short_scan_chain"
+build = "python3 tests/faults/damage.py short-chain build/flow/scan_chains.txt"
+command = "python3 checks/chain_balance.py build/flow/scan_chains.txt"
+says = "differ by"
+
+[[fault]]
+name = "slvt_cells"
+build = "python3 tests/faults/damage.py slvt-cells build/flow/final.def"
+command = "python3 checks/slvt_share.py build/flow/final.def"
+says = "limit 35%: FAIL"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "abstract_pin_direction"
+build = "python3 tests/faults/damage.py pin-direction build/views/mar_top.lef"
+command = "python3 checks/views.py build/views"
+says = "the abstract has input"
+needs = ["build/views/mar_top.lef", "build/views/mar_top.v", "build/views/mar_top.spef", "build/views/mar_top.gds",
+         "build/views/mar_top_SS.lib", "build/views/mar_top_TT.lib", "build/views/mar_top_FF.lib"]
+
+[[fault]]
+name = "floorplan_pin_moved"
+build = "python3 tests/faults/damage.py pin-moved build/flow/placed.def"
+command = "python3 flow/check_floorplan.py --def build/flow/placed.def --netlist build/flow/synth/synth.v --settings flow/settings.tcl"
+says = "is not on the left edge"
+needs = ["build/flow/placed.def", "build/flow/synth/synth.v"]

@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""Deliberate test bug: damage one built file so that a check of our own must fail on it."""
+import argparse
+import os
+import re
+import sys
+
+
+def replace_file(path, text):
+    # Write a new file and rename it over the old one, so that a linked or shared copy
+    # of the built file is never changed.
+    temporary = path + ".damaged"
+    with open(temporary, "w") as handle:
+        handle.write(text)
+    os.replace(temporary, path)
+
+
+def short_chain(text):
+    # Drop the last 30 flops of chain 3 and keep the summary line in step with the
+    # elements, so that only the length spread is wrong.
+    lines = text.splitlines(keepends=True)
+    chain = [index for index, line in enumerate(lines) if line.startswith("3 ")]
+    if len(chain) < 100:
+        sys.exit("damage: chain 3 not found")
+    del lines[chain[-30]:chain[-1] + 1]
+    lengths = {}
+    for line in lines:
+        fields = line.split()
+        if len(fields) == 6 and fields[0].isdigit() and fields[5] == "flop":
+            lengths[int(fields[0])] = lengths.get(int(fields[0]), 0) + 1
+    listed = [lengths[chain] for chain in sorted(lengths)]
+    spread = 100.0 * (max(listed) - min(listed)) / min(listed)
+    summary = re.compile(r"^# summary: chains (\d+), lengths [\d,]+, max \d+, min \d+, spread [\d.]+%")
+    for index, line in enumerate(lines):
+        if summary.match(line):
+            lines[index] = summary.sub("# summary: chains %d, lengths %s, max %d, min %d, spread %.2f%%"
+                                       % (len(listed), ",".join(map(str, listed)), max(listed), min(listed), spread),
+                                       line)
+            break
+    else:
+        sys.exit("damage: no summary line")
+    return "".join(lines)
+
+
+def slvt_cells(text):
+    # Every RVT and LVT standard cell becomes its SLVT twin.
+    text, count = re.subn(r"_ASAP7_75t_[RL]\b", "_ASAP7_75t_SL", text)
+    if count < 1000:
+        sys.exit("damage: only %d cells renamed" % count)
+    return text
+
+
+def pin_direction(text):
+    # m_axis_tvalid turns into an input in the abstract.
+    text, count = re.subn(r"(^  PIN m_axis_tvalid\n    DIRECTION )OUTPUT", r"\1INPUT", text, flags=re.M)
+    if count != 1:
+        sys.exit("damage: pin m_axis_tvalid not found")
+    return text
+
+
+def pin_moved(text):
+    # cfg_ack leaves the west edge for a point 100 um into the core.
+    text, count = re.subn(r"(- cfg_ack \+ NET cfg_ack .*?\+ PLACED \( )(-?\d+)( -?\d+ \))",
+                          r"\g<1>100000\3", text, count=1, flags=re.S)
+    if count != 1:
+        sys.exit("damage: pin cfg_ack not found")
+    return text
+
+
+DAMAGE = {"short-chain": short_chain, "slvt-cells": slvt_cells, "pin-direction": pin_direction,
+          "pin-moved": pin_moved}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("damage", choices=sorted(DAMAGE))
+    parser.add_argument("path")
+    args = parser.parse_args()
+    with open(args.path) as handle:
+        text = handle.read()
+    replace_file(args.path, DAMAGE[args.damage](text))
+    print("damage: %s applied to %s" % (args.damage, args.path))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
