@@ -15,15 +15,8 @@ FLOW_SCRIPTS += $(LAYOUT_FILES)
 STAGE_TIME := /usr/bin/time -f "stage: %e s, peak %M KB"
 include tools/equivalence.mk
 
-# The real RTL once it exists, else the stand-in top, sized as the planned 48,000 cells.
-ifneq ($(wildcard rtl/mar_top.sv),)
+# packages first
 RTL_FILES := $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-LEAST_CELL_AREA ?= 0
-else
-RTL_FILES := $(FLOW)/stub/mar_stub.sv
-LEAST_CELL_AREA ?= 6570
-endif
-export LEAST_CELL_AREA
 
 .PHONY: all synth floorplan place picture check early cts route gds final picture-routed signoff clean versions FORCE
 all: final check
@@ -50,7 +43,7 @@ synth: $(FLOW)/synth/synth.v
 
 # floorplan, power grid and scan flops
 $(FLOW)/stamps/floorplan: $(FLOW)/synth/synth.v FORCE
-	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl,LEAST_CELL_AREA=$(LEAST_CELL_AREA))
+	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl,)
 
 $(FLOW)/floorplan.def: $(FLOW)/stamps/floorplan
 	@mkdir -p $(FLOW)/logs
@@ -148,26 +141,31 @@ final: $(FLOW)/final.gds $(FLOW)/routed.png
 VIEWS := build/views
 VIEW_CORNERS := SS TT FF
 VIEW_THREADS ?= 4
-VIEW_SCRIPTS := flow/abstract.tcl flow/mode_sdc.tcl flow/timing_model.tcl
+VIEW_SCRIPTS := flow/abstract.tcl flow/scan_view.tcl flow/mode_sdc.tcl flow/timing_model.tcl
 # one layout session for the views: $(call view_step,script,log name,settings)
 view_step = $(3) VIEW_DIR=$(VIEWS) VIEW_THREADS=$(VIEW_THREADS) $(STAGE_TIME) $(call layout,$(1)) \
 	> $(VIEWS)/logs/$(2).log 2>&1 || { tail -30 $(VIEWS)/logs/$(2).log; exit 1; }; \
-	grep -E "^(abstract|mode_sdc|timing_model|stage):" $(VIEWS)/logs/$(2).log
+	grep -E "^(abstract|scan_view|mode_sdc|timing_model|stage):" $(VIEWS)/logs/$(2).log
 
 $(VIEWS)/stamps/views: $(FLOW)/final.def $(FLOW)/final.gds FORCE
-	$(call stamp,$(addprefix $(FLOW)/,final.odb final.v final.spef final.gds) $(SDC_FILES) $(FLOW_SCRIPTS) \
-		$(VIEW_SCRIPTS) checks/views.py,VIEW_CORNERS=$(VIEW_CORNERS))
+	$(call stamp,$(addprefix $(FLOW)/,final.odb final.v final.spef final.gds scan_chains.txt) $(SDC_FILES) \
+		$(FLOW_SCRIPTS) $(VIEW_SCRIPTS) checks/views.py doc/tables.py,VIEW_CORNERS=$(VIEW_CORNERS))
 
 $(VIEWS)/check.txt: $(VIEWS)/stamps/views
 	rm -f $@ $(VIEWS)/mar_*
 	@mkdir -p $(VIEWS)/logs
 	@$(call view_step,flow/abstract.tcl,abstract,)
+	@$(call view_step,flow/scan_view.tcl,scan_view,)
 	@for mode in $(MODES); do $(call view_step,flow/mode_sdc.tcl,sdc_$$mode,VIEW_MODE=$$mode); done
 	@for corner in $(VIEW_CORNERS); do $(call view_step,flow/timing_model.tcl,model_$$corner,VIEW_CORNER=$$corner); done
 	cp $(FLOW)/final.v $(VIEWS)/mar_top.v
 	cp $(FLOW)/final.spef $(VIEWS)/mar_top.spef
 	cp $(FLOW)/final.gds $(VIEWS)/mar_top.gds
 	python3 checks/views.py $(VIEWS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mkdir -p $(VIEWS)/tables
+	python3 doc/tables.py chains $(VIEWS)/mar_top.scan_chains > $(VIEWS)/tables/chains.rst
+	python3 doc/tables.py pins $(VIEWS)/mar_top.lef > $(VIEWS)/tables/pins.rst
+	python3 doc/tables.py clocks $(VIEWS) > $(VIEWS)/tables/clocks.rst
 	@mv $@.new $@; cat $@
 
 views: $(VIEWS)/check.txt
@@ -177,7 +175,7 @@ views: $(VIEWS)/check.txt
 # checkout lacks or that changed; OWN_CHECKS lists the project's own check targets,
 # which run after the sign-off command.
 OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-ir check-ir-final check-power-sources
-signoff: final
+signoff: final views
 	signoff run signoff/mar.toml --out build/signoff/mar; status=$$?; $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 
 # floorplan and scan targets
@@ -210,6 +208,7 @@ check-floorplan: check
 
 check-bist: $(FLOW)/final.def
 	checks/bist_netlist $(FLOW)/final.v
+	python3 doc/tables.py tap build/checks/bist_netlist/random.tap > build/checks/bist_netlist/tap_sequence.rst
 
 check-xprop: $(FLOW)/final.def
 	checks/xprop rtl

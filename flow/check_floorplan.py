@@ -132,8 +132,7 @@ def main():
                     if name in sizes and not name.startswith("fakeram"))
     macro_area = sum(count * sizes[name][0] * sizes[name][1] for name, count in cells.items()
                      if name.startswith("fakeram"))
-    sized_area = max(cell_area, float(os.environ.get("LEAST_CELL_AREA", "0")))
-    utilization = (sized_area + macro_area) / (core_width * core_height)
+    utilization = (cell_area + macro_area) / (core_width * core_height)
     target = float(settings["core_utilization"])
     check(abs(utilization - target) < 0.01,
           f"floorplan utilization {100 * utilization:.1f}% against the planned {100 * target:.0f}%")

@@ -24,14 +24,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set sized_area [expr {max($cell_area, $least_cell_area)}]
-set core_area [expr {($sized_area + $macro_area) / $core_utilization}]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set row_height 0.27
 set site_width 0.054
 set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
 set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
-puts [format "floorplan: cells %.1f um2 (sized for %.1f), macros %.1f um2, core %.3f x %.3f um" \
-    $cell_area $sized_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

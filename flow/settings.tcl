@@ -35,8 +35,6 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF*}
 # floorplan
 set core_utilization 0.53
 set core_aspect 1.5
-# Cell area that the outline is sized for when the netlist is smaller (a stand-in top).
-set least_cell_area [expr {[info exists ::env(LEAST_CELL_AREA)] ? $::env(LEAST_CELL_AREA) : 0}]
 set core_margin 1.08
 set site asap7sc7p5t
 set macro_row {u_band_hist u_guide0 u_guide1 u_guide2 u_coef0 u_coef1 u_coef2 u_coef3}
