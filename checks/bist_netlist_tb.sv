@@ -66,12 +66,19 @@ module bist_netlist_tb;
   logic tdo_retimed = 1'b0;
   always @(negedge tck) tdo_retimed <= tdo;
 
+  // Every TCK period is written to the file named by +tap_log, so that the test protocol's
+  // sequence table is made from what this bench applies.
+  int tap_log = 0;
+  string tap_phase = "reset";
+
   task automatic tap_step(input logic tms_value, input logic tdi_value, output logic sample);
     @(negedge tck);
     tms = tms_value;
     tdi = tdi_value;
     @(posedge tck);
     sample = tdo_retimed;
+    if (tap_log != 0)
+      $fdisplay(tap_log, "%b %b %b %0d %s", tms_value, tdi_value, sample, isp_cycle, tap_phase);
   endtask
 
   task automatic tap_move(input logic tms_value);
@@ -117,10 +124,20 @@ module bist_netlist_tb;
     longint start_cycle, cycles;
     bit done;
     int errors;
+    string tap_log_path;
 
     errors = 0;
     void'($value$plusargs("memory_start=%d", memory_start));
     void'($value$plusargs("fill_seed=%d", fill_seed));
+    if ($value$plusargs("tap_log=%s", tap_log_path)) begin
+      tap_log = $fopen(tap_log_path, "w");
+      if (tap_log == 0) begin
+        $display("bist_netlist: cannot write %s", tap_log_path);
+        errors++;
+      end else begin
+        $fdisplay(tap_log, "# tms tdi tdo clk_isp_cycle phase");
+      end
+    end
 
     // resets, each longer than its minimum
     #100.0;
@@ -131,13 +148,18 @@ module bist_netlist_tb;
     fill_memories();
 
     // run bit, then poll done alone
+    tap_phase = "reset";
     repeat (6) tap_move(1'b1);
     tap_move(1'b0);
+    tap_phase = "instruction BIST_CTRL";
     tap_ir(4'b0010);
+    tap_phase = "run bit";
     tap_dr(1, 128'h1, data);
     start_cycle = update_cycle;
+    tap_phase = "instruction BIST_STATUS";
     tap_ir(4'b0011);
     done = 1'b0;
+    tap_phase = "poll";
     while (!done && capture_cycle - start_cycle < CYCLE_LIMIT + 2000) begin
       tap_dr(1, '0, data);
       if (data[0] === 1'b1)
@@ -154,6 +176,7 @@ module bist_netlist_tb;
     end
 
     // whole status
+    tap_phase = "read";
     tap_dr(73, '0, data);
     $display("bist_netlist: BIST_STATUS %019h", data[72:0]);
     $display("bist_netlist: cycles %0d", cycles);
@@ -173,6 +196,8 @@ module bist_netlist_tb;
       errors++;
     end
 
+    if (tap_log != 0)
+      $fclose(tap_log);
     if (errors == 0)
       $display("bist_netlist: PASS");
     else

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Agreement of the hand-off views of mar_top: abstract, netlist, timing models, parasitics, GDS and SDC."""
+"""Agreement of the hand-off views of mar_top: abstract, netlist, timing models, parasitics, GDS, SDC and scan chains."""
 
 import argparse
 import fnmatch
@@ -14,6 +14,14 @@ MODES = ["func", "mbist", "tap", "shift", "capture"]
 CLOCKS = {"clk_isp", "clk_cfg", "tck"}
 LEF_DIRECTION = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
 SPEF_DIRECTION = {"I": "input", "O": "output", "B": "inout"}
+CHAIN_COUNT = 12
+SEQUENTIAL = re.compile(r"^(S?DFF|SDF|DHL|DLL)")
+PASSING = re.compile(r"^(BUF|HB|INV)")
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"}
+# Flops kept off the chains with SE tied low: the TAP's, and the registers that drive
+# these handshake outputs directly, which test mode clears at every clock.
+OFF_CHAIN_PREFIX = "u_tap."
+HELD_OUTPUTS = ["m_axis_tvalid", "s_axis_tready", "stats_out_valid"]
 
 
 class Failure(Exception):
@@ -293,6 +301,249 @@ def gds_has_structure(path, top):
     return struct.pack(">HBB", 4 + len(name), 0x06, 0x06) + name in data
 
 
+# scan chains
+
+def netlist_cells(path, top):
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", "", read(path), flags=re.S)
+    found = re.search(r"\bmodule\s+%s\b(.*?)\bendmodule\b" % re.escape(top), text, re.S)
+    if not found:
+        raise Failure("%s: no module %s" % (path, top))
+    cells = {}
+    aliases = {}
+    body = re.sub(r"^\s*\([^;]*\)\s*;", "", found.group(1), count=1)
+    for statement in body.split(";"):
+        statement = statement.strip()
+        if not statement:
+            continue
+        words = statement.split(None, 1)
+        if words[0] in ("input", "output", "inout", "wire"):
+            continue
+        if words[0] == "assign":
+            match = re.fullmatch(r"assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]]+)", statement)
+            if not match:
+                raise Failure("%s: cannot read '%s'" % (path, statement[:80]))
+            aliases[match.group(1).lstrip("\\")] = match.group(2).lstrip("\\")
+            continue
+        match = re.fullmatch(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)", statement, re.S)
+        if not match:
+            raise Failure("%s: cannot read '%s'" % (path, statement[:80]))
+        pins = {}
+        connections = re.findall(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[^()\s]*)\s*\)", match.group(3))
+        if len(connections) != len(re.findall(r"(?:^|[\s,(])\.\w+\s*\(", match.group(3))):
+            raise Failure("%s: cannot read the pins of %s" % (path, match.group(2)))
+        for pin, net in connections:
+            if net.startswith("{"):
+                for index, bit in enumerate(reversed(net.strip("{}").split(","))):
+                    pins["%s[%d]" % (pin, index)] = bit.strip().lstrip("\\")
+            elif net.strip():
+                pins[pin] = net.strip().lstrip("\\")
+        cells[match.group(2).lstrip("\\")] = (match.group(1), pins)
+    if not cells:
+        raise Failure("%s: module %s has no cells" % (path, top))
+
+    def resolve(net):
+        seen = set()
+        while net in aliases and net not in seen:
+            seen.add(net)
+            net = aliases[net]
+        return net
+
+    drivers = {}
+    loads = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            net = resolve(net)
+            if pin in OUTPUT_PINS:
+                drivers[net] = (name, pin)
+            else:
+                loads.setdefault(net, []).append((name, pin))
+    ports_on = {}
+    for port in aliases:
+        ports_on.setdefault(resolve(port), []).append(port)
+    return cells, drivers, loads, ports_on, resolve
+
+
+def netlist_chains(cells, drivers, loads, ports_on, resolve):
+    """Each chain as the netlist connects it from scan_in, with the clock port and the inversion of each element."""
+    clock_cache = {}
+
+    def clock_root(net):
+        path = []
+        while net not in clock_cache:
+            path.append(net)
+            driver = drivers.get(net)
+            if driver is None:
+                root = net
+                break
+            master, pins = cells[driver[0]]
+            if master.startswith("ICG"):
+                net = resolve(pins.get("CLK", ""))
+            elif PASSING.match(master):
+                net = resolve(pins.get("A", ""))
+            else:
+                root = driver[0]
+                break
+            if len(path) > 200:
+                raise Failure("clock of %s cannot be traced" % path[0])
+        else:
+            root = clock_cache[net]
+        for item in path:
+            clock_cache[item] = root
+        return root
+
+    def next_elements(net, inversions, seen):
+        found = []
+        if net in seen:
+            return found
+        seen.add(net)
+        for port in [net] + ports_on.get(net, []):
+            if port.startswith("scan_out["):
+                found.append(("out", port, inversions))
+        for name, pin in loads.get(net, []):
+            master, pins = cells[name]
+            if master.startswith("SDFH") and pin == "SI":
+                found.append(("flop", name, inversions))
+            elif master.startswith("DLL") and pin == "D":
+                found.append(("lockup", name, inversions))
+            elif PASSING.match(master) and pin == "A" and "Y" in pins:
+                found += next_elements(resolve(pins["Y"]), inversions + master.startswith("INV"), seen)
+        return found
+
+    chains = []
+    for chain in range(CHAIN_COUNT):
+        net = resolve("scan_in[%d]" % chain)
+        inversions = 0
+        elements = []
+        visited = set()
+        while True:
+            found = next_elements(net, inversions, set())
+            if len(found) != 1:
+                raise Failure("netlist: chain %d position %d: %d chain elements behind net %s"
+                              % (chain, len(elements), len(found), net))
+            kind, name, inversions = found[0]
+            inverted = "yes" if inversions % 2 else "no"
+            if kind == "out":
+                elements.append((name, "-", inverted, kind))
+                break
+            if name in visited:
+                raise Failure("netlist: chain %d passes %s twice" % (chain, name))
+            visited.add(name)
+            master, pins = cells[name]
+            elements.append((name, clock_root(resolve(pins.get("CLK", ""))), inverted, kind))
+            if kind == "flop":
+                net = resolve(pins.get("QN", ""))
+                inversions += 1
+            else:
+                net = resolve(pins.get("Q", ""))
+        chains.append(elements)
+    return chains
+
+
+def read_chain_view(path):
+    chains = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 6 or not fields[0].isdigit() or not fields[1].isdigit() \
+                or fields[4] not in ("yes", "no") or fields[5] not in ("flop", "lockup", "out"):
+            raise Failure("%s line %d: cannot read '%s'" % (path, number, line))
+        elements = chains.setdefault(int(fields[0]), [])
+        if int(fields[1]) != len(elements):
+            raise Failure("%s line %d: chain %s position %s out of order" % (path, number, fields[0], fields[1]))
+        if elements and elements[-1][3] == "out":
+            raise Failure("%s line %d: chain %s goes on after its scan_out" % (path, number, fields[0]))
+        elements.append(tuple(fields[2:]))
+    if sorted(chains) != list(range(CHAIN_COUNT)):
+        raise Failure("%s: chains %s, expected 0 to %d" % (path, sorted(chains), CHAIN_COUNT - 1))
+    return [chains[chain] for chain in range(CHAIN_COUNT)]
+
+
+def read_stitch_report(path):
+    chains = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 6 or not fields[0].isdigit() or fields[5] not in ("flop", "lockup"):
+            raise Failure("%s line %d: cannot read '%s'" % (path, number, line))
+        chains.setdefault(int(fields[0]), []).append((fields[2], fields[3], fields[5]))
+    return chains
+
+
+def check_chains(folder, top, stitch_path, problems, notes):
+    label = top + ".scan_chains"
+    view = read_chain_view(os.path.join(folder, label))
+    cells, drivers, loads, ports_on, resolve = netlist_cells(os.path.join(folder, top + ".v"), top)
+    traced = netlist_chains(cells, drivers, loads, ports_on, resolve)
+
+    # order, clock and inversion against the netlist's own connections
+    for chain, (listed, found) in enumerate(zip(view, traced)):
+        for position in range(max(len(listed), len(found))):
+            have = listed[position] if position < len(listed) else None
+            want = found[position] if position < len(found) else None
+            if have != want:
+                problems.append("%s: chain %d position %d is %s, the netlist has %s there"
+                                % (label, chain, position, " ".join(have) if have else "missing",
+                                   " ".join(want) if want else "nothing"))
+                break
+        if listed[-1][3] != "out" or listed[-1][0] != "scan_out[%d]" % chain:
+            problems.append("%s: chain %d does not end at scan_out[%d]" % (label, chain, chain))
+
+    # every register on a chain but the TAP's and the held outputs'
+    held = set()
+    for port in HELD_OUTPUTS:
+        net = resolve(port)
+        driver = drivers.get(net)
+        while driver and PASSING.match(cells[driver[0]][0]):
+            driver = drivers.get(resolve(cells[driver[0]][1].get("A", "")))
+        if not driver or not SEQUENTIAL.match(cells[driver[0]][0]):
+            problems.append("%s: %s is not driven by a register" % (top + ".v", port))
+        else:
+            held.add(driver[0])
+    on_chains = {}
+    for chain, elements in enumerate(view):
+        for name, clock, inverted, kind in elements:
+            if kind != "out":
+                on_chains[name] = on_chains.get(name, 0) + 1
+    twice = sorted(name for name, count in on_chains.items() if count > 1)
+    if twice:
+        problems.append("%s: %d elements on two chains, such as %s" % (label, len(twice), twice[0]))
+    registers = {name for name, (master, pins) in cells.items() if SEQUENTIAL.match(master)}
+    tap = {name for name in registers if name.startswith(OFF_CHAIN_PREFIX)}
+    missing = sorted(registers - set(on_chains) - tap - held)
+    if missing:
+        problems.append("%s: %d registers of the netlist are on no chain, such as %s"
+                        % (label, len(missing), " ".join(missing[:3])))
+    strays = sorted(name for name in on_chains if name in tap or name in held or name not in registers)
+    if strays:
+        problems.append("%s: %d elements should not be on a chain, such as %s" % (label, len(strays), strays[0]))
+
+    # the stitch report of the same build
+    stitched = read_stitch_report(stitch_path)
+    for chain, elements in enumerate(view):
+        listed = [(name, clock, kind) for name, clock, inverted, kind in elements if kind != "out"]
+        reported = stitched.get(chain, [])
+        flops = sum(kind == "flop" for _, _, kind in listed)
+        if sum(kind == "flop" for _, _, kind in reported) != flops or len(reported) != len(listed):
+            problems.append("%s: chain %d has %d flops and %d lockups, %s lists %d and %d"
+                            % (label, chain, flops, len(listed) - flops, os.path.basename(stitch_path),
+                               sum(kind == "flop" for _, _, kind in reported),
+                               sum(kind == "lockup" for _, _, kind in reported)))
+        elif listed != reported:
+            position = next(index for index, pair in enumerate(zip(listed, reported)) if pair[0] != pair[1])
+            problems.append("%s: chain %d position %d is %s, %s has %s"
+                            % (label, chain, position, listed[position][0], os.path.basename(stitch_path),
+                               reported[position][0]))
+    if sorted(stitched) != list(range(CHAIN_COUNT)):
+        problems.append("%s lists chains %s" % (os.path.basename(stitch_path), sorted(stitched)))
+
+    lengths = [sum(element[3] == "flop" for element in elements) for elements in view]
+    lockups = sum(element[3] == "lockup" for elements in view for element in elements)
+    notes.append("%s: %d chains of %d to %d flops, %d lockup latches, %d registers off the chains (%d TAP, %d held)"
+                 % (label, len(view), min(lengths), max(lengths), lockups, len(tap) + len(held), len(tap), len(held)))
+
+
 # comparison
 
 def compare_ports(reference, other, label, problems):
@@ -305,7 +556,7 @@ def compare_ports(reference, other, label, problems):
             problems.append("%s: %s is %s, the abstract has %s" % (label, name, other[name], reference[name]))
 
 
-def check(folder, top):
+def check(folder, top, stitch_path):
     problems = []
     notes = []
 
@@ -386,6 +637,7 @@ def check(folder, top):
         if re.search(r"^set_driving_cell.*-library", text, re.M):
             problems.append("%s: set_driving_cell names a library of one corner" % label)
 
+    check_chains(folder, top, stitch_path, problems, notes)
     return problems, notes
 
 
@@ -393,9 +645,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="folder of the views, such as build/views")
     parser.add_argument("--top", default="mar_top")
+    parser.add_argument("--stitch", help="stitch report of the same build (default: flow/scan_chains.txt beside the folder)")
     args = parser.parse_args()
+    stitch = args.stitch or os.path.join(os.path.dirname(os.path.abspath(args.folder)), "flow", "scan_chains.txt")
     try:
-        problems, notes = check(args.folder, args.top)
+        problems, notes = check(args.folder, args.top, stitch)
     except Failure as error:
         print("views: FAIL: cannot check: %s" % error)
         return 1

@@ -158,7 +158,17 @@ build = "python3 tests/faults/damage.py pin-direction build/views/mar_top.lef"
 command = "python3 checks/views.py build/views"
 says = "the abstract has input"
 needs = ["build/views/mar_top.lef", "build/views/mar_top.v", "build/views/mar_top.spef", "build/views/mar_top.gds",
-         "build/views/mar_top_SS.lib", "build/views/mar_top_TT.lib", "build/views/mar_top_FF.lib"]
+         "build/views/mar_top_SS.lib", "build/views/mar_top_TT.lib", "build/views/mar_top_FF.lib",
+         "build/views/mar_top.scan_chains", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "scan_view_order"
+build = "python3 tests/faults/damage.py chain-swap build/views/mar_top.scan_chains"
+command = "python3 checks/views.py build/views"
+says = "the netlist has"
+needs = ["build/views/mar_top.lef", "build/views/mar_top.v", "build/views/mar_top.spef", "build/views/mar_top.gds",
+         "build/views/mar_top_SS.lib", "build/views/mar_top_TT.lib", "build/views/mar_top_FF.lib",
+         "build/views/mar_top.scan_chains", "build/flow/scan_chains.txt"]
 
 [[fault]]
 name = "floorplan_pin_moved"

@@ -67,8 +67,22 @@ def pin_moved(text):
     return text
 
 
+def chain_swap(text):
+    # Two neighbouring flops of chain 3 trade places in the chain view; counts and clocks stay.
+    lines = text.splitlines(keepends=True)
+    flops = [index for index, line in enumerate(lines)
+             if line.startswith("3 ") and line.split()[5:] == ["flop"]]
+    if len(flops) < 100:
+        sys.exit("damage: chain 3 not found")
+    first, second = flops[10], flops[11]
+    one, two = lines[first].split(), lines[second].split()
+    one[2], two[2] = two[2], one[2]
+    lines[first], lines[second] = " ".join(one) + "\n", " ".join(two) + "\n"
+    return "".join(lines)
+
+
 DAMAGE = {"short-chain": short_chain, "slvt-cells": slvt_cells, "pin-direction": pin_direction,
-          "pin-moved": pin_moved}
+          "pin-moved": pin_moved, "chain-swap": chain_swap}
 
 
 def main():
