@@ -27,17 +27,12 @@ item                          area (um2)   note
 ============================  ===========  ======================================
 7 x ``fakeram_256x128``       9,831.4      16.72 x 84 um each
 1 x ``fakeram7_256x32``       351.1        8.36 x 42 um
-standard cells, planned       6,570        48,000 cells, the 218 x 145 um plan
 standard cells, synthesized   7,663.5      51,777 cells at ``SOLVE_CYCLES`` 4
 core at 53%                   33,686       224.80 x 149.85 um (555 rows)
 ============================  ===========  ======================================
 
 The standard-cell area is taken from the LEF sizes of the netlist's cells (Liberty gives
-7,456.6 um2 for the same netlist). Before the full RTL compiled, the flow ran on a
-stand-in top with the real ports and the eight memory wrappers. Its own cells cover only
-about 1,000 um2, so the outline was then sized for the planned 6,570 um2
-(``LEAST_CELL_AREA`` in the Makefile), which gave a 217.89 x 145.26 um core. With the real
-RTL the outline follows its synthesized area, and ``LEAST_CELL_AREA`` is 0.
+7,456.6 um2 for the same netlist).
 
 Macro row
 =========
@@ -67,7 +62,7 @@ pair  macro             master               orientation  x (um)
 
 All macros have their top edge 1 um below the core's north edge. The row is
 8.36 + 7 x 16.72 + 4 x 12 + 3 x 2.16 = 179.88 um long and, with its keep-outs, ends at
-x = 182.96 um. In the run on the real RTL the 256x128 macros reach down to y = 65.93 um,
+x = 182.96 um. In the run recorded under *Runs* the 256x128 macros reach down to y = 65.93 um,
 which leaves a logic strip of about 65 um below them. ``u_band_hist`` is only 42 um tall, and the area below it
 joins the strip. Each macro's ``clk`` pin gets its own ``BUFx4`` clock buffer, placed two
 um into the channel beside the pin at the floorplan, so that the tree builder treats it
@@ -292,28 +287,28 @@ the flow on the earlier layouts.
 Runs
 ====
 
-Both runs used ``make place`` with 8 threads; synthesis ran at SS with 4 threads. The
-real RTL is the state of ``rtl/`` when ``make early`` was run; an earlier state of the
+The run used ``make place`` with 8 threads; synthesis ran at SS with 4 threads. The
+RTL is the state of ``rtl/`` when ``make early`` was run; an earlier state of the
 same day gave 50,686 cells and +14.8 ps.
 
-===================================  =======================  =======================
-figure                               stand-in top             real RTL
-===================================  =======================  =======================
-cells after synthesis                6,035 (2,419 flops)      51,777 (11,079 flops)
-standard-cell area (LEF)             979 um2                  7,663.5 um2
-SLVT share after synthesis           0.4%                     11.9%
-core                                 217.89 x 145.26 um       224.80 x 149.85 um
-utilization at the floorplan         52.9% (planned area)     53.0%
-taps and end caps                    1,044 and 3,628          1,231 and 3,662
-scan flops after the swap            2,419                    11,067
-design area after placement          n/a                      18,995 um2 (56%)
-SLVT share after placement           n/a                      10.8% of all instances
-worst setup slack at placement       met                      +16.4 ps, TNS 0
-===================================  =======================  =======================
+===================================  =======================
+figure                               value
+===================================  =======================
+cells after synthesis                51,777 (11,079 flops)
+standard-cell area (LEF)             7,663.5 um2
+SLVT share after synthesis           11.9%
+core                                 224.80 x 149.85 um
+utilization at the floorplan         53.0%
+taps and end caps                    1,231 and 3,662
+scan flops after the swap            11,067
+design area after placement          18,995 um2 (56%)
+SLVT share after placement           10.8% of all instances
+worst setup slack at placement       +16.4 ps, TNS 0
+===================================  =======================
 
 Timing at placement is at SS with ideal clocks, 5% derates (10% on the macros), the
 setup uncertainty of 28.3 ps, scan flops and clock gates in place. The worst paths of the
-real RTL are the moment products, from the line buffer's column registers
+RTL are the moment products, from the line buffer's column registers
 (``u_linebuf.col_top``, ``col_bottom``, ``phase``) to ``u_moment.product``, 18 to 24
 cells deep, and the solver's shared multipliers, from an operand select or hold
 register to a partial product (``u_solver.u_product.g_mul[1].u_mul.partial``,

@@ -4,40 +4,195 @@ Scallop-MAR test protocol
 
 ``mar_top`` is tested in two ways. Full scan covers the logic of ``clk_isp`` and
 ``clk_cfg`` through twelve chains of SDFH flip-flops, and a March C- BIST covers
-the eight SRAM macros. Both are controlled from the IEEE 1149.1 TAP. This
-document describes how a tester drives them at the block's pins. The ports and
-the TAP are specified in *Scallop-MAR interface* (the interface document).
+the eight SRAM macros. Both are controlled from the IEEE 1149.1 TAP, and a tester
+program can be written from this document and the scan chain view alone. Ports and
+registers are specified in *Scallop-MAR interface*.
 
-TAP instructions
-================
+The tables marked as generated come from the layout built on 4 threads from commit
+0df6648 with the scan chain view added (``make views`` and ``make check-bist``).
+Each one names the command and the build output that made it. They must be made
+again from the layout that is handed over.
 
-The instruction register is 4 bits long and shifted in least significant bit
-first. Every code not listed selects BYPASS.
+TAP
+===
 
-===========  =====  ======  ==================================================================
-instruction  code   length  use in test
-===========  =====  ======  ==================================================================
-IDCODE       0001   32      reads 0x04D41001, selected after ``trst_n`` or Test-Logic-Reset
-BIST_CTRL    0010   1       BIST run bit, set to start a run and cleared to abort it
-BIST_STATUS  0011   73      BIST results, see *Reading the results*
-TEST_MODE    0100   1       test mode bit, set for scan
+Instructions
+------------
+
+The instruction register is 4 bits long, shifted least significant bit first, and
+captures 0001, so an instruction scan shows ``1 0 0 0`` on ``tdo``. Every code not
+listed selects BYPASS.
+
+===========  =====  ======  ===================================================================
+instruction  code   length  data register
+===========  =====  ======  ===================================================================
+IDCODE       0001   32      0x04D41001, selected after ``trst_n`` and in Test-Logic-Reset
+BIST_CTRL    0010   1       BIST run bit
+BIST_STATUS  0011   73      BIST results, captured only while ``done`` is high
+TEST_MODE    0100   1       test mode bit
 BYPASS       1111   1       captures 0
-===========  =====  ======  ==================================================================
+===========  =====  ======  ===================================================================
 
-The TAP registers ``tdo`` on the rising edge of ``tck``, so at the block's pins
-the tester strobes ``tdo`` just before the next rising edge. The chip retimes
-it on the falling edge, as the interface document describes. ``tck`` runs at
-up to 50 MHz (20 ns).
+Data registers shift least significant bit first. BIST_CTRL and TEST_MODE capture
+the value they hold and take the shifted bit at Update-DR, so the same scan
+repeated reads back what the first one wrote.
 
-Scan test
-=========
+================  ========  ===========================================================
+register          bits      content
+================  ========  ===========================================================
+IDCODE            0         1
+                  11:1      manufacturer, 0 (left to the chip)
+                  27:12     part number 0x4D41
+                  31:28     version 0
+BIST_CTRL         0         run bit, 0 after reset
+TEST_MODE         0         test mode, 0 after reset
+BIST_STATUS       0         ``done``
+                  1 + k     fail bit of macro k (k = 0 to 7)
+                  9 + 8k    first failing address of macro k, bits 9 + 8k (address bit 0)
+                  to 16+8k  to 16 + 8k (address bit 7)
+================  ========  ===========================================================
+
+===========  ================  ===================
+macro k      instance          macro
+===========  ================  ===================
+0            ``u_band_hist``   ``fakeram7_256x32``
+1 to 3       ``u_guide0..2``   ``fakeram_256x128``
+4 to 7       ``u_coef0..3``    ``fakeram_256x128``
+===========  ================  ===================
+
+Reset
+-----
+
+``trst_n`` low puts the controller in Test-Logic-Reset at once, selects IDCODE
+and clears the run bit, test mode, ``tdo`` and ``tdo_en``. It must be held for at
+least one ``tck`` period. Its release is not synchronized to ``tck``, so it must
+come with ``tms`` high and away from a rising edge of ``tck``. Five ``tck``
+periods with ``tms`` high reach Test-Logic-Reset as well, and the next rising edge
+of ``tck`` in that state clears the same registers. A BIST run in progress is aborted
+by either, and the results of a finished run are kept.
+
+TDO
+---
+
+The block loads ``tdo`` and ``tdo_en`` on the rising edge of ``tck``, with the
+value that belongs to the next state, so ``tdo`` shows bit 0 of a register right
+after the rising edge that enters Shift-DR or Shift-IR. IEEE 1149.1 places the
+change on the falling edge, so the chip retimes both signals through a
+falling-edge flip-flop on its TCK before the TDO pad. At the chip's pin the
+tester then samples each bit at the next rising edge, as for any 1149.1 device.
+Without that flip-flop every register would read one bit late. ``tck`` runs at up
+to 50 MHz (20 ns).
+
+Memory BIST
+===========
+
+March C-
+--------
+
+March C- runs on all eight macros at once, one operation per ``clk_isp`` cycle.
+Every operation writes or reads the whole word, and the data background is solid:
+w0 writes a word of zeros, w1 a word of ones, and r0 and r1 read and expect them.
+
+=========  =============  ===========
+element    address order  operations
+=========  =============  ===========
+M0         0 to 255       w0
+M1         0 to 255       r0, w1
+M2         0 to 255       r1, w0
+M3         255 to 0       r0, w1
+M4         255 to 0       r1, w0
+M5         0 to 255       r0
+=========  =============  ===========
+
+==========  ==================================  ===================
+background  ``fakeram_256x128`` (128 bits)      ``fakeram7_256x32``
+==========  ==================================  ===================
+0           0x00000000000000000000000000000000  0x00000000
+1           0xFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF  0xFFFFFFFF
+==========  ==================================  ===================
+
+A run is 10 x 256 = 2,560 operations. A read fails when any bit of the word
+differs from the background. Each macro keeps a fail bit and the address of its
+first failing read in the order of the march, so in M3 and M4 the first failure
+is the highest failing address. The element of that read is not recorded.
+
+Running
+-------
+
+BIST needs no test mode. It runs at the functional clock (943 ps), with both
+functional resets released after their power-up reset and ``scan_en`` low.
+``isp_rst_n`` clears the results, so it must stay high from the start of a run
+to the last read of BIST_STATUS. The run starts at the rising edge of the run
+bit, which reaches ``clk_isp`` through a synchronizer, and the datapath stops at
+once. The synchronizer, the edge detector and the three-stage compare pipeline
+add a few cycles to the 2,560 operations, so ``done`` rises about 2,570
+``clk_isp`` cycles (2.42 us) after the run bit is set. It reaches the TAP through
+a second synchronizer on ``tck``.
+
+BIST_STATUS reads all zeros until ``done`` is high, so the tester can poll it
+with one-bit scans until bit 0 reads 1 and then read all 73 bits. The results
+hold until the next run as long as the run bit stays set. Clearing the run bit
+during a run, or ``trst_n``, aborts it, and ``done`` then stays low.
+
+Sequence
+--------
+
+This is the sequence that the BIST check applies to the final netlist (``make
+check-bist``). Each row covers a number of ``tck`` periods. TMS and TDI change
+at the falling edge of ``tck``, and TDO is sampled at the rising edge after the
+chip's falling-edge retiming, least significant bit first. ``x6`` stands for six
+periods with the same value. Before the first row ``trst_n`` is low with ``tms``
+high, and the first row starts after its release. The TDI values outside a shift
+are don't-care and are driven 0.
+
+.. generated by doc/tables.py tap build/checks/bist_netlist/random.tap
+
+==================================================  ===========  =======  =======  ===========  ================
+step                                                TCK periods  TMS      TDI      TDO sampled  state afterwards
+==================================================  ===========  =======  =======  ===========  ================
+reset                                               7            1 x6 0   0 x7                  Run-Test/Idle
+instruction BIST_CTRL                               4            1 1 0 0  0 x4                  Shift-IR
+                                                    4            0 0 0 1  0 1 0 0  1 0 0 0      Exit1-IR
+                                                    2            1 0      0 0                   Run-Test/Idle
+run bit                                             3            1 0 0    0 0 0                 Shift-DR
+                                                    1            1        1        0            Exit1-DR
+                                                    2            1 0      0 0                   Run-Test/Idle
+instruction BIST_STATUS                             4            1 1 0 0  0 x4                  Shift-IR
+                                                    4            0 0 0 1  1 1 0 0  1 0 0 0      Exit1-IR
+                                                    2            1 0      0 0                   Run-Test/Idle
+poll, while ``tdo`` reads 0 (19 times in this run)  3            1 0 0    0 0 0                 Shift-DR
+                                                    1            1        0        0            Exit1-DR
+                                                    2            1 0      0 0                   Run-Test/Idle
+poll that reads ``done`` = 1                        3            1 0 0    0 0 0                 Shift-DR
+                                                    1            1        0        1            Exit1-DR
+                                                    2            1 0      0 0                   Run-Test/Idle
+read                                                3            1 0 0    0 0 0                 Shift-DR
+                                                    73           0 x72 1  0 x73    1 0 x72      Exit1-DR
+                                                    2            1 0      0 0                   Run-Test/Idle
+==================================================  ===========  =======  =======  ===========  ================
+
+The run bit takes effect at the rising edge that leaves Update-DR. The check
+measures from the ``clk_isp`` edge at Update-DR of the run bit to the capture of
+the poll that reads ``done``. It read 2,712 ``clk_isp`` cycles for both memory
+starts (random and all ones) at ``clk_isp`` 943 ps and ``tck`` 20 ns. A poll takes
+six ``tck`` periods (about 127 ``clk_isp`` cycles), so that figure is up to one
+poll above the run itself. A tester that does not poll can instead wait 2,600
+``clk_isp`` cycles plus three ``tck`` periods in Run-Test/Idle and read once.
+
+A passing run reads ``done`` = 1 and every other bit 0 (``1 0 x72`` on TDO). A
+failing macro k shows its fail bit and its first failing address. For example,
+if ``u_guide1`` (k = 2) first fails at address 0x5A, bit 3 reads 1 and bits 25 to
+32 leave ``tdo`` as ``0 1 0 1 1 0 1 0``.
+
+Scan
+====
 
 Entering test mode
 ------------------
 
 Test mode is the TEST_MODE data register. After ``trst_n`` the TAP is in
-Test-Logic-Reset, and the following sequence sets the bit and leaves the
-controller in Run-Test/Idle:
+Test-Logic-Reset, and this sequence sets the bit and leaves the controller in
+Run-Test/Idle:
 
 =======================  ================  ==================  ==================================
 step                     TMS               TDI                 state afterwards
@@ -51,8 +206,7 @@ test mode bit            1                 1                   Exit1-DR
 update data              1, 0              x                   Run-Test/Idle
 =======================  ================  ==================  ==================================
 
-The data register captures the bit it holds, so the same scan repeated reads
-back 1 on ``tdo`` before the shifting edge. The internal scan enable is
+The same data scan repeated reads back 1 on ``tdo``. The internal scan enable is
 ``scan_en`` and test mode together, so ``scan_en`` has no effect outside test
 mode. Test mode must stay set for the whole scan test, and ``tck`` can stop in
 Run-Test/Idle meanwhile. ``isp_rst_n``, ``cfg_rst_n`` and ``trst_n`` are held
@@ -67,71 +221,86 @@ update and stay low through shift and capture.
 Chains
 ------
 
-Every flip-flop of ``clk_isp`` and ``clk_cfg`` is on a chain but three. The
-registers that drive ``m_axis_tvalid``, ``s_axis_tready`` and
-``stats_out_valid`` are left off with SE tied low, because on a chain they
-would show the shifted bits to the neighbours. The TAP's own flip-flops are
-not on a chain either, because the scan test needs the TAP to keep test mode.
+The order of the chains is handed over as ``mar_top.scan_chains`` with the other
+views. The layout writes it from the routed database of the same build, one line
+an element, by tracing each chain from ``scan_in[i]`` through the netlist:
 
-The chains are stitched after the first global placement, in placement order.
-Each one runs from ``scan_in[i]`` on the west edge out across a horizontal
-stripe of the core and back to ``scan_out[i]``. The flops are divided
-equally, so lengths differ by at most one flop, and the chain balance check
-allows 2%.
+==============  =======================================================================
+column          content
+==============  =======================================================================
+chain           0 to 11
+position        from 0 at ``scan_in``, counting the lockup latch
+instance        instance name in the final netlist
+clock           ``clk_isp`` or ``clk_cfg``, the clock port behind the element
+inverted        ``yes`` where the element holds the complement of the bit applied at
+                ``scan_in``, and on the last line whether ``scan_out`` shows it inverted
+kind            ``flop``, ``lockup``, or ``out`` for the ``scan_out`` port
+==============  =======================================================================
 
-The ``clk_cfg`` flops are kept together at the end of a single chain, behind a
-DLLx1 lockup latch. The latch is clocked by the clock of the last ``clk_isp``
-flop before it and is open while that clock is low, so it holds the bit that
-flop launched across the next rising edge of either clock. Each synchronizer's
-second stage follows its first stage in the chain, and no chain ends on a first
-stage.
+For example, ``3 10 u_moment.product[0][1][8]$_DFF_P_ clk_isp no flop`` is the
+eleventh element of chain 3. The view check (``checks/views.py``) traces every
+chain again in ``mar_top.v`` and requires the same order, clocks and inversions,
+and the same order as the layout's stitch report. The chains of the build above:
 
-The layout writes the chains to ``scan_chains.txt`` in the layout's build
-folder, one line an element (chain, position from ``scan_in``, instance, clock,
-inverting, flop or lockup), followed by a summary line. The file is written
-again whenever the layout is rebuilt, and it is the reference for pattern
-generation. The layout of the last whole sign-off run (commit 0aa30d0) gives:
+.. generated by doc/tables.py chains build/views/mar_top.scan_chains
 
-=======  ======  ===========================================================
-chain    flops   clocks
-=======  ======  ===========================================================
-0        940     ``clk_isp``
-1        940     739 of ``clk_isp``, lockup latch, 201 of ``clk_cfg``
-2-11     939     ``clk_isp``
-=======  ======  ===========================================================
+=======  =====  =====================================================================================  ============
+chain    flops  elements from ``scan_in``                                                              ``scan_out``
+=======  =====  =====================================================================================  ============
+0        940    940 on ``clk_isp``                                                                     true
+1        940    739 on ``clk_isp``, lockup latch ``scan_lockup_1`` on ``clk_isp``, 201 on ``clk_cfg``  true
+2 to 11  939    939 on ``clk_isp``                                                                     inverted
+=======  =====  =====================================================================================  ============
 
-That makes 11,270 flops and one lockup latch.
+That makes 11,270 flops and one lockup latch. The chains are stitched after the
+first global placement, each across a horizontal stripe of the core from
+``scan_in[i]`` on the west edge and back to ``scan_out[i]``. Lengths differ by at
+most one flop. The ``clk_cfg`` flops are kept together at the end of one chain,
+behind a DLLx1 lockup latch. The latch is clocked by the last ``clk_isp`` flop's
+clock and is open while that clock is low, so it holds the bit across the next
+rising edge of either clock. Each synchronizer's second stage follows its first
+stage, and no chain ends on a first stage.
+
+Every register of ``clk_isp`` and ``clk_cfg`` is on a chain but three, and the
+TAP has none on a chain:
+
+- The registers that drive ``m_axis_tvalid``, ``s_axis_tready`` and
+  ``stats_out_valid`` are left off with SE tied low. Test mode clears them at
+  every clock, and on a chain they would show the shifted bits to the neighbours.
+- The TAP's 91 flip-flops (79 SDFH, and 12 with the asynchronous ``trst_n``
+  reset) stay off, because the scan test needs the TAP to keep test mode. Their
+  SE is tied low as well.
 
 Polarity
 --------
 
 SDFH flip-flops have only a QN output, so every flop inverts the bit it passes
-on. The lockup latch and the output buffer in front of ``scan_out`` do not
-invert. A bit applied at ``scan_in[i]`` before rising edge k appears at
-``scan_out[i]`` after edge k + L - 1, where L is the chain's length, and it is
-inverted when L is odd. For example, a 939-flop chain returns ``1011`` as
-``0100``, and a 940-flop chain returns it unchanged. After a load, the flop at
-position j (from 0 at ``scan_in``) holds its bit inverted j + 1 times, so in its
-true sense when j is odd.
+on. The lockup latch and the buffer in front of ``scan_out`` do not invert. A
+register's value (its value in the RTL, the complement of its QN) is the bit
+applied at ``scan_in`` inverted as often as the view's ``inverted`` column says.
+To load a 1 into a register marked ``yes``, the tester applies a 0. A chain of L
+flops returns the bit applied before rising edge k at ``scan_out`` after edge
+k + L - 1, inverted when L is odd. The lockup latch adds no cycle. For example, a
+939-flop chain returns ``1011`` as ``0100``, and a 940-flop chain returns it
+unchanged.
 
 Shift
 -----
 
 Shift runs at 100 MHz (10 ns) with ``scan_en`` high and ``clk_isp`` and
-``clk_cfg`` pulsed together in phase. The lockup latch makes the two clocks'
-skew harmless. ``scan_in`` changes at the falling edge of the clocks, and the
-tester strobes ``scan_out`` just before the rising edge. A load takes the
-longest chain's length, 940 cycles or 9.4 us, and a flush takes that plus a
-margin (32 cycles in the shift simulation).
+``clk_cfg`` pulsed together in phase. The lockup latch makes the skew between the
+two clocks harmless. ``scan_in`` changes at the falling edge of the clocks, and
+the tester strobes ``scan_out`` just before the rising edge. A load takes the
+longest chain's length, 940 cycles or 9.4 us.
 
 Capture
 -------
 
 A capture cycle has ``scan_en`` low and exactly one clock pulsed, either
-``clk_isp`` or ``clk_cfg``. Paths between the two domains are not timed
-against each other, so pulsing both in the same capture cycle could race.
-Flops of the clock that is not pulsed keep the bit they were loaded with. A
-pattern has the following steps:
+``clk_isp`` or ``clk_cfg``. Paths between the two domains are not timed against
+each other, so pulsing both in the same capture cycle could race. Flops of the
+clock that is not pulsed keep the bit they were loaded with. A pattern has these
+steps:
 
 #. Load with ``scan_en`` high (shift as above).
 #. Set ``scan_en`` low at the start of the capture cycle, half a period ahead of
@@ -147,66 +316,24 @@ flops, 128 for each ``fakeram_256x128`` and 32 for ``u_band_hist``) must be
 masked on unload, or the pattern must hold their gate enables off. Every other
 flop captures a known value.
 
-Memory BIST
-===========
-
-Running
--------
-
-March C- runs on all eight macros at once, one operation per ``clk_isp``
-cycle:
-
-  up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
-
-Background 0 is the all-zero word and background 1 the all-one word. BIST
-needs no test mode and runs at the functional clock (943 ps). The tester
-writes 1 to BIST_CTRL. The rising edge of the run bit reaches ``clk_isp``
-through a synchronizer and starts the run, and the datapath stops at once.
-A run is 10 x 256 = 2,560 operations, and with the synchronizer and the
-three-cycle compare pipeline ``done`` rises about 2,565 ``clk_isp`` cycles
-(2.4 us) after Update-DR. Writing 0 to BIST_CTRL during a run aborts it, and
-``trst_n`` does the same.
-
-Reading the results
--------------------
-
-BIST_STATUS captures the results only while the synchronized ``done`` is high
-and zeros otherwise, so the tester can poll it with short scans until bit 0
-reads 1 and then read all 73 bits. The results hold until the next run, as
-long as the run bit stays set.
-
-==========================  ================================================
-bits                        content
-==========================  ================================================
-0                           ``done``
-1 + k                       fail bit of macro k
-9 + 8k to 16 + 8k           first failing address of macro k
-==========================  ================================================
-
-===========  ================  ===================
-macro k      instance          macro
-===========  ================  ===================
-0            ``u_band_hist``   ``fakeram7_256x32``
-1 to 3       ``u_guide0..2``   ``fakeram_256x128``
-4 to 7       ``u_coef0..3``    ``fakeram_256x128``
-===========  ================  ===================
-
-A passing run reads ``done`` = 1 with all fail bits 0. The first failing
-address of a passing macro reads 0.
-
 Checks
 ======
 
-Two checks run on the stitched layout. The chain balance check reads
-``scan_chains.txt`` and fails if the lengths differ by more than 2%, if a
-chain ends on a synchronizer's first stage, or if a change of clock has no
-lockup latch. The shift simulation runs the placed netlist with the kit's cell
-models in four-state logic. It sets test mode through the TAP, flushes all
-twelve chains and checks each ``scan_out`` for delay and polarity, then checks
-every flop against the loaded bit. It captures once on ``clk_isp`` and once
-on ``clk_cfg``, checks that the other clock's flops held and that only the
-read registers behind the macros captured X, and checks the unloaded bits.
-Further loads, one for each bit of the longest chain's length, give each flop
-its own position in binary, which proves the order of every chain against
-``scan_chains.txt``. Throughout shift and capture it checks that the handshake
-outputs stay low.
+These checks run on the final layout and netlist:
+
+- The chain balance check reads the stitch report and fails if the lengths
+  differ by more than 2%, if a chain ends on a synchronizer's first stage, or if
+  a change of clock has no lockup latch (``make scan-check``).
+- The shift simulation runs the final netlist with the kit's cell models in
+  four-state logic (``make scan-check``). It sets test mode through the TAP,
+  flushes all twelve chains and checks each ``scan_out`` for delay and polarity,
+  then every flop against the loaded bit. It captures once on each clock, checks
+  that the other clock's flops held and that only the read registers behind the
+  macros captured X, and checks the unloaded bits. Further loads give each flop
+  its own position in binary, which proves the order of every chain. Throughout
+  shift and capture it checks that the handshake outputs stay low.
+- The view check compares ``mar_top.scan_chains`` with the netlist and the stitch
+  report, and requires every register to be on a chain but those listed above
+  (``make views``).
+- The BIST check runs the sequence above on the final netlist from a random and
+  from an all-ones memory start (``make check-bist``).
