@@ -1,4 +1,6 @@
 name,figure,value
+mar,bench_band_from_ns,39034.8
+mar,bench_band_to_ns,93268.6
 mar,bench_bist_cycles,2715
 mar,bench_cycles,123338
 mar,bench_cycles_per_pixel,8.0234
@@ -11,6 +13,7 @@ mar,exceptions,31
 mar,hold_slack_ns,0.008603
 mar,max_delays_ns,14.943
 mar,period_ns,0.943
+mar,power_mw,68.2217
 mar,setup_slack_ns,0.042142
 mar,synth_cells,48125
 mar,throughput_ratio,1.00293

@@ -37,6 +37,12 @@ model = ["tests/models/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["tests/models/fakeram7_256x32.v"]
 
+# power and drop of an all-band frame: output rows 2 to 9 of the workload run, solver at full rate
+[power]
+workload = "test=workload"
+from_ns = "band_from_ns"
+to_ns = "band_to_ns"
+
 # scan ports have no budget in the specification; they take a fifth of the clk_isp period
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]
