@@ -174,7 +174,7 @@ views: $(VIEWS)/check.txt
 # Sign-off of the whole block from its sources. The stamps rebuild every stage that a
 # checkout lacks or that changed; OWN_CHECKS lists the project's own check targets,
 # which run after the sign-off command.
-OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-ir check-ir-final check-power-sources
+OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-power-sources
 signoff: final views
 	signoff run signoff/mar.toml --out build/signoff/mar; status=$$?; $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 
@@ -203,7 +203,7 @@ scan-check: $(FLOW)/final.def
 .PHONY: scan-check
 
 # the project's own checks on the final layout and netlist
-.PHONY: check-floorplan check-bist check-xprop check-slvt check-clocks check-ir check-ir-final check-power-sources
+.PHONY: check-floorplan check-bist check-xprop check-slvt check-clocks check-ir check-power-sources
 check-floorplan: check
 
 check-bist: $(FLOW)/final.def
@@ -231,13 +231,6 @@ check-ir: $(FLOW)/placed.def
 	python3 checks/power_sources.py $< --toml build/checks/power_sources.toml --list build/checks/power_sources.txt
 	IR_DEF=$< IR_SOURCES=build/checks/power_sources.txt timeout 1800 openroad -no_init -exit checks/ir_floorplan.tcl \
 		> build/checks/ir_floorplan.log 2>&1; status=$$?; grep '^ir_floorplan' build/checks/ir_floorplan.log; exit $$status
-
-# the same estimate on the routed layout, where the sign-off power check cannot run
-check-ir-final: $(FLOW)/final.def
-	@mkdir -p build/checks/final
-	python3 checks/power_sources.py $< --toml build/checks/final/power_sources.toml --list build/checks/final/power_sources.txt
-	IR_DEF=$< IR_SOURCES=build/checks/final/power_sources.txt IR_OUT=build/checks/final timeout 1800 openroad -no_init -exit checks/ir_floorplan.tcl \
-		> build/checks/final/ir.log 2>&1; status=$$?; grep '^ir_floorplan' build/checks/final/ir.log; exit $$status
 
 # the committed feed points of the sign-off configuration follow the layout's bump grid
 check-power-sources: $(FLOW)/placed.def

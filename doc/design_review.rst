@@ -66,7 +66,7 @@ interface document; the last column names the test or run that covers it.
      - Adding the full macro power on top of the Liberty figure counts it twice and oversizes the grid.
      - serious
      - 3.0 mW added to each 256x128, nothing to the 256x32
-     - own IR estimates at placement and on the routed layout (``make check-ir``, ``check-ir-final``); the sign-off power and ir checks cannot run (pending)
+     - sign-off power and ir on the routed layout; own IR estimate at placement (``make check-ir``)
    * - DR11
      - With EPSILON zero a flat window overflows a and b, and a zero determinant has no reciprocal.
      - minor

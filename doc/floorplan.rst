@@ -180,7 +180,9 @@ The worst VSS drop (9.66 mV) is on the pins of ``u_band_hist`` in the north-west
 the spot farthest from the VSS bumps at (37.27, 75.19) and (87.27, 125.19) um. The worst
 VDD drop (8.37 mV) is in the top rows of the pin channel between ``u_coef0`` and
 ``u_coef1``, above the last M8 strap. Signal routing and sign-off's own extraction have
-not been applied to these figures.
+not been applied to these figures. On the routed layout the sign-off ir check finds the
+worst drop at the same two places, 1.11% on VDD and 1.10% on VSS at the workload's
+68.2 mW (run record *Power and IR drop at sign-off*).
 
 Taps are ``TAPCELL_ASAP7_75t_R`` every 25 um in each row, inside the kit's 30 um, with
 end caps at both ends of every row, also beside the macros.

@@ -25,11 +25,14 @@ other. ``scan_out[1]`` ends on ``clk_cfg`` flops but is budgeted against
 ``clk_isp``, whose hold check the functional modes cut; the tester reads scan
 outputs only while it shifts, so they are false paths in the other modes.
 
-The power and ir checks refuse the locked limits' added power of 0.0 mW for
-``fakeram7_256x32``. The limit means that its Liberty power stands as it is,
-and the command accepts only a power above zero, so no valid configuration can
-run the two checks. They stand as tool rows in ``signoff/pending``, and the
-project's own estimate on the routed layout stands in (``make check-ir-final``).
+The power and ir checks refused the locked limits' added power of 0.0 mW for
+``fakeram7_256x32``. The limits were at fault here, not the command. An entry
+of zero adds nothing to the Liberty power, and the command accepts an added
+macro power only above zero, so the entry should not have been there. For the
+second run the checks stood as tool rows in ``signoff/pending``. The locked limits
+have since been corrected and no longer name the 256x32, and both checks pass
+when run alone on the same flow inputs (run record *Power and IR drop at
+sign-off*).
 
 The second whole run, with ``--record``, took the layout rebuilt from commit
 0aa30d0 (the same flow, with the changed SDC) and ended SIGNOFF OPEN:
