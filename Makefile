@@ -103,6 +103,14 @@ slack_by_mode = for mode in $(MODES); do \
 	grep -aE "^$(1) " $(FLOW)/logs/slack_$(1)_$$mode.log; done
 MODES := func mbist tap shift capture
 
+# hold buffers of a saved stage, by the endpoint of their worst hold path: HOLD_STAGE=cts or final
+HOLD_STAGE ?= final
+hold-report: $(FLOW)/$(HOLD_STAGE).def
+	HOLD_STAGE=$(HOLD_STAGE) $(call layout,checks/hold_buffers.tcl) > $(FLOW)/logs/hold_buffers_$(HOLD_STAGE).log 2>&1 \
+		|| { tail -30 $(FLOW)/logs/hold_buffers_$(HOLD_STAGE).log; exit 1; }
+	@grep -a "^hold_buffers:" $(FLOW)/logs/hold_buffers_$(HOLD_STAGE).log
+.PHONY: hold-report
+
 # GDS: the kit's cells merged into the routed DEF; the SRAM macros have no layout and stay black boxes
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef

@@ -207,16 +207,47 @@ default for clocks is 51). It uses LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` cells
 spends skew on timing, and the sink slew is aimed at 50 ps at SS, so that it stays well
 inside the 60 ps that sign-off allows at typical.
 
-Each macro's ``clk`` pin keeps the ``BUFx4`` that the floorplan put beside it. The
-buffer's input is an ordinary sink of the ``clk_isp`` register tree, so the macros get
-the registers' latency and never a macro tree of their own. The script stops if a clock
+The floorplan puts a ``BUFx4`` beside each macro's ``clk`` pin, whose input is an
+ordinary sink of the ``clk_isp`` register tree, so the macros never get a tree of their
+own. The tree builder still balances the pin itself against the registers. It counts the
+``BUFx4``, puts a ``BUFx12`` of its own after it and hangs the ``BUFx4`` cells on leaf
+buffers that clock macros alone (three of them for the eight macros). Each pin then
+lands 4 to 18 ps after the registers' mean arrival.
+
+That is too late for the fakeram inputs, which need 50 ps of hold at every corner. At FF
+a write-data bit reaches the macro pin about 57 ps after its wrapper register's clock
+(43 ps from ``CLK`` to ``QN`` of the SDFH flop, 14 ps through the inverter in front of
+the pin). Hold asks for 50 ps plus the 8 ps uncertainty and the 10 ps repair margin,
+less about 10 ps of common clock path. So the macro's late clock edge must come no later
+than the launching register's early edge. At FF each pin's early and late arrivals lie
+7 to 10 ps to either side of its midpoint, so the macro pins must lead the registers'
+mean by about 20 ps. With the pins at the mean, every write-data, address and enable
+bit took two or three hold buffers (about 2,800 in all).
+
+So once the tree is built, each macro keeps only the buffer that drives its pin. The
+``BUFx4`` is removed, and so are the leaf buffers that clocked macros alone, and the
+pin's ``BUFx12`` is driven straight from the level-3 net above them, which also clocks
+registers. This takes two stages out of the macro's clock path. The script prints where
+the pins land, and it stops if one arrives after the registers' mean, or if a clock
 gate, or any cell other than a buffer or an inverter, lies between ``clk_isp`` and a
-macro.
+macro. The ``cts:`` lines of the run "macro clocks" read:
+
+=======  ====================  ====================
+corner   macro clk pins (ps)   registers' mean (ps)
+=======  ====================  ====================
+SS       211.7 to 220.4        259.0
+FF       126.3 to 137.0        155.9
+=======  ====================  ====================
+
+Before the change the pins were at 273 to 276 ps at SS and 159 to 165 ps at FF. The
+level-3 nets now also carry the wire of the removed leaves, so the registers below them
+arrive up to 5.5 ps later at FF. Setup into the macros loses what hold gains, and it
+keeps over 400 ps at SS, while the read path from the macros gains the same.
 
 The tree gives ``clk_cfg`` about 180 ps less latency than ``clk_isp``. In shift the tester
 runs both clocks in phase and hold is checked between them, so a chain of eight
 ``BUFx4`` cells at the ``clk_cfg`` port brings its mean latency up to that of
-``clk_isp`` (269.5 ps against 257.6 ps in shift at SS). In the other modes the two clocks
+``clk_isp`` (269.5 ps against 259.0 ps in shift at SS). In the other modes the two clocks
 are asynchronous and the crossings are bounded with ``-ignore_clock_latency``, so the
 extra latency costs nothing there.
 
@@ -236,21 +267,39 @@ clk_cfg  201     8 and 8 delay  80.9 to 81.8    0.9        28.0            238
 tck      91      7              119.6 to 123.0  3.4        23.0            332
 =======  ======  =============  ==============  =========  ==============  =========
 
-The figures are the tree builder's own at SS, before the ``clk_cfg`` delay chain. The
-repairs after the tree add about 3,900 hold buffers and global routing another 1,400.
-Most of them sit on the macros' write-data inputs, whose hold time is about 50 ps at
-every corner, and on the input ports, whose budgets start at 0 ps.
+The figures are the tree builder's own at SS, before the macro clocks are moved and
+before the ``clk_cfg`` delay chain. ``make hold-report`` groups the hold buffers of a
+saved stage by the endpoint of the worst hold path through each (``HOLD_STAGE=cts`` for
+the clock tree stage). In the run "macro clocks" they are:
+
+======================================  ==========  ======
+endpoint of the worst hold path         clock tree  routed
+======================================  ==========  ======
+macro write data                        48          106
+macro address and enables               0           2
+scan path (``SI`` pin or scan port)     545         1,090
+input port                              880         1,025
+``clk_isp`` and ``clk_cfg`` in shift    4           37
+register to register in ``clk_isp``     157         890
+all                                     1,634       3,150
+======================================  ==========  ======
+
+The input ports are mostly ``stats_in``, whose budgets start at 0 ps, and the
+register-to-register paths mostly short ones in the solver. Before the macro clocks
+were moved, the macro inputs took 2,394 buffers at the clock tree and 2,774 after
+routing.
 
 Routing
 =======
 
 Signals route on M2 to M7 and clock trunks on M4 to M7. M1 carries the cells' pins and
 rails and M8 and M9 the power mesh. Global routing keeps back half of the M2 capacity,
-30% of M3 and 20% of M4 to M7. Timing is repaired again on the global routes, and then
-filler and decap cells of all three threshold flavours fill every gap in the rows,
-before detailed routing, so that the router sees them. The taps stay where the
-floorplan put them. The kit has no antenna rules, so the antenna check finds nothing to
-repair.
+30% of M3 and 20% of M4 to M7. On the global routes the constraints are read again, so
+that the port budgets count from the register nearest the mean arrival with wire loads,
+and timing is repaired again. Then filler and decap cells of all three threshold
+flavours fill every gap in the rows, before detailed routing, so that the router sees
+them. The taps stay where the floorplan put them. The kit has no antenna rules, so the
+antenna check finds nothing to repair.
 
 The final database is written as ``final.odb`` and ``final.def``, with ``final.v`` (no
 supply pins) and ``final_pg.v`` (supply pins, no fillers), before extraction. The flow's
@@ -265,26 +314,27 @@ figure                value
 global routing usage  17.4% (M3 the fullest)
 overflow              none
 router violations     0
-signal wire           351,845 um, 536,559 vias
-design area           19,206 um2 (58% of the core)
-cells without fill    61,793 (4,738 taps, 5,316 hold buffers)
+signal wire           350,382 um, 527,344 vias
+design area           19,016 um2 (58% of the core)
+cells without fill    59,645 (4,738 taps, 3,150 hold buffers)
 ====================  =======================================
 
 =======  =============  ============  ============
 mode     setup SS (ps)  hold SS (ps)  hold FF (ps)
 =======  =============  ============  ============
-func     +30.7          +23.5         +9.6
-mbist    +30.7          +25.1         +9.6
-tap      +30.7          +23.5         +9.6
-shift    +4,528.6       +23.5         +9.6
-capture  +4,528.6       +23.5         +9.6
+func     +30.5          +27.7         +6.6
+mbist    +30.5          +28.2         +6.6
+tap      +30.5          +27.7         +6.6
+shift    +4,531.3       +27.7         +6.6
+capture  +4,531.3       +27.7         +6.6
 =======  =============  ============  ============
 
-These are the S = 8 RTL with the twelve chains stitched and the power mesh of the bump
-grid (the run "setup margin" in the runs table). TNS is 0 in every mode and corner. The
-setup repairs aim 15 ps past the clock, and hold repairs 10 ps. Sign-off timing of the
-same layout is in the runs table; it read setup 5 to 7 ps better and hold within 1 ps of
-the flow on the earlier layouts.
+These are the S = 8 RTL with the twelve chains stitched, the power mesh of the bump
+grid and the macro clocks ahead of the registers (the run "macro clocks" in the runs
+table, 4 threads). TNS is 0 in every mode and corner. The setup repairs aim 15 ps past
+the clock, and hold repairs 10 ps. Detailed routing takes the worst hold at FF, a scan
+path in the solver, below that margin. Sign-off timing of the same layout is in the runs
+table. It read setup 5 to 9 ps better and hold within 1 ps of the flow.
 
 Runs
 ====

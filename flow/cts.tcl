@@ -16,14 +16,101 @@ set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer
 clock_tree_synthesis {*}[hook cts_options]
 file mkdir $out_dir/cts
 report_cts -out_file $out_dir/cts/tree.rpt
+set ::clock_tree_built 1
+
+# macro clocks ahead of the registers
+# The tree builder balances each macro's clk pin against the registers, counting the
+# floorplan's BUFx4 and a BUFx12 of its own, and feeds the BUFx4 cells from leaves that
+# clock macros alone. The fakeram inputs need 50 ps of hold, so with the pin at the
+# registers' mean arrival every input bit took two or three hold buffers. Each pin keeps
+# only the buffer that drives it, on the lowest tree net that also clocks registers.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc is_buffer {inst} {
+    expr {$inst ne "" && [regexp {^BUF} [[$inst getMaster] getName]]}
+}
+
+set block [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+
+# each macro's own buffers
+set pin_buffers {}
+set removed 0
+foreach macro $macros {
+    set buffer [net_driver [[$macro findITerm clk] getNet]]
+    if {![is_buffer $buffer]} { error "cts: [$macro getName]/clk is not driven by a buffer" }
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    while {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0 && [is_buffer [net_driver $net]]} {
+        set upper [net_driver $net]
+        set above [[$upper findITerm A] getNet]
+        $input disconnect
+        odb::dbInst_destroy $upper
+        odb::dbNet_destroy $net
+        $input connect $above
+        set net $above
+        incr removed
+    }
+    lappend pin_buffers [$buffer getName]
+}
+
+# leaf buffers that clock macros alone
+set bypassed 1
+while {$bypassed} {
+    set bypassed 0
+    foreach name $pin_buffers {
+        set net [[[$block findInst $name] findITerm A] getNet]
+        set leaf [net_driver $net]
+        if {[llength [$net getBTerms]] > 0 || ![is_buffer $leaf]} continue
+        set loads {}
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lappend loads $iterm
+            if {[[$iterm getInst] getName] ni $pin_buffers} { incr others }
+        }
+        if {$others > 0} continue
+        set above [[$leaf findITerm A] getNet]
+        foreach iterm $loads { $iterm disconnect }
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $net
+        foreach iterm $loads { $iterm connect $above }
+        incr removed
+        set bypassed 1
+    }
+}
+estimate_parasitics -placement
+
+# Arrival of the clk_isp rising edge at a pin, midway between early and late, as the
+# registers' mean counts it.
+proc rise_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp {\(clk_isp \^\) r (\S+):(\S+)} $text -> early late]} { error "cts: no clk_isp arrival at [get_full_name $pin]" }
+    expr {($early + $late) / 2}
+}
+
+# where the macro pins land
+foreach corner $scene_corners {
+    set scene [lindex $modes 0]_$corner
+    set mean [mean_clock_arrival clk_isp $scene]
+    set arrivals [lmap macro $macros { rise_arrival [get_pins [$macro getName]/clk] $scene }]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    puts [format "cts: macro clk pins at %.1f to %.1f ps in %s, registers' mean %.1f ps, %d buffers removed" \
+        [tcl::mathfunc::min {*}$arrivals] $latest $scene $mean $removed]
+    if {$latest > $mean} { error "cts: a macro clk pin arrives after the registers' mean in $scene" }
+}
 
 # macros on the register tree
-# Each macro's clk pin keeps the BUFx4 that the floorplan put beside it. The buffer's input
-# is a plain sink of the register tree, so the macro gets the registers' latency and no
-# macro tree of its own. No clock gate may lie between clk_isp and a macro.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+# No clock gate may lie between clk_isp and a macro.
+foreach inst $macros {
     set net [[$inst findITerm clk] getNet]
     while {[llength [$net getBTerms]] == 0} {
         set driver ""
@@ -36,9 +123,6 @@ foreach inst [$block getInsts] {
     set root [[lindex [$net getBTerms] 0] getName]
     if {$root ne "clk_isp"} { error "cts: [$inst getName]/clk is clocked from $root" }
 }
-
-set ::clock_tree_built 1
-estimate_parasitics -placement
 
 # clk_cfg follows clk_isp
 # In shift the tester runs both clocks in phase and hold is checked between them. The tree

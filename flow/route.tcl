@@ -19,7 +19,11 @@ foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustm
 global_route -congestion_report_file $out_dir/route/congestion.rpt -verbose
 
 # repair on global routes
+# The constraints are read again once the routes give wire loads, because the port budgets
+# count from the register nearest the mean clock arrival. Read with the database alone, they
+# once counted from a register 8 ps early at FF, which cost about 400 hold buffers on stats_in.
 estimate_parasitics -global_routing
+foreach mode $modes { read_sdc -mode $mode [format $mode_sdc $mode] }
 write_scene_slacks [lmap scene [lsort [get_scenes]] { get_name $scene }] $out_dir/route/slack_grt_before.rpt grt-before
 global_route -start_incremental
 repair_design

@@ -16,6 +16,8 @@ if {$stage eq "final"} {
 } else {
     estimate_parasitics -placement
 }
+# again with wire loads, so that the port budgets count from the register nearest the mean arrival
+read_sdc -mode $mode [format $mode_sdc $mode]
 
 file mkdir $out_dir/$stage
 write_scene_slacks [list ${mode}_ss ${mode}_ff] $out_dir/$stage/slack_$mode.rpt "$stage $mode"

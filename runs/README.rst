@@ -22,11 +22,13 @@ tie net, port buffers  GDS         -13.6                  -13.6     +0.4        
 inputs one by one      GDS         +20.7 (+26.1)          0         +9.5 (+9.4)          0         0    19,201      61,759
 bump-grid mesh         GDS         +10.0 (+16.4)          0         +6.7 (+6.5)          0         0    19,215      61,832
 setup margin           GDS         +30.7 (n/r)            0         +9.6 (n/r)           0         0    19,206      61,793
-whole sign-off         GDS         +33.6 (+42.1)          0         +8.7 (+8.6)          0         0    n/r         n/r
+whole sign-off         GDS         +33.6 (+42.1)          0         +8.7 (+8.6)          0         0    19,211      61,776
+macro clocks           GDS         +30.5 (+39.1)          0         +6.6 (+7.5)          0         0    19,016      59,645
 =====================  ==========  =====================  ========  ===================  ========  ===  ==========  ======
 
-Every run used 8 threads. All runs from "S = 8, chains" on take the S = 8 RTL with the
-twelve scan chains stitched after global placement.
+Every run used 8 threads but "macro clocks", which used 4. All runs from "S = 8,
+chains" on take the S = 8 RTL with the twelve scan chains stitched after global
+placement.
 
 ========================================  =============================================
 record                                    runs
@@ -36,6 +38,7 @@ First routed layouts                      S = 4, first route; S = 8, chains
 mbist setup and the router's timer        tie net, port buffers; inputs one by one
 Bump-grid mesh and setup margin           bump-grid mesh; setup margin
 Whole sign-off runs                       setup margin; whole sign-off
+Hold buffers and the macro clocks         whole sign-off; macro clocks
 ========================================  =============================================
 
 The choice of S itself is recorded in "Trial synthesis and the choice of S".
