@@ -183,8 +183,9 @@ views: $(VIEWS)/check.txt
 # checkout lacks or that changed; OWN_CHECKS lists the project's own check targets,
 # which run after the sign-off command.
 OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-power-sources
+SIGNOFF_ARGS ?=
 signoff: final views
-	signoff run signoff/mar.toml --out build/signoff/mar; status=$$?; $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
+	signoff run signoff/mar.toml --out build/signoff/mar $(SIGNOFF_ARGS); status=$$?; $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 
 # floorplan and scan targets
 check: $(FLOW)/placed.def
@@ -228,10 +229,12 @@ check-slvt: $(FLOW)/final.def
 # insertion delay, skew and slew of every clock tree pin, each mode at each corner
 check-clocks: $(FLOW)/final.def
 	@mkdir -p build/checks
-	@status=0; for mode in $(MODES); do for corner in SS TT FF; do \
-	  CLOCK_DESIGN=$(FLOW)/final.def CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SPEF=$(FLOW)/final.spef \
-	  timeout 1800 openroad -no_init -exit checks/clock_report.tcl > build/checks/clock_$${mode}_$${corner}.log 2>&1 || status=1; \
+	@printf '%s\n' $(foreach mode,$(MODES),$(foreach corner,SS TT FF,$(mode)_$(corner))) | xargs -P $(CHECK_JOBS) -n 1 sh -c \
+	  'CLOCK_DESIGN=$(FLOW)/final.def CLOCK_MODE=$${0%_*} CLOCK_CORNER=$${0#*_} CLOCK_SPEF=$(FLOW)/final.spef \
+	  timeout 1800 openroad -no_init -exit checks/clock_report.tcl > build/checks/clock_$$0.log 2>&1'; status=$$?; \
+	for mode in $(MODES); do for corner in SS TT FF; do \
 	  grep '^clock_report' build/checks/clock_$${mode}_$${corner}.log | grep -v ' over '; done; done; exit $$status
+CHECK_JOBS ?= 5
 
 # static drop at placement with the bump feed points, the project's own estimate
 check-ir: $(FLOW)/placed.def
