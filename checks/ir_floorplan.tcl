@@ -36,40 +36,10 @@ foreach macro [dict keys $macro_extra_mw] { read_liberty $platform_dir/lib/NLDM/
 read_def $::env(IR_DEF)
 read_sdc constraints/mar_func.sdc
 
-# parasitics
-# The platform gives M8 and M9 no resistance, which stops the solver (PSM-0021), so both
-# get the value that sign-off uses.
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
-estimate_parasitics -placement
-
-# power: vectorless for the cells, macros raised to their planned figure
-set_power_activity -input -activity $activity -duty 0.5
-array set no_keys {}
-set scene [sta::parse_scene no_keys]
-set cell_mw 0.0
-set macro_mw 0.0
-foreach inst [get_cells *] {
-    set name [get_full_name $inst]
-    set master [get_property $inst ref_name]
-    set watts [lindex [sta::instance_power $inst $scene] 3]
-    if {[dict exists $macro_extra_mw $master]} {
-        set watts [expr {$watts + [dict get $macro_extra_mw $master] * 1e-3}]
-        set_pdnsim_inst_power -inst $name -power $watts
-        set macro_mw [expr {$macro_mw + $watts * 1e3}]
-    } else {
-        set cell_mw [expr {$cell_mw + $watts * 1e3}]
-    }
-}
-if {$macro_mw <= 0 || $cell_mw <= 0} { fail "no power for the cells or the macros" }
-set total_mw [expr {$cell_mw + $macro_mw}]
-puts [format "ir_floorplan: power %.1f mW: standard cells %.1f mW at input activity %s, macros %.1f mW with the planned additions" \
-    $total_mw $cell_mw $activity $macro_mw]
-
 # feed points
 # The solver feeds a net over its block pins, so each feed point becomes a pin of 1.6 um
-# square on its net's top stripe.
+# square on its net's top stripe. The pins go in before parasitics and activity are set,
+# because a new port clears both and the solver would then draw the default power.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -92,6 +62,40 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 if {$points == 0} { fail "no feed points in $::env(IR_SOURCES)" }
+
+# parasitics
+# The platform gives M8 and M9 no resistance, which stops the solver (PSM-0021), so both
+# get the value that sign-off uses.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 0.01
+set_layer_rc -layer M9 -resistance 0.01
+estimate_parasitics -placement
+
+# power: vectorless for the cells, macros raised to their planned figure
+set_power_activity -input -activity $activity -duty 0.5
+array set no_keys {}
+set scene [sta::parse_scene no_keys]
+set cell_mw 0.0
+set macro_mw 0.0
+foreach inst [get_cells *] {
+    set name [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    set watts [lindex [sta::instance_power $inst $scene] 3]
+    if {[dict exists $macro_extra_mw $master]} {
+        # The solver adds a power given here to the power that timing gives the instance, so a
+        # macro gets only its planned addition. Its Liberty power would otherwise count twice.
+        set extra [expr {[dict get $macro_extra_mw $master] * 1e-3}]
+        if {$extra > 0} { set_pdnsim_inst_power -inst $name -power $extra }
+        set watts [expr {$watts + $extra}]
+        set macro_mw [expr {$macro_mw + $watts * 1e3}]
+    } else {
+        set cell_mw [expr {$cell_mw + $watts * 1e3}]
+    }
+}
+if {$macro_mw <= 0 || $cell_mw <= 0} { fail "no power for the cells or the macros" }
+set total_mw [expr {$cell_mw + $macro_mw}]
+puts [format "ir_floorplan: power %.1f mW: standard cells %.1f mW at input activity %s, macros %.1f mW with the planned additions" \
+    $total_mw $cell_mw $activity $macro_mw]
 
 # drop on each net
 set handle [open $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib]

@@ -164,6 +164,13 @@ grid and placement with the final ``flow/pdn.tcl``. Static drop scales with curr
 1.25 times the power adds a quarter (1.73% on VSS for the last row). On the old mesh the
 pad model fails, because the VSS pad at (87.27, 25.19) um covers no VSS strap.
 
+These rows were made before two faults of the estimate were found, when the routed
+sign-off figure came out at half of the estimate's (run record *Power and IR drop at
+sign-off*). The script counted each macro's Liberty power twice, and the cells lost
+their activity of 0.2 when the feed pins were added. They compare the grids with one
+another, but their absolute values are not those of the corrected script, which reads
+1.27% on VDD and 0.98% on VSS for the last row.
+
 ==========================================================  ============  ======  ======
 grid                                                        feed          VDD     VSS
 ==========================================================  ============  ======  ======

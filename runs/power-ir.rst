@@ -155,40 +155,73 @@ VSS    1.10% (7.70 mV)      1.83% (12.79 mV)      2.28%
 Comparison with our own estimate
 ================================
 
-``checks/ir_floorplan.tcl`` estimated the drop before routing. We ran it again on the
-placed DEF (the commands of ``make check-ir``, 5.6 min) and on the routed DEF (7 min),
-both with the committed feed points. A copy of the script under ``build/``, not
-committed, then gave each instance of the routed DEF its power from the sign-off run's
-``power/instances.tsv`` (4.4 min):
+``checks/ir_floorplan.tcl`` solves the grid with the same OpenROAD command as the
+sign-off ir check, so on one layout, with the same powers and feed points, the two should
+agree. At first they did not. A copy of our script that gave each instance of the routed
+DEF its power from the sign-off run's ``power/instances.tsv`` read 2.18% on VDD and 2.08%
+on VSS, and 14.1 mV against 2.3 mV at the adder ``_083992_`` on the east edge (x = 221.6
+um, y = 66.2 um).
 
-============================================  =========  ========  ======  ======
-analysis                                      power mW   cells mW  VDD     VSS
-============================================  =========  ========  ======  ======
-own script, placed, vectorless 0.2            57.2       12.3      1.20%   1.38%
-own script, routed, vectorless 0.2            74.2       29.3      1.74%   1.67%
-own script, routed, sign-off instance power   68.2       23.3      2.18%   2.08%
-sign-off ir                                   68.2       23.3      1.11%   1.10%
-============================================  =========  ========  ======  ======
+We changed one item at a time in copies of the script under ``build/power-compare``,
+which are not committed, all on the routed DEF with the sign-off instance powers. Each
+run took 2 to 6 minutes.
 
-The macros stand at 44.9 mW in every row, so the macro figures explain none of the
-difference. The cell power moves with the netlist and the activity. The placed netlist
-has an ideal clock and no repair buffers, which the routed one has, and at the same
-vectorless activity its cells draw 12.3 mW against 29.3 mW. We did not split that rise
-further. The workload itself, on extracted wires, gives the routed cells 23.3 mW.
-Signal wires enter only through that switching power, since the drop is solved on the
-supply nets alone.
+=====================================================================  ======  ======
+copy of our script                                                     VDD     VSS
+=====================================================================  ======  ======
+as committed, with the sign-off instance powers (``tsv``)              2.18%   2.08%
+resistances set on the layers in ohm a square, no ``set_layer_rc``     2.18%   2.08%
+only M8 and M9 set on the layers                                       2.18%   2.08%
+``-enable_em`` added (``em``)                                          2.18%   2.08%
+power set at the command's scene instead of the default                2.18%   2.08%
+no Liberty and no SDC read (``bare``)                                  1.11%   1.10%
+``bare`` with Liberty and SDC read again                               2.18%   2.08%
+``bare`` with Liberty but no SDC                                       60.8%   27.9%
+sign-off ir                                                            1.11%   1.10%
+=====================================================================  ======  ======
 
-The largest difference is in the analysis itself. With the same instance powers, the
-same feed points and the same routed DEF, our script reads about twice the sign-off drop
-at the same worst spots (15.29 mV against 7.79 mV on VDD). At the east edge it reads
-far more (14.1 mV against 2.3 mV at the adder ``_083992_``, x = 221.6 um, y = 66.2 um),
-which made that the worst VDD spot of the routed vectorless run. The sheet and via
-resistances that our script ends up with equal the kit's values that the sign-off
-applies (M1 1.268, M8 and M9 0.40 ohm a square, V1 17.2 ohm). Feed pins of 2.0 instead of
-1.6 um (on the vectorless run), or one pin a net that holds all points (on the run with
-the sign-off instance power), moved the drop by 0.01% at most. We have not found the
-cause. The sign-off figure is the figure of record. Our own script stays within the
-limit as well (2.18%, and 2.73% at 1.25 times the power).
+Earlier runs had ruled out feed pins of 2.0 um and one pin a net (0.01% at most). The
+corner, the node grid and the way current enters are the same on both sides. The
+``em`` run builds 870,782 resistors on VDD and 868,348 on VSS, as the sign-off does, and
+the ``bare`` copy gives the sign-off's voltage at every one of the 151,261 pins.
+
+The cause is the Liberty. Once it is loaded, OpenROAD's solver (26Q2) adds a power given
+with ``set_pdnsim_inst_power`` to the power that timing gives the instance, instead of
+replacing it. A copy that set no power at all read 1.68% and 1.58% from timing alone
+(47.6 mW at the default activity), and the drop of the ``tsv`` copy is the sign-off's drop
+plus that one at every pin, within 0.06 mV. The branch currents of the ``em`` run agree.
+They are 2.1 times the sign-off's on M1 to M3 and 1.5 times on M4, where the macros
+attach. Note that the solver's summary still prints ``Total power : 6.82e-02 W`` for that
+run, which is the set power alone.
+
+A second effect showed up while the committed script was probed. Creating the feed pins
+clears the input activity and the placement parasitics, so the cell power from timing
+fell from 29.34 to 23.78 mW on the routed DEF once the pins were in.
+
+Both hit the committed script. Each macro was given its Liberty power plus the addition of
+the limits, so the solver counted the 23.9 mW of macro Liberty power twice. The cells were
+solved at the default activity without wires. The routed run printed 74.2 mW and solved
+about 92.5 mW. The script now gives a macro only its addition and places the feed pins
+before parasitics and activity are set. Its routed map then matches, within 0.04 mV, the
+``bare`` copy given the same 74.2 mW instance by instance.
+
+=============================================  ========  ========  ============  ============
+analysis                                       power mW  cells mW  before fix    after fix
+=============================================  ========  ========  ============  ============
+own script, placed, vectorless 0.2             57.2      12.3      1.20%, 1.38%  1.27%, 0.98%
+own script, routed, vectorless 0.2             74.2      29.3      1.74%, 1.67%  2.03%, 1.90%
+own solver, routed, sign-off instance power    68.2      23.3      2.18%, 2.08%  1.11%, 1.10%
+sign-off ir                                    68.2      23.3      1.11%, 1.10%
+=============================================  ========  ========  ============  ============
+
+Figures are VDD, then VSS. The row with the sign-off instance power is the ``bare`` copy
+after the fix, because our script with Liberty can't be given a power that replaces the
+timing figure. The routed vectorless figure stays above the sign-off because of the
+activity. The cells east of x = 200 um between y = 55 and 80 um, which hold the adder
+chain around ``_083992_``, draw 3.0 mW at an input activity of 0.2 against 0.34 mW in the
+workload, and the worst VDD spot of that run (14.2 mV) is there. The sign-off figure is
+the figure of record. Our own script stays within the limit (2.03%, and 2.54% at 1.25
+times the power).
 
 Not run or not checked
 ======================
@@ -200,3 +233,5 @@ Not run or not checked
 - Macro power rests on the kit's typical Liberty views and the limits' additions, so it
   is an estimate, as the command notes.
 - The figure at 1.25 times the power is scaled, not solved again.
+- The grid table of the floorplan document (*Power grid*) was made before the fix of our
+  script and was not run again.
