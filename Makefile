@@ -43,7 +43,7 @@ synth: $(FLOW)/synth/synth.v
 
 # floorplan, power grid and scan flops
 $(FLOW)/stamps/floorplan: $(FLOW)/synth/synth.v FORCE
-	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl,)
+	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/fence.tcl flow/pdn.tcl flow/scan_swap.tcl,)
 
 $(FLOW)/floorplan.def: $(FLOW)/stamps/floorplan
 	@mkdir -p $(FLOW)/logs
@@ -54,7 +54,7 @@ floorplan: $(FLOW)/floorplan.def
 
 # placement
 $(FLOW)/stamps/place: $(FLOW)/floorplan.def FORCE
-	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl,FLOW_THREADS=$(FLOW_THREADS))
+	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/place.tcl flow/fence.tcl flow/scan_stitch.tcl,FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW)/placed.def: $(FLOW)/stamps/place
 	$(STAGE_TIME) $(call layout,flow/place.tcl) > $(FLOW)/logs/place.log 2>&1 || { tail -30 $(FLOW)/logs/place.log; exit 1; }
@@ -87,7 +87,7 @@ cts: $(FLOW)/cts.def
 
 # routing, fill and the final database, netlists and parasitics
 $(FLOW)/stamps/route: $(FLOW)/cts.def FORCE
-	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/report.tcl flow/slack.tcl flow/route.tcl,FLOW_THREADS=$(FLOW_THREADS))
+	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/report.tcl flow/slack.tcl flow/fence.tcl flow/route.tcl,FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW)/final.def: $(FLOW)/stamps/route
 	$(STAGE_TIME) $(call layout,flow/route.tcl) > $(FLOW)/logs/route.log 2>&1 || { tail -30 $(FLOW)/logs/route.log; exit 1; }

@@ -10,6 +10,8 @@ proc mar_register_output {pattern value} {
     set pins {}
     foreach cell [get_cells -quiet $pattern] {
         foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            # A tie cell split off in placement takes the name of the register it feeds.
+            if {[get_property $pin lib_pin_name] ni {Q QN}} continue
             lappend pins $pin
         }
     }

@@ -77,13 +77,62 @@ Statistics corridor
 The pass-through bus has 257 bits in and 257 out, and nothing else reads it. Its pins
 go in an 18 um stretch of the north edge (``stats_in_*``) and the same stretch of the
 south edge (``stats_out_*``), from x = 184.96 to 202.96 um, 2 um east of the macro row.
-The first register stage settles near the north pins and the second near the south pins,
-so the corridor stays a column of 514 flops and their wires. The pins alternate between
-M5 and M7, which gives 375 + 281 = 656 tracks for 257 pins in each stretch. The solver
-and the output logic sit west of the corridor; only the alpha stream crosses it to the
-output registers in the strip east of it (23 um wide on the real RTL), next to the
-``m_axis_*`` pins. The corridor is not fenced: at 53% the placer also spreads solver and
-output logic into it and east of it, which the routing stage will have to watch.
+The pins alternate between M5 and M7, which gives 375 + 281 = 656 tracks for 257 pins in
+each stretch.
+
+The corridor is fenced, so that the solver's nine covariance inputs from the moment unit
+never cross it. Two regions cover the core east of the macro row, and each is closed to
+every cell outside its own group, in global placement and in legalization alike:
+
+============  ===================  =================================================
+region        x (um)               cells
+============  ===================  =================================================
+corridor      184.96 to 202.96     the statistics stages of ``u_stats``
+east          202.96 to 223.45     the last cells of the output stream before the
+                                   ``m_axis_*`` pins (the port buffers)
+============  ===================  =================================================
+
+Everything else is placed west of the corridor, the moment unit (``u_moment``) and the
+solver (``u_solver``) among it. The output registers stay there too, so the only signal
+wires that cross the corridor are those of the output stream and the clock, reset, test
+mode and scan nets of the statistics flops. The corridor has 2,668 um2 of rows and holds
+about 1,550 cells after placement (the flops, their inverters and the port buffers) and
+2,050 after the repairs of the later steps. The placer gathers the 514 flops in a block
+halfway down, where the wires to the north and the south pins are about equally long,
+and leaves the rest of the corridor free. These figures are from the run "fenced
+corridor" in the runs table.
+
+Synthesis is flat, and only registers keep their module's name, so a combinational cell
+is given a module by what it drives:
+
+- A register, clock gate or macro belongs to the module that starts its name
+  (``u_stats.out_data[5]$_DFF_P_`` belongs to ``u_stats``).
+- Any other cell belongs to a module when every register, macro and output port in its
+  forward cone through combinational cells belongs to it. The ports of the corridor
+  count as ``u_stats``, and the ``m_axis_*`` ports as the east region.
+- Scan enable pins (``SE``) belong to no module, because the clock tree step builds the
+  scan enable tree anew and would leave its buffers in a fence they no longer serve.
+
+For example, the inverter between ``u_stats.data_q[5]`` and ``u_stats.out_data[5]`` and
+the buffer on ``stats_out_data[5]`` belong to ``u_stats``, while the buffers of the scan
+enable tree belong to no fence and stay outside the corridor. The floorplan puts each
+cell into its region's group by this rule (``flow/fence.tcl``), and placement and global
+routing regroup every movable cell before they legalize. This is needed because port
+buffers join no group, and a buffer that a repair adds mostly takes the group of its
+driver, even where it drives only cells outside the fence. A cell that leaves a fence is
+first put at the centre of the cells it is wired to, so that legalization does not leave
+it at the fence's edge. The clock tree step legalizes without regrouping, so a buffer
+that it adds can stand in the wrong fence until global routing regroups it.
+
+The floorplan check on the placed DEF (``flow/check_floorplan.py``) traces the same rule
+through the DEF's nets and the cells' LEF pins, and fails unless:
+
+- every cell of ``u_moment`` and ``u_solver`` lies west of x = 184.96 um,
+- every flop of ``u_stats`` in the synthesized netlist lies within x = 184.96 to 202.96 um,
+- no other cell with signal pins lies in the corridor (taps and fill may).
+
+The corridor's edges come from the macro row and the settings (``corridor_gap`` of 2 um
+and ``corridor_width`` of 18 um), not from the regions in the DEF.
 
 Pins
 ====
@@ -303,10 +352,14 @@ Signals route on M2 to M7 and clock trunks on M4 to M7. M1 carries the cells' pi
 rails and M8 and M9 the power mesh. Global routing keeps back half of the M2 capacity,
 30% of M3 and 20% of M4 to M7. On the global routes the constraints are read again, so
 that the port budgets count from the register nearest the mean arrival with wire loads,
-and timing is repaired again. Then filler and decap cells of all three threshold
-flavours fill every gap in the rows, before detailed routing, so that the router sees
-them. The taps stay where the floorplan put them. The kit has no antenna rules, so the
-antenna check finds nothing to repair.
+and timing is repaired again. Every mode holds ``scan_en`` by case analysis, which hides
+the slew of the scan enable tree from the timer, so the repair of slew and load on the
+global routes runs with ``scan_en`` free. Without that, a fenced layout had nets of the
+tree at 0.52 ns of slew at SS, against the Liberty limit of 0.32 ns that sign-off holds.
+Then filler and decap cells of all three threshold flavours fill every gap in the rows,
+before detailed routing, so that the router sees them. The taps stay where the
+floorplan put them. The kit has no antenna rules, so the antenna check finds nothing to
+repair.
 
 The final database is written as ``final.odb`` and ``final.def``, with ``final.v`` (no
 supply pins) and ``final_pg.v`` (supply pins, no fillers), before extraction. The flow's

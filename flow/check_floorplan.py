@@ -7,6 +7,9 @@ import os
 import re
 import sys
 
+# fan-out cones are traced by recursion
+sys.setrecursionlimit(20000)
+
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 CELL_LEFS = [f"{PLATFORM}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
 MACRO_LEFS = [f"{PLATFORM}/lef/{name}.lef" for name in ("fakeram_256x128", "fakeram7_256x32")]
@@ -39,9 +42,38 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_pins(paths):
+    """Signal pin directions of each master, whether it is a register, clock gate or macro
+    (a CLASS BLOCK master or one with a clock pin)."""
+    masters = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+                masters[macro] = {"pins": {}, "endpoint": False}
+            elif macro and words[:2] == ["CLASS", "BLOCK"]:
+                masters[macro]["endpoint"] = True
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+                masters[macro]["pins"][pin] = None
+            elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                masters[macro]["pins"][pin] = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "USE":
+                if words[1] in ("POWER", "GROUND"):
+                    del masters[macro]["pins"][pin]
+                elif words[1] == "CLOCK":
+                    masters[macro]["endpoint"] = True
+            elif macro and pin and words[:2] == ["END", pin]:
+                pin = None
+    return masters
+
+
 def read_def(path):
     text = open(path).read()
-    design = {"components": {}, "pins": {}, "blockages": [], "special_layers": set(), "rows": []}
+    design = {"components": {}, "pins": {}, "port_directions": {}, "blockages": [], "special_layers": set(),
+              "rows": [], "nets": {}, "unparsed_nets": []}
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(v) for v in die.groups())
@@ -64,9 +96,12 @@ def read_def(path):
             continue
         layer = re.search(r"\+\s+LAYER\s+(\S+)", item)
         place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
-        design["pins"][name.group(1).replace("\\", "")] = (
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", item)
+        port = name.group(1).replace("\\", "")
+        design["pins"][port] = (
             layer.group(1) if layer else None,
             (int(place.group(1)), int(place.group(2))) if place else None)
+        design["port_directions"][port] = direction.group(1) if direction else None
     blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     if blockages:
         for rect in re.finditer(r"PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages.group(1)):
@@ -80,7 +115,89 @@ def read_def(path):
     if nets:
         for layer in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)", nets.group(1)):
             design["signal_route_layers"].add(layer.group(1))
+        for item in nets.group(1).split(";"):
+            words = item.split()
+            if not words:
+                continue
+            if words[0] != "-" or len(words) < 2:
+                design["unparsed_nets"].append(item.strip()[:60])
+                continue
+            head = re.split(r"\s\+\s", item, maxsplit=1)[0].split(None, 2)
+            head = head[2] if len(head) > 2 else ""
+            pairs = re.findall(r"\(([^()]*)\)", head)
+            if re.sub(r"\([^()]*\)", "", head).strip() or any(len(pair.split()) != 2 for pair in pairs):
+                design["unparsed_nets"].append(item.strip()[:60])
+                continue
+            design["nets"][words[1].replace("\\", "")] = [
+                tuple(word.replace("\\", "") for word in pair.split()) for pair in pairs]
     return design
+
+
+def fence_members(design, masters, modules, ports, scan_enable_pins):
+    """Fence of every cell by the flow's rule: a register, clock gate or macro belongs to the
+    module that starts its name, and any other cell to a fence when every register, macro
+    and output port in its forward cone through such cells belongs to that fence. Scan
+    enable pins belong to no fence."""
+    problems = []
+    loads, outputs = {}, {}
+    for net, pins in design["nets"].items():
+        sinks, drivers = [], []
+        for inst, pin in pins:
+            if inst == "PIN":
+                if design["port_directions"].get(pin) in ("OUTPUT", "INOUT"):
+                    sinks.append(("port", pin))
+                continue
+            master = design["components"].get(inst, (None,))[0]
+            direction = masters.get(master, {"pins": {}})["pins"].get(pin)
+            if direction is None:
+                problems.append(f"net {net}: no signal pin {pin} on {inst} ({master})")
+            elif direction == "OUTPUT":
+                drivers.append(inst)
+            elif pin in scan_enable_pins:
+                sinks.append(("scan", inst))
+            else:
+                sinks.append(("cell", inst))
+        for inst in drivers:
+            outputs.setdefault(inst, []).append(net)
+        loads[net] = sinks
+
+    def owner(name, patterns):
+        for fence, members in patterns.items():
+            if any(fnmatch.fnmatch(name, pattern) for pattern in members):
+                return fence
+        return "other"
+
+    module_patterns = {fence: [module + ".*" for module in members] for fence, members in modules.items()}
+    reach = {}
+
+    def cone(inst):
+        if inst not in reach:
+            reach[inst] = set()
+            found = set()
+            for net in outputs.get(inst, []):
+                for kind, name in loads[net]:
+                    if kind == "port":
+                        found.add(owner(name, ports))
+                    elif kind == "scan":
+                        found.add("other")
+                    elif masters[design["components"][name][0]]["endpoint"]:
+                        found.add(owner(name, module_patterns))
+                    else:
+                        found |= cone(name)
+            reach[inst] = found
+        return reach[inst]
+
+    fence_of = {}
+    for inst, (master, *_) in design["components"].items():
+        if master not in masters:
+            problems.append(f"{inst}: master {master} has no LEF")
+            continue
+        if masters[master]["endpoint"]:
+            fence_of[inst] = owner(inst, module_patterns)
+            continue
+        targets = cone(inst)
+        fence_of[inst] = next(iter(targets)) if len(targets) == 1 else "other"
+    return fence_of, problems
 
 
 def netlist_cells(path):
@@ -88,6 +205,12 @@ def netlist_cells(path):
     for match in re.finditer(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+|fakeram\w+)\s+\S", open(path).read(), re.M):
         cells[match.group(1)] = cells.get(match.group(1), 0) + 1
     return cells
+
+
+def netlist_registers(path, modules):
+    """Names of the instances of the modules; only registers keep module names."""
+    pattern = re.compile(r"^\s*\w+\s+\\?((?:%s)\.\S+)" % "|".join(map(re.escape, modules)), re.M)
+    return set(pattern.findall(open(path).read()))
 
 
 def layer_number(layer):
@@ -171,7 +294,8 @@ def main():
     edges = {"left": settings["west_ports"], "right": settings["east_ports"],
              "top": settings["north_ports"], "bottom": settings["south_ports"]}
     hor_layers, ver_layers = settings["pin_hor_layers"], settings["pin_ver_layers"]
-    corridor = float(settings["corridor_width"])
+    corridor_west = row_east + halo + float(settings["corridor_gap"])
+    corridor_east = corridor_west + float(settings["corridor_width"])
     for name, (layer, place) in design["pins"].items():
         base = name.split("[")[0]
         side = [edge for edge, patterns in edges.items() if any(fnmatch.fnmatch(base, p) for p in patterns)]
@@ -188,8 +312,47 @@ def main():
         layers = hor_layers if side[0] in ("left", "right") else ver_layers
         check(layer in layers, f"pin {name} on {layer}, planned {layers}")
         if side[0] in ("top", "bottom"):
-            check(row_east < um(x) < row_east + corridor + 4.0,
-                  f"pin {name} at x {um(x):.2f} is outside the statistics corridor east of the macro row")
+            check(corridor_west <= um(x) <= corridor_east,
+                  f"pin {name} at x {um(x):.2f} is outside the statistics corridor "
+                  f"({corridor_west:.2f} to {corridor_east:.2f} um)")
+
+    # statistics corridor
+    check(design["nets"], "the DEF has no NETS section, so the fences cannot be traced")
+    check(not design["unparsed_nets"],
+          f"{len(design['unparsed_nets'])} nets not understood, such as {design['unparsed_nets'][:2]}")
+    masters = read_lef_pins(CELL_LEFS + MACRO_LEFS)
+    west_modules = settings["west_modules"]
+    fences, problems = fence_members(
+        design, masters, {"corridor": settings["corridor_modules"], "west": west_modules},
+        {"corridor": settings["north_ports"] + settings["south_ports"], "east": settings["east_ports"]},
+        settings["scan_enable_pins"])
+    check(not problems, f"{len(problems)} cells or pins not traced, such as {problems[:2]}")
+
+    def extent(name):
+        master, x, _, _ = design["components"][name]
+        return um(x), um(x) + sizes[master][0]
+
+    stats_flops = [name for name, fence in fences.items()
+                   if fence == "corridor" and masters[design["components"][name][0]]["endpoint"]]
+    planned = netlist_registers(args.netlist, settings["corridor_modules"])
+    missing = planned - set(stats_flops)
+    check(planned and not missing, f"{len(missing)} of the netlist's {len(planned)} statistics flops are not "
+          f"placed as such, such as {sorted(missing)[:3]}")
+    outside = [name for name in stats_flops
+               if extent(name)[0] < corridor_west - 1e-3 or extent(name)[1] > corridor_east + 1e-3]
+    check(not outside, f"{len(outside)} statistics flops lie outside the corridor, such as "
+          f"{[f'{name} at x {extent(name)[0]:.2f}' for name in sorted(outside)[:3]]}")
+    west_cells = [name for name, fence in fences.items() if fence == "west"]
+    check(west_cells, f"no cell of {' and '.join(west_modules)} found")
+    east_of_edge = [name for name in west_cells if extent(name)[1] > corridor_west + 1e-3]
+    check(not east_of_edge, f"{len(east_of_edge)} cells of {' and '.join(west_modules)} reach east of the "
+          f"corridor's west edge at {corridor_west:.2f} um, such as {sorted(east_of_edge)[:3]}")
+    # Taps, fill and decaps have no signal pins and may lie anywhere.
+    intruders = [name for name, (master, *_) in design["components"].items()
+                 if master in masters and masters[master]["pins"] and fences.get(name) != "corridor"
+                 and extent(name)[1] > corridor_west + 1e-3 and extent(name)[0] < corridor_east - 1e-3]
+    check(not intruders, f"{len(intruders)} cells outside the statistics stages lie in the corridor, "
+          f"such as {sorted(intruders)[:3]}")
 
     # layers
     check(settings.get("signal_layers") == "M1-M7", f"signal layers {settings.get('signal_layers')}, planned M1-M7")
@@ -212,6 +375,9 @@ def main():
 
     print(f"core {core_width:.2f} x {core_height:.2f} um, utilization {100 * utilization:.1f}%, "
           f"{len(macros)} macros, {len(design['pins'])} pins, {scan} scan flops")
+    print(f"statistics corridor from x {corridor_west:.2f} to {corridor_east:.2f} um: {len(stats_flops)} flops "
+          f"and {sum(1 for fence in fences.values() if fence == 'corridor')} cells of the statistics stages, "
+          f"{len(west_cells)} cells of {' and '.join(settings['west_modules'])} west of it")
     for message in failures:
         print(f"FAIL: {message}")
     print("floorplan check " + ("failed" if failures else "passed"))

@@ -82,7 +82,7 @@ foreach {east_inst west_inst} [lrange $placed_macros 1 end-1] {
 }
 
 # statistics corridor east of the macro row
-set corridor_west [expr {$row_east + 2.0}]
+set corridor_west [expr {$row_east + $corridor_gap}]
 set corridor_east [expr {$corridor_west + $corridor_width}]
 if {$corridor_east > $core_margin + $core_width - 4.0} { error "floorplan: no room east of the corridor" }
 puts [format "floorplan: statistics corridor from x %.2f to %.2f" $corridor_west $corridor_east]
@@ -123,6 +123,22 @@ foreach inst $placed_macros {
 
 # scan flops
 source flow/scan_swap.tcl
+
+# fences
+# A region is closed to every cell outside its group. The corridor takes the statistics
+# stages, and the strip east of it the last cells of the output stream before its pins, so
+# the moment unit, the solver and all other logic stay west of the corridor.
+source flow/fence.tcl
+set core_box [$block getCoreArea]
+foreach {fence west east} [list corridor $corridor_west $corridor_east \
+                              east $corridor_east [expr {double([$core_box xMax]) / $dbu}]] {
+    set region [odb::dbRegion_create $block $fence]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($west * $dbu)}] [$core_box yMin] [expr {round($east * $dbu)}] [$core_box yMax]
+    odb::dbGroup_create $region $fence
+}
+lassign [fence_assign] changed corridor east
+puts [format "floorplan: %d cells fenced, %d in the statistics corridor, %d east of it" $changed $corridor $east]
 
 # record
 set std_area 0.0

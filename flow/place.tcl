@@ -1,5 +1,6 @@
 # Placement of mar_top: timing-driven global placement, repair and legalization
 source flow/setup.tcl
+source flow/fence.tcl
 
 read_db $out_dir/floorplan.odb
 # Every mode at SS: the BIST's write data and the TAP paths are timed only in their own modes.
@@ -35,6 +36,8 @@ if {$place_repair_timing} {
 }
 
 # legalization
+lassign [fence_assign] changed corridor east
+puts [format "place: fences regrouped %d cells, %d in the statistics corridor, %d east of it" $changed $corridor $east]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,5 +1,6 @@
 # Routing of mar_top: global route and repair, fill, detailed route, final database and netlists
 source flow/setup.tcl
+source flow/fence.tcl
 source flow/report.tcl
 
 read_db $out_dir/cts.odb
@@ -26,9 +27,16 @@ estimate_parasitics -global_routing
 foreach mode $modes { read_sdc -mode $mode [format $mode_sdc $mode] }
 write_scene_slacks [lmap scene [lsort [get_scenes]] { get_name $scene }] $out_dir/route/slack_grt_before.rpt grt-before
 global_route -start_incremental
+# Every mode holds scan_en by case analysis, so the timer sees no slew on the scan enable
+# tree, whose long nets then stay above the Liberty limit that sign-off reads. Its slew
+# and load are therefore repaired with scan_en free in tap, whose SDC holds it at 0.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+lassign [fence_assign] changed corridor east
+puts [format "route: fences regrouped %d cells, %d in the statistics corridor, %d east of it" $changed $corridor $east]
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route/congestion_incremental.rpt
 estimate_parasitics -global_routing

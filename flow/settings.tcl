@@ -42,6 +42,10 @@ set pin_channel 12.0
 set pair_gap 2.16
 set macro_halo 1.0
 set corridor_width 18.0
+set corridor_gap 2.0
+set corridor_modules {u_stats}
+set west_modules {u_moment u_solver}
+set scan_enable_pins {SE}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set signal_layers M1-M7
@@ -69,7 +73,9 @@ set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
 # placement
-set place_density 0.62
+# The fences leave about 15,300 um2 of rows west of the corridor for 9,500 um2 of cells
+# (62%), so the target density stands above that to give the placer room.
+set place_density 0.66
 set place_threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set clock_wire_layer M5
 set place_repair_timing 1

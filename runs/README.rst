@@ -24,11 +24,13 @@ bump-grid mesh         GDS         +10.0 (+16.4)          0         +6.7 (+6.5) 
 setup margin           GDS         +30.7 (n/r)            0         +9.6 (n/r)           0         0    19,206      61,793
 whole sign-off         GDS         +33.6 (+42.1)          0         +8.7 (+8.6)          0         0    19,211      61,776
 macro clocks           GDS         +30.5 (+39.1)          0         +6.6 (+7.5)          0         0    19,016      59,645
+fenced corridor        GDS         +36.2 (+41.0)          0         +10.2 (+9.9)         1         0    19,209      61,736
 =====================  ==========  =====================  ========  ===================  ========  ===  ==========  ======
 
-Every run used 8 threads but "macro clocks", which used 4. All runs from "S = 8,
-chains" on take the S = 8 RTL with the twelve scan chains stitched after global
-placement.
+Every run used 8 threads but "macro clocks" and "fenced corridor", which used 4. The
+two were built side by side from the same commit, each with its own change alone.
+All runs from "S = 8, chains" on take the S = 8 RTL with the twelve scan chains
+stitched after global placement.
 
 ========================================  =============================================
 record                                    runs
@@ -39,6 +41,7 @@ mbist setup and the router's timer        tie net, port buffers; inputs one by o
 Bump-grid mesh and setup margin           bump-grid mesh; setup margin
 Whole sign-off runs                       setup margin; whole sign-off
 Hold buffers and the macro clocks         whole sign-off; macro clocks
+Fenced statistics corridor                whole sign-off; fenced corridor
 ========================================  =============================================
 
 The choice of S itself is recorded in "Trial synthesis and the choice of S".

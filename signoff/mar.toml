@@ -182,3 +182,17 @@ build = "python3 tests/faults/damage.py pin-moved build/flow/placed.def"
 command = "python3 flow/check_floorplan.py --def build/flow/placed.def --netlist build/flow/synth/synth.v --settings flow/settings.tcl"
 says = "is not on the left edge"
 needs = ["build/flow/placed.def", "build/flow/synth/synth.v"]
+
+[[fault]]
+name = "floorplan_solver_flop_east"
+build = "python3 tests/faults/damage.py solver-flop-east build/flow/placed.def"
+command = "python3 flow/check_floorplan.py --def build/flow/placed.def --netlist build/flow/synth/synth.v --settings flow/settings.tcl"
+says = "reach east of the corridor's west edge"
+needs = ["build/flow/placed.def", "build/flow/synth/synth.v"]
+
+[[fault]]
+name = "floorplan_stats_flop_west"
+build = "python3 tests/faults/damage.py stats-flop-west build/flow/placed.def"
+command = "python3 flow/check_floorplan.py --def build/flow/placed.def --netlist build/flow/synth/synth.v --settings flow/settings.tcl"
+says = "statistics flops lie outside the corridor"
+needs = ["build/flow/placed.def", "build/flow/synth/synth.v"]

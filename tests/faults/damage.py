@@ -81,8 +81,31 @@ def chain_swap(text):
     return "".join(lines)
 
 
+def moved_flop(text, module, x_of):
+    # The first flop of the module moves to the x that x_of gives for the die's east edge
+    # and the DEF units.
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    east = int(re.search(r"DIEAREA \( -?\d+ -?\d+ \) \( (-?\d+) -?\d+ \)", text).group(1))
+    text, count = re.subn(r"(^ *- %s\.\S+ SDFH\w+ .*?\+ PLACED \( )(-?\d+)( -?\d+ \))" % module,
+                          r"\g<1>%d\3" % x_of(east, units), text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit("damage: no placed flop of %s" % module)
+    return text
+
+
+def solver_flop_east(text):
+    # A solver flop lands 10 um inside the east edge, beyond the statistics corridor.
+    return moved_flop(text, "u_solver", lambda east, units: east - 10 * units)
+
+
+def stats_flop_west(text):
+    # A statistics flop lands 100 um into the core, among the logic west of the corridor.
+    return moved_flop(text, "u_stats", lambda east, units: 100 * units)
+
+
 DAMAGE = {"short-chain": short_chain, "slvt-cells": slvt_cells, "pin-direction": pin_direction,
-          "pin-moved": pin_moved, "chain-swap": chain_swap}
+          "pin-moved": pin_moved, "chain-swap": chain_swap, "solver-flop-east": solver_flop_east,
+          "stats-flop-west": stats_flop_west}
 
 
 def main():
