@@ -125,9 +125,8 @@ functional resets released after their power-up reset and ``scan_en`` low.
 to the last read of BIST_STATUS. The run starts at the rising edge of the run
 bit, which reaches ``clk_isp`` through a synchronizer, and the datapath stops at
 once. The synchronizer, the edge detector and the three-stage compare pipeline
-add a few cycles to the 2,560 operations, so ``done`` rises about 2,570
-``clk_isp`` cycles (2.42 us) after the run bit is set. It reaches the TAP through
-a second synchronizer on ``tck``.
+add a few cycles to the 2,560 operations before ``done`` rises. ``done`` reaches
+the TAP through a second synchronizer on ``tck``.
 
 BIST_STATUS reads all zeros until ``done`` is high, so the tester can poll it
 with one-bit scans until bit 0 reads 1 and then read all 73 bits. The results
@@ -176,8 +175,9 @@ measures from the ``clk_isp`` edge at Update-DR of the run bit to the capture of
 the poll that reads ``done``. It read 2,712 ``clk_isp`` cycles for both memory
 starts (random and all ones) at ``clk_isp`` 943 ps and ``tck`` 20 ns. A poll takes
 six ``tck`` periods (about 127 ``clk_isp`` cycles), so that figure is up to one
-poll above the run itself. A tester that does not poll can instead wait 2,600
-``clk_isp`` cycles plus three ``tck`` periods in Run-Test/Idle and read once.
+poll above the run itself. A tester that does not poll can instead wait 2,712
+``clk_isp`` cycles plus three ``tck`` periods in Run-Test/Idle and read once. The
+run's exact length without the poll was not measured on the final netlist.
 
 A passing run reads ``done`` = 1 and every other bit 0 (``1 0 x72`` on TDO). A
 failing macro k shows its fail bit and its first failing address. For example,
