@@ -58,7 +58,7 @@ reason = "scan flops are swapped in after the floorplan and stitched in placemen
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "the DLLx1 lockup latch where scan chain 1 passes from clk_isp to clk_cfg; it holds the last clk_isp flop's bit while clk_isp is low"
+reason = "the DLLx1 lockup latch where the scan chain that carries the clk_cfg flops passes from clk_isp to clk_cfg; it holds the last clk_isp flop's bit while clk_isp is low"
 
 # clock-domain crossings
 [[crossing]]
@@ -100,9 +100,9 @@ reason = "IEEE 1149.1 asynchronous reset of the TAP; the tester releases trst_n 
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.rdata_q*"]
+from = ["u_regs.*"]
 to = ["scan_out*"]
-reason = "chain 1 ends on clk_cfg flops; scan_out is observed only in shift, where the tester runs both clocks in phase"
+reason = "the chain that carries the clk_cfg flops ends on one of the register file's, whichever placement puts last; scan_out is observed only in shift, where the tester runs both clocks in phase"
 
 # planted faults: each review fix undone in the RTL, and each own check given a bad input
 [[fault]]
