@@ -374,27 +374,27 @@ figure                value
 global routing usage  17.4% (M3 the fullest)
 overflow              none
 router violations     0
-signal wire           350,382 um, 527,344 vias
-design area           19,016 um2 (58% of the core)
-cells without fill    59,645 (4,738 taps, 3,150 hold buffers)
+signal wire           347,819 um, 522,792 vias
+design area           19,017 um2 (58% of the core)
+cells without fill    59,743 (4,738 taps, 3,037 hold buffers)
 ====================  =======================================
 
 =======  =============  ============  ============
 mode     setup SS (ps)  hold SS (ps)  hold FF (ps)
 =======  =============  ============  ============
-func     +30.5          +27.7         +6.6
-mbist    +30.5          +28.2         +6.6
-tap      +30.5          +27.7         +6.6
-shift    +4,531.3       +27.7         +6.6
-capture  +4,531.3       +27.7         +6.6
+func     +39.2          +23.8         +9.1
+mbist    +39.2          +23.8         +9.1
+tap      +39.2          +23.8         +9.1
+shift    +4,568.0       +23.8         +9.1
+capture  +4,568.0       +23.8         +9.1
 =======  =============  ============  ============
 
-These are the S = 8 RTL with the twelve chains stitched, the power mesh of the bump
-grid and the macro clocks ahead of the registers (the run "macro clocks" in the runs
-table, 4 threads). TNS is 0 in every mode and corner. The setup repairs aim 15 ps past
-the clock, and hold repairs 10 ps. Detailed routing takes the worst hold at FF, a scan
-path in the solver, below that margin. Sign-off timing of the same layout is in the runs
-table. It read setup 5 to 9 ps better and hold within 1 ps of the flow.
+These are the figures of release 1.0, the layout that ``make signoff`` built from a
+clean checkout of commit 2ac8c78 on 8 threads, with the fenced corridor and the macro
+clocks ahead of the registers. TNS is 0 in every mode and corner. The setup repairs
+aim 15 ps past the clock, and hold repairs 10 ps. Detailed routing takes the worst
+hold at FF, a scan path, below that margin. Sign-off read +47.7 ps of setup and
++9.1 ps of hold on the same layout (run record *Release 1.0*).
 
 Runs
 ====

@@ -25,10 +25,13 @@ setup margin           GDS         +30.7 (n/r)            0         +9.6 (n/r)  
 whole sign-off         GDS         +33.6 (+42.1)          0         +8.7 (+8.6)          0         0    19,211      61,776
 macro clocks           GDS         +30.5 (+39.1)          0         +6.6 (+7.5)          0         0    19,016      59,645
 fenced corridor        GDS         +36.2 (+41.0)          0         +10.2 (+9.9)         1         0    19,209      61,736
+release 1.0            GDS         +39.2 (+47.7)          0         +9.1 (+9.1)          0         0    19,017      59,743
 =====================  ==========  =====================  ========  ===================  ========  ===  ==========  ======
 
 Every run used 8 threads but "macro clocks" and "fenced corridor", which used 4. The
 two were built side by side from the same commit, each with its own change alone.
+"release 1.0" joins both and is the clean-checkout ``make signoff`` of commit 2ac8c78,
+whose sign-off figures are those of the whole command (SIGNOFF PASS).
 All runs from "S = 8, chains" on take the S = 8 RTL with the twelve scan chains
 stitched after global placement.
 
@@ -42,6 +45,8 @@ Bump-grid mesh and setup margin           bump-grid mesh; setup margin
 Whole sign-off runs                       setup margin; whole sign-off
 Hold buffers and the macro clocks         whole sign-off; macro clocks
 Fenced statistics corridor                whole sign-off; fenced corridor
+Release 1.0                               release 1.0
+Power and IR drop at sign-off             whole sign-off (layout), power and ir alone
 ========================================  =============================================
 
 The choice of S itself is recorded in "Trial synthesis and the choice of S".

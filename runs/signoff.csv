@@ -5,17 +5,17 @@ mar,bench_bist_cycles,2715
 mar,bench_cycles,123338
 mar,bench_cycles_per_pixel,8.0234
 mar,bench_solve_cycles,8
-mar,cell_area_um2,8890.83
+mar,cell_area_um2,8696.47
 mar,core_area_um2,32962.2
 mar,die_area_um2,33767.4
 mar,excepted_endpoints,2007
 mar,exceptions,31
-mar,hold_slack_ns,0.008603
+mar,hold_slack_ns,0.009108
 mar,max_delays_ns,14.943
 mar,period_ns,0.943
-mar,power_mw,68.2217
-mar,setup_slack_ns,0.042142
+mar,power_mw,68.2868
+mar,setup_slack_ns,0.047651
 mar,synth_cells,48125
 mar,throughput_ratio,1.00293
 mar,timed_endpoints,119509
-mar,wire_length_um,351697
+mar,wire_length_um,347819
