@@ -164,6 +164,14 @@ macro clocks*). The scan, port and register classes carry the tree's own spread 
 about 25 ps between early and late registers. We have not tried to move the
 wrapper registers onto later nets.
 
+CI
+==
+
+A fresh clone of the release commit, run with an empty environment and ``HOME``,
+passed all nine steps of ``.ci/run`` in 5 min 15 s (placement, floorplan check and
+equivalence of the synthesized and placed netlists, and the early sign-off among
+them).
+
 Not checked
 ===========
 
