@@ -249,3 +249,23 @@ check-power-sources: $(FLOW)/placed.def
 	python3 checks/power_sources.py $< --toml build/checks/mar.power.toml --list build/checks/power_sources.txt
 	@diff <(grep -v '^#' build/checks/mar.power.toml) <(grep -v '^#' signoff/mar.power.toml) > /dev/null \
 		|| { echo "signoff/mar.power.toml differs from the layout's bump grid: regenerate it"; exit 1; }
+
+# Release 1.1: alpha coring as an ECO on the routed 1.0 database.
+# The patch in eco/ applies to a copy of the 1.0 sources; the 1.0 files stay as they are.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_SOURCE_FILES := $(shell find rtl model tb tests -type f -not -name '*.pyc' | sort)
+
+$(ECO)/stamps/sources: FORCE
+	$(call stamp,$(ECO_SOURCE_FILES) eco/alpha_core.patch,)
+
+$(ECO_SRC)/applied: $(ECO)/stamps/sources
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < eco/alpha_core.patch
+	@find $(ECO_SRC) -name '*.orig' -delete
+	@touch $@
+
+eco-sources: $(ECO_SRC)/applied
+.PHONY: eco-sources
