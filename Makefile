@@ -268,4 +268,73 @@ $(ECO_SRC)/applied: $(ECO)/stamps/sources
 	@touch $@
 
 eco-sources: $(ECO_SRC)/applied
-.PHONY: eco-sources
+.PHONY: eco-sources eco-synth eco-patch eco-route eco-final eco-views eco-signoff
+
+# synthesis of the patched RTL, the reference of the ECO's equivalence checks
+ECO_RTL = $(filter %_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+
+$(ECO)/stamps/synth: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(ECO_RTL) $(SDC_FILES) tools/synth.tcl,SOLVE_CYCLES=$(SOLVE_CYCLES))
+
+$(ECO)/synth/synth.v: $(ECO)/stamps/synth
+	@mkdir -p $(ECO)/synth $(ECO)/logs
+	$(call synthesize,$(ECO_RTL),constraints/mar_func.sdc,$(ECO)/synth,SOLVE_CYCLES=$(SOLVE_CYCLES)) \
+		> $(ECO)/logs/synth.log 2>&1 || { tail -30 $(ECO)/logs/synth.log; exit 1; }
+	@grep -aE "^cells|^area" $(ECO)/logs/synth.log
+
+eco-synth: $(ECO)/synth/synth.v
+
+# functional patch: the cones of the new and changed registers, as layout commands
+$(ECO)/stamps/patch: $(FLOW)/final.def $(ECO)/synth/synth.v FORCE
+	$(call stamp,$(FLOW)/final.v $(ECO)/synth/synth.v $(FLOW)/scan_chains.txt eco/registers.txt flow/eco_patch.py,)
+
+$(ECO)/patch/patch.tcl: $(ECO)/stamps/patch
+	python3 flow/eco_patch.py --old $(FLOW)/final.v --new $(ECO)/synth/synth.v --registers eco/registers.txt \
+		--chains $(FLOW)/scan_chains.txt --out $(ECO)/patch
+
+eco-patch: $(ECO)/patch/patch.tcl
+
+# the ECO on the routed 1.0 database, to the final database, netlists and parasitics
+$(ECO)/stamps/route: $(ECO)/patch/patch.tcl FORCE
+	$(call stamp,$(FLOW)/final.odb $< $(SDC_FILES) $(FLOW_SCRIPTS) flow/report.tcl flow/eco.tcl,FLOW_THREADS=$(FLOW_THREADS))
+
+$(ECO)/final.def: $(ECO)/stamps/route
+	@mkdir -p $(ECO)/logs
+	$(STAGE_TIME) $(call layout,flow/eco.tcl) > $(ECO)/logs/eco.log 2>&1 || { tail -30 $(ECO)/logs/eco.log; exit 1; }
+	@grep -aE "^(eco|stage):" $(ECO)/logs/eco.log | grep -v " on clknet"
+	@cp $(ECO)/patch/scan_chains.txt $(ECO)/scan_chains.txt
+	@cat $(ECO)/route/slack.rpt
+
+eco-route: $(ECO)/final.def
+
+$(ECO)/stamps/gds: $(ECO)/final.def FORCE
+	$(call stamp,$< flow/gds.py $(GDS_LEFS) $(GDS_CELLS),BLACK_BOXES=$(BLACK_BOXES))
+
+$(ECO)/final.gds: $(ECO)/stamps/gds
+	rm -f $@
+	klayout -zz -r flow/gds.py -rd platform_lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(ECO)/final.def \
+		-rd gds_file=$@ -rd top=mar_top -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+		-rd black_boxes="$(BLACK_BOXES)" -rd lyt_file=$(ECO)/mar.lyt > $(ECO)/logs/gds.log 2>&1 \
+		|| { tail -20 $(ECO)/logs/gds.log; exit 1; }
+	@grep -aE "^gds:" $(ECO)/logs/gds.log
+	@test -s $@
+
+$(ECO)/stamps/picture: $(ECO)/final.def FORCE
+	$(call stamp,$< flow/picture.tcl,)
+
+$(ECO)/routed.png: $(ECO)/stamps/picture
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=routed PICTURE_DIR=$(ECO) openroad -no_init -no_splash -exit flow/picture.tcl \
+		> $(ECO)/logs/picture.log 2>&1 || { tail -20 $(ECO)/logs/picture.log; exit 1; }
+	@test -s $@
+
+eco-final: $(ECO)/final.gds $(ECO)/routed.png
+
+# the gates that the ECO removed are the ones its sign-off configuration excepts by name
+check-eco-removed: $(ECO)/patch/patch.tcl
+	@python3 -c 'import sys, tomllib; \
+	  listed = set(tomllib.load(open("signoff/mar_eco.toml", "rb"))["frozen"]["except"]); \
+	  removed = {l.split(None, 1)[1].strip() for l in open("$(ECO)/patch/patch.txt") if l.startswith("removed ")}; \
+	  print("eco removed: %d gates removed, %d excepted, %d not excepted, %d excepted but kept" % (len(removed), len(listed), len(removed - listed), len(listed - removed))); \
+	  sys.exit(0 if removed == listed else 1)'
+.PHONY: check-eco-removed

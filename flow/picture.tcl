@@ -1,6 +1,7 @@
 # Picture of the placed or the routed layout, drawn by OpenROAD from the DEF
 source flow/settings.tcl
 set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "placed"}]
+if {[info exists ::env(PICTURE_DIR)]} { set out_dir $::env(PICTURE_DIR) }
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 

@@ -109,7 +109,27 @@ reason = "the chain that carries the clk_cfg flops ends on one of the register f
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is a functional ECO on the signed-off 1.0 layout"
+# The gates below belonged only to the 1.0 logic of the changed registers (read data, the
+# IDCODE bit and the output FIFO words); the patch replaced that logic, and nothing reads
+# them any more. flow/eco_patch.py lists them in build/eco/patch/patch.txt, and
+# make check-eco-removed compares that list with this one.
+except = [
+    "_061501_", "_061500_", "_080780_", "_080779_", "_080778_", "_080777_", "_080776_", "_080772_",
+    "_080771_", "_080770_", "_080769_", "_080768_", "_080767_", "_080766_", "_080765_", "_080764_",
+    "_080763_", "_080762_", "_080759_", "_080758_", "_080757_", "_080756_", "_080755_", "_080754_",
+    "_080753_", "_080752_", "_080751_", "_080743_", "_072904_", "_080741_", "_080742_", "_080392_",
+    "_062941_", "_080391_", "_080390_", "_062940_", "_080389_", "_080388_", "_062939_", "_080387_",
+    "_080386_", "_062938_", "_080385_", "rebuffer1025", "_080380_", "_062935_", "_080379_", "_080378_",
+    "_062934_", "_080377_", "_080376_", "_062933_", "_080375_", "_080374_", "_062932_", "_080373_",
+    "_080368_", "_061644_", "_080367_", "_080366_", "_061643_", "_080365_", "_080364_", "_061642_",
+    "_080363_", "_080362_", "_061641_", "_080361_", "_080356_", "_061640_", "_072608_", "_072607_",
+    "_080355_", "_072606_", "_072605_", "_072604_", "_080354_", "_061639_", "_072602_", "_072601_",
+    "_080353_", "_072599_", "_072598_", "_072597_", "_080352_", "_061638_", "_072596_", "_072595_",
+    "_080351_", "_072593_", "_072592_", "_072591_", "_080350_", "_061637_", "_072590_", "_072586_",
+    "_072589_", "_072588_", "_080349_", "_072587_", "_072585_", "_072582_", "_072581_", "_072580_",
+    "_072579_", "_072578_", "_072577_", "_072584_", "_072583_", "_072576_",
+]
+reason = "release 1.1 is a functional ECO on the signed-off 1.0 layout; the excepted gates are the 1.0 logic that the patch replaced"
 
 [[goal]]
 figure = "cells_moved"
