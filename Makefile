@@ -184,8 +184,12 @@ views: $(VIEWS)/check.txt
 # which run after the sign-off command.
 OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-power-sources
 SIGNOFF_ARGS ?=
-signoff: final views
-	signoff run signoff/mar.toml --out build/signoff/mar $(SIGNOFF_ARGS); status=$$?; $(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
+# Both levels: release 1.0 (mar) and its ECO, release 1.1 (mar-eco).
+signoff: final views eco-final eco-views
+	signoff run signoff/mar.toml --out build/signoff/mar $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run signoff/mar_eco.toml --out build/signoff/mar-eco $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k $(ECO_CHECKS) || status=1; exit $$status
 
 # floorplan and scan targets
 check: $(FLOW)/placed.def
@@ -201,7 +205,7 @@ versions:
 clean:
 	rm -rf $(FLOW)/synth $(FLOW)/stamps $(FLOW)/logs $(FLOW)/place $(FLOW)/floorplan.* $(FLOW)/placed.* build/signoff-early \
 		$(FLOW)/cts $(FLOW)/cts.* $(FLOW)/route $(FLOW)/grt.* $(FLOW)/route.* $(FLOW)/final.* $(FLOW)/final_pg.v \
-		$(FLOW)/mar.lyt $(FLOW)/routed.png build/signoff/mar
+		$(FLOW)/mar.lyt $(FLOW)/routed.png build/signoff/mar $(ECO) build/signoff/mar-eco
 
 # scan chains: balance, and a shift simulation of the stitched netlist
 SCAN := build/scan
@@ -338,3 +342,61 @@ check-eco-removed: $(ECO)/patch/patch.tcl
 	  print("eco removed: %d gates removed, %d excepted, %d not excepted, %d excepted but kept" % (len(removed), len(listed), len(removed - listed), len(listed - removed))); \
 	  sys.exit(0 if removed == listed else 1)'
 .PHONY: check-eco-removed
+
+# the project's own checks on the ECO's final layout and netlist
+ECO_CHECKS ?= check-eco-removed eco-scan-check eco-check-bist eco-check-xprop eco-check-slvt eco-check-clocks
+.PHONY: eco-checks eco-scan-check eco-check-bist eco-check-xprop eco-check-slvt eco-check-clocks
+eco-checks: $(ECO_CHECKS)
+
+eco-scan-check: $(ECO)/final.def
+	python3 checks/chain_balance.py $(ECO)/scan_chains.txt
+	python3 checks/scan_shift/run.py --netlist $(ECO)/final.v --chains $(ECO)/scan_chains.txt \
+		--work $(SCAN)/eco --simulate '$(call simulate,$(SCAN)/eco/files.f,scan_tb,1)'
+
+eco-check-bist: $(ECO)/final.def
+	CHECK_OUT=build/checks/eco/bist_netlist checks/bist_netlist $(ECO)/final.v
+
+eco-check-xprop: $(ECO)/final.def
+	CHECK_OUT=build/checks/eco/xprop RTL_DIR=$(ECO_SRC)/rtl checks/xprop rtl
+	CHECK_OUT=build/checks/eco/xprop checks/xprop $(ECO)/final.v
+
+eco-check-slvt: $(ECO)/final.def
+	python3 checks/slvt_share.py $(ECO)/final.def
+
+eco-check-clocks: $(ECO)/final.def
+	@mkdir -p build/checks/eco
+	@printf '%s\n' $(foreach mode,$(MODES),$(foreach corner,SS TT FF,$(mode)_$(corner))) | xargs -P $(CHECK_JOBS) -n 1 sh -c \
+	  'CLOCK_DESIGN=$(ECO)/final.def CLOCK_MODE=$${0%_*} CLOCK_CORNER=$${0#*_} CLOCK_SPEF=$(ECO)/final.spef \
+	  CLOCK_OUT=build/checks/eco/clock_report timeout 1800 openroad -no_init -exit checks/clock_report.tcl \
+	  > build/checks/eco/clock_$$0.log 2>&1'; status=$$?; \
+	for mode in $(MODES); do for corner in SS TT FF; do \
+	  grep '^clock_report' build/checks/eco/clock_$${mode}_$${corner}.log | grep -v ' over '; done; done; exit $$status
+
+# hand-off views of release 1.1, from the ECO's final database
+ECO_VIEWS := $(ECO)/views
+eco_view_step = $(3) VIEW_FROM=$(ECO) VIEW_DIR=$(ECO_VIEWS) VIEW_THREADS=$(VIEW_THREADS) $(STAGE_TIME) $(call layout,$(1)) \
+	> $(ECO_VIEWS)/logs/$(2).log 2>&1 || { tail -30 $(ECO_VIEWS)/logs/$(2).log; exit 1; }; \
+	grep -E "^(abstract|scan_view|mode_sdc|timing_model|stage):" $(ECO_VIEWS)/logs/$(2).log
+
+$(ECO_VIEWS)/stamps/views: $(ECO)/final.def $(ECO)/final.gds FORCE
+	$(call stamp,$(addprefix $(ECO)/,final.odb final.v final.spef final.gds scan_chains.txt) $(SDC_FILES) \
+		$(FLOW_SCRIPTS) $(VIEW_SCRIPTS) checks/views.py doc/tables.py,VIEW_CORNERS=$(VIEW_CORNERS))
+
+$(ECO_VIEWS)/check.txt: $(ECO_VIEWS)/stamps/views
+	rm -f $@ $(ECO_VIEWS)/mar_*
+	@mkdir -p $(ECO_VIEWS)/logs
+	@$(call eco_view_step,flow/abstract.tcl,abstract,)
+	@$(call eco_view_step,flow/scan_view.tcl,scan_view,)
+	@for mode in $(MODES); do $(call eco_view_step,flow/mode_sdc.tcl,sdc_$$mode,VIEW_MODE=$$mode); done
+	@for corner in $(VIEW_CORNERS); do $(call eco_view_step,flow/timing_model.tcl,model_$$corner,VIEW_CORNER=$$corner); done
+	cp $(ECO)/final.v $(ECO_VIEWS)/mar_top.v
+	cp $(ECO)/final.spef $(ECO_VIEWS)/mar_top.spef
+	cp $(ECO)/final.gds $(ECO_VIEWS)/mar_top.gds
+	python3 checks/views.py $(ECO_VIEWS) --stitch $(ECO)/scan_chains.txt > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mkdir -p $(ECO_VIEWS)/tables
+	python3 doc/tables.py chains $(ECO_VIEWS)/mar_top.scan_chains > $(ECO_VIEWS)/tables/chains.rst
+	python3 doc/tables.py pins $(ECO_VIEWS)/mar_top.lef > $(ECO_VIEWS)/tables/pins.rst
+	python3 doc/tables.py clocks $(ECO_VIEWS) > $(ECO_VIEWS)/tables/clocks.rst
+	@mv $@.new $@; cat $@
+
+eco-views: $(ECO_VIEWS)/check.txt

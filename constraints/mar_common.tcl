@@ -131,7 +131,7 @@ set_input_delay {*}$isp_clock -max $scan_budget [get_ports {scan_en scan_in*}]
 set_input_delay {*}$isp_clock -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$isp_clock -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$isp_clock -min 0 [get_ports scan_out*]
-# The tester reads the scan outputs only while it shifts. In the other modes chain 1 ends
+# The tester reads the scan outputs only while it shifts. In the other modes chain 11 ends
 # on clk_cfg flops, whose path to the clk_isp budget would keep setup with hold cut.
 if {$sdc_mode ne "shift"} {
     set_false_path -to [get_ports scan_out*] ;# observed only in shift

@@ -1,5 +1,7 @@
 # Abstract of the final mar_top for the chip's floorplan and router
 source flow/settings.tcl
+# VIEW_FROM names the folder of another final database, such as the ECO's
+if {[info exists ::env(VIEW_FROM)]} { set out_dir $::env(VIEW_FROM) }
 set_thread_count $::env(VIEW_THREADS)
 
 read_db $out_dir/final.odb

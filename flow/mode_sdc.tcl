@@ -1,5 +1,7 @@
 # Constraints of one mode as the timer holds them after reading, for the chip's own runs
 source flow/setup.tcl
+# VIEW_FROM names the folder of another final database, such as the ECO's
+if {[info exists ::env(VIEW_FROM)]} { set out_dir $::env(VIEW_FROM) }
 set_thread_count $::env(VIEW_THREADS)
 set mode $::env(VIEW_MODE)
 set sdc_file $::env(VIEW_DIR)/mar_$mode.sdc

@@ -1,5 +1,7 @@
 # Timing model of the final mar_top at one corner (SS, TT or FF)
 source flow/settings.tcl
+# VIEW_FROM names the folder of another final database, such as the ECO's
+if {[info exists ::env(VIEW_FROM)]} { set out_dir $::env(VIEW_FROM) }
 set_thread_count $::env(VIEW_THREADS)
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)

@@ -142,3 +142,12 @@ max = 550
 
 [[goal]]
 figure = "nets_rerouted"
+
+# planted faults of the 1.1 review
+[[fault]]
+name = "er2_chain_11_alone"
+patch = "eco/faults/er2_chain_11_alone.patch"
+build = "python3 flow/eco_patch.py --old build/flow/final.v --new build/eco/synth/synth.v --registers eco/registers.txt --chains build/flow/scan_chains.txt --out build/eco/patch"
+command = "python3 checks/chain_balance.py build/eco/patch/scan_chains.txt"
+says = "differ by"
+needs = ["build/flow/final.v", "build/eco/synth/synth.v", "build/flow/scan_chains.txt"]
