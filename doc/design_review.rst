@@ -76,7 +76,7 @@ interface document; the last column names the test or run that covers it.
      - The EPSILON minimum derived from a flat window sets no bound: a nearly flat window with one channel stepping by 1 where the mask steps gives a = 181 at eps 0.1, and a saturates.
      - serious
      - Minimum of 16 derived from the worst window, \|a\| <= 127.5 / (2 sqrt(eps)); a in Q4.11, b' relative to grey in Q13.2
-     - model against the double-precision filter on case ``border``; solver unit vectors
+     - model against the double-precision filter on case ``border``; solver unit vectors; bench run ``regs`` (clamp)
    * - R2
      - Capture pulses both scan clocks together, so paths between the domains race with tester skew.
      - serious
@@ -109,29 +109,43 @@ interface document; the last column names the test or run that covers it.
      - own four-state netlist check ``xprop``
 
 
-Each finding whose fix lies in the RTL and can be undone in a few lines is also shown
-to be caught. A patch in ``tests/faults`` puts back the unfixed behaviour, and the
-sign-off fault check plants it in a copy of the project and requires the testbench to
-fail on it. The runs that fail are listed in the verification document, section
-*Planted faults*.
+Each finding whose fix can be undone in a few lines is also shown to be caught. A patch
+in ``tests/faults`` puts back the unfixed behaviour in the RTL or the macro models, and
+the sign-off fault check plants it in a copy of the project and requires the testbench
+to fail on it. The R7 patch changes the power-up sequence of the four-state check
+instead, and the check must then fail on the final netlist. The runs that fail are
+listed in the verification document, section *Planted faults*.
 
 ======== ======================================= ==================================================
 finding  patch                                   unfixed behaviour
 ======== ======================================= ==================================================
 DR1      ``dr1_read_register_every_cycle``       256x128 read register loads on every edge
 DR1      ``dr1_band_read_register_every_cycle``  256x32 read register loads on every edge
+DR2      ``dr2_macro_model_or_write``            both macro models OR each write into the old
+                                                 word, as the kit's do
+DR3      ``dr3_set_applied_at_once``             ``THRESHOLD`` and ``EPSILON`` of an arriving set
+                                                 used at once, not from the next frame start
 DR4      ``dr4_run_edge_reset``                  BIST edge detector reset instead of loaded, so a
                                                  ``clk_isp`` reset with the run bit set starts a run
 DR4      ``dr4_trst_keeps_run``                  ``trst_n`` and Test-Logic-Reset leave the run bit set
 DR5, R5  ``r5_tdo_late``                         ``tdo`` and ``tdo_en`` from the current state and
                                                  shift bit, one TCK late
 DR6      ``dr6_early_tlast_no_pad``              early TLAST does not pad the line
+DR7      ``dr7_store_outside_column``            a and b' of the window centred one column past
+                                                 the right edge stored too, which at full width
+                                                 wraps onto word 0 of the row
+R1       ``r1_epsilon_minimum_one``              ``EPSILON`` clamped to at least 1, not 16
 R3       ``r3_no_drain_wait``                    next frame starts without waiting for the drain
 R4       ``r4_resend_register_file``             set sent after a ``clk_isp`` reset taken from the
                                                  register file
 R6       ``r6_bist_clears_fifo``                 BIST start clears the output FIFO and TVALID
 R6       ``r6_no_frame_fill``                    interrupted output frame not completed
+R7       ``r7_isp_reset_early``                  four-state check releases ``isp_rst_n`` at
+                                                 power-up after its own 8 ``clk_isp`` cycles,
+                                                 while ``cfg_rst_n`` is still held
 ======== ======================================= ==================================================
 
-DR2, DR3, DR7, R1 and R7 have no planted fault yet. DR8 to DR10 and R2 are met by the
-layout, the constraints and the power analysis rather than by RTL.
+The DR3 and DR7 patches put back one part of the unfixed behaviour each, because the
+whole of it (a crossing for every write, a solved window for every column outside the
+frame) is more than a few lines. DR8 to DR10 and R2 are met by the layout, the
+constraints and the power analysis rather than by RTL, so they have no planted fault.

@@ -153,9 +153,9 @@ Signals route on M1 to M7; M8 and M9 are kept for the power mesh.
 Power grid
 ==========
 
-The grid carries 57 mW at the typical corner, 12.1 mW in the standard cells (vectorless,
+The grid carries 57.2 mW at the typical corner, 12.4 mW in the standard cells (vectorless,
 input activity 0.2) and 44.9 mW in the macros with their planned additions, so about
-81 mA flows on each rail at 0.7 V. It is fed from bumps on a 50 um grid in a VDD/VSS
+82 mA flows on each rail at 0.7 V. It is fed from bumps on a 50 um grid in a VDD/VSS
 checkerboard, centred on the die. On the 224.5 x 150.4 um die that is four columns and
 three rows from (37.27, 25.19) um, six bumps to a net. The limit is 2.4% of the supply
 (16.8 mV) on each rail, and we aim at 1.8% before routing, because signal wires and
@@ -193,7 +193,8 @@ their net at all.
 The macros take 79% of the power, and their current goes down through M7, M6 and the
 macro grid's M5 to their M4 pins. The M7 pitch of 7.2 um keeps the M6 straps over a macro
 short, and the macro grid's M5 pitch of 1.08 um lets the small corner macro
-(``u_band_hist``) draw its current from more M4 pins. Both came out of the runs below.
+(``u_band_hist``) draw its current from more M4 pins. Both came out of the grid
+comparison below.
 
 The default via arrays break the rules in two places: between M6 and M7 the V6 cuts stand
 34 nm apart where 45 are needed, and between M8 and M9 the V8 arrays break the wire
@@ -206,22 +207,40 @@ Feed points are written by ``checks/power_sources.py`` from the placed DEF, and
 ``signoff/mar.power.toml`` holds them for sign-off. The bump grid follows the die, so both
 must be generated again whenever the outline changes.
 
-The table gives the worst drop of ``checks/ir_floorplan.tcl`` at 57.0 mW on the placed
-real RTL (core 222.372 x 148.230 um, floorplan and placement with 4 threads). The grid
-variants were rebuilt on one placement, and the last row is a whole run of floorplan,
-grid and placement with the final ``flow/pdn.tcl``. Static drop scales with current, so
-1.25 times the power adds a quarter (1.73% on VSS for the last row). On the old mesh the
-pad model fails, because the VSS pad at (87.27, 25.19) um covers no VSS strap.
+The drop on the final grid is given below. The estimate is ``make check-ir`` on the
+placement of release 1.0, with the corrected script, at 57.2 mW. The sign-off rows are
+the ir check on the routed layout of release 1.0 at the workload's 68.29 mW, once with
+the 16 um pads and once with one feed point a bump, nearest its centre (run record
+*Release 1.0*). Static drop scales with current, so 1.25 times the power adds a quarter
+(1.45% on VDD for the estimate).
 
-These rows were made before two faults of the estimate were found, when the routed
-sign-off figure came out at half of the estimate's (run record *Power and IR drop at
-sign-off*). The script counted each macro's Liberty power twice, and the cells lost
-their activity of 0.2 when the feed pins were added. They compare the grids with one
-another, but their absolute values are not those of the corrected script, which reads
-1.27% on VDD and 0.98% on VSS for the last row.
+===========================================  ================  ================  ================
+run                                          feed              VDD               VSS
+===========================================  ================  ================  ================
+estimate at placement (``make check-ir``)    16 um pads        1.16% (8.10 mV)   0.95% (6.65 mV)
+sign-off ir, routed, release 1.0             16 um pads        0.96% (6.69 mV)   1.02% (7.12 mV)
+sign-off ir, routed, release 1.0             one point a bump  1.60% (11.2 mV)   1.81% (12.7 mV)
+===========================================  ================  ================  ================
+
+In the estimate the worst VDD drop is at the clock buffer of ``u_coef1``'s macro, in the
+top row of the pin channel between ``u_coef0`` and ``u_coef1`` (116.0, 147.2 um). The
+worst VSS drop is at a write data flop of ``u_guide0`` in the north-west corner, next to
+``u_band_hist`` (20.7, 147.4 um), the spot farthest from the VSS bumps at (37.27, 75.19)
+and (87.27, 125.19) um. Sign-off finds its worst VSS drop in the same corner, and its
+worst VDD drop in the top row of ``u_guide1``'s pin channel.
+
+The grid variants were compared before two faults of the estimate script were found,
+when the routed sign-off figure came out at half of the estimate's (run record *Power
+and IR drop at sign-off*). The script counted each macro's Liberty power twice, and the
+cells lost their activity of 0.2 when the feed pins were added. The variants were run on
+placements made before the statistics corridor was fenced, and ``flow/pdn.tcl`` builds
+the final grid alone, so they are not rebuilt. Their figures are from the superseded
+script. They rank the grids against one another but are not the drop of any current
+layout. On the old mesh the pad model fails, because the VSS pad at (87.27, 25.19) um
+covers no VSS strap.
 
 ==========================================================  ============  ======  ======
-grid                                                        feed          VDD     VSS
+grid (superseded script, earlier placement)                 feed          VDD     VSS
 ==========================================================  ============  ======  ======
 old: mesh 1.6 um at 25 um, M7 at 10.8 um, macro M5 2.16 um  bump centre   5.44%   5.45%
 old                                                         16 um pads    fails   fails
@@ -231,14 +250,6 @@ mesh 2.0 um at 6.25 um                                      16 um pads    1.35% 
 mesh 2.0 um at 6.25 um, M7 at 7.2 um                        16 um pads    1.23%   1.55%
 final: as above, macro M5 at 1.08 um                        16 um pads    1.20%   1.38%
 ==========================================================  ============  ======  ======
-
-The worst VSS drop (9.66 mV) is on the pins of ``u_band_hist`` in the north-west corner,
-the spot farthest from the VSS bumps at (37.27, 75.19) and (87.27, 125.19) um. The worst
-VDD drop (8.37 mV) is in the top rows of the pin channel between ``u_coef0`` and
-``u_coef1``, above the last M8 strap. Signal routing and sign-off's own extraction have
-not been applied to these figures. On the routed layout the sign-off ir check finds the
-worst drop at the same two places, 1.11% on VDD and 1.10% on VSS at the workload's
-68.2 mW (run record *Power and IR drop at sign-off*).
 
 Taps are ``TAPCELL_ASAP7_75t_R`` every 25 um in each row, inside the kit's 30 um, with
 end caps at both ends of every row, also beside the macros.

@@ -104,7 +104,8 @@ from = ["u_regs.*"]
 to = ["scan_out*"]
 reason = "the chain that carries the clk_cfg flops ends on one of the register file's, whichever placement puts last; scan_out is observed only in shift, where the tester runs both clocks in phase"
 
-# planted faults: each review fix undone in the RTL, and each own check given a bad input
+# planted faults: each review fix undone in the RTL, the macro models or the four-state
+# testbench, and each own check given a bad input
 [[fault]]
 patch = "tests/faults/dr1_read_register_every_cycle.patch"
 fails = "bench"
@@ -144,6 +145,31 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/r6_no_frame_fill.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr2_macro_model_or_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr3_set_applied_at_once.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr7_store_outside_column.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r1_epsilon_minimum_one.patch"
+fails = "bench"
+
+# The RTL run of xprop passes on this patch, because an unknown request level does not
+# propagate through the RTL's if statements. Only the netlist shows it.
+[[fault]]
+name = "r7_isp_reset_early"
+patch = "tests/faults/r7_isp_reset_early.patch"
+command = "checks/xprop build/flow/final.v"
+says = "in the power-up phase"
+needs = ["build/flow/final.v"]
 
 [[fault]]
 name = "short_scan_chain"
