@@ -53,6 +53,11 @@ def function(cell):
     return re.sub(r"(x(\d+|\d*p\d+)f?)?_ASAP7_75t_\w+$", "", cell)
 
 
+def escaped(name):
+    """Instance name as the database holds it, with the brackets of bus bits escaped."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def sequential(cell):
     return cell.startswith(SEQUENTIAL)
 
@@ -197,7 +202,7 @@ def main():
         if clock not in new.inputs:
             sys.exit(f"eco patch: {name} is clocked by {clock}, not by a clock port")
         data = resolve(pins["D"])
-        register_lines.append(f"eco_flop {{{name}}} SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)} "
+        register_lines.append(f"eco_flop {{{escaped(name)}}} SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)} "
                               f"{clock} {data} {memo[pins['QN']]}")
     for name in changed:
         data = resolve(new.insts[name][1]["D"])
@@ -205,7 +210,7 @@ def main():
         if canonical(data) == canonical(before):
             sys.exit(f"eco patch: {name} is listed but its data input does not change")
         rewired[name] = data
-        register_lines.append(f"eco_rewire {{{name}}} D {data}")
+        register_lines.append(f"eco_rewire {{{escaped(name)}}} D {data}")
 
     # gates of 1.0 that nothing reads any more
     readers = collections.Counter()
@@ -257,13 +262,16 @@ def main():
     scan_lines = []
 
     # new clk_cfg flops behind the mixed chain's clk_cfg tail, the scan output moves to the last
+    # The last flop drives scan_out across clocks. It stays a register-file flop, as in 1.0,
+    # and never one of the send register, which the set crossing reads.
+    new_cfg.sort(key=lambda n: ("send_data" not in n, "committed" not in n, n))
     tail = chains[mixed][-1][0]
     previous = tail
     for name in new_cfg:
-        scan_lines.append(f"eco_scan_in {{{name}}} {{{previous}}}")
+        scan_lines.append(f"eco_scan_in {{{escaped(name)}}} {{{escaped(previous)}}}")
         chains[mixed].append([name, "clk_cfg", "yes", "flop"])
         previous = name
-    scan_lines.append(f"eco_scan_out {{{tail}}} {{{previous}}}")
+    scan_lines.append(f"eco_scan_out {{{escaped(tail)}}} {{{escaped(previous)}}}")
 
     # the mixed chain's first clk_isp flops and the new clk_isp flops go to the heads of the shortest chains
     total = sum(before_lengths.values()) + len(added)
@@ -274,7 +282,7 @@ def main():
     if any(f[1] != "clk_isp" or f[3] != "flop" for f in chains[mixed][:move]):
         sys.exit("eco patch: the mixed chain's head holds other than clk_isp flops")
     if move:
-        scan_lines.append(f"eco_scan_head {{{chains[mixed][move][0]}}} {{{chains[mixed][0][0]}}}")
+        scan_lines.append(f"eco_scan_head {{{escaped(chains[mixed][move][0])}}} {{{escaped(chains[mixed][0][0])}}}")
         chains[mixed] = chains[mixed][move:]
     lengths[mixed] -= move
     # each receiving chain takes a run of neighbours, up to the target length
@@ -288,7 +296,7 @@ def main():
         lengths[chain] += 1
     for chain, names in sorted(insert.items()):
         first = chains[chain][0][0]
-        scan_lines.append(f"eco_scan_insert {{{first}}} {' '.join('{' + n + '}' for n in names)}")
+        scan_lines.append(f"eco_scan_insert {{{escaped(first)}}} {' '.join('{' + escaped(n) + '}' for n in names)}")
         chains[chain] = [[n, "clk_isp", "yes", "flop"] for n in names] + chains[chain]
 
     os.makedirs(args.out, exist_ok=True)
@@ -301,7 +309,7 @@ def main():
         out.write("# scan chains\n")
         out.write("\n".join(scan_lines) + "\n\n")
         out.write("# gates that nothing reads any more\n")
-        out.write("\n".join(f"eco_remove {{{name}}}" for name in removed) + "\n")
+        out.write("\n".join(f"eco_remove {{{escaped(name)}}}" for name in removed) + "\n")
     with open(os.path.join(args.out, "scan_chains.txt"), "w") as out:
         out.write("".join(header))
         for chain in sorted(chains):
