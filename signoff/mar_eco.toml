@@ -140,10 +140,32 @@ max = 0
 figure = "cells_added"
 max = 550
 
+# recorded only
 [[goal]]
 figure = "nets_rerouted"
 
 # planted faults of the 1.1 review
+# The patches of ER1, ER3 and ER4 change the patched copy of the sources under build/eco/src.
+[[fault]]
+name = "er1_core_from_received_set"
+build = "patch -p1 -d build/eco/src < eco/faults/er1_core_from_received_set.patch"
+fails = "bench"
+
+[[fault]]
+name = "er1_core_copy_late"
+build = "patch -p1 -d build/eco/src < eco/faults/er1_core_copy_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "er3_core_outside_band"
+build = "patch -p1 -d build/eco/src < eco/faults/er3_core_outside_band.patch"
+fails = "bench"
+
+[[fault]]
+name = "er4_core_no_clamp"
+build = "patch -p1 -d build/eco/src < eco/faults/er4_core_no_clamp.patch"
+fails = "bench"
+
 [[fault]]
 name = "er2_chain_11_alone"
 patch = "eco/faults/er2_chain_11_alone.patch"
