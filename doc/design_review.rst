@@ -149,3 +149,62 @@ The DR3 and DR7 patches put back one part of the unfixed behaviour each, because
 whole of it (a crossing for every write, a solved window for every column outside the
 frame) is more than a few lines. DR8 to DR10 and R2 are met by the layout, the
 constraints and the power analysis rather than by RTL, so they have no planted fault.
+
+Release 1.1 change
+==================
+
+The review of the release 1.1 plan, alpha coring as an ECO on the routed 1.0
+database, found the four cases below. ER3 restated the purpose of coring. It
+cleans the filter's output where the band reaches into flat regions, and pixels
+outside the band keep the mask. Every fix is in the specification, the interface
+document or the test protocol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 35 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER1
+     - In the plan, c went from the received set straight to the output unit, with no frame copy. A ``COMMIT`` of ``ALPHA_CORE`` = 10 at output row 300 cores rows 300 on and not rows 0 to 299, and a set captured on the ``start_frame`` edge gives the new frame the old size and threshold but the new c.
+     - serious
+     - Frame copy ``alpha_core_q`` loaded on ``start_frame`` beside ``threshold_q``, not on the output unit's ``frame_first`` a cycle later; 35 new flops, 14 of them on ``clk_isp``
+     - bench run ``frames``: ``COMMIT`` of a new c during a frame and racing a start of frame, every frame cored with exactly one c
+   * - ER2
+     - The plan put the new ``clk_cfg`` flops on chain 1, but the ``clk_cfg`` flops end chain 11, behind ``scan_lockup_11``. On chain 1 the new flops change clock with no lockup latch, and appended to chain 11 alone they make it 960 flops long against 939 (2.2%).
+     - serious
+     - New ``clk_cfg`` flops appended behind the ``clk_cfg`` tail of chain 11, which still ends on a register-file flop (``u_regs.alpha_core_reg[6]``); the first 18 ``clk_isp`` flops of chain 11 and the 14 new ``clk_isp`` flops go to the heads of the shortest chains; only scan inputs rewired
+     - scan chain simulation and chain balance on the ECO's final netlist (942 and 943 flops, 0.11%); crossings; chain-order view
+   * - ER3
+     - The purpose (alpha exactly 0 or 255 away from the edge) is not met outside the band, where a soft mask of 1 to 4 passes unchanged as the requirements fix it.
+     - serious
+     - Purpose restated; pixels outside the band keep the mask
+     - bench run ``frames`` with a soft mask: pixels outside the band equal the mask at every c
+   * - ER4
+     - The field is [6:0] with the higher bits ignored, so 0x80 gives c = 0 while 0x7F gives the strongest coring.
+     - moderate
+     - Writes above 127 are clamped to 127
+     - bench run ``regs``: 0x7F, 0x80 and 0xFFFFFFFF read back 127
+
+Each fix also has a planted fault, a patch in ``eco/faults`` that the sign-off
+fault check of the ECO level applies to a copy of the project. The ER1, ER3 and
+ER4 patches change the patched RTL and must make the testbench fail. The ER2 patch
+changes the ECO's scan rewiring and must make the chain balance check fail, which
+it does at a spread of 2.24%.
+
+======== ======================================= ==================================================
+finding  patch                                   unfixed behaviour
+======== ======================================= ==================================================
+ER1      ``er1_core_from_received_set``          output unit cores with the received set's c, so a
+                                                 ``COMMIT`` changes c within a frame
+ER1      ``er1_core_copy_late``                  frame copy of c loaded on ``frame_first``, a cycle
+                                                 after the threshold and epsilon
+ER2      ``er2_chain_11_alone``                  new ``clk_cfg`` flops appended to chain 11 and no
+                                                 flop moved to another chain
+ER3      ``er3_core_outside_band``               pixels outside the band cored as well
+ER4      ``er4_core_no_clamp``                   ``ALPHA_CORE`` takes the low seven bits of a write,
+                                                 so 0x80 reads back 0
+======== ======================================= ==================================================

@@ -7,9 +7,10 @@ takes the segmentation network's coarse person mask together with the
 downscaled preview frame as one 32-bit pixel stream, finds the uncertain band
 around the mask edge, and inside that band replaces the mask by the alpha of a
 guided filter whose guide is the RGB frame. Outside the band the mask passes
-through unchanged. The block is one flat ASAP7 macro (level ``mar``, top module
-``mar_top``) clocked at 1.06 GHz, with eight SRAM macros, full scan, memory BIST
-and an IEEE 1149.1 TAP. Ports, registers and protocols are specified in
+through unchanged. Release 1.1 adds alpha coring, which takes the filter's
+alpha to exactly 0 or 255 near either end. The block is one flat ASAP7 macro
+(level ``mar``, top module ``mar_top``) clocked at 1.06 GHz, with eight SRAM
+macros, full scan, memory BIST and an IEEE 1149.1 TAP. Ports, registers and protocols are specified in
 *Scallop-MAR interface* (the interface document); this document covers the
 function, the arithmetic, the micro-architecture, the clocks and the floorplan.
 
@@ -51,8 +52,27 @@ that cover it:
 
   alpha = mean(a) . (I - 128) + mean(b')
 
-clamped to 0..255. Pixels in the band take alpha, pixels on the band edge take
-(alpha + p + 1) / 2 rounded down, and all others take p.
+clamped to 0..255. The output unit then cores alpha and blends it with the mask
+(*Coring*).
+
+Coring
+------
+
+Where the band reaches into flat background or flat subject, the guided filter
+leaves alpha a few LSB away from 0 or 255, and the blend stage after the block
+needs those pixels at exactly 0 or 255. With c the value of ``ALPHA_CORE`` (0 to
+127), the cored alpha is
+
+* 0 when alpha <= c,
+* 255 when alpha >= 255 - c,
+* alpha otherwise.
+
+c is at most 127, so the two cases never meet. Pixels in the band take the cored
+alpha, pixels on the band edge take (cored alpha + p + 1) / 2 rounded down, and
+all others take p unchanged, as the requirements fix it. Coring therefore cleans
+only the filter's output. A soft mask outside the band, for example a background
+of 1 to 4, passes as it is at any c. With c = 0 every output is exactly that of
+release 1.0.
 
 Arithmetic
 ----------
@@ -107,6 +127,7 @@ complement (diagonal at most 6.63 M), and v fits 22 bits.
    num = sum\ :sub:`i` SA\ :sub:`i` (I\ :sub:`i` - 128) + SB' 2\ :sup:`9` and
    alpha = clamp(((num + 9216) x 14564) >> 28, 0, 255), which is
    num / 18432 rounded.
+9. Coring and blend as in *Coring*.
 
 ``EPSILON`` has a minimum of 16 because the largest coefficient of any window
 is \|a\| <= sigma\ :sub:`p` / (2 sqrt(eps)) <= 127.5 / (2 sqrt(eps)): the bound
@@ -252,14 +273,21 @@ into the old word.
 Configuration
 -------------
 
-The registers live in ``clk_cfg``. Ordinary writes load only the register
-file. A write to ``COMMIT`` copies the register file into the committed set
-and sends the committed set to ``clk_isp`` in one four-phase handshake: the
-request and acknowledge are levels through two-flop synchronizers, and the
-data is held from the rising request to the falling acknowledge. The
-datapath keeps the received set and applies it in the first slot of the next
-frame. After a reset of ``clk_isp`` alone the datapath has no set, holds
-``s_axis_tready`` low and asks for one with a level back into ``clk_cfg``,
+The registers live in ``clk_cfg``. The set that the datapath uses is
+``FRAME_WIDTH``, ``FRAME_HEIGHT``, ``THRESHOLD``, ``EPSILON`` and
+``ALPHA_CORE``, 53 bits in all. Ordinary writes load only the register file. A
+write to ``COMMIT`` copies the register file into the committed set and sends
+the committed set to ``clk_isp`` in one four-phase handshake: the request and
+acknowledge are levels through two-flop synchronizers, and the data is held
+from the rising request to the falling acknowledge. The datapath keeps the
+received set, and the line-buffer control copies it into its frame copy
+(``threshold_q``, ``epsilon_q``, ``alpha_core_q`` and the frame size) on
+``start_frame``, in the first slot of the next frame. The output unit cores
+with that copy of c, so a frame never mixes two sets. Note that c is loaded
+together with the threshold and not on the output unit's ``frame_first`` a
+cycle later, because a set captured on the ``start_frame`` edge would then give
+the frame the old threshold with the new c. After a reset of ``clk_isp`` alone
+the datapath has no set, holds ``s_axis_tready`` low and asks for one with a level back into ``clk_cfg``,
 which sends the committed set (never uncommitted register contents). A reset
 of ``clk_cfg`` alone returns the registers and the committed set to their
 defaults and drops a request in progress; the datapath keeps the set it has.
@@ -320,11 +348,13 @@ module                     clock       what it does
 =========================  ==========  ====================================================================
 ``mar_top``                all         ports, test-mode gating of the handshake outputs, unit wiring
 ``mar_linebuf``            clk_isp     AXI4-Stream slave, slot engine (``run``, phase), row and column
-                                       counters, framing, guide and band-history memory control, word select
+                                       counters, framing, guide and band-history memory control, word select,
+                                       frame copy of the set
 ``mar_band``               clk_isp     threshold, 7x7 and 5x5 dilate and erode, ``band`` and ``edge``
 ``mar_moment``             clk_isp     products and 3x3 sums of the window, as sliding column sums
 ``mar_solver``             clk_isp     covariance to a and b' (``mar_pkg::solver_slots(S)`` slots)
-``mar_output``             clk_isp     coefficient line memories, 3x3 means, alpha, blend, FIFO, master
+``mar_output``             clk_isp     coefficient line memories, 3x3 means, alpha, coring, blend, FIFO,
+                                       master
 ``mar_stats_pipe``         clk_isp     two register stages of the statistics bus
 ``mar_regs``               both        register port, register file, committed set, set crossing, status
 ``mar_tap``                tck         IEEE 1149.1 controller, IR and data registers
@@ -369,8 +399,9 @@ Register file and crossing
 ``cfg_rdata``, ``test_mode``) and, in ``clk_isp`` (``clk_isp``, ``isp_rst``),
 the received set: ``isp_set_valid`` (a set has arrived since the ``clk_isp``
 reset), ``isp_set_new`` (one cycle when a set arrives), ``isp_width[10:0]``,
-``isp_height[10:0]``, ``isp_threshold[7:0]``, ``isp_epsilon[15:0]``, and the
-status events ``isp_event[3:0]`` (one-cycle pulses, bit order of ``STATUS``).
+``isp_height[10:0]``, ``isp_threshold[7:0]``, ``isp_epsilon[15:0]``,
+``isp_alpha_core[6:0]``, and the status events ``isp_event[3:0]`` (one-cycle
+pulses, bit order of ``STATUS``).
 
 TAP
 ---
@@ -394,3 +425,24 @@ the sums ``in_sum_r``, ``in_sum_g``, ``in_sum_b``, ``in_sum_p`` (12 bits) and
 bits) belong to the window that was taken ``mar_pkg::solver_slots(S)`` slots
 earlier; they change only in the run cycle with ``phase[0]`` high and hold for
 the whole slot. Every register of the solver advances only in run cycles.
+
+Releases
+========
+
+Release 1.0 is signed off. Release 1.1 changes the function once, by the coring
+described in *Coring*, and is made as an ECO on the routed 1.0 database rather than as a new
+layout. Its RTL, model, testbench and case changes are the patch
+``eco/alpha_core.patch``, which ``make eco-sources`` applies to a copy of the
+1.0 sources under ``build/eco/src``. The files under ``rtl``, ``model``, ``tb``
+and ``tests`` stay as they are in 1.0. The patched RTL is synthesized again, and
+the logic in front of the registers listed in ``eco/registers.txt`` is copied
+from that netlist into the 1.0 database, reusing 1.0 gates of the same function
+and inputs. The new cells are placed in free sites with every 1.0 cell held, and
+only the changed paths are repaired and rerouted. The pins, the outline and the
+macros stay where 1.0 put them.
+
+The ECO adds 35 flip-flops. 21 are on ``clk_cfg`` (``ALPHA_CORE``, its
+committed copy and seven bits of the send register) and 14 on ``clk_isp`` (the
+received c and its frame copy). The version field of the ``ID`` register reads
+0x02 and that of the IDCODE 1, against 0x01 and 0 in release 1.0 (interface
+document, *Registers* and *Test access port*).
