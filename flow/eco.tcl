@@ -255,7 +255,7 @@ write_db $eco_dir/patched.odb
 estimate_parasitics -global_routing
 foreach mode $modes { read_sdc -mode $mode [format $mode_sdc $mode] }
 write_scene_slacks [lmap scene [lsort [get_scenes]] { get_name $scene }] $eco_dir/route/slack_patched.rpt eco-patched
-report_checks -scenes tap_ss -path_delay max -group_path_count 5 -fields {cap fanout} > $eco_dir/route/setup_patched.rpt
+report_checks -scenes tap_ss -path_delay max -group_path_count 5 -sort_by_slack -fields {cap fanout} > $eco_dir/route/setup_patched.rpt
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
 }
