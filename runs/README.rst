@@ -26,12 +26,15 @@ whole sign-off         GDS         +33.6 (+42.1)          0         +8.7 (+8.6) 
 macro clocks           GDS         +30.5 (+39.1)          0         +6.6 (+7.5)          0         0    19,016      59,645
 fenced corridor        GDS         +36.2 (+41.0)          0         +10.2 (+9.9)         1         0    19,209      61,736
 release 1.0            GDS         +39.2 (+47.7)          0         +9.1 (+9.1)          0         0    19,017      59,743
+ECO 1.1                GDS         +39.2 (+47.7)          0         +8.5 (+9.1)          n/r       0    19,055      60,065
 =====================  ==========  =====================  ========  ===================  ========  ===  ==========  ======
 
 Every run used 8 threads but "macro clocks" and "fenced corridor", which used 4. The
 two were built side by side from the same commit, each with its own change alone.
 "release 1.0" joins both and is the clean-checkout ``make signoff`` of commit 2ac8c78,
-whose sign-off figures are those of the whole command (SIGNOFF PASS).
+whose sign-off figures are those of the whole command (SIGNOFF PASS). "ECO 1.1" is
+the ECO on that database (``flow/eco.tcl``), with the figures of the whole command at
+level ``mar-eco``.
 All runs from "S = 8, chains" on take the S = 8 RTL with the twelve scan chains
 stitched after global placement.
 
@@ -46,6 +49,7 @@ Whole sign-off runs                       setup margin; whole sign-off
 Hold buffers and the macro clocks         whole sign-off; macro clocks
 Fenced statistics corridor                whole sign-off; fenced corridor
 Release 1.0                               release 1.0
+Release 1.1: the alpha coring ECO         ECO 1.1
 Power and IR drop at sign-off             whole sign-off (layout), power and ir alone
 ========================================  =============================================
 
