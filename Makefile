@@ -336,11 +336,7 @@ eco-final: $(ECO)/final.gds $(ECO)/routed.png
 
 # the gates that the ECO removed are the ones its sign-off configuration excepts by name
 check-eco-removed: $(ECO)/patch/patch.tcl
-	@python3 -c 'import sys, tomllib; \
-	  listed = set(tomllib.load(open("signoff/mar_eco.toml", "rb"))["frozen"]["except"]); \
-	  removed = {l.split(None, 1)[1].strip() for l in open("$(ECO)/patch/patch.txt") if l.startswith("removed ")}; \
-	  print("eco removed: %d gates removed, %d excepted, %d not excepted, %d excepted but kept" % (len(removed), len(listed), len(removed - listed), len(listed - removed))); \
-	  sys.exit(0 if removed == listed else 1)'
+	python3 checks/eco_removed.py signoff/mar_eco.toml $(ECO)/patch/patch.txt
 .PHONY: check-eco-removed
 
 # the project's own checks on the ECO's final layout and netlist

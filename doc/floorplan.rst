@@ -10,6 +10,12 @@ south. This document derives the sizes that ``flow/floorplan.tcl`` and ``flow/pd
 build, describes the clock tree and the routing that follow, and records what the runs
 gave.
 
+Release 1.1 keeps this floorplan, grid and clock tree as they are. Its ECO places 432
+new cells in the free sites of the routed 1.0 layout nearest the cells that each one
+shares nets with, and hangs its 35 new flops on the nearest leaves of the existing
+trees (run record *Release 1.1: the alpha coring ECO*).
+The figures below are those of the 1.0 layout.
+
 Outline
 =======
 

@@ -173,3 +173,11 @@ build = "python3 flow/eco_patch.py --old build/flow/final.v --new build/eco/synt
 command = "python3 checks/chain_balance.py build/eco/patch/scan_chains.txt"
 says = "differ by"
 needs = ["build/flow/final.v", "build/eco/synth/synth.v", "build/flow/scan_chains.txt"]
+
+# planted fault of the project's own check of the removed gates
+[[fault]]
+name = "eco_removed_gate"
+build = "python3 tests/faults/damage.py removed-gate build/eco/patch/patch.txt"
+command = "python3 checks/eco_removed.py signoff/mar_eco.toml build/eco/patch/patch.txt"
+says = "removed but not excepted"
+needs = ["build/eco/patch/patch.txt"]

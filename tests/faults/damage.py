@@ -103,7 +103,14 @@ def stats_flop_west(text):
     return moved_flop(text, "u_stats", lambda east, units: 100 * units)
 
 
-DAMAGE = {"short-chain": short_chain, "slvt-cells": slvt_cells, "pin-direction": pin_direction,
+def removed_gate(text):
+    # The ECO's list of removed 1.0 gates names one gate more than the frozen table excepts.
+    if "\nremoved " not in text:
+        sys.exit("damage: no removed gate listed")
+    return text + "removed _eco_damage_gate_\n"
+
+
+DAMAGE = {"short-chain": short_chain, "removed-gate": removed_gate, "slvt-cells": slvt_cells, "pin-direction": pin_direction,
           "pin-moved": pin_moved, "chain-swap": chain_swap, "solver-flop-east": solver_flop_east,
           "stats-flop-west": stats_flop_west}
 
