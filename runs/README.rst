@@ -50,6 +50,7 @@ Hold buffers and the macro clocks         whole sign-off; macro clocks
 Fenced statistics corridor                whole sign-off; fenced corridor
 Release 1.0                               release 1.0
 Release 1.1: the alpha coring ECO         ECO 1.1
+Release 1.1                               ECO 1.1 (clean checkout, both levels)
 Power and IR drop at sign-off             whole sign-off (layout), power and ir alone
 ========================================  =============================================
 
