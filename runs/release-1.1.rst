@@ -125,4 +125,20 @@ Continuous integration
 ``.ci/run`` on a fresh clone of commit 9523cdf, with an empty environment and HOME,
 passed 10 of 10 steps, the function checks of level ``mar-eco`` among them. The
 release commit adds a step that checks the patched model and cases.
-@CI_RESULT@
+On the release commit fc6501a, a fresh clone with an empty environment and HOME
+passed all 11 steps of ``.ci/run`` in 9 minutes:
+
+.. code-block:: text
+
+   PASS model-cases (1 s)
+   PASS model-tests (0 s)
+   PASS eco-model (2 s)
+   PASS signoff-function (138 s)
+   PASS signoff-eco-function (136 s)
+   PASS place (51 s)
+   PASS floorplan-check (5 s)
+   PASS flow-checks (5 s)
+   PASS equivalence-synth (15 s)
+   PASS equivalence-placed (15 s)
+   PASS signoff-early (170 s)
+   11 passed, 0 failed
