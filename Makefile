@@ -351,6 +351,7 @@ eco-scan-check: $(ECO)/final.def
 
 eco-check-bist: $(ECO)/final.def
 	CHECK_OUT=build/checks/eco/bist_netlist checks/bist_netlist $(ECO)/final.v
+	python3 doc/tables.py tap build/checks/eco/bist_netlist/random.tap > build/checks/eco/bist_netlist/tap_sequence.rst
 
 eco-check-xprop: $(ECO)/final.def
 	CHECK_OUT=build/checks/eco/xprop RTL_DIR=$(ECO_SRC)/rtl checks/xprop rtl
