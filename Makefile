@@ -184,12 +184,9 @@ views: $(VIEWS)/check.txt
 # which run after the sign-off command.
 OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-power-sources
 SIGNOFF_ARGS ?=
-# Both levels: release 1.0 (mar) and its ECO, release 1.1 (mar-eco).
-signoff: final views eco-final eco-views
+signoff: final views
 	signoff run signoff/mar.toml --out build/signoff/mar $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	signoff run signoff/mar_eco.toml --out build/signoff/mar-eco $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(ECO_CHECKS) || status=1; exit $$status
+	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 
 # floorplan and scan targets
 check: $(FLOW)/placed.def
@@ -205,7 +202,7 @@ versions:
 clean:
 	rm -rf $(FLOW)/synth $(FLOW)/stamps $(FLOW)/logs $(FLOW)/place $(FLOW)/floorplan.* $(FLOW)/placed.* build/signoff-early \
 		$(FLOW)/cts $(FLOW)/cts.* $(FLOW)/route $(FLOW)/grt.* $(FLOW)/route.* $(FLOW)/final.* $(FLOW)/final_pg.v \
-		$(FLOW)/mar.lyt $(FLOW)/routed.png build/signoff/mar $(ECO) build/signoff/mar-eco
+		$(FLOW)/mar.lyt $(FLOW)/routed.png build/signoff/mar
 
 # scan chains: balance, and a shift simulation of the stitched netlist
 SCAN := build/scan
@@ -253,147 +250,3 @@ check-power-sources: $(FLOW)/placed.def
 	python3 checks/power_sources.py $< --toml build/checks/mar.power.toml --list build/checks/power_sources.txt
 	@diff <(grep -v '^#' build/checks/mar.power.toml) <(grep -v '^#' signoff/mar.power.toml) > /dev/null \
 		|| { echo "signoff/mar.power.toml differs from the layout's bump grid: regenerate it"; exit 1; }
-
-# Release 1.1: alpha coring as an ECO on the routed 1.0 database.
-# The patch in eco/ applies to a copy of the 1.0 sources; the 1.0 files stay as they are.
-ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_SOURCE_FILES := $(shell find rtl model tb tests -type f -not -name '*.pyc' | sort)
-
-$(ECO)/stamps/sources: FORCE
-	$(call stamp,$(ECO_SOURCE_FILES) eco/alpha_core.patch,)
-
-$(ECO_SRC)/applied: $(ECO)/stamps/sources
-	rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	cp -r rtl model tb tests $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) < eco/alpha_core.patch
-	@find $(ECO_SRC) -name '*.orig' -delete
-	@touch $@
-
-eco-sources: $(ECO_SRC)/applied
-.PHONY: eco-sources eco-synth eco-patch eco-route eco-final eco-views eco-signoff
-
-# synthesis of the patched RTL, the reference of the ECO's equivalence checks
-ECO_RTL = $(filter %_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
-
-$(ECO)/stamps/synth: $(ECO_SRC)/applied FORCE
-	$(call stamp,$(ECO_RTL) $(SDC_FILES) tools/synth.tcl,SOLVE_CYCLES=$(SOLVE_CYCLES))
-
-$(ECO)/synth/synth.v: $(ECO)/stamps/synth
-	@mkdir -p $(ECO)/synth $(ECO)/logs
-	$(call synthesize,$(ECO_RTL),constraints/mar_func.sdc,$(ECO)/synth,SOLVE_CYCLES=$(SOLVE_CYCLES)) \
-		> $(ECO)/logs/synth.log 2>&1 || { tail -30 $(ECO)/logs/synth.log; exit 1; }
-	@grep -aE "^cells|^area" $(ECO)/logs/synth.log
-
-eco-synth: $(ECO)/synth/synth.v
-
-# functional patch: the cones of the new and changed registers, as layout commands
-$(ECO)/stamps/patch: $(FLOW)/final.def $(ECO)/synth/synth.v FORCE
-	$(call stamp,$(FLOW)/final.v $(ECO)/synth/synth.v $(FLOW)/scan_chains.txt eco/registers.txt flow/eco_patch.py,)
-
-$(ECO)/patch/patch.tcl: $(ECO)/stamps/patch
-	python3 flow/eco_patch.py --old $(FLOW)/final.v --new $(ECO)/synth/synth.v --registers eco/registers.txt \
-		--chains $(FLOW)/scan_chains.txt --out $(ECO)/patch
-
-eco-patch: $(ECO)/patch/patch.tcl
-
-# the ECO on the routed 1.0 database, to the final database, netlists and parasitics
-$(ECO)/stamps/route: $(ECO)/patch/patch.tcl FORCE
-	$(call stamp,$(FLOW)/final.odb $< $(SDC_FILES) $(FLOW_SCRIPTS) flow/report.tcl flow/eco.tcl,FLOW_THREADS=$(FLOW_THREADS))
-
-$(ECO)/final.def: $(ECO)/stamps/route
-	@mkdir -p $(ECO)/logs
-	$(STAGE_TIME) $(call layout,flow/eco.tcl) > $(ECO)/logs/eco.log 2>&1 || { tail -30 $(ECO)/logs/eco.log; exit 1; }
-	@grep -aE "^(eco|stage):" $(ECO)/logs/eco.log | grep -v " on clknet"
-	@cp $(ECO)/patch/scan_chains.txt $(ECO)/scan_chains.txt
-	@cat $(ECO)/route/slack.rpt
-
-eco-route: $(ECO)/final.def
-
-$(ECO)/stamps/gds: $(ECO)/final.def FORCE
-	$(call stamp,$< flow/gds.py $(GDS_LEFS) $(GDS_CELLS),BLACK_BOXES=$(BLACK_BOXES))
-
-$(ECO)/final.gds: $(ECO)/stamps/gds
-	rm -f $@
-	klayout -zz -r flow/gds.py -rd platform_lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(ECO)/final.def \
-		-rd gds_file=$@ -rd top=mar_top -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
-		-rd black_boxes="$(BLACK_BOXES)" -rd lyt_file=$(ECO)/mar.lyt > $(ECO)/logs/gds.log 2>&1 \
-		|| { tail -20 $(ECO)/logs/gds.log; exit 1; }
-	@grep -aE "^gds:" $(ECO)/logs/gds.log
-	@test -s $@
-
-$(ECO)/stamps/picture: $(ECO)/final.def FORCE
-	$(call stamp,$< flow/picture.tcl,)
-
-$(ECO)/routed.png: $(ECO)/stamps/picture
-	rm -f $@
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=routed PICTURE_DIR=$(ECO) openroad -no_init -no_splash -exit flow/picture.tcl \
-		> $(ECO)/logs/picture.log 2>&1 || { tail -20 $(ECO)/logs/picture.log; exit 1; }
-	@test -s $@
-
-eco-final: $(ECO)/final.gds $(ECO)/routed.png
-
-# the gates that the ECO removed are the ones its sign-off configuration excepts by name
-check-eco-removed: $(ECO)/patch/patch.tcl
-	python3 checks/eco_removed.py signoff/mar_eco.toml $(ECO)/patch/patch.txt
-.PHONY: check-eco-removed
-
-# the project's own checks on the ECO's final layout and netlist
-ECO_CHECKS ?= check-eco-removed eco-scan-check eco-check-bist eco-check-xprop eco-check-slvt eco-check-clocks
-.PHONY: eco-checks eco-scan-check eco-check-bist eco-check-xprop eco-check-slvt eco-check-clocks
-eco-checks: $(ECO_CHECKS)
-
-eco-scan-check: $(ECO)/final.def
-	python3 checks/chain_balance.py $(ECO)/scan_chains.txt
-	python3 checks/scan_shift/run.py --netlist $(ECO)/final.v --chains $(ECO)/scan_chains.txt \
-		--work $(SCAN)/eco --simulate '$(call simulate,$(SCAN)/eco/files.f,scan_tb,1)'
-
-eco-check-bist: $(ECO)/final.def
-	CHECK_OUT=build/checks/eco/bist_netlist checks/bist_netlist $(ECO)/final.v
-	python3 doc/tables.py tap build/checks/eco/bist_netlist/random.tap > build/checks/eco/bist_netlist/tap_sequence.rst
-
-eco-check-xprop: $(ECO)/final.def
-	CHECK_OUT=build/checks/eco/xprop RTL_DIR=$(ECO_SRC)/rtl checks/xprop rtl
-	CHECK_OUT=build/checks/eco/xprop checks/xprop $(ECO)/final.v
-
-eco-check-slvt: $(ECO)/final.def
-	python3 checks/slvt_share.py $(ECO)/final.def
-
-eco-check-clocks: $(ECO)/final.def
-	@mkdir -p build/checks/eco
-	@printf '%s\n' $(foreach mode,$(MODES),$(foreach corner,SS TT FF,$(mode)_$(corner))) | xargs -P $(CHECK_JOBS) -n 1 sh -c \
-	  'CLOCK_DESIGN=$(ECO)/final.def CLOCK_MODE=$${0%_*} CLOCK_CORNER=$${0#*_} CLOCK_SPEF=$(ECO)/final.spef \
-	  CLOCK_OUT=build/checks/eco/clock_report timeout 1800 openroad -no_init -exit checks/clock_report.tcl \
-	  > build/checks/eco/clock_$$0.log 2>&1'; status=$$?; \
-	for mode in $(MODES); do for corner in SS TT FF; do \
-	  grep '^clock_report' build/checks/eco/clock_$${mode}_$${corner}.log | grep -v ' over '; done; done; exit $$status
-
-# hand-off views of release 1.1, from the ECO's final database
-ECO_VIEWS := $(ECO)/views
-eco_view_step = $(3) VIEW_FROM=$(ECO) VIEW_DIR=$(ECO_VIEWS) VIEW_THREADS=$(VIEW_THREADS) $(STAGE_TIME) $(call layout,$(1)) \
-	> $(ECO_VIEWS)/logs/$(2).log 2>&1 || { tail -30 $(ECO_VIEWS)/logs/$(2).log; exit 1; }; \
-	grep -E "^(abstract|scan_view|mode_sdc|timing_model|stage):" $(ECO_VIEWS)/logs/$(2).log
-
-$(ECO_VIEWS)/stamps/views: $(ECO)/final.def $(ECO)/final.gds FORCE
-	$(call stamp,$(addprefix $(ECO)/,final.odb final.v final.spef final.gds scan_chains.txt) $(SDC_FILES) \
-		$(FLOW_SCRIPTS) $(VIEW_SCRIPTS) checks/views.py doc/tables.py,VIEW_CORNERS=$(VIEW_CORNERS))
-
-$(ECO_VIEWS)/check.txt: $(ECO_VIEWS)/stamps/views
-	rm -f $@ $(ECO_VIEWS)/mar_*
-	@mkdir -p $(ECO_VIEWS)/logs
-	@$(call eco_view_step,flow/abstract.tcl,abstract,)
-	@$(call eco_view_step,flow/scan_view.tcl,scan_view,)
-	@for mode in $(MODES); do $(call eco_view_step,flow/mode_sdc.tcl,sdc_$$mode,VIEW_MODE=$$mode); done
-	@for corner in $(VIEW_CORNERS); do $(call eco_view_step,flow/timing_model.tcl,model_$$corner,VIEW_CORNER=$$corner); done
-	cp $(ECO)/final.v $(ECO_VIEWS)/mar_top.v
-	cp $(ECO)/final.spef $(ECO_VIEWS)/mar_top.spef
-	cp $(ECO)/final.gds $(ECO_VIEWS)/mar_top.gds
-	python3 checks/views.py $(ECO_VIEWS) --stitch $(ECO)/scan_chains.txt > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
-	@mkdir -p $(ECO_VIEWS)/tables
-	python3 doc/tables.py chains $(ECO_VIEWS)/mar_top.scan_chains > $(ECO_VIEWS)/tables/chains.rst
-	python3 doc/tables.py pins $(ECO_VIEWS)/mar_top.lef > $(ECO_VIEWS)/tables/pins.rst
-	python3 doc/tables.py clocks $(ECO_VIEWS) > $(ECO_VIEWS)/tables/clocks.rst
-	@mv $@.new $@; cat $@
-
-eco-views: $(ECO_VIEWS)/check.txt

@@ -82,7 +82,13 @@ class FrameResult:
         self.__dict__.update(fields)
 
 
-def refine_frame(frame, threshold, epsilon):
+def core_alpha(alpha, core):
+    """Alpha within core of either end goes to that end."""
+    alpha = np.asarray(alpha, dtype=np.int64)
+    return np.where(alpha <= core, 0, np.where(alpha >= 255 - core, 255, alpha))
+
+
+def refine_frame(frame, threshold, epsilon, core=0):
     """frame is (H, W, 4) uint8 holding R, G, B and mask. Returns a FrameResult."""
     frame = np.asarray(frame, dtype=np.uint8)
     height, width = frame.shape[:2]
@@ -101,9 +107,10 @@ def refine_frame(frame, threshold, epsilon):
             rgb = [int(v) for v in frame[y, x, 0:3]]
             alpha[y, x] = solver_alpha([int(v) for v in sum_a[y, x]], int(sum_b[y, x]), rgb)
 
-    out = np.where(edge, (alpha + mask + 1) >> 1, np.where(band, alpha, mask))
+    cored = core_alpha(alpha, core)
+    out = np.where(edge, (cored + mask + 1) >> 1, np.where(band, cored, mask))
     return FrameResult(band=band, edge=edge, sums=sums, a=a, b=b, sum_a=sum_a,
-                       sum_b=sum_b, alpha=alpha, out=out.astype(np.uint8))
+                       sum_b=sum_b, alpha=alpha, cored=cored, out=out.astype(np.uint8))
 
 
 # Double-precision guided filter
@@ -208,10 +215,10 @@ def frame_output_beats(out):
             for y in range(height) for x in range(width)]
 
 
-def stream_model(beats, width, height, threshold, epsilon):
+def stream_model(beats, width, height, threshold, epsilon, core=0):
     """Expected output beats (alpha, tuser, tlast) for a list of input beats (data, tuser, tlast)."""
     frames, _ = assemble_frames(beats, width, height)
     output = []
     for frame in frames:
-        output.extend(frame_output_beats(refine_frame(frame, threshold, epsilon).out))
+        output.extend(frame_output_beats(refine_frame(frame, threshold, epsilon, core).out))
     return output

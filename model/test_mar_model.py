@@ -163,5 +163,61 @@ class Frame(unittest.TestCase):
         self.assertTrue((result.out[~result.band] == mask[~result.band]).all())
 
 
+class Coring(unittest.TestCase):
+
+    def test_ends(self):
+        for core in (1, 10, 126):
+            values = [core - 1, core, core + 1, 253 - core, 254 - core, 255 - core, 256 - core]
+            cored = mar_model.core_alpha(values, core)
+            self.assertEqual(list(cored), [0, 0, core + 1, 253 - core, 254 - core, 255, 255], core)
+        # at 127 the two ends meet between 127 and 128
+        cored = mar_model.core_alpha([0, 126, 127, 128, 129, 255], 127)
+        self.assertEqual(list(cored), [0, 0, 0, 255, 255, 255])
+
+    def test_zero_core_changes_nothing(self):
+        alpha = np.arange(256)
+        self.assertEqual(list(mar_model.core_alpha(alpha, 0)), list(alpha))
+        frame = make_cases.blob_scene(12, 16, 4)
+        plain = mar_model.refine_frame(frame, 128, 64)
+        mask = frame[..., 3].astype(np.int64)
+        out = np.where(plain.edge, (plain.alpha + mask + 1) >> 1, np.where(plain.band, plain.alpha, mask))
+        self.assertTrue((plain.out == out).all())
+
+    def test_band_takes_cored(self):
+        frame = make_cases.core_scene(22, 30, make_cases.CORE_SEED)
+        mask = frame[..., 3].astype(np.int64)
+        for core in (1, 10, 127):
+            result = mar_model.refine_frame(frame, 128, 16, core)
+            inner = result.band & ~result.edge
+            cored = mar_model.core_alpha(result.alpha, core)
+            self.assertTrue((result.out[inner] == cored[inner]).all())
+            edge = result.edge
+            self.assertTrue((result.out[edge] == (cored[edge] + mask[edge] + 1) >> 1).all())
+            for value in (core, 255 - core):
+                self.assertIn(value, result.alpha[inner])
+
+    def test_outside_band_keeps_mask(self):
+        frame = make_cases.core_scene(22, 30, make_cases.CORE_SEED)
+        mask = frame[..., 3]
+        for core in (0, 1, 4, 10, 127):
+            result = mar_model.refine_frame(frame, 128, 16, core)
+            self.assertTrue((result.out[~result.band] == mask[~result.band]).all(), core)
+            soft = make_cases.soft_scene(8, 16, 3)
+            self.assertTrue((mar_model.refine_frame(soft, 128, 16, core).out == soft[..., 3]).all(), core)
+
+    def test_core_check_fails_without_values(self):
+        frame = make_cases.core_scene(22, 30, make_cases.CORE_SEED)
+        case = make_cases.Case("core_6", 30, 22, 128, 16, None, False, 6)
+        with self.assertRaises(RuntimeError):
+            make_cases.check_core(case, frame)
+
+    def test_race_check_fails_on_equal_thresholds(self):
+        frame = make_cases.core_scene(22, 30, make_cases.CORE_SEED)
+        first = make_cases.Case("core_1", 30, 22, 128, 16, None, False, 1)
+        second = make_cases.Case("core_127", 30, 22, 128, 16, None, False, 127)
+        with self.assertRaises(RuntimeError):
+            make_cases.check_race(first, second, frame)
+
+
 if __name__ == "__main__":
     unittest.main()

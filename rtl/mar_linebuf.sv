@@ -22,9 +22,11 @@ module mar_linebuf #(
   input  logic [10:0]             set_height,
   input  logic [7:0]              set_threshold,
   input  logic [15:0]             set_epsilon,
+  input  logic [6:0]              set_alpha_core,
   output logic [10:0]             frame_width,
   output logic [10:0]             frame_height,
   output logic [15:0]             frame_epsilon,
+  output logic [6:0]              frame_alpha_core,
   // slot engine
   input  logic                    bist_active,
   input  logic                    out_room,
@@ -66,6 +68,7 @@ module mar_linebuf #(
   logic [10:0]  height_q;
   logic [7:0]   threshold_q;
   logic [15:0]  epsilon_q;
+  logic [6:0]   alpha_core_q;
 
   // engine state
   logic         tready_q;
@@ -136,6 +139,7 @@ module mar_linebuf #(
   assign frame_width   = width_q;
   assign frame_height  = height_q;
   assign frame_epsilon = epsilon_q;
+  assign frame_alpha_core = alpha_core_q;
 
   // next slot
   assign width_less1     = width_q - 11'd1;
@@ -300,6 +304,7 @@ module mar_linebuf #(
     if (start_frame) begin
       threshold_q <= set_threshold;
       epsilon_q   <= set_epsilon;
+      alpha_core_q <= set_alpha_core;
       pixel_q     <= pending_sof ? pending_q : s_tdata;
     end else if (start_slot && in_frame && take) begin
       pixel_q <= s_tdata;

@@ -16,6 +16,7 @@ module mar_output #(
   input  logic                    frame_first,
   input  logic [10:0]             frame_width,
   input  logic [10:0]             frame_height,
+  input  logic [6:0]              alpha_core,
   input  logic                    bist_active,
   // guide pixel at row c-3 and band flags
   input  logic [31:0]             pixel_in,
@@ -130,6 +131,7 @@ module mar_output #(
   logic [1:0]   limit_v;
   logic [1:0]   limit_y;
   logic [7:0]   alpha;
+  logic [7:0]   cored;
   logic [7:0]   blend_mean;
   logic [7:0]   blended;
 
@@ -429,11 +431,16 @@ module mar_output #(
     end
   end
 
+  // coring
+  // alpha_core is at most 127, so the two ends never overlap.
+  assign cored = (alpha <= {1'b0, alpha_core}) ? 8'd0 :
+                 (alpha >= 8'd255 - {1'b0, alpha_core}) ? 8'd255 : alpha;
+
   // blend
   assign alpha     = limit_y[1] ? 8'd0 : (limit_y[0] | a9[8]) ? 8'd255 : a9[7:0];
-  assign blend_mean = 8'((9'(alpha) + 9'(ctl[CTL_STAGES-1][7:0]) + 9'd1) >> 1);
+  assign blend_mean = 8'((9'(cored) + 9'(ctl[CTL_STAGES-1][7:0]) + 9'd1) >> 1);
   assign blended   = ctl[CTL_STAGES-1][8] ? blend_mean :
-                     ctl[CTL_STAGES-1][9] ? alpha : ctl[CTL_STAGES-1][7:0];
+                     ctl[CTL_STAGES-1][9] ? cored : ctl[CTL_STAGES-1][7:0];
 
   // FIFO and stream master. TUSER and TLAST follow from the frame's pushed-pixel count;
   // after a BIST abort the rest of the frame is pushed as alpha 0.

@@ -23,6 +23,7 @@ module mar_regs #(
   output logic [10:0] isp_height,
   output logic [7:0]  isp_threshold,
   output logic [15:0] isp_epsilon,
+  output logic [6:0]  isp_alpha_core,
   input  logic [3:0]  isp_event
 );
 
@@ -34,13 +35,15 @@ module mar_regs #(
   localparam logic [7:0] ADDR_COMMIT       = 8'h08;
   localparam logic [7:0] ADDR_STATUS       = 8'h09;
   localparam logic [7:0] ADDR_COMMITTED    = 8'h0A;
+  localparam logic [7:0] ADDR_ALPHA_CORE   = 8'h0B;
 
   localparam logic [10:0] WIDTH_DEFAULT     = 11'd1024;
   localparam logic [10:0] HEIGHT_DEFAULT    = 11'd768;
   localparam logic [7:0]  THRESHOLD_DEFAULT = 8'd128;
   localparam logic [15:0] EPSILON_DEFAULT   = 16'd64;
+  localparam logic [6:0]  CORE_DEFAULT      = 7'd0;
 
-  localparam logic [23:0] ID_CODE = 24'h4D4101;
+  localparam logic [23:0] ID_CODE = 24'h4D4102;
 
   // 9.4 ns at 943 ps, against 8 ns for two clk_cfg periods
   localparam logic [3:0] EVENT_SPACING = 4'd10;
@@ -82,6 +85,14 @@ module mar_regs #(
     end
   endfunction
 
+  function automatic logic [6:0] clamp_alpha_core(input logic [31:0] value);
+    if (value > 32'd127) begin
+      return 7'd127;
+    end else begin
+      return value[6:0];
+    end
+  endfunction
+
   // clk_cfg side
   logic          ack_q;
   logic [31:0]   rdata_q;
@@ -95,6 +106,7 @@ module mar_regs #(
   logic [10:0] height_reg;
   logic [7:0]  threshold_reg;
   logic [15:0] epsilon_reg;
+  logic [6:0]  alpha_core_reg;
   logic [3:0]  status;
   logic [3:0]  status_clear;
 
@@ -102,10 +114,11 @@ module mar_regs #(
   logic [10:0] committed_height;
   logic [7:0]  committed_threshold;
   logic [15:0] committed_epsilon;
+  logic [6:0]  committed_alpha_core;
 
   logic        send_req;
   logic        send_wait;
-  logic [45:0] send_data;
+  logic [52:0] send_data;
   logic        send_start;
   logic        send_done;
   logic        request_level;
@@ -145,6 +158,7 @@ module mar_regs #(
       ADDR_EPSILON:      read_value = {16'd0, epsilon_reg};
       ADDR_STATUS:       read_value = {28'd0, status};
       ADDR_COMMITTED:    read_value = {committed_height, committed_width, 2'd0, committed_threshold};
+      ADDR_ALPHA_CORE:   read_value = {25'd0, alpha_core_reg};
       default:           read_value = 32'd0;
     endcase
   end
@@ -169,6 +183,7 @@ module mar_regs #(
       height_reg    <= HEIGHT_DEFAULT;
       threshold_reg <= THRESHOLD_DEFAULT;
       epsilon_reg   <= EPSILON_DEFAULT;
+      alpha_core_reg <= CORE_DEFAULT;
     end else if (write_accept) begin
       if (cfg_addr == ADDR_FRAME_WIDTH) begin
         width_reg <= clamp_width(cfg_wdata);
@@ -181,6 +196,9 @@ module mar_regs #(
       end
       if (cfg_addr == ADDR_EPSILON) begin
         epsilon_reg <= clamp_epsilon(cfg_wdata);
+      end
+      if (cfg_addr == ADDR_ALPHA_CORE) begin
+        alpha_core_reg <= clamp_alpha_core(cfg_wdata);
       end
     end
   end
@@ -219,11 +237,13 @@ module mar_regs #(
       committed_height    <= HEIGHT_DEFAULT;
       committed_threshold <= THRESHOLD_DEFAULT;
       committed_epsilon   <= EPSILON_DEFAULT;
+      committed_alpha_core <= CORE_DEFAULT;
     end else if (commit_write) begin
       committed_width     <= width_reg;
       committed_height    <= height_reg;
       committed_threshold <= threshold_reg;
       committed_epsilon   <= epsilon_reg;
+      committed_alpha_core <= alpha_core_reg;
     end
   end
 
@@ -289,7 +309,7 @@ module mar_regs #(
   // No reset: a clk_cfg reset must not change the data while clk_isp may capture it.
   always_ff @(posedge clk_cfg) begin
     if (send_start) begin
-      send_data <= {committed_width, committed_height, committed_threshold, committed_epsilon};
+      send_data <= {committed_alpha_core, committed_width, committed_height, committed_threshold, committed_epsilon};
     end
   end
 
@@ -326,7 +346,7 @@ module mar_regs #(
 
   always_ff @(posedge clk_isp) begin
     if (capture) begin
-      {isp_width, isp_height, isp_threshold, isp_epsilon} <= send_data;
+      {isp_alpha_core, isp_width, isp_height, isp_threshold, isp_epsilon} <= send_data;
     end
   end
 

@@ -41,7 +41,7 @@ module mar_tap (
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0]  IR_TEST_MODE   = 4'b0100;
   localparam logic [3:0]  IR_CAPTURE     = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h04D4_1001;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h14D4_1001;
 
   tap_state_t  state;
   tap_state_t  state_next;

@@ -68,6 +68,7 @@ module mar_top #(
   logic [10:0]  set_height;
   logic [7:0]   set_threshold;
   logic [15:0]  set_epsilon;
+  logic [6:0]   set_alpha_core;
   logic [3:0]   isp_event;
 
   // BIST
@@ -94,6 +95,7 @@ module mar_top #(
   logic [10:0]  frame_width;
   logic [10:0]  frame_height;
   logic [15:0]  frame_epsilon;
+  logic [6:0]   frame_alpha_core;
   logic         out_room;
   logic         out_busy;
 
@@ -205,6 +207,7 @@ module mar_top #(
     .isp_height    (set_height),
     .isp_threshold (set_threshold),
     .isp_epsilon   (set_epsilon),
+    .isp_alpha_core (set_alpha_core),
     .isp_event     (isp_event)
   );
 
@@ -243,9 +246,11 @@ module mar_top #(
     .set_height    (set_height),
     .set_threshold (set_threshold),
     .set_epsilon   (set_epsilon),
+    .set_alpha_core (set_alpha_core),
     .frame_width   (frame_width),
     .frame_height  (frame_height),
     .frame_epsilon (frame_epsilon),
+    .frame_alpha_core (frame_alpha_core),
     .bist_active   (bist_active),
     .out_room      (out_room),
     .out_busy      (out_busy),
@@ -359,6 +364,7 @@ module mar_top #(
     .frame_first  (frame_first),
     .frame_width  (frame_width),
     .frame_height (frame_height),
+    .alpha_core   (frame_alpha_core),
     .bist_active  (bist_active),
     .pixel_in     (col_top),
     .band_in      (in_band),

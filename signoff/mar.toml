@@ -162,6 +162,23 @@ fails = "bench"
 patch = "tests/faults/r1_epsilon_minimum_one.patch"
 fails = "bench"
 
+# planted faults of the 1.1 review (alpha coring)
+[[fault]]
+patch = "tests/faults/er1_core_from_received_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/er1_core_copy_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/er3_core_outside_band.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/er4_core_no_clamp.patch"
+fails = "bench"
+
 # The RTL run of xprop passes on this patch, because an unknown request level does not
 # propagate through the RTL's if statements. Only the netlist shows it.
 [[fault]]
