@@ -111,6 +111,13 @@ hold-report: $(FLOW)/$(HOLD_STAGE).def
 	@grep -a "^hold_buffers:" $(FLOW)/logs/hold_buffers_$(HOLD_STAGE).log
 .PHONY: hold-report
 
+# hold buffers of the routed layout against the specification's budget (Targets)
+HOLD_BUFFER_LIMIT := 1000
+check-hold-buffers: $(FLOW)/final.def
+	$(MAKE) hold-report HOLD_STAGE=final
+	python3 checks/hold_budget.py build/checks/hold_buffers/buffers_final.tsv --limit $(HOLD_BUFFER_LIMIT)
+.PHONY: check-hold-buffers
+
 # GDS: the kit's cells merged into the routed DEF; the SRAM macros have no layout and stay black boxes
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
@@ -182,7 +189,8 @@ views: $(VIEWS)/check.txt
 # Sign-off of the whole block from its sources. The stamps rebuild every stage that a
 # checkout lacks or that changed; OWN_CHECKS lists the project's own check targets,
 # which run after the sign-off command.
-OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-power-sources
+OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-power-sources \
+	check-hold-buffers
 SIGNOFF_ARGS ?=
 signoff: final views
 	signoff run signoff/mar.toml --out build/signoff/mar $(SIGNOFF_ARGS); status=$$?; \

@@ -43,6 +43,20 @@ workload = "test=workload"
 from_ns = "band_from_ns"
 to_ns = "band_to_ns"
 
+# release 1.2 targets: the cells' power 15% below release 1.1's, with the macros' 44.9 mW
+# unchanged; standard-cell area below release 1.1's 8,734 um2; and setup margin kept
+[[goal]]
+figure = "power_mw"
+max = 64.8
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8450
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
 # scan ports have no budget in the specification; they take a fifth of the clk_isp period
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]
@@ -193,6 +207,13 @@ name = "short_scan_chain"
 build = "python3 tests/faults/damage.py short-chain build/flow/scan_chains.txt"
 command = "python3 checks/chain_balance.py build/flow/scan_chains.txt"
 says = "differ by"
+
+[[fault]]
+name = "hold_buffers_over_budget"
+build = "python3 tests/faults/damage.py extra-hold-buffers build/checks/hold_buffers/buffers_final.tsv"
+command = "python3 checks/hold_budget.py build/checks/hold_buffers/buffers_final.tsv --limit 1000"
+says = "limit 1000: FAIL"
+needs = ["build/checks/hold_buffers/buffers_final.tsv"]
 
 [[fault]]
 name = "slvt_cells"

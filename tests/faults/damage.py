@@ -103,14 +103,17 @@ def stats_flop_west(text):
     return moved_flop(text, "u_stats", lambda east, units: 100 * units)
 
 
-def removed_gate(text):
-    # The ECO's list of removed 1.0 gates names one gate more than the frozen table excepts.
-    if "\nremoved " not in text:
-        sys.exit("damage: no removed gate listed")
-    return text + "removed _eco_damage_gate_\n"
+def extra_hold_buffers(text):
+    # The hold-buffer table gains 1,001 rows of repair buffers on one register path.
+    lines = text.splitlines()
+    if len(lines) < 2 or not lines[0].startswith("buffer\tclass\t"):
+        sys.exit("damage: no hold-buffer table")
+    fields = lines[1].split("\t")
+    extra = ["\t".join(["damage_hold_%d" % index] + fields[1:]) for index in range(1001)]
+    return "\n".join(lines + extra) + "\n"
 
 
-DAMAGE = {"short-chain": short_chain, "removed-gate": removed_gate, "slvt-cells": slvt_cells, "pin-direction": pin_direction,
+DAMAGE = {"short-chain": short_chain, "extra-hold-buffers": extra_hold_buffers, "slvt-cells": slvt_cells, "pin-direction": pin_direction,
           "pin-moved": pin_moved, "chain-swap": chain_swap, "solver-flop-east": solver_flop_east,
           "stats-flop-west": stats_flop_west}
 
