@@ -244,9 +244,9 @@ def main():
     die = design["die"]
     core = (die[0] + margin * dbu, die[1] + margin * dbu, die[2] - margin * dbu, die[3] - margin * dbu)
     core_width, core_height = um(core[2] - core[0]), um(core[3] - core[1])
-    aspect = core_width / core_height
-    check(abs(aspect - float(settings["core_aspect"])) < 0.02,
-          f"core aspect {aspect:.3f}, planned {settings['core_aspect']}")
+    planned_width, planned_height = (float(value) for value in settings["core_size"])
+    check(abs(core_width - planned_width) < 0.001 and abs(core_height - planned_height) < 0.001,
+          f"core {core_width:.3f} x {core_height:.3f} um, planned {planned_width:.3f} x {planned_height:.3f}")
 
     cells = netlist_cells(args.netlist)
     unknown = [name for name in cells if name not in sizes]
@@ -257,8 +257,8 @@ def main():
                      if name.startswith("fakeram"))
     utilization = (cell_area + macro_area) / (core_width * core_height)
     target = float(settings["core_utilization"])
-    check(abs(utilization - target) < 0.01,
-          f"floorplan utilization {100 * utilization:.1f}% against the planned {100 * target:.0f}%")
+    check(utilization < target + 0.01,
+          f"floorplan utilization {100 * utilization:.1f}% over the planned {100 * target:.0f}%")
 
     # macro row
     order = settings["macro_row"]

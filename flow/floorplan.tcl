@@ -10,7 +10,7 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# outline from the netlist's area
+# outline
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -24,13 +24,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+lassign $core_size core_width core_height
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, netlist at %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+if {$utilization > $core_utilization + 0.01} { error "floorplan: the netlist needs more than the outline's [expr {100 * $core_utilization}]%" }
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

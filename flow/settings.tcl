@@ -33,8 +33,10 @@ set mode_sdc constraints/mar_%s.sdc
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF*}
 
 # floorplan
+# The outline is release 1.1's, which the chip has placed. It came from 53%
+# utilization at 1.5:1, and later netlists must fit it.
+set core_size {222.372 148.230}
 set core_utilization 0.53
-set core_aspect 1.5
 set core_margin 1.08
 set site asap7sc7p5t
 set macro_row {u_band_hist u_guide0 u_guide1 u_guide2 u_coef0 u_coef1 u_coef2 u_coef3}
