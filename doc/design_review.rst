@@ -189,11 +189,11 @@ document or the test protocol.
      - Writes above 127 are clamped to 127
      - bench run ``regs``: 0x7F, 0x80 and 0xFFFFFFFF read back 127
 
-Each fix also has a planted fault, a patch in ``eco/faults`` that the sign-off
-fault check of the ECO level applies to a copy of the project. The ER1, ER3 and
-ER4 patches change the patched RTL and must make the testbench fail. The ER2 patch
-changes the ECO's scan rewiring and must make the chain balance check fail, which
-it does at a spread of 2.24%.
+Each fix also has a planted fault. The ER1, ER3 and ER4 patches are in
+``tests/faults`` with the others and change the RTL, and the sign-off fault check of
+level ``mar`` requires the testbench to fail on each. The ER2 patch changed the
+ECO's scan rewiring and made the chain balance check fail at a spread of 2.24%. It
+stays with release 1.1, because a new layout stitches its own chains.
 
 ======== ======================================= ==================================================
 finding  patch                                   unfixed behaviour
@@ -202,9 +202,74 @@ ER1      ``er1_core_from_received_set``          output unit cores with the rece
                                                  ``COMMIT`` changes c within a frame
 ER1      ``er1_core_copy_late``                  frame copy of c loaded on ``frame_first``, a cycle
                                                  after the threshold and epsilon
-ER2      ``er2_chain_11_alone``                  new ``clk_cfg`` flops appended to chain 11 and no
-                                                 flop moved to another chain
 ER3      ``er3_core_outside_band``               pixels outside the band cored as well
 ER4      ``er4_core_no_clamp``                   ``ALPHA_CORE`` takes the low seven bits of a write,
                                                  so 0x80 reads back 0
 ======== ======================================= ==================================================
+
+Release 1.2 change
+==================
+
+Release 1.2 is a new layout of the 1.1 function. Registers that load once a slot,
+or only ahead of a macro access, take their clock from a clock gate of their own,
+and each class of hold buffers is removed at its cause. The review of this change
+read the requirements, the released sources and the run records. It found no fault
+in the clock gating's function cycle by cycle, in resets, stalls, BIST or the TAP,
+and found the power and area targets consistent with the figures of release 1.1.
+It found the six cases below, all in the way the hold buffers are removed and the
+wrapper's gate is enabled.
+
+Every row is open until the run that covers it is recorded with the release 1.2
+layout, and its status is filled in then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 33 28 6
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - PR1
+     - The chains are stitched after global placement, before the clock tree exists, so no leaf or arrival is known there and a hop cannot be ordered from the later leaf to the earlier one. The tree groups sinks by location, so the scan class stays near 1,170 buffers, over the budget of 1,000 by itself.
+     - serious
+     - Placement stitch kept; after the clock tree and before hold repair each chain is reordered by FF clock arrival with the same members, and the chain list and chain-order view are written from the final order
+     - hold-buffer report by class on the routed layout; scan chain simulation and chain balance on the final netlist
+     - open
+   * - PR2
+     - Placing each wrapper register later than its macro's ``clk`` pin by the hold time less the clock-to-output delay makes it only 7 ps later at FF. With early and late arrivals 7 to 10 ps either side of the midpoint, the launch still comes before the late capture, as in 1.0 (3.8 ps before, 822 buffers).
+     - serious
+     - At FF the early edge of every wrapper input register comes at or after the late edge of its macro's ``clk`` pin, about 20 ps between midpoints, checked in the clock stage
+     - the clock stage's macro-pin check; hold-buffer report, macro classes
+     - open
+   * - PR3
+     - The input registers already met "no later than the port reference" in 1.0 (capture late edge 149.2 ps against a mean of 145.8 ps at FF), so that rule removes none of the 610 port buffers. With a minimum input delay of 0 ps only a buffer covers the hold time, the uncertainty and the margin.
+     - serious
+     - The statistics stage-1 and pixel input registers lead the reference at FF by the hold time, 8 ps and the margin, less the port buffer and wire (about 20 to 30 ps), within the sign-off port-skew limit at SS; the reference does not move
+     - sign-off port skew; hold-buffer report, input class
+     - open
+   * - PR4
+     - The ungated enable and write-enable registers of the wrappers stay on the early macro net and are 15 to 21 ps short of hold on 16 pins. The first count of the macro class left them out, and the 4 hold buffers of the 1.1 ECO as well.
+     - minor
+     - They count as macro inputs and hang on a later branch of their own; the classes are counted again from the 1.0 report
+     - hold-buffer report, macro classes
+     - open
+   * - PR5
+     - A wrapper gate enabled by the 11-bit address comparisons has a path with less time than the ``ce_q`` path that met timing in 1.1.
+     - minor
+     - The gate opens on the run bit and the access phases in function, and on the BIST enable in BIST
+     - sign-off slack at SS; BIST run on the final netlist
+     - open
+   * - PR6
+     - Reordering by arrival would split a synchronizer's two stages, which the crossing check requires to be adjacent, or need a buffer on that hop.
+     - minor
+     - A synchronizer's two stages stay adjacent, and no chain ends on a first stage
+     - sign-off crossings; scan chain simulation
+     - open
+
+None of these fixes changes the function, so the testbench cannot see one undone,
+and none has a planted fault of its own. The hold-buffer budget check that PR1 to
+PR4 rest on has one (``hold_buffers_over_budget``), and the chain balance and the
+scan chain view have theirs.

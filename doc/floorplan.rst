@@ -10,11 +10,13 @@ south. This document derives the sizes that ``flow/floorplan.tcl`` and ``flow/pd
 build, describes the clock tree and the routing that follow, and records what the runs
 gave.
 
-Release 1.1 keeps this floorplan, grid and clock tree as they are. Its ECO places 432
-new cells in the free sites of the routed 1.0 layout nearest the cells that each one
-shares nets with, and hangs its 35 new flops on the nearest leaves of the existing
-trees (run record *Release 1.1: the alpha coring ECO*).
-The figures below are those of the 1.0 layout.
+Release 1.1 was built as an ECO that kept this floorplan, grid and clock tree as they
+were. It placed 432 new cells in the free sites of the routed 1.0 layout nearest the
+cells that each one shares nets with, and hung its 35 new flops on the nearest leaves
+of the existing trees (run record *Release 1.1: the alpha coring ECO*). ``make`` now
+builds the 1.1 function as a whole new layout with the scripts described here, and
+that layout must keep the outline, the pins and the pin order of release 1.1. The
+figures below are those of the 1.0 layout.
 
 Outline
 =======

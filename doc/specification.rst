@@ -430,19 +430,39 @@ Releases
 ========
 
 Release 1.0 is signed off. Release 1.1 changes the function once, by the coring
-described in *Coring*, and is made as an ECO on the routed 1.0 database rather than as a new
-layout. Its RTL, model, testbench and case changes are the patch
-``eco/alpha_core.patch``, which ``make eco-sources`` applies to a copy of the
-1.0 sources under ``build/eco/src``. The files under ``rtl``, ``model``, ``tb``
-and ``tests`` stay as they are in 1.0. The patched RTL is synthesized again, and
-the logic in front of the registers listed in ``eco/registers.txt`` is copied
-from that netlist into the 1.0 database, reusing 1.0 gates of the same function
-and inputs. The new cells are placed in free sites with every 1.0 cell held, and
-only the changed paths are repaired and rerouted. The pins, the outline and the
-macros stay where 1.0 put them.
+described in *Coring*. It adds 35 flip-flops. 21 are on ``clk_cfg`` (``ALPHA_CORE``,
+its committed copy and seven bits of the send register) and 14 on ``clk_isp`` (the
+received c and its frame copy). The version field of the ``ID`` register reads 0x02
+and that of the IDCODE 1, against 0x01 and 0 in release 1.0 (interface document,
+*Registers* and *Test access port*).
 
-The ECO adds 35 flip-flops. 21 are on ``clk_cfg`` (``ALPHA_CORE``, its
-committed copy and seven bits of the send register) and 14 on ``clk_isp`` (the
-received c and its frame copy). The version field of the ``ID`` register reads
-0x02 and that of the IDCODE 1, against 0x01 and 0 in release 1.0 (interface
-document, *Registers* and *Test access port*).
+Release 1.1 was signed off as an ECO on the routed 1.0 database. Its RTL, model,
+testbench and case changes were kept as one patch on the 1.0 sources, and only the
+changed logic was placed and routed into the 1.0 layout, with every 1.0 cell, the
+pins, the outline and the macros held where 1.0 put them. The files under ``rtl``,
+``model``, ``tb`` and ``tests`` now hold the 1.1 sources themselves, and ``make``
+synthesizes, places and routes the whole block from them at level ``mar``. The ECO
+scripts ``flow/eco_patch.py`` and ``flow/eco.tcl`` are kept for a later ECO.
+
+Release 1.2 is a new layout of the 1.1 function that recovers clock power and hold
+buffers. Function, ports, pin order, outline, macros, clocks, modes and the test
+architecture stay those of release 1.1, so the chip can take the 1.2 views in place
+of the 1.1 views. Besides every sign-off limit, release 1.2 has these targets:
+
+==========================================  =================  ===========================
+figure                                      target             release 1.1
+==========================================  =================  ===========================
+power at the all-band rows, TT              at most 64.8 mW    68.3 mW (44.9 mW macros)
+standard-cell area                          at most 8,450 um2  8,734 um2
+hold buffers in the routed layout           at most 1,000      3,041 (4 of them the ECO's)
+setup at SS, every mode                     at least +20 ps    +47.7 ps
+hold at SS, TT and FF, every mode           at least 0         +9.1 ps (FF)
+chain lengths                               within 2%          0.11%
+BIST cycles on the final netlist            under 20,000       2,712
+==========================================  =================  ===========================
+
+The power target leaves the macros' 44.9 mW as it is and takes the cells' share from
+23.4 mW in release 1.1 to at most 19.9 mW, 15% less. Hold buffers are counted by the
+project's hold-buffer report (``make hold-report``), and the own check ``make
+check-hold-buffers`` holds its table to the limit. The figures of release 1.1 are
+those of its ECO layout at level ``mar-eco``.

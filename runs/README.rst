@@ -52,6 +52,7 @@ Release 1.0                               release 1.0
 Release 1.1: the alpha coring ECO         ECO 1.1
 Release 1.1                               ECO 1.1 (clean checkout, both levels)
 Power and IR drop at sign-off             whole sign-off (layout), power and ir alone
+Release 1.1 sources folded into the head  none (sources and bench only)
 ========================================  =============================================
 
 The choice of S itself is recorded in "Trial synthesis and the choice of S".
