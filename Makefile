@@ -111,7 +111,7 @@ hold-report: $(FLOW)/$(HOLD_STAGE).def
 	@grep -a "^hold_buffers:" $(FLOW)/logs/hold_buffers_$(HOLD_STAGE).log
 .PHONY: hold-report
 
-# hold buffers of the routed layout against the specification's budget (Targets)
+# hold buffers of the routed layout against the budget of the specification, Releases
 HOLD_BUFFER_LIMIT := 1000
 check-hold-buffers: $(FLOW)/final.def
 	$(MAKE) hold-report HOLD_STAGE=final
