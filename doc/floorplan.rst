@@ -362,6 +362,60 @@ register-to-register paths mostly short ones in the solver. Before the macro clo
 were moved, the macro inputs took 2,394 buffers at the clock tree and 2,774 after
 routing.
 
+Scan order
+==========
+
+The chains are stitched at placement, before any clock leaf exists, so a hop often runs
+from a flop on an early leaf to one on a late leaf. In shift that hop launches on the
+early edge and is captured on the late one, and at FF it needs hold buffers. Even a hop
+inside one leaf has only about 10 ps of hold slack at FF, which is the repair margin, so
+a hop to a leaf a few ps later already takes a buffer.
+
+Once the tree and the ``clk_cfg`` delay chain stand and the constraints are read again,
+``flow/scan_reorder.tcl`` reorders each chain by the clock arrival at its flops, before
+any repair. It traces every chain from ``scan_in[i]`` and measures the rising-edge
+arrival at each clock pin in shift at FF, midway between early and late. The flops of a
+leaf (the net on their ``CLK`` pins) are visited one after the other. Leaves are taken
+from the latest arrival to the earliest, so that a hop between leaves goes to an earlier
+clock and gains hold margin. Where two leaves lie within 0.5 ps of each other, the nearer
+one comes first. Within a leaf the flops follow their nearest neighbour.
+
+A strict order over the whole chain would run back and forth across the core and nearly
+triple the chain wire, which loads the flops' outputs in function too. So the chain is
+cut into runs over windows 60 um wide. Leaves that arrive before the end reference go
+east through the windows, and the others come back west, each run from late to early.
+The end reference is the register mean of ``clk_isp`` (the port budgets count from it)
+for a chain that ends at ``scan_out``, and the latch's own arrival for the part ahead of
+a lockup latch. A hop from one run into the next goes to a later leaf, by up to about
+8 ps.
+
+The stage keeps what the stitch fixed. Each chain keeps its flops, so the lengths do
+not change. The ``clk_isp`` flops of chain 11 stay ahead of ``scan_lockup_11`` and its
+``clk_cfg`` flops behind it, and each part is reordered by itself. A synchronizer's second
+stage moves with its first and stays right behind it, and no chain ends on a first
+stage. Only the scan inputs are rewired (``SI``, the latch's ``D`` and the buffer that
+leads to ``scan_out[i]``). Every flop shifts through ``QN``, so each one still inverts, as
+the chain list records. The chain list ``scan_chains.txt`` is written again from the new
+order, and the chain view, the chain balance check and the scan shift simulation read
+that list. The placement stitch and its list remain what the checks of the placed
+layout see.
+
+The ``cts:`` lines of the stage give the hops of both orders:
+
+================================  ==========  ==========
+figure                            stitched    reordered
+================================  ==========  ==========
+hops within a leaf                8,118       10,628
+hops to an earlier leaf           1,600       398
+hops to a later leaf              1,575       267
+chain wire (um, Manhattan)        16,416      23,501
+================================  ==========  ==========
+
+The stage takes about 4 s, nearly all of it to measure the 11,307 clock pins. On the
+routed layout the hold buffers on scan paths fell from 991 to 111. 22 of those are on
+the paths from ``scan_in``, which launch at FF about 18 ps ahead of the first flop's
+clock, so no order can avoid them.
+
 Routing
 =======
 

@@ -264,6 +264,13 @@ clock and is open while that clock is low, so it holds the bit across the next
 rising edge of either clock. Each synchronizer's second stage follows its first
 stage, and no chain ends on a first stage.
 
+From release 1.2 the layout reorders each chain after the clock tree, by the clock
+arrival at its flops, so that shift hops go from a later clock to an earlier one
+(floorplan, Scan order). Each chain keeps its flops, its lockup latch and the rules
+above. The latch keeps its own ``clk_isp`` leaf, which need not be that of the last
+``clk_isp`` flop, and it is still open while ``clk_isp`` is low. The chain list and the
+view are written from the new order.
+
 The ECO of release 1.1 keeps that order and rewires only scan inputs. In 1.0, chain
 11 held 738 ``clk_isp`` flops, the lockup latch and 201 ``clk_cfg`` flops, and the
 chains were 939 and 940 flops long. The 21 new ``clk_cfg`` flops are appended behind

@@ -147,6 +147,9 @@ puts [format "cts: %s mean latency %.1f ps after %d buffers, %s %.1f ps" $follow
 # port budgets from the tree
 foreach mode $modes { read_sdc -mode $mode [format $mode_sdc $mode] }
 
+# scan chains in clock arrival order
+source flow/scan_reorder.tcl
+
 # repair
 estimate_parasitics -placement
 repair_design

@@ -93,6 +93,12 @@ set setup_margin 15
 set repair_modes {tap shift}
 set clock_follow {clk_cfg clk_isp shift_ss}
 set clock_follow_buffer BUFx4_ASAP7_75t_L
+# Scan chains are reordered on the arrivals of shift at FF, in runs over windows of the
+# core's width. Within a run, a leaf less than the tolerance later than the latest one left
+# may come first where it lies nearer.
+set scan_order_scene shift_ff
+set scan_order_window 60
+set scan_order_tolerance 0.5
 
 # routing
 set route_signal_layers M2-M7
