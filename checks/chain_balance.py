@@ -73,6 +73,15 @@ def main():
                 failures.append(f"chain {chain}: {previous[2]} to {clock} at {position} without a lockup latch")
             previous = (position, instance, clock, None, kind)
 
+        # a synchronizer's second stage right behind its first
+        for index, (position, instance, _, _, _) in enumerate(elements):
+            if not FIRST_STAGE.search(instance):
+                continue
+            second = re.sub(r"\.stage1(_n)?", r".stage2\1", instance, count=1)
+            following = elements[index + 1][1] if index + 1 < len(elements) else None
+            if following != second:
+                failures.append(f"chain {chain}: {instance} at {position} is not followed by {second}")
+
         if not flops:
             failures.append(f"chain {chain}: no flops")
         elif elements[-1][4] != "flop":

@@ -226,6 +226,47 @@ for {set stripe 0} {$stripe < $scan_chain_count} {incr stripe} {
     set cfg_left [lrange $cfg_left $cfg_take($chain) end]
 }
 
+# A stripe edge can fall between a synchronizer's two stages. The second stage then
+# trades places with the flop of the first stage's part that lies nearest it, so that
+# the pair can stay adjacent and the chain lengths stay as they are.
+set pairs_joined 0
+foreach kind {isp cfg} {
+    foreach chain [array names ${kind}_part] {
+        foreach item [set ${kind}_part($chain)] {
+            set name [[lindex $item 0] getName]
+            if {![scan_is_first_stage $name]} continue
+            set second_name [regsub {\.stage1(_n)?} $name {.stage2\1}]
+            if {$second_name eq $name} continue
+            foreach other [array names ${kind}_part] {
+                if {$other == $chain} continue
+                set names [lmap entry [set ${kind}_part($other)] { [lindex $entry 0] getName }]
+                set at [lsearch -exact $names $second_name]
+                if {$at < 0} continue
+                set second [lindex [set ${kind}_part($other)] $at]
+                set best -1
+                set best_distance 0
+                set index 0
+                foreach entry [set ${kind}_part($chain)] {
+                    set entry_name [[lindex $entry 0] getName]
+                    if {![regexp {_sync\.stage} $entry_name]} {
+                        set distance [expr {abs([lindex $entry 1] - [lindex $second 1]) + abs([lindex $entry 2] - [lindex $second 2])}]
+                        if {$best < 0 || $distance < $best_distance} {
+                            set best $index
+                            set best_distance $distance
+                        }
+                    }
+                    incr index
+                }
+                if {$best < 0} { error "scan stitch: no flop to trade for $second_name" }
+                set traded [lindex [set ${kind}_part($chain)] $best]
+                set ${kind}_part($chain) [lreplace [set ${kind}_part($chain)] $best $best $second]
+                set ${kind}_part($other) [lreplace [set ${kind}_part($other)] $at $at $traded]
+                incr pairs_joined
+            }
+        }
+    }
+}
+
 # order: serpentine in each part, each synchronizer's second stage right behind its first,
 # and no chain ending on a first stage
 set first_stages 0
@@ -370,7 +411,7 @@ puts [format "scan stitch: %d flops in %d chains of %d to %d (spread %.2f%%), %d
     $total $scan_chain_count $shortest $longest $spread $lockups]
 puts [format "scan stitch: %d TAP flops and %d output registers left out (%s)" \
     [expr {$left_out - [llength $held_registers]}] [llength $held_registers] [join $held_registers ", "]]
-puts [format "scan stitch: clk_isp %d, clk_cfg %d flops; %d chain ends moved off a synchronizer's first stage" \
-    [dict get $clock_count clk_isp] $cfg_total $first_stages]
+puts [format "scan stitch: clk_isp %d, clk_cfg %d flops; %d synchronizer pairs joined; %d chain ends moved off a synchronizer's first stage" \
+    [dict get $clock_count clk_isp] $cfg_total $pairs_joined $first_stages]
 puts [format "scan stitch: chain wire %.0f um by Manhattan distance (%s um a chain), SE from %s" $wire_total \
     [join [lmap chain [lsort -integer [array names chain_wire]] { format %.0f $chain_wire($chain) }] " "] $scan_enable_name]

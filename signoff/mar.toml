@@ -216,6 +216,12 @@ says = "limit 1000: FAIL"
 needs = ["build/checks/hold_buffers/buffers_final.tsv"]
 
 [[fault]]
+name = "split_synchronizer_pair"
+build = "python3 tests/faults/damage.py split-pair build/flow/scan_chains.txt"
+command = "python3 checks/chain_balance.py build/flow/scan_chains.txt"
+says = "is not followed by"
+
+[[fault]]
 name = "slvt_cells"
 build = "python3 tests/faults/damage.py slvt-cells build/flow/final.def"
 command = "python3 checks/slvt_share.py build/flow/final.def"

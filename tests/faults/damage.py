@@ -103,6 +103,22 @@ def stats_flop_west(text):
     return moved_flop(text, "u_stats", lambda east, units: 100 * units)
 
 
+def split_pair(text):
+    # The second stage of the first synchronizer listed trades places with the flop
+    # two positions on, so the pair is no longer adjacent.
+    lines = text.splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        if re.search(r"_sync\.stage1(_n)?\S* ", line) and index + 2 < len(lines):
+            second, other = lines[index + 1].split(), lines[index + 2].split()
+            if len(other) != 6 or other[0] != second[0]:
+                continue
+            second[2], other[2] = other[2], second[2]
+            lines[index + 1] = " ".join(second) + "\n"
+            lines[index + 2] = " ".join(other) + "\n"
+            return "".join(lines)
+    sys.exit("damage: no synchronizer pair found")
+
+
 def extra_hold_buffers(text):
     # The hold-buffer table gains 1,001 rows of repair buffers on one register path.
     lines = text.splitlines()
@@ -113,7 +129,7 @@ def extra_hold_buffers(text):
     return "\n".join(lines + extra) + "\n"
 
 
-DAMAGE = {"short-chain": short_chain, "extra-hold-buffers": extra_hold_buffers, "slvt-cells": slvt_cells, "pin-direction": pin_direction,
+DAMAGE = {"short-chain": short_chain, "extra-hold-buffers": extra_hold_buffers, "split-pair": split_pair, "slvt-cells": slvt_cells, "pin-direction": pin_direction,
           "pin-moved": pin_moved, "chain-swap": chain_swap, "solver-flop-east": solver_flop_east,
           "stats-flop-west": stats_flop_west}
 
