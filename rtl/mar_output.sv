@@ -4,12 +4,14 @@
 // stored rows c-4 and c-3, and writes the new row over row c-4. The slot counters here
 // run LAG_SLOTS slots behind the slot engine, so that they name the pixel whose
 // coefficients arrive; its guide pixel and band flags reach it through a delay line.
+// Each group of registers that loads in one phase of the slot runs on its own gated clock.
 module mar_output #(
   parameter int SOLVE_CYCLES = 4,
   parameter int LAG_SLOTS = 14
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_enable,
   input  logic                    port_block,
   input  logic                    run,
   input  logic [SOLVE_CYCLES-1:0] phase,
@@ -79,6 +81,7 @@ module mar_output #(
   logic [11:0]  co;
   logic [10:0]  j;
   logic         fill;
+  logic         slot_clk;
 
   // coefficient memories
   logic         read_now;
@@ -93,6 +96,7 @@ module mar_output #(
   logic [63:0]  stored3;
   logic [63:0]  stored4_used;
   logic [63:0]  live_used;
+  logic         coef_clk;
 
   // column sums
   logic signed [16:0] pair_sum [4];
@@ -103,10 +107,14 @@ module mar_output #(
   logic signed [18:0] column_pair [4];
   logic signed [17:0] column_b [4];
   logic signed [17:0] column_c [4];
+  logic signed [17:0] fresh [4];
+  logic         column_clk;
+  logic         newest_clk;
 
   // delay line
   logic [31:0]  pixel_chain [PIXEL_DELAY];
   logic [1:0]   band_chain [BAND_DELAY];
+  logic         delay_clk;
 
   // alpha pipeline
   logic signed [19:0] op_mean [3];
@@ -134,6 +142,8 @@ module mar_output #(
   logic [7:0]   cored;
   logic [7:0]   blend_mean;
   logic [7:0]   blended;
+  logic         shift_phase;
+  logic         operand_clk;
 
   // control along the alpha pipeline: {band, edge, mask}
   localparam int CTL_STAGES = 8;
@@ -143,6 +153,7 @@ module mar_output #(
   logic         valid_a;
   logic         valid_b;
   logic         valid [CTL_STAGES];
+  logic [CTL_STAGES-1:0] stage_clk;
 
   // FIFO
   logic [9:0]   fifo [DEPTH];
@@ -159,6 +170,7 @@ module mar_output #(
   logic         last_pixel;
   logic         m_tvalid_q;
   logic         m_tvalid_next;
+  logic         position_clk;
 
   // Slot counters. (xo, co) is the slot engine's (x, c) of LAG_SLOTS slots ago.
   always_ff @(posedge clk) begin
@@ -196,17 +208,22 @@ module mar_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run && phase[LAST]) begin
-      if (pre == 8'd1) begin
-        xo <= 11'd0;
-        co <= 12'd0;
-      end else if (xo == frame_width + 11'd2) begin
-        xo <= 11'd0;
-        co <= co + 12'd1;
-      end else begin
-        xo <= xo + 11'd1;
-      end
+  mar_clock_gate u_slot_gate (
+    .clk     (clk),
+    .enable  (run & phase[LAST]),
+    .test_se (scan_enable),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (pre == 8'd1) begin
+      xo <= 11'd0;
+      co <= 12'd0;
+    end else if (xo == frame_width + 11'd2) begin
+      xo <= 11'd0;
+      co <= co + 12'd1;
+    end else begin
+      xo <= xo + 11'd1;
     end
   end
 
@@ -240,10 +257,15 @@ module mar_output #(
   assign coef_addr  = phase[0] ? read_word[7:0] : j[8:1];
   assign coef_wdata = {live, j[0] ? cbuf : live};
 
-  always_ff @(posedge clk) begin
-    if (run && phase[1]) begin
-      cbuf <= live;
-    end
+  mar_clock_gate u_coef_gate (
+    .clk     (clk),
+    .enable  (run & phase[1]),
+    .test_se (scan_enable),
+    .gclk    (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
+    cbuf <= live;
   end
 
   // stage A: stored rows, with the top and bottom replacements
@@ -264,16 +286,14 @@ module mar_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run && phase[1]) begin
-      for (int f = 0; f < 4; f++) begin
-        pair_sum[f] <= 17'($signed(stored4_used[48-16*f +: 16])) + 17'($signed(stored3[48-16*f +: 16]));
-        live_q[f]   <= $signed(live_used[48-16*f +: 16]);
-      end
-      fill_a  <= active & (xo == 11'd2);
-      shift_a <= active & (xo >= 11'd3) & (xo <= frame_width + 11'd1);
-      hold_a  <= active & (xo == frame_width + 11'd2);
+  always_ff @(posedge coef_clk) begin
+    for (int f = 0; f < 4; f++) begin
+      pair_sum[f] <= 17'($signed(stored4_used[48-16*f +: 16])) + 17'($signed(stored3[48-16*f +: 16]));
+      live_q[f]   <= $signed(live_used[48-16*f +: 16]);
     end
+    fill_a  <= active & (xo == 11'd2);
+    shift_a <= active & (xo >= 11'd3) & (xo <= frame_width + 11'd1);
+    hold_a  <= active & (xo == frame_width + 11'd2);
   end
 
   always_ff @(posedge clk) begin
@@ -292,59 +312,116 @@ module mar_output #(
 
   // stage B: column sums, the first column filling the window and column W repeating W-1.
   // The bank keeps the newest column and the sum of the two before it.
-  always_ff @(posedge clk) begin
-    if (run && phase[PH_COLUMN]) begin
-      for (int f = 0; f < 4; f++) begin
-        logic signed [17:0] fresh;
-        fresh = 18'(pair_sum[f]) + 18'(live_q[f]);
-        if (fill_a) begin
-          column_pair[f] <= 19'(fresh) <<< 1;
-          column_b[f]    <= fresh;
-          column_c[f]    <= fresh;
-        end else if (shift_a) begin
-          column_pair[f] <= 19'(column_b[f]) + 19'(column_c[f]);
-          column_b[f]    <= column_c[f];
-          column_c[f]    <= fresh;
-        end else if (hold_a) begin
-          column_pair[f] <= 19'(column_b[f]) + 19'(column_c[f]);
-          column_b[f]    <= column_c[f];
-        end
+  mar_clock_gate u_column_gate (
+    .clk     (clk),
+    .enable  (run & phase[PH_COLUMN] & (fill_a | shift_a | hold_a)),
+    .test_se (scan_enable),
+    .gclk    (column_clk)
+  );
+
+  // column_c keeps its value in the hold slot, so it has a gate of its own.
+  mar_clock_gate u_newest_gate (
+    .clk     (clk),
+    .enable  (run & phase[PH_COLUMN] & (fill_a | shift_a)),
+    .test_se (scan_enable),
+    .gclk    (newest_clk)
+  );
+
+  always_comb begin
+    for (int f = 0; f < 4; f++) begin
+      fresh[f] = 18'(pair_sum[f]) + 18'(live_q[f]);
+    end
+  end
+
+  always_ff @(posedge column_clk) begin
+    for (int f = 0; f < 4; f++) begin
+      if (fill_a) begin
+        column_pair[f] <= 19'(fresh[f]) <<< 1;
+        column_b[f]    <= fresh[f];
+      end else begin
+        column_pair[f] <= 19'(column_b[f]) + 19'(column_c[f]);
+        column_b[f]    <= column_c[f];
       end
+    end
+  end
+
+  always_ff @(posedge newest_clk) begin
+    for (int f = 0; f < 4; f++) begin
+      column_c[f] <= fresh[f];
     end
   end
 
   // delay line for the guide pixel and the band flags
-  always_ff @(posedge clk) begin
-    if (run && phase[1]) begin
-      pixel_chain[0] <= pixel_in;
-      for (int k = 1; k < PIXEL_DELAY; k++) begin
-        pixel_chain[k] <= pixel_chain[k-1];
-      end
-      band_chain[0] <= {band_in, edge_in};
-      for (int k = 1; k < BAND_DELAY; k++) begin
-        band_chain[k] <= band_chain[k-1];
-      end
+  mar_clock_gate u_delay_gate (
+    .clk     (clk),
+    .enable  (run & phase[1]),
+    .test_se (scan_enable),
+    .gclk    (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
+    pixel_chain[0] <= pixel_in;
+    for (int k = 1; k < PIXEL_DELAY; k++) begin
+      pixel_chain[k] <= pixel_chain[k-1];
+    end
+    band_chain[0] <= {band_in, edge_in};
+    for (int k = 1; k < BAND_DELAY; k++) begin
+      band_chain[k] <= band_chain[k-1];
     end
   end
 
+  // Stage k of the alpha pipeline loads in the phase of control stage k, on its clock.
+  for (genvar stage = 0; stage < CTL_STAGES; stage++) begin : g_stage_gate
+    mar_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (run & phase[CTL_OFFSET[stage] % S]),
+      .test_se (scan_enable),
+      .gclk    (stage_clk[stage])
+    );
+  end
+
   // stage C: window sums and the operand bank of the products
-  always_ff @(posedge clk) begin
-    if (run && phase[PH_MEAN]) begin
-      for (int k = 0; k < 3; k++) begin
-        op_mean[k]  <= 20'(column_pair[k]) + 20'(column_c[k]);
-        op_pixel[k] <= $signed(pixel_chain[PIXEL_DELAY-1][31-8*k -: 8] ^ 8'h80);
-      end
-      sb_mean <= 20'(column_pair[3]) + 20'(column_c[3]);
-    end else begin
-      for (int i = 0; i < PRODUCT_CYCLES - 1; i++) begin
-        if (run && phase[(4 + i) % S]) begin
-          for (int k = 0; k + MULTIPLIERS < 3; k++) begin
-            op_mean[k]  <= op_mean[k+MULTIPLIERS];
-            op_pixel[k] <= op_pixel[k+MULTIPLIERS];
-          end
+  always_comb begin
+    shift_phase = 1'b0;
+    for (int i = 0; i < PRODUCT_CYCLES - 1; i++) begin
+      shift_phase = shift_phase | phase[(4 + i) % S];
+    end
+  end
+
+  mar_clock_gate u_operand_gate (
+    .clk     (clk),
+    .enable  (run & (phase[PH_MEAN] | shift_phase)),
+    .test_se (scan_enable),
+    .gclk    (operand_clk)
+  );
+
+  for (genvar k = 0; k < 3; k++) begin : g_operand
+    logic signed [19:0] mean_q;
+    logic signed [7:0]  pixel_q;
+
+    if (k + MULTIPLIERS < 3) begin : g_shift
+      always_ff @(posedge operand_clk) begin
+        if (phase[PH_MEAN]) begin
+          mean_q  <= 20'(column_pair[k]) + 20'(column_c[k]);
+          pixel_q <= $signed(pixel_chain[PIXEL_DELAY-1][31-8*k -: 8] ^ 8'h80);
+        end else begin
+          mean_q  <= op_mean[k+MULTIPLIERS];
+          pixel_q <= op_pixel[k+MULTIPLIERS];
         end
       end
+    end else begin : g_load
+      always_ff @(posedge stage_clk[0]) begin
+        mean_q  <= 20'(column_pair[k]) + 20'(column_c[k]);
+        pixel_q <= $signed(pixel_chain[PIXEL_DELAY-1][31-8*k -: 8] ^ 8'h80);
+      end
     end
+
+    assign op_mean[k]  = mean_q;
+    assign op_pixel[k] = pixel_q;
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
+    sb_mean <= 20'(column_pair[3]) + 20'(column_c[3]);
   end
 
   // shared 20x8 multipliers, one product each per cycle
@@ -352,51 +429,62 @@ module mar_output #(
     assign mult[m] = op_mean[m] * op_pixel[m];
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < PRODUCT_CYCLES; i++) begin
-      if (run && phase[(4 + i) % S]) begin
-        for (int m = 0; m < MULTIPLIERS; m++) begin
-          if (i * MULTIPLIERS + m < 3) begin
-            product[i * MULTIPLIERS + m] <= mult[m];
-          end
-        end
-      end
+  // product n is taken from multiplier n % MULTIPLIERS in cycle n / MULTIPLIERS
+  for (genvar n = 0; n < 3; n++) begin : g_product
+    logic               product_clk;
+    logic signed [27:0] product_q;
+
+    mar_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (run & phase[(4 + n / MULTIPLIERS) % S]),
+      .test_se (scan_enable),
+      .gclk    (product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+      product_q <= mult[n % MULTIPLIERS];
     end
-    if (run && phase[PH_SB]) begin
-      sb_q <= sb_mean;
-    end
+
+    assign product[n] = product_q;
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    sb_q <= sb_mean;
   end
 
   // num = sum SA_i (I_i - 128) + SB' * 512, then alpha = ((num + 9216) * 3641) >> 26.
   // Outside 0 <= num + 9216 < 2^23 alpha is clamped, so the product needs only 23 bits
   // of num, and 3641 t is formed as 8 * 65 * 7 t + t.
-  always_ff @(posedge clk) begin
-    if (run && phase[PH_SUM]) begin
-      sum01 <= 29'(product[0]) + 29'(product[1]);
-      sum2b <= 30'(product[2]) + (30'(sb_q) <<< 9);
-    end
-    if (run && phase[PH_NUM]) begin
-      num <= 31'(sum01) + 31'(sum2b);
-    end
-    if (run && phase[PH_LIMIT]) begin
-      low  <= num < -ROUND;
-      high <= num >= LIMIT;
-      t    <= 23'(num + ROUND);
-    end
-    if (run && phase[PH_TIMES7]) begin
-      u       <= (26'(t) << 3) - 26'(t);
-      t_u     <= t;
-      limit_u <= {low, high};
-    end
-    if (run && phase[PH_TIMES455]) begin
-      v       <= (32'(u) << 6) + 32'(u);
-      t_v     <= t_u;
-      limit_v <= limit_u;
-    end
-    if (run && phase[PH_ALPHA]) begin
-      a9      <= a9_next;
-      limit_y <= limit_v;
-    end
+  always_ff @(posedge stage_clk[2]) begin
+    sum01 <= 29'(product[0]) + 29'(product[1]);
+    sum2b <= 30'(product[2]) + (30'(sb_q) <<< 9);
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    num <= 31'(sum01) + 31'(sum2b);
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
+    low  <= num < -ROUND;
+    high <= num >= LIMIT;
+    t    <= 23'(num + ROUND);
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
+    u       <= (26'(t) << 3) - 26'(t);
+    t_u     <= t;
+    limit_u <= {low, high};
+  end
+
+  always_ff @(posedge stage_clk[6]) begin
+    v       <= (32'(u) << 6) + 32'(u);
+    t_v     <= t_u;
+    limit_v <= limit_u;
+  end
+
+  always_ff @(posedge stage_clk[7]) begin
+    a9      <= a9_next;
+    limit_y <= limit_v;
   end
 
   assign a9_next = 9'((v + 32'(t_v >> 3)) >> 23);
@@ -406,6 +494,7 @@ module mar_output #(
     localparam int PH = CTL_OFFSET[stage] % S;
 
     logic [9:0] ctl_in;
+    logic [9:0] ctl_q;
     logic       valid_in;
 
     if (stage == 0) begin : g_head
@@ -416,11 +505,11 @@ module mar_output #(
       assign valid_in = valid[stage-1];
     end
 
-    always_ff @(posedge clk) begin
-      if (run && phase[PH]) begin
-        ctl[stage] <= ctl_in;
-      end
+    always_ff @(posedge stage_clk[stage]) begin
+      ctl_q <= ctl_in;
     end
+
+    assign ctl[stage] = ctl_q;
 
     always_ff @(posedge clk) begin
       if (rst || bist_active) begin
@@ -460,16 +549,24 @@ module mar_output #(
     if (pop) begin
       m_tdata <= fifo[rd_ptr][7:0];
     end
+  end
+
+  mar_clock_gate u_position_gate (
+    .clk     (clk),
+    .enable  ((run & phase[0] & frame_first) | push),
+    .test_se (scan_enable),
+    .gclk    (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
     if (run && phase[0] && frame_first) begin
       px <= 11'd0;
       py <= 11'd0;
-    end else if (push) begin
-      if (px == frame_width - 11'd1) begin
-        px <= 11'd0;
-        py <= py + 11'd1;
-      end else begin
-        px <= px + 11'd1;
-      end
+    end else if (px == frame_width - 11'd1) begin
+      px <= 11'd0;
+      py <= py + 11'd1;
+    end else begin
+      px <= px + 11'd1;
     end
   end
 

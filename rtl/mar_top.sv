@@ -358,6 +358,7 @@ module mar_top #(
   ) u_output (
     .clk          (clk_isp),
     .rst          (isp_rst),
+    .scan_enable  (scan_enable),
     .port_block   (test_mode),
     .run          (run),
     .phase        (phase),
