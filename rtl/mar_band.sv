@@ -5,6 +5,7 @@ module mar_band #(
   parameter int SOLVE_CYCLES = 4
 ) (
   input  logic                    clk,
+  input  logic                    scan_enable,
   input  logic                    run,
   input  logic [SOLVE_CYCLES-1:0] phase,
   input  logic [6:0]              col_t,
@@ -26,13 +27,21 @@ module mar_band #(
   // column reduce: {or7, and7, or5, and5}, the 5-row pair over rows c-5..c-1
   assign reduce = {|col_t, &col_t, |col_t[5:1], &col_t[5:1]};
 
-  always_ff @(posedge clk) begin
-    if (run && phase[REDUCE_PHASE]) begin
-      for (int k = 0; k < 6; k++) begin
-        window[k] <= col_first ? reduce : window[k+1];
-      end
-      window[6] <= reduce;
+  // column window
+  logic reduce_clk;
+
+  mar_clock_gate u_reduce_gate (
+    .clk     (clk),
+    .enable  (run & phase[REDUCE_PHASE]),
+    .test_se (scan_enable),
+    .gclk    (reduce_clk)
+  );
+
+  always_ff @(posedge reduce_clk) begin
+    for (int k = 0; k < 6; k++) begin
+      window[k] <= col_first ? reduce : window[k+1];
     end
+    window[6] <= reduce;
   end
 
   // 7x7 and 5x5 windows

@@ -9,6 +9,7 @@ module mar_linebuf #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_enable,
   input  logic                    port_block,
   // pixel stream
   input  logic [31:0]             s_tdata,
@@ -263,8 +264,19 @@ module mar_linebuf #(
 
   // frame and line state
   // The counters and sizes are reset although the frame state already masks them, so that
-  // a four-state netlist simulation leaves s_axis_tready defined after reset.
-  always_ff @(posedge clk) begin
+  // a four-state netlist simulation leaves s_axis_tready defined after reset. They load
+  // only in a slot's last phase, so their gate opens in that phase and in reset. The
+  // slot decision itself settles too late in the cycle to enable a gate.
+  logic slot_clk;
+
+  mar_clock_gate u_slot_gate (
+    .clk     (clk),
+    .enable  (rst | decide),
+    .test_se (scan_enable),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (rst) begin
       width_q    <= 11'd0;
       height_q   <= 11'd0;
@@ -391,30 +403,44 @@ module mar_linebuf #(
     end
   end
 
-  // column bank and write buffers
-  always_ff @(posedge clk) begin
-    if (run && phase[1]) begin
-      col_top    <= (c == 12'd2) ? mid_word[32*lane +: 32] : top_word[32*lane +: 32];
-      col_mid    <= mid_word[32*lane +: 32];
-      col_bottom <= bottom_word[32*lane +: 32];
-      col_t      <= {hist_lane, t_live};
-      col_first  <= (x == 11'd0);
-      case (x[1:0])
-        2'd0: begin
-          wbuf[0] <= pixel_q;
-          tbuf[0] <= t_live;
-        end
-        2'd1: begin
-          wbuf[1] <= pixel_q;
-          tbuf[1] <= t_live;
-        end
-        2'd2: begin
-          wbuf[2] <= pixel_q;
-          tbuf[2] <= t_live;
-        end
-        default: ;
-      endcase
+  // column bank
+  logic column_clk;
+
+  mar_clock_gate u_column_gate (
+    .clk     (clk),
+    .enable  (run & phase[1]),
+    .test_se (scan_enable),
+    .gclk    (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    col_top    <= (c == 12'd2) ? mid_word[32*lane +: 32] : top_word[32*lane +: 32];
+    col_mid    <= mid_word[32*lane +: 32];
+    col_bottom <= bottom_word[32*lane +: 32];
+    col_t      <= {hist_lane, t_live};
+    col_first  <= (x == 11'd0);
+  end
+
+  // write buffers, one per lane of the word
+  for (genvar k = 0; k < 3; k++) begin : g_write_buffer
+    logic        buffer_clk;
+    logic [31:0] pixel;
+    logic        t;
+
+    mar_clock_gate u_buffer_gate (
+      .clk     (clk),
+      .enable  (run & phase[1] & (x[1:0] == 2'(k))),
+      .test_se (scan_enable),
+      .gclk    (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      pixel <= pixel_q;
+      t     <= t_live;
     end
+
+    assign wbuf[k] = pixel;
+    assign tbuf[k] = t;
   end
 
   // Every word in use has been written in this frame: rows c-3..c-1 from line 3 on, the

@@ -66,9 +66,6 @@ module mar_moment #(
   logic [39:0] linear_fresh;
   logic        valid_q;
   logic        valid_w;
-  logic [18:0] column_pair [9];
-  logic [17:0] column_b [9];
-  logic [17:0] column_c [9];
   logic [10:0] linear_pair [4];
   logic [9:0]  linear_b [4];
   logic [9:0]  linear_c [4];
@@ -134,14 +131,25 @@ module mar_moment #(
     end
   end
 
+  // column take
+  logic take_clk;
+
+  mar_clock_gate u_take_gate (
+    .clk     (clk),
+    .enable  (run & phase[TAKE_PHASE]),
+    .test_se (scan_enable),
+    .gclk    (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    first_q      <= col_first;
+    linear_fresh <= {10'(channel[0][0]) + 10'(channel[1][0]) + 10'(channel[2][0]),
+                     10'(channel[0][1]) + 10'(channel[1][1]) + 10'(channel[2][1]),
+                     10'(channel[0][2]) + 10'(channel[1][2]) + 10'(channel[2][2]),
+                     10'(channel[0][3]) + 10'(channel[1][3]) + 10'(channel[2][3])};
+  end
+
   always_ff @(posedge clk) begin
-    if (run && phase[TAKE_PHASE]) begin
-      first_q      <= col_first;
-      linear_fresh <= {10'(channel[0][0]) + 10'(channel[1][0]) + 10'(channel[2][0]),
-                       10'(channel[0][1]) + 10'(channel[1][1]) + 10'(channel[2][1]),
-                       10'(channel[0][2]) + 10'(channel[1][2]) + 10'(channel[2][2]),
-                       10'(channel[0][3]) + 10'(channel[1][3]) + 10'(channel[2][3])};
-    end
     if (run && phase[FIRST_PHASE]) begin
       first_w <= first_q;
     end
@@ -167,19 +175,38 @@ module mar_moment #(
     localparam int WRITE_PHASE = (5 + index / UNITS) % S;
 
     logic [17:0] fresh;
+    logic        write_clk;
+    logic [18:0] column_pair;
+    logic [17:0] column_b;
+    logic [17:0] column_c;
 
     assign fresh = 18'(product[UNIT][0]) + 18'(product[UNIT][1]) + 18'(product[UNIT][2]);
 
-    always_ff @(posedge clk) begin
-      if (run && phase[WRITE_PHASE]) begin
-        column_pair[index] <= first_w ? 19'(fresh) << 1 : 19'(column_b[index]) + 19'(column_c[index]);
-        column_b[index]    <= first_w ? fresh : column_c[index];
-        column_c[index]    <= fresh;
-      end
+    mar_clock_gate u_write_gate (
+      .clk     (clk),
+      .enable  (run & phase[WRITE_PHASE]),
+      .test_se (scan_enable),
+      .gclk    (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      column_pair <= first_w ? 19'(fresh) << 1 : 19'(column_b) + 19'(column_c);
+      column_b    <= first_w ? fresh : column_c;
+      column_c    <= fresh;
     end
 
-    assign window[index] = 20'(column_pair[index]) + 20'(column_c[index]);
+    assign window[index] = 20'(column_pair) + 20'(column_c);
   end
+
+  // sum phase
+  logic sum_clk;
+
+  mar_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (run & phase[SUM_PHASE]),
+    .test_se (scan_enable),
+    .gclk    (sum_clk)
+  );
 
   // plain column sums
   for (genvar ch = 0; ch < 4; ch++) begin : g_linear
@@ -187,12 +214,10 @@ module mar_moment #(
 
     assign fresh = linear_fresh[30-10*ch +: 10];
 
-    always_ff @(posedge clk) begin
-      if (run && phase[SUM_PHASE]) begin
-        linear_pair[ch] <= first_w ? 11'(fresh) << 1 : 11'(linear_b[ch]) + 11'(linear_c[ch]);
-        linear_b[ch]    <= first_w ? fresh : linear_c[ch];
-        linear_c[ch]    <= fresh;
-      end
+    always_ff @(posedge sum_clk) begin
+      linear_pair[ch] <= first_w ? 11'(fresh) << 1 : 11'(linear_b[ch]) + 11'(linear_c[ch]);
+      linear_b[ch]    <= first_w ? fresh : linear_c[ch];
+      linear_c[ch]    <= fresh;
     end
 
     assign linear_window[ch] = 12'(linear_pair[ch]) + 12'(linear_c[ch]);
@@ -200,22 +225,20 @@ module mar_moment #(
 
   // The window loads in the same cycle as the next column's first sums, so it still
   // sees the complete previous column.
-  always_ff @(posedge clk) begin
-    if (run && phase[SUM_PHASE]) begin
-      sum_r  <= linear_window[0];
-      sum_g  <= linear_window[1];
-      sum_b  <= linear_window[2];
-      sum_p  <= linear_window[3];
-      sum_rr <= window[0];
-      sum_rg <= window[1];
-      sum_rb <= window[2];
-      sum_gg <= window[3];
-      sum_gb <= window[4];
-      sum_bb <= window[5];
-      sum_rp <= window[6];
-      sum_gp <= window[7];
-      sum_bp <= window[8];
-    end
+  always_ff @(posedge sum_clk) begin
+    sum_r  <= linear_window[0];
+    sum_g  <= linear_window[1];
+    sum_b  <= linear_window[2];
+    sum_p  <= linear_window[3];
+    sum_rr <= window[0];
+    sum_rg <= window[1];
+    sum_rb <= window[2];
+    sum_gg <= window[3];
+    sum_gb <= window[4];
+    sum_bb <= window[5];
+    sum_rp <= window[6];
+    sum_gp <= window[7];
+    sum_bp <= window[8];
   end
 
   always_ff @(posedge clk) begin

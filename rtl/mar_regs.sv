@@ -17,6 +17,7 @@ module mar_regs #(
   input  logic        test_mode,
   input  logic        clk_isp,
   input  logic        isp_rst,
+  input  logic        scan_enable,
   output logic        isp_set_valid,
   output logic        isp_set_new,
   output logic [10:0] isp_width,
@@ -134,6 +135,7 @@ module mar_regs #(
   logic        isp_ack;
   logic        isp_want;
   logic        capture;
+  logic        capture_clk;
   logic        ack_level;
   logic        want_level;
   logic [3:0]  event_pending;
@@ -344,10 +346,15 @@ module mar_regs #(
     end
   end
 
-  always_ff @(posedge clk_isp) begin
-    if (capture) begin
-      {isp_alpha_core, isp_width, isp_height, isp_threshold, isp_epsilon} <= send_data;
-    end
+  mar_clock_gate u_capture_gate (
+    .clk     (clk_isp),
+    .enable  (capture),
+    .test_se (scan_enable),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    {isp_alpha_core, isp_width, isp_height, isp_threshold, isp_epsilon} <= send_data;
   end
 
   assign ack_level  = isp_ack & ~test_mode;

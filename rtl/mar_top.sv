@@ -86,6 +86,7 @@ module mar_top #(
   logic         cmp_expect;
   logic [7:0]   bist_fail;
   logic [63:0]  bist_fail_addr;
+  logic         collar_clk;
 
   // slot engine and frame set
   logic         run;
@@ -201,6 +202,7 @@ module mar_top #(
     .test_mode     (test_mode),
     .clk_isp       (clk_isp),
     .isp_rst       (isp_rst),
+    .scan_enable   (scan_enable),
     .isp_set_valid (set_valid),
     .isp_set_new   (set_new),
     .isp_width     (set_width),
@@ -229,12 +231,22 @@ module mar_top #(
     .cmp_expect   (cmp_expect)
   );
 
+  // The collars' results change only in reset, at a BIST start and under a compare, so
+  // all eight share one clock gate.
+  mar_clock_gate u_collar_gate (
+    .clk     (clk_isp),
+    .enable  (isp_rst | collar_start | cmp_en),
+    .test_se (scan_enable),
+    .gclk    (collar_clk)
+  );
+
   // input side
   mar_linebuf #(
     .SOLVE_CYCLES (S)
   ) u_linebuf (
     .clk           (clk_isp),
     .rst           (isp_rst),
+    .scan_enable   (scan_enable),
     .port_block    (test_mode),
     .s_tdata       (s_axis_tdata),
     .s_tvalid      (s_axis_tvalid),
@@ -282,13 +294,14 @@ module mar_top #(
   mar_band #(
     .SOLVE_CYCLES (S)
   ) u_band (
-    .clk       (clk_isp),
-    .run       (run),
-    .phase     (phase),
-    .col_t     (col_t),
-    .col_first (col_first),
-    .in_band   (in_band),
-    .on_edge   (on_edge)
+    .clk         (clk_isp),
+    .scan_enable (scan_enable),
+    .run         (run),
+    .phase       (phase),
+    .col_t       (col_t),
+    .col_first   (col_first),
+    .in_band     (in_band),
+    .on_edge     (on_edge)
   );
 
   mar_moment #(
@@ -420,7 +433,7 @@ module mar_top #(
   mar_bist_collar #(
     .WIDTH (32)
   ) u_collar_band_hist (
-    .clk        (clk_isp),
+    .clk        (collar_clk),
     .rst        (isp_rst),
     .start      (collar_start),
     .cmp_en     (cmp_en),
@@ -449,7 +462,7 @@ module mar_top #(
   mar_bist_collar #(
     .WIDTH (128)
   ) u_collar_guide0 (
-    .clk        (clk_isp),
+    .clk        (collar_clk),
     .rst        (isp_rst),
     .start      (collar_start),
     .cmp_en     (cmp_en),
@@ -478,7 +491,7 @@ module mar_top #(
   mar_bist_collar #(
     .WIDTH (128)
   ) u_collar_guide1 (
-    .clk        (clk_isp),
+    .clk        (collar_clk),
     .rst        (isp_rst),
     .start      (collar_start),
     .cmp_en     (cmp_en),
@@ -507,7 +520,7 @@ module mar_top #(
   mar_bist_collar #(
     .WIDTH (128)
   ) u_collar_guide2 (
-    .clk        (clk_isp),
+    .clk        (collar_clk),
     .rst        (isp_rst),
     .start      (collar_start),
     .cmp_en     (cmp_en),
@@ -536,7 +549,7 @@ module mar_top #(
   mar_bist_collar #(
     .WIDTH (128)
   ) u_collar_coef0 (
-    .clk        (clk_isp),
+    .clk        (collar_clk),
     .rst        (isp_rst),
     .start      (collar_start),
     .cmp_en     (cmp_en),
@@ -565,7 +578,7 @@ module mar_top #(
   mar_bist_collar #(
     .WIDTH (128)
   ) u_collar_coef1 (
-    .clk        (clk_isp),
+    .clk        (collar_clk),
     .rst        (isp_rst),
     .start      (collar_start),
     .cmp_en     (cmp_en),
@@ -594,7 +607,7 @@ module mar_top #(
   mar_bist_collar #(
     .WIDTH (128)
   ) u_collar_coef2 (
-    .clk        (clk_isp),
+    .clk        (collar_clk),
     .rst        (isp_rst),
     .start      (collar_start),
     .cmp_en     (cmp_en),
@@ -623,7 +636,7 @@ module mar_top #(
   mar_bist_collar #(
     .WIDTH (128)
   ) u_collar_coef3 (
-    .clk        (clk_isp),
+    .clk        (collar_clk),
     .rst        (isp_rst),
     .start      (collar_start),
     .cmp_en     (cmp_en),
