@@ -111,6 +111,14 @@ hold-report: $(FLOW)/$(HOLD_STAGE).def
 	@grep -a "^hold_buffers:" $(FLOW)/logs/hold_buffers_$(HOLD_STAGE).log
 .PHONY: hold-report
 
+# power at the all-band rows by unit and by kind, from the folder of a sign-off power check
+POWER_SIGNOFF ?= build/signoff-power
+power-breakdown: $(FLOW)/final.def
+	@mkdir -p build/checks
+	POWER_SIGNOFF=$(POWER_SIGNOFF) timeout 1800 openroad -no_init -exit checks/power_breakdown.tcl \
+		> build/checks/power_breakdown.log 2>&1; status=$$?; grep -a '^power_breakdown' build/checks/power_breakdown.log; exit $$status
+.PHONY: power-breakdown
+
 # GDS: the kit's cells merged into the routed DEF; the SRAM macros have no layout and stay black boxes
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef

@@ -115,16 +115,35 @@ proc walk_clock {clock} {
 }
 
 set status 0
+set on_tree [dict create]
 set table [open $out_dir/${mode}_$corner.tsv w]
 puts $table "clock\tpin\tcell\tkind\tslew_ps"
 puts "clock_report: mode $mode, corner $corner, parasitics $parasitics, SDC clock-path max_transition [expr {$sdc_limit eq "" ? "not set" : "$sdc_limit ps"}]"
 # Build the timing graph first; pin properties crash on a design that was never timed.
 report_worst_slack -max > /dev/null
 
+# Clock gates pass the clock in the trace, whatever the mode holds on their enables.
+# OpenSTA drops an ICG's rising CLK to GCLK arc once case analysis holds ENA or SE at a
+# constant (scan_en holds every SE at 1 in shift), and the registers behind the gate would
+# then have no arrival. The enables are set to unknown here, so the tree is timed as
+# sign-off times it.
+suppress_message STA 1521
+set gates [get_cells -quiet -filter "ref_name =~ ICG*"]
+set enables {}
+foreach gate $gates {
+    foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] in {ENA SE}} { lappend enables $pin }
+    }
+}
+set held_enables [llength [lsearch -all -not [lmap pin $enables { sta::pin_sim_logic_value $pin }] X]]
+foreach pin $enables { set_logic_dc $pin }
+puts "clock_report: [llength $gates] clock gates, $held_enables of their enable pins held by the mode and traced as unknown"
+
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     lassign [walk_clock $clock] nets sinks tree_pins
     if {[llength $sinks] == 0} { fail "$clock_name reaches no register or macro clock pin" }
+    foreach pin $sinks { dict set on_tree [get_full_name $pin] 1 }
 
     # a built tree
     set widest [lindex [lsort -integer -index 1 -decreasing $nets] 0]
@@ -152,7 +171,8 @@ foreach clock [all_clocks] {
         if {$early eq "" || $first < $early} { set early $first }
     }
     if {[llength $unreached] > 0} {
-        puts "clock_report: $clock_name does not reach [llength $unreached] clock pins in this mode, such as [lindex $unreached 0]"
+        puts "clock_report: FAIL: $clock_name does not reach [llength $unreached] clock pins in this mode, such as [lindex $unreached 0]"
+        set status 1
     }
     if {[llength $latencies] == 0} { fail "$clock_name reaches no clock pin in this mode" }
     set latencies [lsort -real $latencies]
@@ -194,6 +214,17 @@ foreach clock [all_clocks] {
     if {$over > 0} { set status 1 }
 }
 close $table
+
+# register and macro clock pins that no clock's tree reaches, such as an open clock pin
+set off_tree {}
+foreach pin [get_pins -hierarchical -quiet -filter "is_register_clock == 1" *] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
+    if {![dict exists $on_tree [get_full_name $pin]]} { lappend off_tree [get_full_name $pin] }
+}
+if {[llength $off_tree] > 0} {
+    puts "clock_report: FAIL: [llength $off_tree] register or macro clock pins are on no clock tree, such as [lindex $off_tree 0]"
+    set status 1
+}
 
 puts "clock_report: mode $mode, corner $corner: [expr {$status ? "FAIL" : "PASS"}]"
 exit $status

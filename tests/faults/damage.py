@@ -103,6 +103,18 @@ def stats_flop_west(text):
     return moved_flop(text, "u_stats", lambda east, units: 100 * units)
 
 
+def clock_pin_open(text):
+    # The first flop on a clock net loses its CLK connection; the net and its wires stay.
+    flops = set(re.findall(r"^ *- (\S+) (?:SDF|DFF|ASYNC_DFF)\w+ ", text, flags=re.M))
+    start = text.index("\nNETS ")
+    for match in re.finditer(r" \( (\S+) CLK \)", text[start:]):
+        if match.group(1) in flops:
+            begin, end = start + match.start(), start + match.end()
+            print("damage: %s CLK left open" % match.group(1).replace("\\", ""))
+            return text[:begin] + text[end:]
+    sys.exit("damage: no flop clock pin found")
+
+
 def removed_gate(text):
     # The ECO's list of removed 1.0 gates names one gate more than the frozen table excepts.
     if "\nremoved " not in text:
@@ -112,7 +124,7 @@ def removed_gate(text):
 
 DAMAGE = {"short-chain": short_chain, "removed-gate": removed_gate, "slvt-cells": slvt_cells, "pin-direction": pin_direction,
           "pin-moved": pin_moved, "chain-swap": chain_swap, "solver-flop-east": solver_flop_east,
-          "stats-flop-west": stats_flop_west}
+          "stats-flop-west": stats_flop_west, "clock-pin-open": clock_pin_open}
 
 
 def main():
