@@ -118,6 +118,14 @@ check-hold-buffers: $(FLOW)/final.def
 	python3 checks/hold_budget.py build/checks/hold_buffers/buffers_final.tsv --limit $(HOLD_BUFFER_LIMIT)
 .PHONY: check-hold-buffers
 
+# power at the all-band rows by unit and by kind, from the folder of a sign-off power check
+POWER_SIGNOFF ?= build/signoff-power
+power-breakdown: $(FLOW)/final.def
+	@mkdir -p build/checks
+	POWER_SIGNOFF=$(POWER_SIGNOFF) timeout 1800 openroad -no_init -exit checks/power_breakdown.tcl \
+		> build/checks/power_breakdown.log 2>&1; status=$$?; grep -a '^power_breakdown' build/checks/power_breakdown.log; exit $$status
+.PHONY: power-breakdown
+
 # GDS: the kit's cells merged into the routed DEF; the SRAM macros have no layout and stay black boxes
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
@@ -194,7 +202,8 @@ OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check
 SIGNOFF_ARGS ?=
 signoff: final views
 	signoff run signoff/mar.toml --out build/signoff/mar $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) power-breakdown POWER_SIGNOFF=build/signoff/mar || status=1; exit $$status
 
 # floorplan and scan targets
 check: $(FLOW)/placed.def

@@ -222,6 +222,13 @@ command = "python3 checks/chain_balance.py build/flow/scan_chains.txt"
 says = "is not followed by"
 
 [[fault]]
+name = "clock_pin_open"
+build = "python3 tests/faults/damage.py clock-pin-open build/flow/final.def"
+command = "env CLOCK_DESIGN=build/flow/final.def CLOCK_MODE=func CLOCK_CORNER=TT openroad -no_init -exit checks/clock_report.tcl"
+says = "are on no clock tree"
+needs = ["build/flow/final.def"]
+
+[[fault]]
 name = "slvt_cells"
 build = "python3 tests/faults/damage.py slvt-cells build/flow/final.def"
 command = "python3 checks/slvt_share.py build/flow/final.def"

@@ -119,6 +119,18 @@ def split_pair(text):
     sys.exit("damage: no synchronizer pair found")
 
 
+def clock_pin_open(text):
+    # The first flop on a clock net loses its CLK connection; the net and its wires stay.
+    flops = set(re.findall(r"^ *- (\S+) (?:SDF|DFF|ASYNC_DFF)\w+ ", text, flags=re.M))
+    start = text.index("\nNETS ")
+    for match in re.finditer(r" \( (\S+) CLK \)", text[start:]):
+        if match.group(1) in flops:
+            begin, end = start + match.start(), start + match.end()
+            print("damage: %s CLK left open" % match.group(1).replace("\\", ""))
+            return text[:begin] + text[end:]
+    sys.exit("damage: no flop clock pin found")
+
+
 def extra_hold_buffers(text):
     # The hold-buffer table gains 1,001 rows of repair buffers on one register path.
     lines = text.splitlines()
@@ -129,9 +141,9 @@ def extra_hold_buffers(text):
     return "\n".join(lines + extra) + "\n"
 
 
-DAMAGE = {"short-chain": short_chain, "extra-hold-buffers": extra_hold_buffers, "split-pair": split_pair, "slvt-cells": slvt_cells, "pin-direction": pin_direction,
-          "pin-moved": pin_moved, "chain-swap": chain_swap, "solver-flop-east": solver_flop_east,
-          "stats-flop-west": stats_flop_west}
+DAMAGE = {"short-chain": short_chain, "extra-hold-buffers": extra_hold_buffers, "split-pair": split_pair,
+          "slvt-cells": slvt_cells, "pin-direction": pin_direction, "pin-moved": pin_moved, "chain-swap": chain_swap,
+          "solver-flop-east": solver_flop_east, "stats-flop-west": stats_flop_west, "clock-pin-open": clock_pin_open}
 
 
 def main():
