@@ -18,6 +18,11 @@ proc reorder_is_buffer {inst} {
     regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
 
+# Repair may put a buffer or a pair of inverters on a scan input.
+proc reorder_is_repeater {inst} {
+    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+
 # Clock port behind a net, through the tree's buffers, inverters and clock gates
 proc reorder_clock_root {net} {
     global reorder_root_cache
@@ -58,7 +63,7 @@ proc reorder_loads {net inverted} {
         } elseif {[regexp {^(BUF|HB|INV)} $master]} {
             set output [$inst findITerm Y]
             if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-            lappend found {*}[reorder_loads [$output getNet] [expr {$inverted || [string match INV* $master]}]]
+            lappend found {*}[reorder_loads [$output getNet] [expr {$inverted ^ [string match INV* $master]}]]
         }
     }
     return $found
@@ -308,7 +313,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
 # rewiring
 # Only the scan inputs change, and the pin behind which the port's buffers lead to scan_out.
-# A buffer left with no load, which repair had put on a scan input, goes.
+# A buffer or inverter left with no load, which repair had put on a scan input, goes.
 set rewired 0
 set orphans {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -318,7 +323,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set net [$input getNet]
         if {$net ne $previous_net} {
             set driver [reorder_driver $net]
-            if {$driver ne "NULL" && [reorder_is_buffer [$driver getInst]]} { lappend orphans [$driver getInst] }
+            if {$driver ne "NULL" && [reorder_is_repeater [$driver getInst]]} { lappend orphans [$driver getInst] }
             $input disconnect
             $input connect $previous_net
             incr rewired
@@ -344,7 +349,7 @@ while {[llength $orphans]} {
     if {$input eq "NULL"} continue
     set driver [reorder_driver $input]
     if {[llength [$input getITerms]] == 1 && ![llength [$input getBTerms]] && $driver ne "NULL"
-        && [reorder_is_buffer [$driver getInst]]} {
+        && [reorder_is_repeater [$driver getInst]]} {
         lappend orphans [$driver getInst]
     }
 }
