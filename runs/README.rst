@@ -53,6 +53,8 @@ Release 1.1: the alpha coring ECO         ECO 1.1
 Release 1.1                               ECO 1.1 (clean checkout, both levels)
 Power and IR drop at sign-off             whole sign-off (layout), power and ir alone
 Release 1.1 sources folded into the head  none (sources and bench only)
+Power by unit and by kind on the release  1.1 function (power alone)
+1.1 layout
 ========================================  =============================================
 
 The choice of S itself is recorded in "Trial synthesis and the choice of S".

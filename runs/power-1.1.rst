@@ -2,7 +2,7 @@
 Power by unit and by kind on the release 1.1 layout
 =====================================================
 
-Draft. We built the routed layout of commit 65bb36c, which holds the release 1.1 function
+We built the routed layout of commit 65bb36c, which holds the release 1.1 function
 before any change for release 1.2, and ran the sign-off power check alone on it. It gave
 68.51 mW at the all-band rows of the workload run. ``make power-breakdown`` splits that
 power by unit and by kind. Its total is 68.48 mW, 0.04% under the sign-off figure, and
@@ -62,7 +62,7 @@ Power
 All figures are in mW. Cells count every instance that draws power, so fill, decap and
 taps are left out.
 
-==========================  ======  =====  =====  =====  =====  =====  ======  ======
+============  ======  =====  =====  =====  =====  =====  ======  ======
 unit          enable  free   gated  clock  hold   comb   macros  total
 ============  ======  =====  =====  =====  =====  =====  ======  ======
 u_solver                     5.589  0.096  0.072  5.008          10.765
