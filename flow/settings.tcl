@@ -85,7 +85,10 @@ set place_repair_timing 1
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
-set cts_max_skew 30
+# With the gated branches of release 1.2 a skew bound of 30 ps left launch and capture
+# about 28 ps apart on the hold paths. 20 ps (15 gave the same tree) took the hold
+# buffers from 2,610 to 1,521, for 19 ps of setup at the flow's SS timing.
+set cts_max_skew 20
 set cts_max_slew 50
 set hold_margin 10
 set setup_margin 15
