@@ -76,7 +76,7 @@ picture: $(FLOW)/placed.png
 
 # clock tree, with setup and hold repair in every mode at SS and FF
 $(FLOW)/stamps/cts: $(FLOW)/placed.def FORCE
-	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/report.tcl flow/slack.tcl flow/cts.tcl,FLOW_THREADS=$(FLOW_THREADS))
+	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/report.tcl flow/slack.tcl flow/cts.tcl flow/clock_macro.tcl,FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW)/cts.def: $(FLOW)/stamps/cts
 	$(STAGE_TIME) $(call layout,flow/cts.tcl) > $(FLOW)/logs/cts.log 2>&1 || { tail -30 $(FLOW)/logs/cts.log; exit 1; }

@@ -124,6 +124,8 @@ foreach inst $macros {
     if {$root ne "clk_isp"} { error "cts: [$inst getName]/clk is clocked from $root" }
 }
 
+source flow/clock_macro.tcl
+
 # clk_cfg follows clk_isp
 # In shift the tester runs both clocks in phase and hold is checked between them. The tree
 # gives clk_cfg about 180 ps less latency than clk_isp, which took some 300 more hold

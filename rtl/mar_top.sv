@@ -100,6 +100,7 @@ module mar_top #(
   logic         out_busy;
 
   // memories
+  logic         access_phase;
   logic [2:0]   guide_ce;
   logic         guide_we;
   logic [7:0]   guide_addr;
@@ -402,11 +403,16 @@ module mar_top #(
   );
 
   // line-buffer macros
+  // Both memory users request only in the first two phases of a slot, which open the
+  // wrappers' address and data gates.
+  assign access_phase = run & (phase[0] | phase[1]);
+
   mar_sram_256x32 u_band_hist (
     .clk         (clk_isp),
     .scan_enable (scan_enable),
     .bist_sel    (bist_sel),
     .f_ce        (hist_ce),
+    .f_load      (access_phase),
     .f_we        (hist_we),
     .f_addr      (hist_addr),
     .f_wdata     (hist_wdata),
@@ -436,6 +442,7 @@ module mar_top #(
     .scan_enable (scan_enable),
     .bist_sel    (bist_sel),
     .f_ce        (guide_ce[0]),
+    .f_load      (access_phase),
     .f_we        (guide_we),
     .f_addr      (guide_addr),
     .f_wdata     (guide_wdata),
@@ -465,6 +472,7 @@ module mar_top #(
     .scan_enable (scan_enable),
     .bist_sel    (bist_sel),
     .f_ce        (guide_ce[1]),
+    .f_load      (access_phase),
     .f_we        (guide_we),
     .f_addr      (guide_addr),
     .f_wdata     (guide_wdata),
@@ -494,6 +502,7 @@ module mar_top #(
     .scan_enable (scan_enable),
     .bist_sel    (bist_sel),
     .f_ce        (guide_ce[2]),
+    .f_load      (access_phase),
     .f_we        (guide_we),
     .f_addr      (guide_addr),
     .f_wdata     (guide_wdata),
@@ -523,6 +532,7 @@ module mar_top #(
     .scan_enable (scan_enable),
     .bist_sel    (bist_sel),
     .f_ce        (coef_ce[0]),
+    .f_load      (access_phase),
     .f_we        (coef_we),
     .f_addr      (coef_addr),
     .f_wdata     (coef_wdata),
@@ -552,6 +562,7 @@ module mar_top #(
     .scan_enable (scan_enable),
     .bist_sel    (bist_sel),
     .f_ce        (coef_ce[1]),
+    .f_load      (access_phase),
     .f_we        (coef_we),
     .f_addr      (coef_addr),
     .f_wdata     (coef_wdata),
@@ -581,6 +592,7 @@ module mar_top #(
     .scan_enable (scan_enable),
     .bist_sel    (bist_sel),
     .f_ce        (coef_ce[2]),
+    .f_load      (access_phase),
     .f_we        (coef_we),
     .f_addr      (coef_addr),
     .f_wdata     (coef_wdata),
@@ -610,6 +622,7 @@ module mar_top #(
     .scan_enable (scan_enable),
     .bist_sel    (bist_sel),
     .f_ce        (coef_ce[3]),
+    .f_load      (access_phase),
     .f_we        (coef_we),
     .f_addr      (coef_addr),
     .f_wdata     (coef_wdata),
