@@ -101,6 +101,7 @@ module mar_top #(
   logic         out_busy;
 
   // memories
+  logic         access_phase;
   logic [2:0]   guide_ce;
   logic         guide_we;
   logic [7:0]   guide_addr;
@@ -416,11 +417,16 @@ module mar_top #(
   );
 
   // line-buffer macros
+  // Both memory users request only in the first two phases of a slot, which open the
+  // wrappers' address and data gates.
+  assign access_phase = run & (phase[0] | phase[1]);
+
   mar_sram_256x32 u_band_hist (
     .clk         (clk_isp),
     .scan_enable (scan_enable),
     .bist_sel    (bist_sel),
     .f_ce        (hist_ce),
+    .f_load      (access_phase),
     .f_we        (hist_we),
     .f_addr      (hist_addr),
     .f_wdata     (hist_wdata),
@@ -450,6 +456,7 @@ module mar_top #(
     .scan_enable (scan_enable),
     .bist_sel    (bist_sel),
     .f_ce        (guide_ce[0]),
+    .f_load      (access_phase),
     .f_we        (guide_we),
     .f_addr      (guide_addr),
     .f_wdata     (guide_wdata),
@@ -479,6 +486,7 @@ module mar_top #(
     .scan_enable (scan_enable),
     .bist_sel    (bist_sel),
     .f_ce        (guide_ce[1]),
+    .f_load      (access_phase),
     .f_we        (guide_we),
     .f_addr      (guide_addr),
     .f_wdata     (guide_wdata),
@@ -508,6 +516,7 @@ module mar_top #(
     .scan_enable (scan_enable),
     .bist_sel    (bist_sel),
     .f_ce        (guide_ce[2]),
+    .f_load      (access_phase),
     .f_we        (guide_we),
     .f_addr      (guide_addr),
     .f_wdata     (guide_wdata),
@@ -537,6 +546,7 @@ module mar_top #(
     .scan_enable (scan_enable),
     .bist_sel    (bist_sel),
     .f_ce        (coef_ce[0]),
+    .f_load      (access_phase),
     .f_we        (coef_we),
     .f_addr      (coef_addr),
     .f_wdata     (coef_wdata),
@@ -566,6 +576,7 @@ module mar_top #(
     .scan_enable (scan_enable),
     .bist_sel    (bist_sel),
     .f_ce        (coef_ce[1]),
+    .f_load      (access_phase),
     .f_we        (coef_we),
     .f_addr      (coef_addr),
     .f_wdata     (coef_wdata),
@@ -595,6 +606,7 @@ module mar_top #(
     .scan_enable (scan_enable),
     .bist_sel    (bist_sel),
     .f_ce        (coef_ce[2]),
+    .f_load      (access_phase),
     .f_we        (coef_we),
     .f_addr      (coef_addr),
     .f_wdata     (coef_wdata),
@@ -624,6 +636,7 @@ module mar_top #(
     .scan_enable (scan_enable),
     .bist_sel    (bist_sel),
     .f_ce        (coef_ce[3]),
+    .f_load      (access_phase),
     .f_we        (coef_we),
     .f_addr      (coef_addr),
     .f_wdata     (coef_wdata),
