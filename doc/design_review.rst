@@ -219,12 +219,13 @@ and found the power and area targets consistent with the figures of release 1.1.
 It found the six cases below, all in the way the hold buffers are removed and the
 wrapper's gate is enabled.
 
-Every row is open until the run that covers it is recorded with the release 1.2
-layout, and its status is filled in then.
+The status column says where each fix is implemented. The runs in the last column
+have not yet been recorded with the release 1.2 layout, so every result is still
+open and is filled in with that record.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 9 33 28 6
+   :widths: 6 34 8 30 24 18
 
    * - #
      - failing case
@@ -237,39 +238,39 @@ layout, and its status is filled in then.
      - serious
      - Placement stitch kept; after the clock tree and before hold repair each chain is reordered by FF clock arrival with the same members, and the chain list and chain-order view are written from the final order
      - hold-buffer report by class on the routed layout; scan chain simulation and chain balance on the final netlist
-     - open
+     - fix implemented in the clock tree stage (``flow/scan_reorder.tcl``), result open
    * - PR2
      - Placing each wrapper register later than its macro's ``clk`` pin by the hold time less the clock-to-output delay makes it only 7 ps later at FF. With early and late arrivals 7 to 10 ps either side of the midpoint, the launch still comes before the late capture, as in 1.0 (3.8 ps before, 822 buffers).
      - serious
      - At FF the early edge of every wrapper input register comes at or after the late edge of its macro's ``clk`` pin, about 20 ps between midpoints, checked in the clock stage
      - the clock stage's macro-pin check; hold-buffer report, macro classes
-     - open
+     - fix implemented in the clock tree stage with its lag check (``flow/clock_macro.tcl``), result open
    * - PR3
      - The input registers already met "no later than the port reference" in 1.0 (capture late edge 149.2 ps against a mean of 145.8 ps at FF), so that rule removes none of the 610 port buffers. With a minimum input delay of 0 ps only a buffer covers the hold time, the uncertainty and the margin.
      - serious
      - The statistics stage-1 and pixel input registers lead the reference at FF by the hold time, 8 ps and the margin, less the port buffer and wire (about 20 to 30 ps), within the sign-off port-skew limit at SS; the reference does not move
      - sign-off port skew; hold-buffer report, input class
-     - open
+     - open, fix in progress
    * - PR4
      - The ungated enable and write-enable registers of the wrappers stay on the early macro net and are 15 to 21 ps short of hold on 16 pins. The first count of the macro class left them out, and the 4 hold buffers of the 1.1 ECO as well.
      - minor
      - They count as macro inputs and hang on a later branch of their own; the classes are counted again from the 1.0 report
      - hold-buffer report, macro classes
-     - open
+     - fix implemented in the clock tree stage, which takes every register in front of a macro input (``flow/clock_macro.tcl``), result open
    * - PR5
      - A wrapper gate enabled by the 11-bit address comparisons has a path with less time than the ``ce_q`` path that met timing in 1.1.
      - minor
      - The gate opens on the run bit and the access phases in function, and on the BIST enable in BIST
      - sign-off slack at SS; BIST run on the final netlist
-     - open
+     - fix implemented in the RTL, wrapper gate ``u_input_gate`` on ``f_load`` or ``b_ce``, result open
    * - PR6
      - Reordering by arrival would split a synchronizer's two stages, which the crossing check requires to be adjacent, or need a buffer on that hop.
      - minor
      - A synchronizer's two stages stay adjacent, and no chain ends on a first stage
      - sign-off crossings; scan chain simulation
-     - open
+     - fix implemented in the stitch (``flow/scan_stitch.tcl``) and the reorder, and the chain balance check requires the pair adjacent, result open
 
 None of these fixes changes the function, so the testbench cannot see one undone,
 and none has a planted fault of its own. The hold-buffer budget check that PR1 to
-PR4 rest on has one (``hold_buffers_over_budget``), and the chain balance and the
-scan chain view have theirs.
+PR4 rest on has one (``hold_buffers_over_budget``), the chain balance check has one
+for PR6 (``split_synchronizer_pair``), and the scan chain view has its own.

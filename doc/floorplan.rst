@@ -15,32 +15,45 @@ were. It placed 432 new cells in the free sites of the routed 1.0 layout nearest
 cells that each one shares nets with, and hung its 35 new flops on the nearest leaves
 of the existing trees (run record *Release 1.1: the alpha coring ECO*). ``make`` now
 builds the 1.1 function as a whole new layout with the scripts described here, and
-that layout must keep the outline, the pins and the pin order of release 1.1. The
-figures below are those of the 1.0 layout.
+that layout must keep the outline, the pins and the pin order of release 1.1.
+
+Release 1.2 is such a layout, built from the clock-gated RTL (specification, *Clock
+gating*). It keeps the outline, hangs the wrapper input registers on clock branches
+later than their macro's clock pin (*Wrapper input registers*) and reorders the scan
+chains after the clock tree (*Scan order*). The figures below are those of the 1.0
+layout unless a section names another run. Release 1.2 figures follow from its
+sign-off run.
 
 Outline
 =======
 
-The core is sized from the synthesized netlist at 53% utilization, counting the macros,
-with an aspect of 1.5:1 (wider east-west):
+The outline is fixed. The chip has placed the block with the outline and pins of
+release 1.1, which are those of release 1.0, so a new layout takes its core from the
+settings (``core_size``) rather than from its netlist. The core is 222.372 x
+148.230 um, which is 549 rows of 0.27 um and 4,118 sites of 0.054 um. The die adds a
+margin of 1.08 um on each side for the pins, so it measures 224.532 x 150.39 um.
+
+The outline was sized for release 1.0 from its synthesized netlist at 53% utilization,
+counting the macros, with an aspect of 1.5:1 (wider east-west), the height rounded to
+whole rows and the width to whole sites:
 
   core area = (standard-cell area + macro area) / 0.53,
   height = sqrt(core area / 1.5), width = 1.5 x height
 
-Height is rounded to whole rows (0.27 um) and width to whole sites (0.054 um). The die
-adds a margin of 1.08 um on each side for the pins.
+A later netlist must fit that core. The floorplan stage stops if the cells and macros
+would fill more than 54% of it (the 53% with one point of tolerance), and the
+floorplan check compares the placed outline with the setting. Both count the LEF sizes
+of the netlist's cells.
 
 ============================  ===========  ======================================
 item                          area (um2)   note
 ============================  ===========  ======================================
 7 x ``fakeram_256x128``       9,831.4      16.72 x 84 um each
 1 x ``fakeram7_256x32``       351.1        8.36 x 42 um
-standard cells, synthesized   7,663.5      51,777 cells at ``SOLVE_CYCLES`` 4
-core at 53%                   33,686       224.80 x 149.85 um (555 rows)
+core                          32,962       222.372 x 148.230 um
+standard cells at 53%         7,287        room beside the macros at 53%
+standard cells at 54%         7,617        the most that the floorplan accepts
 ============================  ===========  ======================================
-
-The standard-cell area is taken from the LEF sizes of the netlist's cells (Liberty gives
-7,456.6 um2 for the same netlist).
 
 Macro row
 =========
@@ -278,9 +291,12 @@ Clock tree
 The tree is built on the placed design with every timing scene of the repairs loaded,
 and timed at SS with clock wires estimated on M5 (19 ohm/um, where the platform's
 default for clocks is 51). It uses LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` cells, with a
-``BUFx12`` at each root. Skew is bounded at 30 ps, because otherwise the tree builder
-spends skew on timing, and the sink slew is aimed at 50 ps at SS, so that it stays well
-inside the 60 ps that sign-off allows at typical.
+``BUFx12`` at each root. The sink slew is aimed at 50 ps at SS, so that it stays well
+inside the 60 ps that sign-off allows at typical. Skew is bounded, because otherwise
+the tree builder spends skew on timing. The bound is 20 ps from release 1.2 on, and
+was 30 ps before. With the gated branches of release 1.2 a bound of 30 ps left launch
+and capture about 28 ps apart on some hold paths between registers, and each of those
+took hold buffers.
 
 The floorplan puts a ``BUFx4`` beside each macro's ``clk`` pin, whose input is an
 ordinary sink of the ``clk_isp`` register tree, so the macros never get a tree of their
@@ -364,6 +380,40 @@ register-to-register paths mostly short ones in the solver. Before the macro clo
 were moved, the macro inputs took 2,394 buffers at the clock tree and 2,774 after
 routing.
 
+Wrapper input registers
+=======================
+
+Leading the macro pins is not enough by itself. In the 1.0 layout the wrapper input
+registers hang on the same early nets as the macro pins, so they launch a few ps
+before the macro captures, and 822 hold buffers remain on the macros' write data and
+43 on their address and enables (run record *Release 1.0*). From release 1.2 the
+registers move as well. Right after the macro pins are moved, ``flow/clock_macro.tcl``
+finds every ``clk_isp`` register in the fan-in of a macro input pin, 1,008 in all
+(address, write data, enable and write enable of the eight wrappers). At FF it
+compares each register's early clock edge with the late edge of its macro's ``clk``
+pin. Each register whose early edge comes less than ``macro_input_lag`` (8 ps) after
+that late edge is moved onto a ``BUFx4`` inserted in front of its clock pin, one
+buffer for the short registers of each leaf net. A register that is still short moves
+behind one more buffer in the next round, for at most four rounds. The gated address
+and data registers need it too. Their gate adds a stage, but the tree builder balances
+their branch against the rest, so the gate alone does not give the lag.
+
+The stage prints the least lag at SS and at FF, with the number of registers moved
+and of buffers inserted. It stops with an error if the early edge of any register at
+FF comes before its macro pin's late edge (a lag below 0). FF decides, because hold is
+shortest there.
+
+A lag of 0 is the bare condition of the previous section, and it is enough only where
+the register and its macro pin share most of their clock path, which gives back about
+10 ps. A macro whose clock shares only the first levels of the tree with its
+registers gets less of that back. With a lag of 0 such a register still came out at
+7.4 ps of hold slack, inside the 10 ps repair margin, and took a buffer, so the stage
+aims at 8 ps.
+
+The later launch costs setup into the macros, which had over 400 ps at SS. In the
+flow's timing at SS the worst setup into a ``ce_in`` pin went from +511 to +399 ps
+when the stage was added. Release 1.2 figures follow from its sign-off run.
+
 Scan order
 ==========
 
@@ -395,14 +445,19 @@ The stage keeps what the stitch fixed. Each chain keeps its flops, so the length
 not change. The ``clk_isp`` flops of chain 11 stay ahead of ``scan_lockup_11`` and its
 ``clk_cfg`` flops behind it, and each part is reordered by itself. A synchronizer's second
 stage moves with its first and stays right behind it, and no chain ends on a first
-stage. Only the scan inputs are rewired (``SI``, the latch's ``D`` and the buffer that
-leads to ``scan_out[i]``). Every flop shifts through ``QN``, so each one still inverts, as
-the chain list records. The chain list ``scan_chains.txt`` is written again from the new
+stage. The stitch already puts both stages of a synchronizer on one chain. Where the
+edge of a chain's stripe falls between them, the second stage trades places with the
+flop of the first stage's chain that lies nearest to it, so that the lengths stay as
+they are. Only the scan inputs are rewired (``SI``, the latch's ``D`` and the buffer
+that leads to ``scan_out[i]``). A buffer or a pair of inverters that placement repair
+put on a scan input is removed once the rewiring leaves it without a load. Every flop
+shifts through ``QN``, so each one still inverts, as the chain list records. The chain list ``scan_chains.txt`` is written again from the new
 order, and the chain view, the chain balance check and the scan shift simulation read
 that list. The placement stitch and its list remain what the checks of the placed
 layout see.
 
-The ``cts:`` lines of the stage give the hops of both orders:
+On the release 1.1 RTL, before the clock gating, the ``cts:`` lines of the stage gave
+the hops of both orders:
 
 ================================  ==========  ==========
 figure                            stitched    reordered
@@ -413,7 +468,7 @@ hops to a later leaf              1,575       267
 chain wire (um, Manhattan)        16,416      23,501
 ================================  ==========  ==========
 
-The stage takes about 4 s, nearly all of it to measure the 11,307 clock pins. On the
+The stage took about 4 s, nearly all of it to measure the 11,307 clock pins. On that
 routed layout the hold buffers on scan paths fell from 991 to 111. 22 of those are on
 the paths from ``scan_in``, which launch at FF about 18 ps ahead of the first flop's
 clock, so no order can avoid them.

@@ -261,7 +261,8 @@ instance           macro                contents                                
 
 Each wrapper registers the macro inputs (address, write data, write, enable)
 and registers ``rd_out`` at once, with no logic in front of that register. The
-read register is clock-gated to load only in the cycle after a read, because
+address and write-data registers load only in the access phases, through a clock
+gate of their own (*Memory wrappers*). The read register is clock-gated to load only in the cycle after a read, because
 the macro's ``rd_out`` is undefined after an edge with ``ce_in`` low; it then
 holds the word for the slots that use it. The word select and the BIST
 comparator both start from the read register. The BIST mux sits in front of
@@ -291,6 +292,138 @@ the datapath has no set, holds ``s_axis_tready`` low and asks for one with a lev
 which sends the committed set (never uncommitted register contents). A reset
 of ``clk_cfg`` alone returns the registers and the committed set to their
 defaults and drops a request in progress; the datapath keeps the set it has.
+
+Clock gating
+------------
+
+At the block's S = 8 most registers of the datapath load once a slot, in one cycle
+of eight. On a free clock such a register takes every edge and passes its own value
+back through a feedback mux in the other seven. Release 1.0 already gated the
+solver, the moment unit's multiplier pipeline and the wrappers' read registers.
+Release 1.2 gates most of the remaining groups, 3,734 flip-flops of ``clk_isp`` on
+45 more gates, because on the release 1.1 layout the enable flip-flops on the free
+clock and the wrappers' input registers drew about 5 mW together (run record *Power
+by unit and by kind on the release 1.1 layout*).
+
+Every gate is a ``mar_clock_gate``, and the gated groups follow these rules:
+
+* A group has at least 16 flip-flops on one enable, so that the gate and its enable
+  logic cost less than the clock pins that it stops.
+* The enable is a register, the one-hot phase or a small decode of them. A gate sits
+  early in the tree, so its enable has less than a full period to settle.
+* The registers lose their feedback mux. Where the exact load condition settles too
+  late for a gate, the gate opens on a wider condition and the registers keep their
+  selection logic. The line buffer's slot group opens in the last phase of every
+  slot, because the slot decision depends on ``s_axis_tvalid`` and on wide compares.
+  The collars open for every compare, because the mismatch is a 128-bit compare. The
+  wrappers open in every access phase (*Memory wrappers*).
+* A gated register with a synchronous reset takes the reset into its gate's enable,
+  so that every reset still clears it within its minimum length. Where a clear
+  matters and the gate would open for little else, the register stays on the free
+  clock.
+* The test enable of every gate is the internal scan enable, so shift clocks every
+  flip-flop. In capture a gated register loads only while its enable is on (test
+  protocol, *Capture*).
+* Macro clocks are never gated. The pass-through flip-flops stay as they are,
+  because the interface fixes their output in every cycle.
+
+The gated groups of release 1.2 follow, with the flip-flops that synthesis keeps and
+the enables at S = 8. Stage gate k of the output unit also clocks the control bits
+``g_ctl[k].ctl_q`` (10 flip-flops), which its count includes. ``run`` and ``phase``
+are the slot engine's registers, and ``isp_rst`` is the output of the reset
+synchronizer.
+
+=========  =========================  =========================================  ======  =====================================  =========
+unit       gate                       registers                                  flops   enable                                 reset
+=========  =========================  =========================================  ======  =====================================  =========
+u_output   ``u_slot_gate``            ``xo``, ``co``                             23      ``run & phase[7]``                     none
+u_output   ``u_coef_gate``            ``cbuf``, ``pair_sum``, ``live_q``,        199     ``run & phase[1]``                     none
+                                      ``fill_a``, ``shift_a``, ``hold_a``
+u_output   ``u_delay_gate``           ``pixel_chain`` (14 x 32),                 468     ``run & phase[1]``                     none
+                                      ``band_chain`` (10 x 2)
+u_output   ``u_column_gate``          ``column_pair``, ``column_b``              148     ``run & phase[2]``, and                none
+                                                                                         ``fill_a``, ``shift_a`` or ``hold_a``
+u_output   ``u_newest_gate``          ``column_c``                               72      ``run & phase[2]``, and                none
+                                                                                         ``fill_a`` or ``shift_a``
+u_output   ``u_operand_gate``         ``g_operand[0..1]``                        56      ``run``, and ``phase[3]``,             none
+                                      (``mean_q``, ``pixel_q``)                          ``phase[4]`` or ``phase[5]``
+u_output   ``g_stage_gate[0]``        ``g_operand[2]`` (``mean_q``,              58      ``run & phase[3]``                     none
+                                      ``pixel_q``), ``sb_mean``
+u_output   ``g_stage_gate[1]``        ``sb_q``                                   30      ``run & phase[4]``                     none
+u_output   ``g_product[n].u_gate``    ``g_product[n].product_q``                 3 x 28  ``run & phase[4 + n]``                 none
+u_output   ``g_stage_gate[2]``        ``sum01``, ``sum2b``                       69      ``run & phase[7]``                     none
+u_output   ``g_stage_gate[3]``        ``num``                                    41      ``run & phase[0]``                     none
+u_output   ``g_stage_gate[4]``        ``low``, ``high``, ``t``                   35      ``run & phase[1]``                     none
+u_output   ``g_stage_gate[5]``        ``u``, ``t_u``, ``limit_u``                58      ``run & phase[2]``                     none
+u_output   ``g_stage_gate[6]``        ``v``, ``t_v``, ``limit_v``                64      ``run & phase[3]``                     none
+u_output   ``g_stage_gate[7]``        ``a9``, ``limit_y``                        21      ``run & phase[4]``                     none
+u_output   ``u_position_gate``        ``px``, ``py``                             22      ``run & phase[0] & frame_first``,      none
+                                                                                         or a FIFO push
+u_moment   ``u_take_gate``            ``first_q``, ``linear_fresh``              41      ``run & phase[3]``                     none
+u_moment   ``g_sum[i].u_write_gate``  ``g_sum[i]`` (``column_pair``,             9 x 55  ``run & phase[p]``, p = 5, 5, 6,       none
+                                      ``column_b``, ``column_c``)                        6, 7, 7, 0, 0, 1 for i = 0 to 8
+u_moment   ``u_sum_gate``             ``linear_pair``, ``linear_b``,             352     ``run & phase[5]``                     none
+                                      ``linear_c``, the 13 window sums
+u_linebuf  ``u_column_gate``          ``col_top``, ``col_mid``, ``col_bottom``,  104     ``run & phase[1]``                     none
+                                      ``col_t``, ``col_first``
+u_linebuf  ``g_write_buffer[k]``      ``g_write_buffer[k]``                      3 x 33  ``run & phase[1]``, and                none
+           ``.u_buffer_gate``         (``pixel``, ``t``)                                 ``x[1:0] == k``
+u_linebuf  ``u_slot_gate``            ``width_q``, ``height_q``, ``x``, ``c``,   52      ``isp_rst | phase[7]``                 in enable
+                                      ``rot``, ``lane``, ``line_flush``,
+                                      ``flush_rest``, ``repl_line``
+u_band     ``u_reduce_gate``          ``window``                                 26      ``run & phase[2]``                     none
+mar_top    ``u_collar_gate``          ``fail``, ``fail_addr`` of the             72      ``isp_rst | collar_start |             in enable
+                                      eight collars                                      cmp_en``
+u_regs     ``u_capture_gate``         the received set ``isp_*``                 53      ``request_sync & ~isp_ack``            none
+wrappers   ``u_input_gate`` (8)       ``addr_q``, ``wdata_q``                    992     ``bist_sel ? b_ce : f_load``           none
+=========  =========================  =========================================  ======  =====================================  =========
+
+That is 1,448 of the output unit's 1,528 flip-flops on 18 gates, 1,294 in the moment
+unit, the line buffer, the band unit, the collars and the register port on 19 gates,
+and 992 in the wrappers on 8 gates (136 in each ``mar_sram_256x128``, 40 in
+``u_band_hist``). The gates of release 1.0 stay as they were: the solver's run gate
+(2,702 flip-flops) and its other gates (2,561), the moment unit's run gate over its
+multiplier pipeline (336) and the read gates of the wrappers (928).
+
+These registers of ``clk_isp`` and ``clk_cfg`` stay on the free clock:
+
+=========  =======================================  =====  ===========================================
+unit       registers                                flops  reason
+=========  =======================================  =====  ===========================================
+u_output   ``pre``, ``active``, ``busy``, ``fill``  11     reset, and a different enable for each bit
+u_output   ``valid_a``, ``valid_b``, ``valid[k]``   10     cleared by ``isp_rst`` and ``bist_active``,
+                                                           single bits
+u_output   ``fifo[0..3]``                           40     10 bits each, each on its own write select
+u_output   ``m_tdata``                              8      loads on a pop, which follows the
+                                                           ``m_axis_tready`` port
+u_output   ``wr_ptr``, ``rd_ptr``, ``count``,       11     reset, and can change in any cycle
+           ``m_tvalid_q``, ``m_tvalid``,
+           ``m_tuser``, ``m_tlast``
+u_moment   ``g_unit[u].select``, ``first_w``        10     copies of the phase that load every cycle,
+                                                           and a single bit
+u_linebuf  ``pixel_q``, ``pending_q``,              65     take ``s_axis_tdata`` and sit on early
+           ``pending_last``                                leaves for the hold time of the input ports
+u_linebuf  ``threshold_q``, ``epsilon_q``,          31     load on ``start_frame``, which settles too
+           ``alpha_core_q``                                late for a gate, kept as they were
+u_linebuf  ``phase``, ``run``, engine state,        21     reset, handshake and single bits
+           ``events``, ``bist_q``
+u_band     ``in_band``, ``on_edge``                 2      single bits
+u_bist     sequence, requests and                   60     load every cycle, or have a reset and
+           compare pipeline                                fewer than 16 bits on one enable
+u_regs     ``isp_ack``, ``isp_want``,               17     reset, handshake and event bits
+           ``isp_set_valid``, event bits,
+           ``u_request_sync``
+u_regs     register file, committed set             167    load on decodes of the register port's
+           and port (``clk_cfg``)                          inputs, or are handshake bits
+u_regs     ``send_data`` (``clk_cfg``)              53     loads on ``send_start``, at about a quarter
+                                                           of the rate of ``clk_isp``, kept as it was
+wrappers   ``ce_q``, ``we_q``, ``read_done``        24     load every cycle, because the enables must
+                                                           fall again after the access
+u_stats    both stages of the                       514    the interface fixes their output in every
+           pass-through bus                                cycle
+=========  =======================================  =====  ===========================================
+
+The two reset synchronizers and the TAP stay as they were.
 
 Clocks, resets and modes
 ========================
@@ -324,9 +457,12 @@ Test
 Scan uses SDFH flip-flops in twelve chains whose lengths lie within 2% of each
 other, stitched in placement order from ``scan_in[i]`` to ``scan_out[i]`` on
 the west edge, with a DLLx1 lockup latch wherever a chain passes from one
-clock to the other. The internal scan enable is ``scan_en`` and test mode
-together; it also forces the clock gates on. No chain ends on a synchronizer's
-first stage. In capture the tester pulses only one of ``clk_isp`` and
+clock to the other. After the clock tree the layout reorders each chain by the
+clock arrival at its flops, with the same members (floorplan document, *Scan
+order*). The internal scan enable is ``scan_en`` and test mode
+together; it also forces the clock gates on. In capture a gated register loads
+only while its own enable is on (*Clock gating*). No chain ends on a
+synchronizer's first stage. In capture the tester pulses only one of ``clk_isp`` and
 ``clk_cfg`` in each capture cycle, so that paths between the two domains
 cannot race; shift may pulse both, since lockup latches protect it.
 
@@ -371,13 +507,28 @@ Memory wrappers
 ---------------
 
 ``mar_sram_256x128`` and ``mar_sram_256x32`` (``W`` = 128 or 32) have the ports
-``clk``, ``scan_enable``, ``bist_sel``, ``f_ce``, ``f_we``, ``f_addr[7:0]``,
-``f_wdata[W-1:0]`` (functional), ``b_ce``, ``b_we``, ``b_addr[7:0]``,
-``b_wdata[W-1:0]`` (BIST) and ``rdata[W-1:0]``. A request present at edge E0
-(``ce`` high) is registered there, the macro acts at edge E1, and for a read
-the read register loads at E2, so ``rdata`` holds the word from E2 until the
-E2 of the next read. A write leaves ``rdata`` unchanged. ``scan_enable`` forces
-the registered enable low and the read register's clock gate on.
+``clk``, ``scan_enable``, ``bist_sel``, ``f_ce``, ``f_load``, ``f_we``,
+``f_addr[7:0]``, ``f_wdata[W-1:0]`` (functional), ``b_ce``, ``b_we``,
+``b_addr[7:0]``, ``b_wdata[W-1:0]`` (BIST) and ``rdata[W-1:0]``. A request
+present at edge E0 (``ce`` high) is registered there, the macro acts at edge E1,
+and for a read the read register loads at E2, so ``rdata`` holds the word from E2
+until the E2 of the next read. A write leaves ``rdata`` unchanged.
+``scan_enable`` forces the registered enable low and both clock gates on.
+
+The address and write-data registers (``addr_q``, ``wdata_q``) are clocked by the
+gate ``u_input_gate``, whose enable is ``b_ce`` while ``bist_sel`` is high and
+``f_load`` otherwise. ``mar_top`` drives ``f_load`` of every wrapper with
+``run & (phase[0] | phase[1])``, because both memory users request only in the
+first two phases of a slot. The gate therefore opens in every access phase, not
+on the request. The address compares that decide a request settle too late in the
+cycle for a gate's enable, and a load in a phase without a request is harmless,
+since ``ce_q`` is low at the next edge. A request must come with ``f_load`` high.
+The enable and write-enable registers (``ce_q``, ``we_q``) stay on the free clock
+and load at every edge, because they must fall again after the access.
+
+BIST reaches the macro through the same gated registers. ``b_ce`` is high in every
+cycle of a March C- operation, so it opens the gate for each one. The macro's own
+``clk`` is never gated.
 
 BIST
 ----
@@ -447,7 +598,10 @@ scripts ``flow/eco_patch.py`` and ``flow/eco.tcl`` are kept for a later ECO.
 Release 1.2 is a new layout of the 1.1 function that recovers clock power and hold
 buffers. Function, ports, pin order, outline, macros, clocks, modes and the test
 architecture stay those of release 1.1, so the chip can take the 1.2 views in place
-of the 1.1 views. Besides every sign-off limit, release 1.2 has these targets:
+of the 1.1 views. It puts 3,734 more flip-flops of ``clk_isp`` behind clock gates
+(*Clock gating*), and its layout removes hold buffers at their causes (floorplan
+document, *Clock tree* and *Scan order*). Besides every sign-off limit, release
+1.2 has these targets:
 
 ==========================================  =================  ===========================
 figure                                      target             release 1.1

@@ -240,7 +240,7 @@ inverted        ``yes`` where the element holds the complement of the bit applie
 kind            ``flop``, ``lockup``, or ``out`` for the ``scan_out`` port
 ==============  =======================================================================
 
-For example, ``3 10 u_moment.column_b[6][3]$_DFFE_PP_ clk_isp no flop`` is the
+For example, ``3 10 u_moment.g_sum[6].column_b[3]$_DFF_P_ clk_isp no flop`` is the
 eleventh element of chain 3. The view check (``checks/views.py``) traces every
 chain again in ``mar_top.v`` and requires the same order, clocks and inversions,
 and the same order as the layout's stitch report. The chains of release 1.1:
@@ -264,12 +264,20 @@ clock and is open while that clock is low, so it holds the bit across the next
 rising edge of either clock. Each synchronizer's second stage follows its first
 stage, and no chain ends on a first stage.
 
-From release 1.2 the layout reorders each chain after the clock tree, by the clock
-arrival at its flops, so that shift hops go from a later clock to an earlier one
-(floorplan, Scan order). Each chain keeps its flops, its lockup latch and the rules
-above. The latch keeps its own ``clk_isp`` leaf, which need not be that of the last
-``clk_isp`` flop, and it is still open while ``clk_isp`` is low. The chain list and the
-view are written from the new order.
+From release 1.2 the layout reorders each chain after the clock tree and before
+hold repair, by the clock arrival at its flops in shift at FF, so that shift hops go
+from a later clock to an earlier one (floorplan document, *Scan order*). Each chain
+keeps its flops, its lockup latch and the rules above, so the lengths do not change.
+A synchronizer's second stage moves with its first. The latch keeps its own
+``clk_isp`` leaf, which need not be that of the last ``clk_isp`` flop, and it is still
+open while ``clk_isp`` is low. Only the scan inputs are rewired, and the chain list and
+the view are written from the new order.
+
+Both stages of a synchronizer must be on one chain for that. The stitch at placement
+cuts the core into stripes, one a chain, and a stripe edge can fall between the two
+stages. The second stage then trades places with the flop of the first stage's chain
+that lies nearest to it, so that the pair can stay adjacent and every chain keeps its
+length.
 
 The ECO of release 1.1 kept that order and rewired only scan inputs. In 1.0, chain
 11 held 738 ``clk_isp`` flops, the lockup latch and 201 ``clk_cfg`` flops, and the
@@ -333,6 +341,25 @@ steps:
 #. Pulse ``clk_isp`` or ``clk_cfg`` once.
 #. Set ``scan_en`` high after the falling edge of that pulse, and unload while
    the next pattern is loaded.
+
+Most ``clk_isp`` registers take their clock from a clock gate (specification,
+*Clock gating*). In shift the internal scan enable holds every gate open, so each of
+them shifts like any other flop. In capture a gated register captures only if its
+gate's functional enable is on in the capture cycle. Otherwise it keeps the bit that
+was shifted into it, and shows that bit on unload. Every enable is formed from
+registers on the chains (such as the run bit and the one-hot phase of the slot
+engine, the BIST requests, the reset synchronizer's output and the set handshake),
+so the pattern sets it like any other input. For example, a pattern that loads ``u_linebuf.run`` with
+1 and ``u_linebuf.phase`` with 0x02 opens, among others, the gates of the output
+unit's coefficient and delay registers, of stage 4 of its alpha pipeline and of the
+line buffer's column bank. The output unit's column sums (``u_column_gate`` and
+``u_newest_gate``, which open in phase 2) keep their shifted bits.
+
+The memory wrappers' address and write-data registers (``addr_q`` and ``wdata_q``,
+992 flops) follow the same rule. They capture only when the pattern loads
+``u_bist.bist_sel`` and ``u_bist.b_ce`` with 1, or ``bist_sel`` with 0, ``run`` with 1
+and ``phase[0]`` or ``phase[1]`` with 1. Their enable and write-enable registers
+capture at every capture edge.
 
 The macros are disabled during shift, so their read data is undefined
 afterwards. A read register in a memory wrapper whose clock gate is enabled by
