@@ -228,6 +228,14 @@ command = "env CLOCK_DESIGN=build/flow/final.def CLOCK_MODE=func CLOCK_CORNER=TT
 says = "are on no clock tree"
 needs = ["build/flow/final.def"]
 
+# The clock stage of a copy with this patch runs again (about two minutes).
+[[fault]]
+name = "pr2_macro_inputs_on_tree"
+patch = "tests/faults/pr2_macro_inputs_on_tree.patch"
+command = "make cts"
+says = "ps before"
+needs = ["build/flow/placed.def", "build/flow/placed.odb"]
+
 [[fault]]
 name = "slvt_cells"
 build = "python3 tests/faults/damage.py slvt-cells build/flow/final.def"
