@@ -156,7 +156,7 @@ source flow/scan_reorder.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hook hold_options]
 detailed_placement
 check_placement -verbose
 

@@ -34,7 +34,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hook hold_options]
 lassign [fence_assign] changed corridor east
 puts [format "route: fences regrouped %d cells, %d in the statistics corridor, %d east of it" $changed $corridor $east]
 detailed_placement

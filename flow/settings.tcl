@@ -100,8 +100,9 @@ set clock_follow {clk_cfg clk_isp shift_ss}
 set clock_follow_buffer BUFx4_ASAP7_75t_L
 # Wrapper input registers: the least lag of their early edge behind the macro pin's late
 # edge at FF, in ps. With a lag of 0, a macro whose clock shares only the first levels of
-# the tree with its registers still falls inside the hold margin, so the tree aims at 8.
-set macro_input_lag 8.0
+# the tree with its registers still falls inside the hold margin. At 8, global routing
+# took two macros' pins back under it (264 buffers); 14 kept them clear.
+set macro_input_lag 14.0
 set macro_input_buffer BUFx4_ASAP7_75t_L
 set macro_input_rounds 4
 # Scan chains are reordered on the arrivals of shift at FF, in runs over windows of the
