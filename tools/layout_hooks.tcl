@@ -17,3 +17,10 @@ proc layout_hook_design {} {
 proc layout_hook_cts_options {} {
     return [list -max_skew $::cts_max_skew -max_slew $::cts_max_slew]
 }
+
+# Hold repair pads only the ends that miss the margin. By default it also padded ends
+# that met it narrowly: after global routing 158 ends were under the 10 ps margin, and
+# the repair added about 1,080 buffers on some 990 ends.
+proc layout_hook_hold_options {} {
+    return [list -hold_missed_only]
+}
