@@ -90,7 +90,10 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 # buffers from 2,610 to 1,521, for 19 ps of setup at the flow's SS timing.
 set cts_max_skew 20
 set cts_max_slew 50
-set hold_margin 10
+# Hold repair pads only the ends that miss its margin. At 10 ps the inputs from
+# stats_in_data lost 6 ps between global routing and extraction and ended at +4.1 ps;
+# 14 ps ended at +8.6 ps for 801 hold buffers (15 ps: +9.9 ps, 928).
+set hold_margin 14
 set setup_margin 15
 # Repairs run on tap and shift alone, at SS and FF, to keep memory near 5 GB (all ten
 # scenes took 21 GB). tap leaves the BIST select and test mode free, so its paths take in
