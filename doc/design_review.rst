@@ -250,7 +250,7 @@ open and is filled in with that record.
      - serious
      - The statistics stage-1 and pixel input registers lead the reference at FF by the hold time, 8 ps and the margin, less the port buffer and wire (about 20 to 30 ps), within the sign-off port-skew limit at SS; the reference does not move
      - sign-off port skew; hold-buffer report, input class
-     - open, fix in progress
+     - not adopted: a clock stage that moved those registers left none of the pixel inputs buffered, but 250 of the 312 statistics registers could not get their lead within the port-skew limit at SS, and one of its layouts failed sign-off on port skew; the input class stays with the hold repair (run record *Hold buffers of release 1.2, class by class*)
    * - PR4
      - The ungated enable and write-enable registers of the wrappers stay on the early macro net and are 15 to 21 ps short of hold on 16 pins. The first count of the macro class left them out, and the 4 hold buffers of the 1.1 ECO as well.
      - minor
@@ -270,7 +270,9 @@ open and is filled in with that record.
      - sign-off crossings; scan chain simulation
      - fix implemented in the stitch (``flow/scan_stitch.tcl``) and the reorder, and the chain balance check requires the pair adjacent, result open
 
-None of these fixes changes the function, so the testbench cannot see one undone,
-and none has a planted fault of its own. The hold-buffer budget check that PR1 to
-PR4 rest on has one (``hold_buffers_over_budget``), the chain balance check has one
-for PR6 (``split_synchronizer_pair``), and the scan chain view has its own.
+None of these fixes changes the function, so the testbench cannot see one undone.
+PR2 has a planted fault of its own (``pr2_macro_inputs_on_tree``: the clock stage
+leaves the wrapper input registers on the tree and its check must stop it). The
+hold-buffer budget check that PR1 to PR4 rest on has one
+(``hold_buffers_over_budget``), the chain balance check has one for PR6
+(``split_synchronizer_pair``), and the scan chain view has its own.
