@@ -607,7 +607,8 @@ def check(folder, top, stitch_path):
                          % (label, delays[corner][1], delays[corner][0],
                             trees[corner].get("max_clock_tree_path", float("nan"))))
 
-    if len(set(areas.values())) != 1 or not all(area > 0 for area in areas.values()):
+    # The corners' writers round the same area in the last digit (18368.998 and 18368.999).
+    if not areas or max(areas.values()) - min(areas.values()) > 0.01 or not all(area > 0 for area in areas.values()):
         problems.append("timing models: cell areas differ or are not positive: %s" % areas)
     # slow, typical and fast in that order, for the latest and the earliest arrival
     for index, side in enumerate(("latest", "earliest")):
