@@ -308,7 +308,7 @@ lands 4 to 18 ps after the registers' mean arrival.
 That is too late for the fakeram inputs, which need 50 ps of hold at every corner. At FF
 a write-data bit reaches the macro pin about 57 ps after its wrapper register's clock
 (43 ps from ``CLK`` to ``QN`` of the SDFH flop, 14 ps through the inverter in front of
-the pin). Hold asks for 50 ps plus the 8 ps uncertainty and the 10 ps repair margin,
+the pin). Hold asks for 50 ps plus the 8 ps uncertainty and the repair margin,
 less about 10 ps of common clock path. So the macro's late clock edge must come no later
 than the launching register's early edge. At FF each pin's early and late arrivals lie
 7 to 10 ps to either side of its midpoint, so the macro pins must lead the registers'
@@ -347,8 +347,13 @@ budgets count from the mean clock arrival of the registers, and setup and hold a
 repaired. The repairs run on tap and shift, each at SS and FF. tap leaves the BIST select
 and test mode free, so its paths include those of func and mbist, and shift adds hold
 between ``clk_isp`` and ``clk_cfg``. Loading all five modes at both corners would cost
-about four times the memory (21 GB against 5 GB) for no other path. Hold is repaired to
-a margin of 10 ps, and setup to 15 ps past the clock.
+about four times the memory (21 GB against 5 GB) for no other path. Setup is repaired
+to 15 ps past the clock. Hold was repaired to a margin of 10 ps up to release 1.1, and
+the repair also padded ends that met the margin narrowly. From release 1.2 it pads only
+the ends that miss the margin, which is 14 ps. The statistics inputs lose about 6 ps of
+hold between global routing and extraction, because their reference register moves with
+the tree, and 14 ps brought hold at FF to +8.6 ps in the flow with 801 hold buffers (run
+record *Hold buffers of release 1.2, class by class*).
 
 =======  ======  =============  ==============  =========  ==============  =========
 clock    sinks   buffers        latency (ps)    skew (ps)  sink slew (ps)  wire (um)
@@ -391,7 +396,7 @@ registers move as well. Right after the macro pins are moved, ``flow/clock_macro
 finds every ``clk_isp`` register in the fan-in of a macro input pin, 1,008 in all
 (address, write data, enable and write enable of the eight wrappers). At FF it
 compares each register's early clock edge with the late edge of its macro's ``clk``
-pin. Each register whose early edge comes less than ``macro_input_lag`` (8 ps) after
+pin. Each register whose early edge comes less than ``macro_input_lag`` (14 ps) after
 that late edge is moved onto a ``BUFx4`` inserted in front of its clock pin, one
 buffer for the short registers of each leaf net. A register that is still short moves
 behind one more buffer in the next round, for at most four rounds. The gated address
@@ -407,8 +412,10 @@ A lag of 0 is the bare condition of the previous section, and it is enough only 
 the register and its macro pin share most of their clock path, which gives back about
 10 ps. A macro whose clock shares only the first levels of the tree with its
 registers gets less of that back. With a lag of 0 such a register still came out at
-7.4 ps of hold slack, inside the 10 ps repair margin, and took a buffer, so the stage
-aims at 8 ps.
+7.4 ps of hold slack, inside the 10 ps repair margin, and took a buffer. At a lag of
+8 ps, global routing took the pins of two coefficient macros back under the margin
+(264 buffers), and at 14 ps they stayed clear, so the stage aims at 14 ps (run record
+*Hold buffers of release 1.2, class by class*).
 
 The later launch costs setup into the macros, which had over 400 ps at SS. In the
 flow's timing at SS the worst setup into a ``ce_in`` pin went from +511 to +399 ps
