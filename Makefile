@@ -200,7 +200,9 @@ views: $(VIEWS)/check.txt
 OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-power-sources \
 	check-hold-buffers
 SIGNOFF_ARGS ?=
+# The hold-buffer table comes first, since a planted fault of the sign-off run damages it.
 signoff: final views
+	$(MAKE) hold-report HOLD_STAGE=final
 	signoff run signoff/mar.toml --out build/signoff/mar $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) power-breakdown POWER_SIGNOFF=build/signoff/mar || status=1; exit $$status

@@ -224,9 +224,9 @@ says = "is not followed by"
 [[fault]]
 name = "clock_pin_open"
 build = "python3 tests/faults/damage.py clock-pin-open build/flow/final.def"
-command = "env CLOCK_DESIGN=build/flow/final.def CLOCK_MODE=func CLOCK_CORNER=TT openroad -no_init -exit checks/clock_report.tcl"
+command = "env CLOCK_DESIGN=build/flow/final.def CLOCK_MODE=func CLOCK_CORNER=TT CLOCK_SPEF=build/flow/final.spef openroad -no_init -exit checks/clock_report.tcl"
 says = "are on no clock tree"
-needs = ["build/flow/final.def"]
+needs = ["build/flow/final.def", "build/flow/final.spef"]
 
 # The clock stage of a copy with this patch runs again (about two minutes).
 [[fault]]
