@@ -43,7 +43,7 @@ synth: $(FLOW)/synth/synth.v
 
 # floorplan, power grid and scan flops
 $(FLOW)/stamps/floorplan: $(FLOW)/synth/synth.v FORCE
-	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/fence.tcl flow/pdn.tcl flow/scan_swap.tcl,)
+	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/fence.tcl flow/pdn.tcl flow/scan_swap.tcl flow/pins.txt,)
 
 $(FLOW)/floorplan.def: $(FLOW)/stamps/floorplan
 	@mkdir -p $(FLOW)/logs

@@ -171,6 +171,13 @@ east        M4, M6    ``m_axis_*`` (12)                                     whol
 The west pins stay below the macro row (from 2 um up to 2 um below it), next to the input, register port and TAP logic.
 Signals route on M1 to M7; M8 and M9 are kept for the power mesh.
 
+The pin placer put the pins within these ranges in release 1.0, and the 1.1 ECO kept
+them. The chip has routed to those pins, and a new netlist gave the placer another
+order (the first layout of release 1.2 moved every west and east pin). From release
+1.2 the floorplan therefore places each pin with the shape and place that it has in
+release 1.1, from ``flow/pins.txt``, which ``flow/pin_list.py`` wrote from that layout.
+The floorplan check compares every pin with the list.
+
 Power grid
 ==========
 

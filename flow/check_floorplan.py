@@ -72,7 +72,7 @@ def read_lef_pins(paths):
 
 def read_def(path):
     text = open(path).read()
-    design = {"components": {}, "pins": {}, "port_directions": {}, "blockages": [], "special_layers": set(),
+    design = {"components": {}, "pins": {}, "pin_boxes": {}, "port_directions": {}, "blockages": [], "special_layers": set(),
               "rows": [], "nets": {}, "unparsed_nets": []}
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -102,6 +102,11 @@ def read_def(path):
             layer.group(1) if layer else None,
             (int(place.group(1)), int(place.group(2))) if place else None)
         design["port_directions"][port] = direction.group(1) if direction else None
+        rect = re.search(r"\+\s+LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        if rect and place:
+            x, y = int(place.group(1)), int(place.group(2))
+            x1, y1, x2, y2 = (int(value) for value in rect.groups())
+            design["pin_boxes"][port] = (layer.group(1), x + x1, y + y1, x + x2, y + y2)
     blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     if blockages:
         for rect in re.finditer(r"PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages.group(1)):
@@ -315,6 +320,18 @@ def main():
             check(corridor_west <= um(x) <= corridor_east,
                   f"pin {name} at x {um(x):.2f} is outside the statistics corridor "
                   f"({corridor_west:.2f} to {corridor_east:.2f} um)")
+
+    # every pin where release 1.1 had it
+    listed = {}
+    for line in open(settings["pin_list"]):
+        if line.startswith("#") or not line.strip():
+            continue
+        name, _, layer, x1, y1, x2, y2 = line.split()
+        listed[name] = (layer, int(x1), int(y1), int(x2), int(y2))
+    moved = sorted(name for name in listed if design["pin_boxes"].get(name) != listed[name])
+    check(not moved, f"{len(moved)} pins differ from {settings['pin_list']}, such as {moved[:3]}")
+    extra = sorted(set(design["pin_boxes"]) - set(listed) - {"VDD", "VSS"})
+    check(not extra, f"pins not in {settings['pin_list']}: {extra[:3]}")
 
     # statistics corridor
     check(design["nets"], "the DEF has no NETS section, so the fences cannot be traced")

@@ -94,15 +94,25 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # power grid
 source flow/pdn.tcl
 
-# pins by edge
+# pins
+# Every pin keeps the shape and place it had in release 1.1, which the chip has
+# routed to, so they come from a list of that layout rather than from the pin placer.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set west_top [expr {$row_bottom - 2.0}]
-set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:[format %.2f-%.2f 2.0 $west_top]
-set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
-set_io_pin_constraint -pin_names [get_ports $north_ports] -region top:[format %.2f-%.2f $corridor_west $corridor_east]
-set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:[format %.2f-%.2f $corridor_west $corridor_east]
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 1.0 \
-    -min_distance 1 -min_distance_in_tracks
+set tech [ord::get_db_tech]
+set placed 0
+foreach line [split [string trim [read [open $pin_list]]] \n] {
+    if {[string index $line 0] eq "#"} continue
+    lassign $line name direction layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan: pin $name of $pin_list is not a port" }
+    if {[string tolower [$bterm getIoType]] ne $direction} { error "floorplan: port $name is not an $direction" }
+    foreach old [$bterm getBPins] { odb::dbBPin_destroy $old }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+    incr placed
+}
+if {$placed != [llength [$block getBTerms]]} { error "floorplan: $placed pins listed for [llength [$block getBTerms]] ports" }
 
 # clock buffer beside each macro's clk pin, a sink of the tree from the start
 foreach inst $placed_macros {

@@ -36,6 +36,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF*}
 # The outline is release 1.1's, which the chip has placed. It came from 53%
 # utilization at 1.5:1, and later netlists must fit it.
 set core_size {222.372 148.230}
+set pin_list flow/pins.txt
 set core_utilization 0.53
 set core_margin 1.08
 set site asap7sc7p5t

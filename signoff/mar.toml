@@ -269,6 +269,13 @@ says = "is not on the left edge"
 needs = ["build/flow/placed.def", "build/flow/synth/synth.v"]
 
 [[fault]]
+name = "floorplan_pin_shifted"
+build = "python3 tests/faults/damage.py pin-shifted build/flow/placed.def"
+command = "python3 flow/check_floorplan.py --def build/flow/placed.def --netlist build/flow/synth/synth.v --settings flow/settings.tcl"
+says = "pins differ from"
+needs = ["build/flow/placed.def", "build/flow/synth/synth.v"]
+
+[[fault]]
 name = "floorplan_solver_flop_east"
 build = "python3 tests/faults/damage.py solver-flop-east build/flow/placed.def"
 command = "python3 flow/check_floorplan.py --def build/flow/placed.def --netlist build/flow/synth/synth.v --settings flow/settings.tcl"

@@ -67,6 +67,15 @@ def pin_moved(text):
     return text
 
 
+def pin_shifted(text):
+    # cfg_ack stays on the west edge but moves 1 um up, as a pin placer's new order would.
+    pattern = re.compile(r"(- cfg_ack \+ NET cfg_ack .*?\+ PLACED \( -?\d+ )(-?\d+)( \))", re.S)
+    match = pattern.search(text)
+    if not match:
+        sys.exit("damage: pin cfg_ack not found")
+    return text[:match.start(2)] + str(int(match.group(2)) + 1000) + text[match.end(2):]
+
+
 def chain_swap(text):
     # Two neighbouring flops of chain 3 trade places in the chain view; counts and clocks stay.
     lines = text.splitlines(keepends=True)
@@ -142,8 +151,9 @@ def extra_hold_buffers(text):
 
 
 DAMAGE = {"short-chain": short_chain, "extra-hold-buffers": extra_hold_buffers, "split-pair": split_pair,
-          "slvt-cells": slvt_cells, "pin-direction": pin_direction, "pin-moved": pin_moved, "chain-swap": chain_swap,
-          "solver-flop-east": solver_flop_east, "stats-flop-west": stats_flop_west, "clock-pin-open": clock_pin_open}
+          "slvt-cells": slvt_cells, "pin-direction": pin_direction, "pin-moved": pin_moved,
+          "pin-shifted": pin_shifted, "chain-swap": chain_swap, "solver-flop-east": solver_flop_east,
+          "stats-flop-west": stats_flop_west, "clock-pin-open": clock_pin_open}
 
 
 def main():
