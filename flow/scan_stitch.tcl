@@ -173,8 +173,9 @@ set isp_items [lmap item $chain_flops { if {[lindex $item 3] ne "clk_isp"} conti
 set cfg_items [lmap item $chain_flops { if {[lindex $item 3] ne "clk_cfg"} continue; set item }]
 set cfg_total [llength $cfg_items]
 
-# Chains take horizontal stripes from south to north in the order of their scan_in pins, and
-# the clk_cfg flops go to the stripes nearest their own centre.
+# Chains take horizontal stripes from south to north in the order of their scan_in pins.
+# The clk_cfg flops end chain scan_cfg_chain behind its lockup latch, as in release 1.1,
+# so that the tester's chain of two clocks stays the same from one layout to the next.
 set pin_order {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     foreach kind {scan_in scan_out} {
@@ -189,21 +190,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 set stripe_chain [lmap item [lsort -integer -index 1 $pin_order] { lindex $item 0 }]
 
 if {$cfg_total} {
-    set cfg_y [expr {[tcl::mathop::+ {*}[lmap item $cfg_items { lindex $item 2 }]] / $cfg_total}]
-    set below 0
-    foreach item $chain_flops { if {[lindex $item 2] < $cfg_y} { incr below } }
-    set centre_stripe [expr {min($scan_chain_count - 1, $below * $scan_chain_count / $total)}]
-    set left $cfg_total
-    set step 0
-    while {$left > 0} {
-        set stripe [expr {$centre_stripe + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
-        incr step
-        if {$stripe < 0 || $stripe >= $scan_chain_count} continue
-        set chain [lindex $stripe_chain $stripe]
-        set take [expr {min($left, [lindex $lengths $chain])}]
-        set cfg_take($chain) $take
-        incr left -$take
-    }
+    if {$cfg_total > [lindex $lengths $scan_cfg_chain]} { error "scan stitch: $cfg_total clk_cfg flops do not fit chain $scan_cfg_chain" }
+    set cfg_take($scan_cfg_chain) $cfg_total
 }
 
 # stripes of clk_isp flops

@@ -49,6 +49,7 @@ set corridor_gap 2.0
 set corridor_modules {u_stats}
 set west_modules {u_moment u_solver}
 set scan_enable_pins {SE}
+set scan_cfg_chain 11
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set signal_layers M1-M7
