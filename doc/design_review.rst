@@ -219,9 +219,8 @@ and found the power and area targets consistent with the figures of release 1.1.
 It found the six cases below, all in the way the hold buffers are removed and the
 wrapper's gate is enabled.
 
-The status column says where each fix is implemented. The runs in the last column
-have not yet been recorded with the release 1.2 layout, so every result is still
-open and is filled in with that record.
+The status column says where each fix is implemented and what the release 1.2
+sign-off run (run record *Release 1.2*) gave.
 
 .. list-table::
    :header-rows: 1
@@ -238,13 +237,13 @@ open and is filled in with that record.
      - serious
      - Placement stitch kept; after the clock tree and before hold repair each chain is reordered by FF clock arrival with the same members, and the chain list and chain-order view are written from the final order
      - hold-buffer report by class on the routed layout; scan chain simulation and chain balance on the final netlist
-     - fix implemented in the clock tree stage (``flow/scan_reorder.tcl``), result open
+     - fixed in the clock tree stage (``flow/scan_reorder.tcl``); release 1.2: 156 scan-path buffers (991 before the reorder), scan chain simulation and chain balance pass
    * - PR2
      - Placing each wrapper register later than its macro's ``clk`` pin by the hold time less the clock-to-output delay makes it only 7 ps later at FF. With early and late arrivals 7 to 10 ps either side of the midpoint, the launch still comes before the late capture, as in 1.0 (3.8 ps before, 822 buffers).
      - serious
      - At FF the early edge of every wrapper input register comes at or after the late edge of its macro's ``clk`` pin, about 20 ps between midpoints, checked in the clock stage
      - the clock stage's macro-pin check; hold-buffer report, macro classes
-     - fix implemented in the clock tree stage with its lag check (``flow/clock_macro.tcl``), result open
+     - fixed in the clock tree stage with its lag check (``flow/clock_macro.tcl``, 14 ps); release 1.2: no buffer in either macro class
    * - PR3
      - The input registers already met "no later than the port reference" in 1.0 (capture late edge 149.2 ps against a mean of 145.8 ps at FF), so that rule removes none of the 610 port buffers. With a minimum input delay of 0 ps only a buffer covers the hold time, the uncertainty and the margin.
      - serious
@@ -256,19 +255,19 @@ open and is filled in with that record.
      - minor
      - They count as macro inputs and hang on a later branch of their own; the classes are counted again from the 1.0 report
      - hold-buffer report, macro classes
-     - fix implemented in the clock tree stage, which takes every register in front of a macro input (``flow/clock_macro.tcl``), result open
+     - fixed in the clock tree stage, which takes every register in front of a macro input (``flow/clock_macro.tcl``); release 1.2: no buffer in either macro class
    * - PR5
      - A wrapper gate enabled by the 11-bit address comparisons has a path with less time than the ``ce_q`` path that met timing in 1.1.
      - minor
      - The gate opens on the run bit and the access phases in function, and on the BIST enable in BIST
      - sign-off slack at SS; BIST run on the final netlist
-     - fix implemented in the RTL, wrapper gate ``u_input_gate`` on ``f_load`` or ``b_ce``, result open
+     - fixed in the RTL, wrapper gate ``u_input_gate`` on ``f_load`` or ``b_ce``; release 1.2: setup +33.8 ps at SS, BIST on the final netlist in 2,712 cycles
    * - PR6
      - Reordering by arrival would split a synchronizer's two stages, which the crossing check requires to be adjacent, or need a buffer on that hop.
      - minor
      - A synchronizer's two stages stay adjacent, and no chain ends on a first stage
      - sign-off crossings; scan chain simulation
-     - fix implemented in the stitch (``flow/scan_stitch.tcl``) and the reorder, and the chain balance check requires the pair adjacent, result open
+     - fixed in the stitch (``flow/scan_stitch.tcl``) and the reorder, and the chain balance check requires the pair adjacent; release 1.2: crossings and the scan chain simulation pass
 
 None of these fixes changes the function, so the testbench cannot see one undone.
 PR2 has a planted fault of its own (``pr2_macro_inputs_on_tree``: the clock stage

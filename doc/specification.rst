@@ -603,20 +603,21 @@ of the 1.1 views. It puts 3,734 more flip-flops of ``clk_isp`` behind clock gate
 document, *Clock tree* and *Scan order*). Besides every sign-off limit, release
 1.2 has these targets:
 
-==========================================  =================  ===========================
-figure                                      target             release 1.1
-==========================================  =================  ===========================
-power at the all-band rows, TT              at most 64.8 mW    68.3 mW (44.9 mW macros)
-standard-cell area                          at most 8,450 um2  8,734 um2
-hold buffers in the routed layout           at most 1,000      3,041 (4 of them the ECO's)
-setup at SS, every mode                     at least +20 ps    +47.7 ps
-hold at SS, TT and FF, every mode           at least 0         +9.1 ps (FF)
-chain lengths                               within 2%          0.11%
-BIST cycles on the final netlist            under 20,000       2,712
-==========================================  =================  ===========================
+==========================================  =================  ===========================  =================
+figure                                      target             release 1.1                  release 1.2
+==========================================  =================  ===========================  =================
+power at the all-band rows, TT              at most 64.8 mW    68.3 mW (44.9 mW macros)     63.0 mW
+standard-cell area                          at most 8,450 um2  8,734 um2                    8,334 um2
+hold buffers in the routed layout           at most 1,000      3,041 (4 of them the ECO's)  854
+setup at SS, every mode                     at least +20 ps    +47.7 ps                     +33.8 ps
+hold at SS, TT and FF, every mode           at least 0         +9.1 ps (FF)                 +5.9 ps (FF)
+chain lengths                               within 2%          0.11%                        0.11%
+BIST cycles on the final netlist            under 20,000       2,712                        2,712
+==========================================  =================  ===========================  =================
 
 The power target leaves the macros' 44.9 mW as it is and takes the cells' share from
 23.4 mW in release 1.1 to at most 19.9 mW, 15% less. Hold buffers are counted by the
 project's hold-buffer report (``make hold-report``), and the own check ``make
 check-hold-buffers`` holds its table to the limit. The figures of release 1.1 are
-those of its ECO layout at level ``mar-eco``.
+those of its ECO layout at level ``mar-eco``, and those of release 1.2 come from its
+sign-off run (run record *Release 1.2*).

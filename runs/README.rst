@@ -27,6 +27,11 @@ macro clocks           GDS         +30.5 (+39.1)          0         +6.6 (+7.5) 
 fenced corridor        GDS         +36.2 (+41.0)          0         +10.2 (+9.9)         1         0    19,209      61,736
 release 1.0            GDS         +39.2 (+47.7)          0         +9.1 (+9.1)          0         0    19,017      59,743
 ECO 1.1                GDS         +39.2 (+47.7)          0         +8.5 (+9.1)          n/r       0    19,055      60,065
+1.1 function, new      route       +50.0                  0         +10.2                n/r       n/r  n/r         n/r
+gated, skew bound 20   route       +32.9                  0         +8.1                 n/r       n/r  n/r         n/r
+pads missed ends only  GDS         +34.8 (+39.2)          0         +4.1 (+4.5)          n/r       n/r  18,700      n/r
+pins of release 1.1    GDS         +40.0 (+44.0)          0         +7.3 (+5.4)          n/r       n/r  n/r         51,601
+release 1.2            GDS         +26.7 (+33.8)          0         +5.9 (+5.9)          0         0    18,655      51,585
 =====================  ==========  =====================  ========  ===================  ========  ===  ==========  ======
 
 Every run used 8 threads but "macro clocks" and "fenced corridor", which used 4. The
@@ -34,7 +39,10 @@ two were built side by side from the same commit, each with its own change alone
 "release 1.0" joins both and is the clean-checkout ``make signoff`` of commit 2ac8c78,
 whose sign-off figures are those of the whole command (SIGNOFF PASS). "ECO 1.1" is
 the ECO on that database (``flow/eco.tcl``), with the figures of the whole command at
-level ``mar-eco``.
+level ``mar-eco``. The last five rows are layouts of release 1.2 (run record *Hold
+buffers of release 1.2, class by class*, runs A, E, K, P and Q): the first two used 4
+threads and ended after routing, "pads missed ends only" was built on 4 and 8 threads
+with the same result, and the last two are clean-checkout sign-off builds on 8.
 All runs from "S = 8, chains" on take the S = 8 RTL with the twelve scan chains
 stitched after global placement.
 
@@ -53,6 +61,9 @@ Release 1.1: the alpha coring ECO         ECO 1.1
 Release 1.1                               ECO 1.1 (clean checkout, both levels)
 Power and IR drop at sign-off             whole sign-off (layout), power and ir alone
 Release 1.1 sources folded into the head  none (sources and bench only)
+Hold buffers of release 1.2, class by     1.1 function, new; gated, skew bound 20;
+class                                     pads missed ends only; pins of release 1.1
+Release 1.2                               release 1.2
 Power by unit and by kind on the release  1.1 function (power alone)
 1.1 layout
 ========================================  =============================================

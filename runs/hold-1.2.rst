@@ -33,11 +33,17 @@ L     K with a margin of 12 ps                           647    n/r    n/r    n/
 M     K with a margin of 13 ps                           735      0      0    148    398     37    152   +33.5   +4.5
 N     K with a margin of 15 ps                           928      0      0    217    399     43    269   +33.7   +9.9
 O     K with a margin of 14 ps                           801      0      0    173    379     38    211   +33.5   +8.6
+P     O with every pin where release 1.1 has it          828      0      0    190    401     32    205   +40.0   +7.3
+Q     P with the clk_cfg flops on chain 11 (release)     854      0      0    156    560     81     57   +26.7   +5.9
 ====  ===============================================  =====  =====  =====  =====  =====  =====  =====  ======  =====
 
 Runs A to C started from the head before clock gating, the rest from the gated RTL.
-Every run used four threads but F, which used eight. K was built on four and on eight
-threads and came out the same. n/r marks a figure that was not recorded.
+Every run used four threads but F, P and Q, which used eight. K was built on four and
+on eight threads and came out the same. n/r marks a figure that was not recorded. P
+and Q are clean-checkout sign-off builds: sign-off read setup +44.0 and +33.8 ps and
+hold +5.4 and +5.9 ps at FF on them. Q is release 1.2 (run record *Release 1.2*). Its
+change moved only where the stitch puts the 222 ``clk_cfg`` flops, and the classes
+moved by up to 159 buffers, which shows how far a small change reaches.
 
 Scan paths
 ==========
