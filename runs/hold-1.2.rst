@@ -144,7 +144,7 @@ it.
 Not done or not checked
 =======================
 
-- The input-port lead of the plan (PR3 in the design review) is not in the layout, for
+- The input-port lead of finding PR3 (design review) is not in the layout, for
   the reasons above.
 - The classes vary by some tens of buffers between runs with unrelated changes, so
   single differences under about 50 are noise.

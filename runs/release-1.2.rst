@@ -8,7 +8,11 @@ empty folder outside it, and ran ``make signoff SIGNOFF_ARGS=--record`` with the
 default of 8 layout threads. The run synthesized the clock-gated RTL, built the layout
 and its hand-off views, signed off level ``mar`` and ran the project's own checks. It
 took 1,944 s (32.4 minutes) of wall time and ended SIGNOFF PASS with every own check passing.
-``signoff run signoff/mar.toml --release`` on the same build then RELEASE_RESULT.
+``signoff run signoff/mar.toml --release`` on the same build then passed with 30
+checks, ``record`` comparing the 22 recorded figures. Its first attempt failed the
+faults check on 20 of 31 faults with "No space left on device": the check copies the
+project and its 13 GB build for each fault, and old build folders filled the disk. With
+those removed it passed; no file of the project changed between the two.
 The commits after 7ddd10c change only documents, this record and
 ``runs/signoff.csv``, which the run itself wrote.
 
@@ -138,10 +142,12 @@ every cycle of these rows and were not part of the change.
 Not run or not checked
 ======================
 
-- The input-port lead of the plan (PR3) is not in this layout (run record *Hold
+- The input-port lead of finding PR3 (design review) is not in this layout (run record *Hold
   buffers of release 1.2, class by class*).
 - Power and the drop rest on the kit's typical-only SRAM views and the limits'
   addition for the 256x128 macros, as in release 1.1, and glitch power is left out.
+- CI (``.ci/run``) passed 9 of 9 steps in about 9 minutes on a fresh clone of ef07a8a,
+  which carries this record, with an empty environment and ``HOME``.
 - The clean build used 8 layout threads. A layout built on 4 threads from the same
   sources came out the same on an earlier commit of this release; this commit's was
   not compared.
