@@ -12,6 +12,7 @@
   "rtl/mar_output.sv",
   "rtl/mar_regs.sv",
   "rtl/mar_reset_sync.sv",
+  "rtl/mar_revision.sv",
   "rtl/mar_solver.sv",
   "rtl/mar_solver_hold.sv",
   "rtl/mar_solver_step.sv",

@@ -44,7 +44,9 @@ module mar_regs #(
   localparam logic [15:0] EPSILON_DEFAULT   = 16'd64;
   localparam logic [6:0]  CORE_DEFAULT      = 7'd0;
 
-  localparam logic [23:0] ID_CODE = 24'h4D4102;
+  // ID: the block's code, then the version byte from the metal-programmable revision field
+  localparam logic [15:0] ID_CODE    = 16'h4D41;
+  localparam logic [7:0]  ID_VERSION = 8'h02;
 
   // 9.4 ns at 943 ps, against 8 ns for two clk_cfg periods
   localparam logic [3:0] EVENT_SPACING = 4'd10;
@@ -98,10 +100,19 @@ module mar_regs #(
   logic          ack_q;
   logic [31:0]   rdata_q;
   logic [31:0]   read_value;
+  logic [7:0]    id_version;
   logic          accept;
   logic          write_accept;
   logic          commit_write;
   commit_state_t commit_state;
+
+  // version byte of ID
+  mar_revision #(
+    .WIDTH (8),
+    .VALUE (ID_VERSION)
+  ) u_revision (
+    .value (id_version)
+  );
 
   logic [10:0] width_reg;
   logic [10:0] height_reg;
@@ -153,7 +164,7 @@ module mar_regs #(
 
   always_comb begin
     unique case (cfg_addr)
-      ADDR_ID:           read_value = {ID_CODE, 4'd0, 4'(SOLVE_CYCLES)};
+      ADDR_ID:           read_value = {ID_CODE, id_version, 4'd0, 4'(SOLVE_CYCLES)};
       ADDR_FRAME_WIDTH:  read_value = {21'd0, width_reg};
       ADDR_FRAME_HEIGHT: read_value = {21'd0, height_reg};
       ADDR_THRESHOLD:    read_value = {24'd0, threshold_reg};

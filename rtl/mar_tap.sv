@@ -41,7 +41,10 @@ module mar_tap (
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0]  IR_TEST_MODE   = 4'b0100;
   localparam logic [3:0]  IR_CAPTURE     = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h14D4_1001;
+  // IDCODE: the version [31:28] from the metal-programmable revision field, then the
+  // part number and manufacturer
+  localparam logic [3:0]  IDCODE_VERSION = 4'h1;
+  localparam logic [27:0] IDCODE_PART    = 28'h4D4_1001;
 
   tap_state_t  state;
   tap_state_t  state_next;
@@ -55,6 +58,15 @@ module mar_tap (
   logic        select_bist_ctrl;
   logic        select_bist_status;
   logic        select_test_mode;
+
+  // version of IDCODE
+  logic [3:0]  idcode_version;
+  mar_revision #(
+    .WIDTH (4),
+    .VALUE (IDCODE_VERSION)
+  ) u_revision (
+    .value (idcode_version)
+  );
 
   // controller
   always_comb begin
@@ -107,7 +119,7 @@ module mar_tap (
     dr_shift_next = dr_shift;
     if (state == CAPTURE_DR) begin
       if (select_idcode) begin
-        dr_shift_next = {41'd0, IDCODE_VALUE};
+        dr_shift_next = {41'd0, idcode_version, IDCODE_PART};
       end else if (select_bist_status) begin
         dr_shift_next = {bist_fail_addr & {64{done_sync}}, bist_fail & {8{done_sync}}, done_sync};
       end else if (select_bist_ctrl) begin
