@@ -39,6 +39,13 @@ link_design
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# Keep the revision fields' tie cells, both of each bit, and the bit's net, so that no
+# constant is folded into the logic that reads it and a metal change can move the net.
+set ties [get_cells -hierarchical -quiet -filter "ref_name =~ TIE*"]
+if {[llength $ties] != 24} { error "synth: [llength $ties] revision tie cells, 24 expected" }
+set_dont_touch $ties
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties -filter "direction == output"]]
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # The stages guide the equivalence check and leave the netlist as it is.
