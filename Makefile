@@ -198,7 +198,7 @@ views: $(VIEWS)/check.txt
 # checkout lacks or that changed; OWN_CHECKS lists the project's own check targets,
 # which run after the sign-off command.
 OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-power-sources \
-	check-hold-buffers
+	check-hold-buffers check-revision
 SIGNOFF_ARGS ?=
 # The hold-buffer table comes first, since a planted fault of the sign-off run damages it.
 signoff: final views
@@ -242,6 +242,13 @@ check-bist: $(FLOW)/final.def
 check-xprop: $(FLOW)/final.def
 	checks/xprop rtl
 	checks/xprop $(FLOW)/final.v
+
+# ID and IDCODE of the final netlist, and of a copy for each revision bit moved to its other tie cell
+REVISION_ID := 4D410208
+REVISION_IDCODE := 14D41001
+check-revision: $(FLOW)/final.def
+	checks/revision_netlist $(FLOW)/final.v $(REVISION_ID) $(REVISION_IDCODE)
+.PHONY: check-revision
 
 check-slvt: $(FLOW)/final.def
 	python3 checks/slvt_share.py $(FLOW)/final.def

@@ -288,3 +288,11 @@ build = "python3 tests/faults/damage.py stats-flop-west build/flow/placed.def"
 command = "python3 flow/check_floorplan.py --def build/flow/placed.def --netlist build/flow/synth/synth.v --settings flow/settings.tcl"
 says = "statistics flops lie outside the corridor"
 needs = ["build/flow/placed.def", "build/flow/synth/synth.v"]
+
+# release 1.3: a revision bit whose readers take a constant cannot be moved by metal
+[[fault]]
+name = "revision_bit_folded"
+build = "python3 tests/faults/damage.py revision-folded build/flow/final.v"
+command = "checks/revision_netlist build/flow/final.v 4D410208 14D41001"
+says = "(13 runs due): FAIL"
+needs = ["build/flow/final.v"]

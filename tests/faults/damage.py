@@ -150,7 +150,27 @@ def extra_hold_buffers(text):
     return "\n".join(lines + extra) + "\n"
 
 
-DAMAGE = {"short-chain": short_chain, "extra-hold-buffers": extra_hold_buffers, "split-pair": split_pair,
+def revision_folded(text):
+    # The logic that reads bit 3 of the ID version byte takes its value as a constant, as
+    # synthesis would if it folded the tie cell's constant into the read logic (SR3).
+    nets = []
+    for half in ("high", "low"):
+        found = re.search(r"\\u_regs\.u_revision\.g_bit\[3\]\.u_%s\s*\(\s*\.[HL]\s*\(\s*(\\\S+\s|[^\s()]+)\s*\)" % half, text)
+        if not found:
+            sys.exit("damage: revision bit 3 of u_regs not found")
+        nets.append((found.group(1).strip(), found.end()))
+    readers = 0
+    for net, _ in nets:
+        pattern = re.compile(r"(\.(?!H\b|L\b)\w+\s*\(\s*)" + re.escape(net) + r"(\s*\))")
+        text, count = pattern.subn(lambda m: m.group(1) + "1'b0" + m.group(2), text)
+        readers += count
+    if readers == 0:
+        sys.exit("damage: nothing reads revision bit 3 of u_regs")
+    print("damage: %d readers of revision bit 3 of u_regs take a constant 0" % readers)
+    return text
+
+
+DAMAGE = {"revision-folded": revision_folded, "short-chain": short_chain, "extra-hold-buffers": extra_hold_buffers, "split-pair": split_pair,
           "slvt-cells": slvt_cells, "pin-direction": pin_direction, "pin-moved": pin_moved,
           "pin-shifted": pin_shifted, "chain-swap": chain_swap, "solver-flop-east": solver_flop_east,
           "stats-flop-west": stats_flop_west, "clock-pin-open": clock_pin_open}
