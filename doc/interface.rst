@@ -94,7 +94,7 @@ Registers
 =======  =================  ======  ==========  =====================================================================
 address  name               access  reset       fields
 =======  =================  ======  ==========  =====================================================================
-0x00     ``ID``             RO      0x4D410208  [31:16] block code 0x4D41, [15:8] version 0x02, [3:0] ``SOLVE_CYCLES``
+0x00     ``ID``             RO      0x4D410308  [31:16] block code 0x4D41, [15:8] version 0x03, [3:0] ``SOLVE_CYCLES``
 0x04     ``FRAME_WIDTH``    RW      1024        [10:0] pixels a line, 8 to 1024; writes outside are clamped
 0x05     ``FRAME_HEIGHT``   RW      768         [10:0] lines a frame, 8 to 2047; writes outside are clamped
 0x06     ``THRESHOLD``      RW      128         [7:0] T = mask >= ``THRESHOLD``
@@ -103,9 +103,11 @@ address  name               access  reset       fields
 0x09     ``STATUS``         RW1C    0           [0] ``EARLY_SOF``, [1] ``SHORT_LINE``, [2] ``DROPPED``, [3] ``BIST_ABORT``
 0x0A     ``COMMITTED``      RO      see fields  [31:21] height, [20:10] width, [7:0] threshold of the committed set
 0x0B     ``ALPHA_CORE``     RW      0           [6:0] coring limit c, 0 to 127; writes above 127 are clamped to 127
+0x0C     ``CONTROL``        RW      0           [0] ``BYPASS``, every pixel takes the mask; writes to bits [31:1] are ignored
 =======  =================  ======  ==========  =====================================================================
 
-The ``ID`` above is that of release 1.1, which reads 0x4D410108 in release 1.0.
+The ``ID`` above is that of release 1.3. It reads 0x4D410208 in releases 1.1 and
+1.2, and 0x4D410108 in release 1.0.
 Unused bits of every register read 0.
 
 ``STATUS`` bits are sticky; writing a one clears a bit. Events in ``clk_isp``
@@ -137,6 +139,16 @@ For example, at c = 10 a band pixel whose alpha is 7 gives 0, one at 248 gives
 255, where c = 0 gives 253. A pixel outside the band with mask 3 gives 3 at any
 c. With c = 0 the block gives exactly the output of release 1.0.
 
+Bypass
+------
+
+``CONTROL`` belongs to the set like ``ALPHA_CORE``, and ``COMMITTED`` does not
+show it either. A frame that starts with ``BYPASS`` set in the datapath's set
+outputs the mask of every pixel unchanged, in the band and on its edge too,
+whatever the threshold, epsilon and c. Frame timing and framing stay as
+without bypass. For example, the edge pixel above with alpha 250 and mask 255
+gives 255 at any c, and a band pixel with mask 200 gives 200.
+
 Resets
 ======
 
@@ -147,19 +159,20 @@ reset          minimum length          what it does
                                        frame in progress and any output in flight are lost. ``s_axis_tready``,
                                        ``m_axis_tvalid`` and ``stats_out_valid`` are low from the third
                                        ``clk_isp`` edge of the reset. Afterwards the datapath asks ``clk_cfg``
-                                       for the committed set, c included, and holds ``s_axis_tready`` low until
-                                       it arrives. The register file is kept; BIST results are cleared.
+                                       for the committed set, c and ``BYPASS`` included, and holds
+                                       ``s_axis_tready`` low until it arrives. The register file is kept; BIST
+                                       results are cleared.
 ``cfg_rst_n``  8 ``clk_cfg`` cycles    register file and committed set to their reset values (``ALPHA_CORE``
-                                       0), ``STATUS`` to 0, any request in flight dropped. ``cfg_ack`` is low
-                                       from the third ``clk_cfg`` edge of the reset. The datapath keeps its
-                                       set, c included, and its frame.
+                                       and ``CONTROL`` 0), ``STATUS`` to 0, any request in flight dropped.
+                                       ``cfg_ack`` is low from the third ``clk_cfg`` edge of the reset. The
+                                       datapath keeps its set, c and ``BYPASS`` included, and its frame.
 ``trst_n``     one ``tck`` period      TAP controller to Test-Logic-Reset, instruction to IDCODE, BIST run bit and
                                        test mode cleared (Test-Logic-Reset reached through ``tms`` does the same). A BIST run in progress is aborted; one that has
                                        finished keeps its results. The datapath is undisturbed.
 =============  ======================  =========================================================================
 
-The received set and the datapath's frame copy of it have no reset, for c as
-for the other fields. The crossing loads the received set, and every start of
+The received set and the datapath's frame copy of it have no reset, for c and
+``BYPASS`` as for the other fields. The crossing loads the received set, and every start of
 frame copies it, so neither is used before a set has arrived.
 
 At power-up ``isp_rst_n`` and ``cfg_rst_n`` must be asserted together and held
@@ -185,7 +198,7 @@ standard requires.
 ===========  =====  ======  ===================================================================================
 instruction  code   length  data register
 ===========  =====  ======  ===================================================================================
-IDCODE       0001   32      0x14D41001: version 1, part 0x4D41, manufacturer field 0 (assigned by the chip)
+IDCODE       0001   32      0x24D41001: version 2, part 0x4D41, manufacturer field 0 (assigned by the chip)
 BIST_CTRL    0010   1       BIST run bit; captures its value, updates at Update-DR
 BIST_STATUS  0011   73      captures {first failing addresses (8 x 8 bits, macro 7 first), fail bits [7:0], done}
 TEST_MODE    0100   1       test mode bit; captures its value, updates at Update-DR
@@ -230,7 +243,7 @@ case                                           outcome
 ``COMMIT`` while a commit is in flight         cannot happen at the port: the first ``COMMIT`` is acknowledged only when its
                                                crossing ends, and the second is served after it
 register write while a commit is in flight     served after the commit; the set in flight is not changed
-``COMMIT`` during a frame                      the frame keeps the set it started with, c included; the new set
+``COMMIT`` during a frame                      the frame keeps the set it started with, c and ``BYPASS`` included; the new set
                                                applies from the next frame
 ``COMMIT`` racing a start of frame             the set applies to the first frame whose first slot starts after the set
                                                arrived in ``clk_isp``; a frame never mixes two sets

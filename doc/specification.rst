@@ -8,7 +8,8 @@ downscaled preview frame as one 32-bit pixel stream, finds the uncertain band
 around the mask edge, and inside that band replaces the mask by the alpha of a
 guided filter whose guide is the RGB frame. Outside the band the mask passes
 through unchanged. Release 1.1 adds alpha coring, which takes the filter's
-alpha to exactly 0 or 255 near either end. The block is one flat ASAP7 macro
+alpha to exactly 0 or 255 near either end, and release 1.3 a bypass that passes
+the whole mask through. The block is one flat ASAP7 macro
 (level ``mar``, top module ``mar_top``) clocked at 1.06 GHz, with eight SRAM
 macros, full scan, memory BIST and an IEEE 1149.1 TAP. Ports, registers and protocols are specified in
 *Scallop-MAR interface* (the interface document); this document covers the
@@ -73,6 +74,18 @@ all others take p unchanged, as the requirements fix it. Coring therefore cleans
 only the filter's output. A soft mask outside the band, for example a background
 of 1 to 4, passes as it is at any c. With c = 0 every output is exactly that of
 release 1.0.
+
+Bypass
+------
+
+While the ``BYPASS`` bit of ``CONTROL`` is set in a frame's set, every pixel of
+that frame takes p unchanged, in the band and on its edge as everywhere else.
+The band, moment and solver units run as before, so a bypassed frame takes as
+many cycles as any other. The output unit clears both the band flag and the
+edge flag of each pixel where the flags enter its delay line. The two must be
+cleared in the same stage, because the blend tests the edge flag ahead of the
+band flag. Clearing only the band flag would still give every edge pixel
+(cored alpha + p + 1) / 2.
 
 Arithmetic
 ----------
@@ -275,23 +288,27 @@ Configuration
 -------------
 
 The registers live in ``clk_cfg``. The set that the datapath uses is
-``FRAME_WIDTH``, ``FRAME_HEIGHT``, ``THRESHOLD``, ``EPSILON`` and
-``ALPHA_CORE``, 53 bits in all. Ordinary writes load only the register file. A
+``FRAME_WIDTH``, ``FRAME_HEIGHT``, ``THRESHOLD``, ``EPSILON``, ``ALPHA_CORE``
+and ``CONTROL.BYPASS``, 54 bits in all. Ordinary writes load only the register file. A
 write to ``COMMIT`` copies the register file into the committed set and sends
 the committed set to ``clk_isp`` in one four-phase handshake: the request and
 acknowledge are levels through two-flop synchronizers, and the data is held
 from the rising request to the falling acknowledge. The datapath keeps the
 received set, and the line-buffer control copies it into its frame copy
-(``threshold_q``, ``epsilon_q``, ``alpha_core_q`` and the frame size) on
-``start_frame``, in the first slot of the next frame. The output unit cores
-with that copy of c, so a frame never mixes two sets. Note that c is loaded
-together with the threshold and not on the output unit's ``frame_first`` a
-cycle later, because a set captured on the ``start_frame`` edge would then give
-the frame the old threshold with the new c. After a reset of ``clk_isp`` alone
+(``threshold_q``, ``epsilon_q``, ``alpha_core_q``, ``bypass_q`` and the frame
+size) on ``start_frame``, in the first slot of the next frame. The output unit
+cores and bypasses with that copy, so a frame never mixes two sets. Note that c
+and ``BYPASS`` are loaded together with the threshold and not on the output
+unit's ``frame_first`` a cycle later, because a set captured on the
+``start_frame`` edge would then give the frame the old threshold with the new c
+or ``BYPASS``. After a reset of ``clk_isp`` alone
 the datapath has no set, holds ``s_axis_tready`` low and asks for one with a level back into ``clk_cfg``,
 which sends the committed set (never uncommitted register contents). A reset
 of ``clk_cfg`` alone returns the registers and the committed set to their
 defaults and drops a request in progress; the datapath keeps the set it has.
+A frame after a ``clk_cfg`` reset is therefore still bypassed if the datapath's
+set has ``BYPASS``, until the next ``COMMIT`` or ``clk_isp`` reset brings it the
+cleared bit.
 
 Clock gating
 ------------
@@ -374,11 +391,11 @@ u_linebuf  ``u_slot_gate``            ``width_q``, ``height_q``, ``x``, ``c``,  
 u_band     ``u_reduce_gate``          ``window``                                 26      ``run & phase[2]``                     none
 mar_top    ``u_collar_gate``          ``fail``, ``fail_addr`` of the             72      ``isp_rst | collar_start |             in enable
                                       eight collars                                      cmp_en``
-u_regs     ``u_capture_gate``         the received set ``isp_*``                 53      ``request_sync & ~isp_ack``            none
+u_regs     ``u_capture_gate``         the received set ``isp_*``                 54      ``request_sync & ~isp_ack``            none
 wrappers   ``u_input_gate`` (8)       ``addr_q``, ``wdata_q``                    992     ``bist_sel ? b_ce : f_load``           none
 =========  =========================  =========================================  ======  =====================================  =========
 
-That is 1,448 of the output unit's 1,528 flip-flops on 18 gates, 1,294 in the moment
+That is 1,448 of the output unit's 1,528 flip-flops on 18 gates, 1,295 in the moment
 unit, the line buffer, the band unit, the collars and the register port on 19 gates,
 and 992 in the wrappers on 8 gates (136 in each ``mar_sram_256x128``, 40 in
 ``u_band_hist``). The gates of release 1.0 stay as they were: the solver's run gate
@@ -403,8 +420,8 @@ u_moment   ``g_unit[u].select``, ``first_w``        10     copies of the phase t
                                                            and a single bit
 u_linebuf  ``pixel_q``, ``pending_q``,              65     take ``s_axis_tdata`` and sit on early
            ``pending_last``                                leaves for the hold time of the input ports
-u_linebuf  ``threshold_q``, ``epsilon_q``,          31     load on ``start_frame``, which settles too
-           ``alpha_core_q``                                late for a gate, kept as they were
+u_linebuf  ``threshold_q``, ``epsilon_q``,          32     load on ``start_frame``, which settles too
+           ``alpha_core_q``, ``bypass_q``                  late for a gate, kept as they were
 u_linebuf  ``phase``, ``run``, engine state,        21     reset, handshake and single bits
            ``events``, ``bist_q``
 u_band     ``in_band``, ``on_edge``                 2      single bits
@@ -413,9 +430,9 @@ u_bist     sequence, requests and                   60     load every cycle, or 
 u_regs     ``isp_ack``, ``isp_want``,               17     reset, handshake and event bits
            ``isp_set_valid``, event bits,
            ``u_request_sync``
-u_regs     register file, committed set             167    load on decodes of the register port's
+u_regs     register file, committed set             169    load on decodes of the register port's
            and port (``clk_cfg``)                          inputs, or are handshake bits
-u_regs     ``send_data`` (``clk_cfg``)              53     loads on ``send_start``, at about a quarter
+u_regs     ``send_data`` (``clk_cfg``)              54     loads on ``send_start``, at about a quarter
                                                            of the rate of ``clk_isp``, kept as it was
 wrappers   ``ce_q``, ``we_q``, ``read_done``        24     load every cycle, because the enables must
                                                            fall again after the access
@@ -489,8 +506,8 @@ module                     clock       what it does
 ``mar_band``               clk_isp     threshold, 7x7 and 5x5 dilate and erode, ``band`` and ``edge``
 ``mar_moment``             clk_isp     products and 3x3 sums of the window, as sliding column sums
 ``mar_solver``             clk_isp     covariance to a and b' (``mar_pkg::solver_slots(S)`` slots)
-``mar_output``             clk_isp     coefficient line memories, 3x3 means, alpha, coring, blend, FIFO,
-                                       master
+``mar_output``             clk_isp     coefficient line memories, 3x3 means, alpha, coring, bypass, blend,
+                                       FIFO, master
 ``mar_stats_pipe``         clk_isp     two register stages of the statistics bus
 ``mar_regs``               both        register port, register file, committed set, set crossing, status
 ``mar_tap``                tck         IEEE 1149.1 controller, IR and data registers
@@ -551,7 +568,7 @@ Register file and crossing
 the received set: ``isp_set_valid`` (a set has arrived since the ``clk_isp``
 reset), ``isp_set_new`` (one cycle when a set arrives), ``isp_width[10:0]``,
 ``isp_height[10:0]``, ``isp_threshold[7:0]``, ``isp_epsilon[15:0]``,
-``isp_alpha_core[6:0]``, and the status events ``isp_event[3:0]`` (one-cycle
+``isp_alpha_core[6:0]``, ``isp_bypass``, and the status events ``isp_event[3:0]`` (one-cycle
 pulses, bit order of ``STATUS``).
 
 TAP
@@ -621,3 +638,15 @@ project's hold-buffer report (``make hold-report``), and the own check ``make
 check-hold-buffers`` holds its table to the limit. The figures of release 1.1 are
 those of its ECO layout at level ``mar-eco``, and those of release 1.2 come from its
 sign-off run (run record *Release 1.2*).
+
+Release 1.3 changes the function by the bypass described in *Bypass*, as a metal-only
+ECO on the routed 1.2 layout. The new logic is built from the layout's spare cells,
+so the RTL keeps it to five flip-flops, one a stage on the clock, gate and enable of
+that stage's other registers. Three are on ``clk_cfg`` (``BYPASS``, its committed
+copy and one bit of the send register) and two on ``clk_isp`` (the received bit and
+its frame copy). The rest is the decode of address 0x0C, one term of the read mux
+and the clearing of the band and edge flags. The version field of the ``ID``
+register reads 0x03 and that of the IDCODE 2 (``ID`` 0x4D410308 at S = 8, IDCODE
+0x24D41001), set by the parameters of the revision fields alone. As for release
+1.1, the RTL, model, testbench and case changes are one patch on the 1.2 sources,
+applied to a copy of them.
