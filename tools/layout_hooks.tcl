@@ -24,3 +24,8 @@ proc layout_hook_cts_options {} {
 proc layout_hook_hold_options {} {
     return [list -hold_missed_only]
 }
+
+# Opens, dead ends and rings of the wiring, with every fault listed in the log.
+proc layout_hook_wiring_check {} {
+    return [check_wiring -verbose]
+}
