@@ -276,3 +276,117 @@ check-power-sources: $(FLOW)/placed.def
 	python3 checks/power_sources.py $< --toml build/checks/mar.power.toml --list build/checks/power_sources.txt
 	@diff <(grep -v '^#' build/checks/mar.power.toml) <(grep -v '^#' signoff/mar.power.toml) > /dev/null \
 		|| { echo "signoff/mar.power.toml differs from the layout's bump grid: regenerate it"; exit 1; }
+
+# Release 1.3: the bypass as a metal-only ECO on the routed base (level mar-meco).
+# The patch in eco/ applies to a copy of the base's sources; rtl/, model/, tb/ and tests/
+# stay those of the base.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_SOURCE_FILES := $(shell find rtl model tb tests -type f -not -name '*.pyc' | sort)
+
+$(ECO)/stamps/sources: FORCE
+	$(call stamp,$(ECO_SOURCE_FILES) eco/bypass.patch,)
+
+$(ECO_SRC)/applied: $(ECO)/stamps/sources
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < eco/bypass.patch
+	@find $(ECO_SRC) -name '*.orig' -delete
+	@touch $@
+
+eco-sources: $(ECO_SRC)/applied
+.PHONY: eco-sources eco-synth eco-map eco-route eco-final eco-views
+
+# synthesis of the patched RTL, the reference of the ECO's equivalence checks
+ECO_RTL = $(filter %_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+
+$(ECO)/stamps/synth: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(ECO_RTL) $(SDC_FILES) tools/synth.tcl,SOLVE_CYCLES=$(SOLVE_CYCLES))
+
+$(ECO)/synth/synth.v: $(ECO)/stamps/synth
+	@mkdir -p $(ECO)/synth $(ECO)/logs
+	$(call synthesize,$(ECO_RTL),constraints/mar_func.sdc,$(ECO)/synth,SOLVE_CYCLES=$(SOLVE_CYCLES)) \
+		> $(ECO)/logs/synth.log 2>&1 || { tail -30 $(ECO)/logs/synth.log; exit 1; }
+	@grep -aE "^cells|^area" $(ECO)/logs/synth.log
+
+eco-synth: $(ECO)/synth/synth.v
+
+# the ECO's logic on the spare cells of the routed base: eco/spare_map.tsv, committed,
+# is written by this target and compared with the committed copy
+ECO_LIBS = $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+	OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+$(ECO)/spare_map.tsv: $(FLOW)/final.def eco/bypass_gates.txt flow/meco_map.py
+	@mkdir -p $(ECO)
+	python3 flow/meco_map.py --netlist $(FLOW)/final.v --def $(FLOW)/final.def --lib $(ECO_LIBS) \
+		--logic eco/bypass_gates.txt --out $@
+	@diff -q <(grep -v '^#' $@) <(grep -v '^#' eco/spare_map.tsv) \
+		|| { echo "eco/spare_map.tsv differs from the map of this base: copy $@ over it"; exit 1; }
+
+eco-map: $(ECO)/spare_map.tsv
+
+# The metal-only ECO on the routed base: the committed map's branches and new nets are
+# routed on M1-M4 in a scratch layout that holds every other shape, spliced into the
+# base's DEF, checked, and written with netlists and parasitics (flow/meco_route.py,
+# flow/meco_route.tcl, flow/meco.tcl). The comparison with the base and the slack of
+# the changed nets before and after come last.
+ECO_TABLE := eco/spare_map.tsv
+ECO_TRIES := 1 2 3 4
+ECO_ROUNDS := 1 2 3 4 5 6
+$(ECO)/stamps/route: $(FLOW)/final.def $(ECO)/spare_map.tsv FORCE
+	$(call stamp,$(FLOW)/final.def $(FLOW)/final.v $(ECO_TABLE) $(FLOW_SCRIPTS) flow/meco_route.py flow/meco_route.tcl \
+		flow/meco.tcl flow/meco_slack.tcl,FLOW_THREADS=$(FLOW_THREADS))
+
+$(ECO)/final.def: $(ECO)/stamps/route
+	@mkdir -p $(ECO)/logs
+	rm -f $(ECO)/avoid.txt $(ECO)/reroute.txt $(ECO)/logs/route.log $(ECO)/final.* $(ECO)/spliced.def $(ECO)/scratch_routed.def
+	cp $(FLOW)/final.def $(ECO)/base.def
+	@# A branch whose start pin the held metal shuts in (router exit 3), or whose start the
+	@# rule check of the result names, starts from the net's next pin in the next round.
+	@for round in $(ECO_ROUNDS); do \
+		for try in $(ECO_TRIES); do \
+			python3 flow/meco_route.py prepare --base $(ECO)/base.def --table $(ECO_TABLE) --out $(ECO) \
+				--avoid $(ECO)/avoid.txt --reroute $(ECO)/reroute.txt --log $(ECO)/logs/route.log || exit 1; \
+			MECO_DIR=$(ECO) $(STAGE_TIME) $(call layout,flow/meco_route.tcl) > $(ECO)/logs/route.log 2>&1; status=$$?; \
+			[ $$status -eq 3 ] || break; done; \
+		[ $$status -eq 0 ] || { tail -30 $(ECO)/logs/route.log; exit 1; }; \
+		grep -aE "^(meco_route|stage):" $(ECO)/logs/route.log; \
+		python3 flow/meco_route.py splice --patched $(ECO)/patched.def --routed $(ECO)/scratch_routed.def \
+			--routes $(ECO)/routes.tsv --out $(ECO)/spliced.def > $(ECO)/splice.txt || exit 1; \
+		MECO_DIR=$(ECO) $(STAGE_TIME) $(call layout,flow/meco.tcl) > $(ECO)/logs/meco.log 2>&1; status=$$?; \
+		grep -aE "^(meco|stage):" $(ECO)/logs/meco.log; \
+		[ $$status -eq 0 ] && break; \
+		python3 flow/meco_route.py avoid --drc $(ECO)/drc.rpt --routes $(ECO)/routes.tsv --avoid $(ECO)/avoid.txt \
+			--cuts $(ECO)/cuts.tsv --reroute $(ECO)/reroute.txt || break; \
+	done; [ $$status -eq 0 ] || { tail -30 $(ECO)/logs/meco.log; rm -f $(ECO)/final.def; exit 1; }
+	@cat $(ECO)/splice.txt
+	python3 flow/meco_route.py compare --base $(ECO)/base.def --final $(ECO)/final.def --table $(ECO_TABLE) \
+		--cuts $(ECO)/cuts.tsv --base-netlist $(FLOW)/final.v --final-netlist $(ECO)/final.v \
+		> $(ECO)/compare.txt || { cat $(ECO)/compare.txt; rm -f $(ECO)/final.def; exit 1; }
+	@cat $(ECO)/compare.txt
+	@for label in base eco; do dir=$(ECO); [ $$label = base ] && dir=$(FLOW); \
+		MECO_DIR=$(ECO) MECO_SLACK=$$label MECO_SLACK_DIR=$$dir MECO_MODES="tap shift" $(call layout,flow/meco_slack.tcl) \
+			> $(ECO)/logs/slack_$$label.log 2>&1 || { tail -30 $(ECO)/logs/slack_$$label.log; rm -f $(ECO)/final.def; exit 1; }; done
+	@paste $(ECO)/slack_base.tsv $(ECO)/slack_eco.tsv | awk -F'\t' -v OFS='\t' \
+		'NR == 1 { print "# net", "pin", "scene", "setup before", "setup after", "hold before", "hold after"; next } \
+		$$1 != $$6 || $$2 != $$7 || $$3 != $$8 { print "meco: slack rows differ at " NR; exit 1 } \
+		{ print $$1, $$2, $$3, $$4, $$9, $$5, $$10 }' > $(ECO)/slack.tsv; status=$$?; \
+		[ $$status -eq 0 ] || { rm -f $(ECO)/final.def; exit 1; }
+	@cp $(FLOW)/scan_chains.txt $(ECO)/scan_chains.txt
+
+eco-route: $(ECO)/final.def
+
+$(ECO)/stamps/gds: $(ECO)/final.def FORCE
+	$(call stamp,$< flow/gds.py $(GDS_LEFS) $(GDS_CELLS),BLACK_BOXES=$(BLACK_BOXES))
+
+$(ECO)/final.gds: $(ECO)/stamps/gds
+	rm -f $@
+	klayout -zz -r flow/gds.py -rd platform_lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(ECO)/final.def \
+		-rd gds_file=$@ -rd top=mar_top -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+		-rd black_boxes="$(BLACK_BOXES)" -rd lyt_file=$(ECO)/mar.lyt > $(ECO)/logs/gds.log 2>&1 \
+		|| { tail -20 $(ECO)/logs/gds.log; exit 1; }
+	@grep -aE "^gds:" $(ECO)/logs/gds.log
+	@test -s $@
+
+eco-final: $(ECO)/final.gds
