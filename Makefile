@@ -54,7 +54,7 @@ floorplan: $(FLOW)/floorplan.def
 
 # placement
 $(FLOW)/stamps/place: $(FLOW)/floorplan.def FORCE
-	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/place.tcl flow/fence.tcl flow/scan_stitch.tcl,FLOW_THREADS=$(FLOW_THREADS))
+	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/place.tcl flow/fence.tcl flow/scan_stitch.tcl flow/spares.tcl,FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW)/placed.def: $(FLOW)/stamps/place
 	$(STAGE_TIME) $(call layout,flow/place.tcl) > $(FLOW)/logs/place.log 2>&1 || { tail -30 $(FLOW)/logs/place.log; exit 1; }
@@ -76,7 +76,7 @@ picture: $(FLOW)/placed.png
 
 # clock tree, with setup and hold repair in every mode at SS and FF
 $(FLOW)/stamps/cts: $(FLOW)/placed.def FORCE
-	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/report.tcl flow/slack.tcl flow/cts.tcl $(wildcard flow/clock_*.tcl) flow/scan_reorder.tcl,FLOW_THREADS=$(FLOW_THREADS))
+	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/report.tcl flow/slack.tcl flow/cts.tcl $(wildcard flow/clock_*.tcl) flow/scan_reorder.tcl flow/spares.tcl,FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW)/cts.def: $(FLOW)/stamps/cts
 	$(STAGE_TIME) $(call layout,flow/cts.tcl) > $(FLOW)/logs/cts.log 2>&1 || { tail -30 $(FLOW)/logs/cts.log; exit 1; }
@@ -87,7 +87,7 @@ cts: $(FLOW)/cts.def
 
 # routing, fill and the final database, netlists and parasitics
 $(FLOW)/stamps/route: $(FLOW)/cts.def FORCE
-	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/report.tcl flow/slack.tcl flow/fence.tcl flow/route.tcl,FLOW_THREADS=$(FLOW_THREADS))
+	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/report.tcl flow/slack.tcl flow/fence.tcl flow/route.tcl flow/spares.tcl,FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW)/final.def: $(FLOW)/stamps/route
 	$(STAGE_TIME) $(call layout,flow/route.tcl) > $(FLOW)/logs/route.log 2>&1 || { tail -30 $(FLOW)/logs/route.log; exit 1; }
@@ -198,7 +198,7 @@ views: $(VIEWS)/check.txt
 # checkout lacks or that changed; OWN_CHECKS lists the project's own check targets,
 # which run after the sign-off command.
 OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-power-sources \
-	check-hold-buffers check-revision
+	check-hold-buffers check-spares check-revision
 SIGNOFF_ARGS ?=
 # The hold-buffer table comes first, since a planted fault of the sign-off run damages it.
 signoff: final views
@@ -232,7 +232,7 @@ scan-check: $(FLOW)/final.def
 .PHONY: scan-check
 
 # the project's own checks on the final layout and netlist
-.PHONY: check-floorplan check-bist check-xprop check-slvt check-clocks check-ir check-power-sources
+.PHONY: check-floorplan check-bist check-xprop check-slvt check-clocks check-ir check-power-sources check-spares
 check-floorplan: check
 
 check-bist: $(FLOW)/final.def
@@ -253,15 +253,23 @@ check-revision: $(FLOW)/final.def
 check-slvt: $(FLOW)/final.def
 	python3 checks/slvt_share.py $(FLOW)/final.def
 
+# spare groups and revision tie pairs of the routed layout
+check-spares: $(FLOW)/final.def
+	python3 checks/spares.py --def $(FLOW)/final.def --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt \
+		--settings flow/settings.tcl
+
 # insertion delay, skew and slew of every clock tree pin, each mode at each corner
 check-clocks: $(FLOW)/final.def
 	@mkdir -p build/checks
 	@printf '%s\n' $(foreach mode,$(MODES),$(foreach corner,SS TT FF,$(mode)_$(corner))) | xargs -P $(CHECK_JOBS) -n 1 sh -c \
 	  'CLOCK_DESIGN=$(FLOW)/final.def CLOCK_MODE=$${0%_*} CLOCK_CORNER=$${0#*_} CLOCK_SPEF=$(FLOW)/final.spef \
+	  CLOCK_SPARES_OFF=$(SPARE_FLOPS) \
 	  timeout 1800 openroad -no_init -exit checks/clock_report.tcl > build/checks/clock_$$0.log 2>&1'; status=$$?; \
 	for mode in $(MODES); do for corner in SS TT FF; do \
 	  grep '^clock_report' build/checks/clock_$${mode}_$${corner}.log | grep -v ' over '; done; done; exit $$status
 CHECK_JOBS ?= 5
+# spare flops of the base, whose clock pins are on a tie-low cell (two in each of 38 groups)
+SPARE_FLOPS := 76
 
 # static drop at placement with the bump feed points, the project's own estimate
 check-ir: $(FLOW)/placed.def

@@ -4,6 +4,7 @@ import argparse
 import re
 import sys
 
+SPARE_PREFIX = "spare_"
 FIRST_STAGE = re.compile(r"_sync\.stage1(_n)?($|[\[$])")
 SUMMARY = re.compile(r"# summary: chains (\d+), lengths ([\d,]+), max (\d+), min (\d+), "
                      r"spread ([\d.]+)%, lockups (\d+)$")
@@ -58,6 +59,8 @@ def main():
             seen.add(instance)
             if instance.startswith("u_tap."):
                 failures.append(f"chain {chain}: TAP flop {instance} is on a chain")
+            if instance.startswith(SPARE_PREFIX):
+                failures.append(f"chain {chain}: spare flop {instance} is on a chain")
 
         # every change of clock has a lockup latch on the launching clock
         previous = None

@@ -216,10 +216,25 @@ foreach clock [all_clocks] {
 close $table
 
 # register and macro clock pins that no clock's tree reaches, such as an open clock pin
+# The spare flops that no clock reaches (their clock pins on a tie-low cell) are left out
+# by name and counted.
+set spare_prefix spare_
 set off_tree {}
+set spare_clock_pins 0
 foreach pin [get_pins -hierarchical -quiet -filter "is_register_clock == 1" *] {
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
-    if {![dict exists $on_tree [get_full_name $pin]]} { lappend off_tree [get_full_name $pin] }
+    if {[dict exists $on_tree [get_full_name $pin]]} { continue }
+    if {[string match ${spare_prefix}* [get_full_name $pin]]} {
+        incr spare_clock_pins
+        continue
+    }
+    lappend off_tree [get_full_name $pin]
+}
+puts "clock_report: $spare_clock_pins spare flop clock pins left out"
+# CLOCK_SPARES_OFF: the number of spare flops that no clock reaches (all but those an ECO uses)
+if {[info exists ::env(CLOCK_SPARES_OFF)] && $spare_clock_pins != $::env(CLOCK_SPARES_OFF)} {
+    puts "clock_report: FAIL: $spare_clock_pins spare flop clock pins are on no clock tree, $::env(CLOCK_SPARES_OFF) expected"
+    set status 1
 }
 if {[llength $off_tree] > 0} {
     puts "clock_report: FAIL: [llength $off_tree] register or macro clock pins are on no clock tree, such as [lindex $off_tree 0]"

@@ -21,6 +21,8 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"}
 # Flops kept off the chains with SE tied low: the TAP's, and the registers that drive
 # these handshake outputs directly, which test mode clears at every clock.
 OFF_CHAIN_PREFIX = "u_tap."
+# Spare flops have every input on a tie-low cell and belong on no chain.
+SPARE_PREFIX = "spare_"
 HELD_OUTPUTS = ["m_axis_tvalid", "s_axis_tready", "stats_out_valid"]
 
 
@@ -511,11 +513,13 @@ def check_chains(folder, top, stitch_path, problems, notes):
         problems.append("%s: %d elements on two chains, such as %s" % (label, len(twice), twice[0]))
     registers = {name for name, (master, pins) in cells.items() if SEQUENTIAL.match(master)}
     tap = {name for name in registers if name.startswith(OFF_CHAIN_PREFIX)}
-    missing = sorted(registers - set(on_chains) - tap - held)
+    spares = {name for name in registers if name.startswith(SPARE_PREFIX)}
+    missing = sorted(registers - set(on_chains) - tap - held - spares)
     if missing:
         problems.append("%s: %d registers of the netlist are on no chain, such as %s"
                         % (label, len(missing), " ".join(missing[:3])))
-    strays = sorted(name for name in on_chains if name in tap or name in held or name not in registers)
+    strays = sorted(name for name in on_chains
+                    if name in tap or name in held or name in spares or name not in registers)
     if strays:
         problems.append("%s: %d elements should not be on a chain, such as %s" % (label, len(strays), strays[0]))
 
@@ -540,8 +544,9 @@ def check_chains(folder, top, stitch_path, problems, notes):
 
     lengths = [sum(element[3] == "flop" for element in elements) for elements in view]
     lockups = sum(element[3] == "lockup" for elements in view for element in elements)
-    notes.append("%s: %d chains of %d to %d flops, %d lockup latches, %d registers off the chains (%d TAP, %d held)"
-                 % (label, len(view), min(lengths), max(lengths), lockups, len(tap) + len(held), len(tap), len(held)))
+    notes.append("%s: %d chains of %d to %d flops, %d lockup latches, %d registers off the chains (%d TAP, %d held), "
+                 "%d spare flops" % (label, len(view), min(lengths), max(lengths), lockups, len(tap) + len(held),
+                                     len(tap), len(held), len(spares)))
 
 
 # comparison

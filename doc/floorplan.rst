@@ -292,6 +292,127 @@ of the clock gates. SI shares one tie-low net, marked dont_touch, until the chai
 stitched in placement order; that net is not buffered and is expected to show as one
 electrical violation until then.
 
+Spare cells
+===========
+
+A metal-only change needs spare gates and flops near the logic that it mends, so the
+placement step adds 38 groups of spare cells once the scan chains are stitched. The
+stitch takes every ``SDFH`` flop it finds and stops on one whose clock is tied, so the
+spares must come after it. A group holds 18 RVT cells, 2.09 um2 in all, with every input
+on one of the group's two tie cells and every output open:
+
+=========  ===========  =====  ==============================================
+kind       cell         count  inputs
+=========  ===========  =====  ==============================================
+``sdfh``   ``SDFHx1``   2      ``CLK``, ``D``, ``SE`` and ``SI`` on the tie-low
+``inv``    ``INVx1``    3      ``A`` on the tie-low
+``buf``    ``BUFx2``    2      ``A`` on the tie-low
+``nand``   ``NAND2x1``  3      ``A`` on the tie-low, ``B`` on the tie-high
+``nor``    ``NOR2x1``   3      ``A`` on the tie-low, ``B`` on the tie-high
+``aoi``    ``AOI22x1``  1      ``A1``, ``A2`` on the tie-low, ``B1``, ``B2`` on the tie-high
+``oai``    ``OAI22x1``  1      ``A1``, ``A2`` on the tie-low, ``B1``, ``B2`` on the tie-high
+``xor``    ``XOR2x1``   1      ``A`` on the tie-low, ``B`` on the tie-high
+``tiehi``  ``TIEHIx1``  1      drives the ``B`` inputs
+``tielo``  ``TIELOx1``  1      drives all other inputs
+=========  ===========  =====  ==============================================
+
+The rule is the same for every group: a flop's inputs and a gate's first inputs (``A``,
+``A1``, ``A2``) go to the tie-low, the other inputs (``B``, ``B1``, ``B2``) to the
+tie-high. A spare flop's clock pin is therefore never a sink of the clock tree. Cells are
+named ``spare_g<NN>_<kind><k>`` (``spare_g07_nand2``) and the two tie nets
+``spare_g<NN>_low`` and ``spare_g<NN>_high``. The scripts that count flops or trace
+chains and clocks leave out every name that starts with ``spare_``: the floorplan
+check, the chain check, the clock report and the views check.
+
+Every spare cell and tie net gets dont_touch when it is inserted. The clock tree step
+releases the flops for the tree builder alone, because it stops on a flop under
+dont_touch (ODB-0370), and puts them back under dont_touch right after. They must not
+stay free through the repairs: to the setup repair a spare flop is a register without a
+clock, and with the 76 flops free the placement's repair sized 2,530 cells where it
+sized 12,600 without them. The tree and routing then went differently, and the routed
+layout took 935 hold buffers against 885 without spares. Placement puts each group's
+cells in three rows round its site and legalizes them with the rest, then sets every
+spare cell ``FIRM``, so that the legalizations after the clock tree and global routing
+leave the groups where they are.
+A group whose site lies in the statistics corridor or east of it joins that region's
+group, and the fence regrouping leaves spare cells alone. Placement writes every spare
+cell and revision tie cell with its master and position to ``build/flow/spares.tsv``, and
+routing writes the table again from the final layout.
+
+Grid
+----
+
+The sites (``spare_sites`` in ``flow/settings.tcl``) put every cell within 30 um
+(Manhattan) of a group's centre, which we take as the mean of its cells' centres. The
+grid is laid out for 26 um, which leaves 4 um for legalization and for the difference
+between a site and the centre of the placed group:
+
+- Below the macro row the strip runs from y = 1.08 to 63.32 um. Two rows of sites stand
+  12 um inside it, at y = 13 and 51 um, 28 um apart along x, the upper row staggered by
+  14 um. A point on the strip's edge is at most 12 + 14 = 26 um from a site, and a point
+  midway between the rows at most 19 + 7 = 26 um.
+- A pin channel is 10 um wide between the keep-outs and runs up to y = 149.31 um. Two
+  sites on its centre line, at y = 86 and 128 um, reach 21 um along it at the channel's
+  side, so they cover it from the strip's upper row to the core's top edge.
+- The rows below ``u_band_hist`` (x < 11.44 um, up to y = 105.32 um) take a site at
+  (6, 90).
+- The statistics corridor (18 um wide) and the strip east of it (20.5 um) each take a
+  column of five sites 30 um apart, from y = 16 to 136 um, at x = 194 and 213 um. A
+  column reaches 11 um across, so 15 um along it.
+- Five more sites stand by the control logic: two beside the register file's write
+  decode at (6, 74) and (6, 103), one in the line-buffer control in the first pin
+  channel at (16.44, 107), one among the output unit's control in the third channel at
+  (111.64, 107), and one by the BIST at the top of the second channel at (64.04, 142).
+
+The 38 groups take 79.2 um2. Release 1.2's bar of 8,450 um2 for the standard cells
+therefore becomes 8,550 um2 with the spares.
+
+Revision tie pairs
+------------------
+
+Each of the twelve revision bits (``rtl/mar_revision.sv``: eight of the ID register in
+``u_regs``, four of the IDCODE in ``u_tap``) has a ``TIEHIx1`` and a ``TIELOx1``, and the
+bit's net is on one of them. Placement puts each pair on adjacent sites of one row at
+the free span nearest the centre of the cells that read the bit, clear of fences, taps
+and keep-outs, sets both cells ``FIRM`` and puts dont_touch on both cells and both output
+nets. A change of the bit then moves its net to the neighbouring cell on the metal
+layers alone. The clock tree and routing steps stop unless every pair is still abutted,
+``FIRM`` and under dont_touch after their repairs, and unless every spare gate, tie and
+(after the tree) flop is still under dont_touch.
+
+Checks
+------
+
+``make check-spares`` (``checks/spares.py``) reads the routed DEF and netlist and the
+stitch report, and fails unless:
+
+- every group holds the cells of the table above, its inputs are on its own tie nets as
+  the rule says, no output has a load, and no spare pin is on a scan chain or a net of a
+  clock tree,
+- every cell of a group lies within 5 um of the group's centre,
+- every standard cell but taps, fill and decaps has its origin within 30 um of a
+  group's centre,
+- at least four groups lie within 30 um of the register file's write decode, taken as
+  the mean of the centres of the 53 flops of ``width_reg``, ``height_reg``,
+  ``threshold_reg``, ``epsilon_reg`` and ``alpha_core_reg``,
+- the spares take 0.5% to 1.2% of the standard-cell area (taps, fill and decaps aside),
+- each revision pair is abutted, in one row and orientation, with its bit's net on
+  exactly one of its two cells.
+
+The routed layout gave these figures:
+
+=====================================  ==============================================
+figure                                 value
+=====================================  ==============================================
+groups and cells                       38 and 684
+spare area                             79.2 um2, 0.95% of 8,359.3 um2
+worst distance to a group              26.8 um, a ``u_moment`` flop at (1.2, 26.2)
+groups within 30 um of the write       5, from 4.6 to 26.1 um; the decode's centre is
+decode                                 at (4.3, 93.1)
+revision pairs                         12, each within 0.2 um of the centre of its
+                                       loads at placement
+=====================================  ==============================================
+
 Clock tree
 ==========
 

@@ -303,6 +303,10 @@ TAP has none on a chain:
   reset) stay off, because the scan test needs the TAP to keep test mode. Their
   SE is tied low as well.
 
+The layout also holds 76 spare flops (``spare_g<NN>_sdfh<k>``), which belong to no
+clock and no chain: every input, the clock included, is on a tie-low cell (floorplan
+document, *Spare cells*).
+
 Polarity
 --------
 

@@ -364,9 +364,12 @@ def main():
     east_of_edge = [name for name in west_cells if extent(name)[1] > corridor_west + 1e-3]
     check(not east_of_edge, f"{len(east_of_edge)} cells of {' and '.join(west_modules)} reach east of the "
           f"corridor's west edge at {corridor_west:.2f} um, such as {sorted(east_of_edge)[:3]}")
-    # Taps, fill and decaps have no signal pins and may lie anywhere.
+    # Taps, fill and decaps have no signal pins and may lie anywhere, and the spare groups
+    # take the fence of their site.
+    spare_prefix = settings["spare_prefix"]
     intruders = [name for name, (master, *_) in design["components"].items()
                  if master in masters and masters[master]["pins"] and fences.get(name) != "corridor"
+                 and not name.startswith(spare_prefix)
                  and extent(name)[1] > corridor_west + 1e-3 and extent(name)[0] < corridor_east - 1e-3]
     check(not intruders, f"{len(intruders)} cells outside the statistics stages lie in the corridor, "
           f"such as {sorted(intruders)[:3]}")
@@ -381,7 +384,7 @@ def main():
 
     # scan flops
     flops = {name: value for name, value in design["components"].items()
-             if value[0] and re.match(r"DFFHQN|SDFH", value[0])}
+             if value[0] and re.match(r"DFFHQN|SDFH", value[0]) and not name.startswith(spare_prefix)}
     plain = [name for name, value in flops.items() if value[0].startswith("DFFHQN")]
     check(not plain, f"{len(plain)} DFFHQN flops left unswapped, such as {plain[:3]}")
     planned = sum(count for name, count in cells.items() if name.startswith("DFFHQN"))

@@ -1,6 +1,7 @@
 # Clock tree of mar_top, then setup and hold repair in every mode at SS and FF
 source flow/setup.tcl
 source flow/report.tcl
+source flow/spares.tcl
 
 read_db $out_dir/placed.odb
 hook design
@@ -13,7 +14,9 @@ set_dont_use $dont_use
 
 # tree
 set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer
+spare_flops_dont_touch 0
 clock_tree_synthesis {*}[hook cts_options]
+puts "cts: [spare_flops_dont_touch 1] spare flops under dont_touch again after the tree"
 file mkdir $out_dir/cts
 report_cts -out_file $out_dir/cts/tree.rpt
 set ::clock_tree_built 1
@@ -159,6 +162,7 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}[hook hold_options]
 detailed_placement
 check_placement -verbose
+spares_verify cts
 
 # reports
 estimate_parasitics -placement

@@ -74,6 +74,8 @@ proc fence_assign {} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$inst isFixed] || [$master isBlock]} continue
+        # Spare groups keep the fence that their site gave them.
+        if {[string match ${::spare_prefix}* [$inst getName]]} continue
         if {[fence_is_endpoint $master]} {
             set reach [fence_of_register [$inst getName]]
         } else {

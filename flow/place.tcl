@@ -1,6 +1,7 @@
 # Placement of mar_top: timing-driven global placement, repair and legalization
 source flow/setup.tcl
 source flow/fence.tcl
+source flow/spares.tcl
 
 read_db $out_dir/floorplan.odb
 # Every mode at SS: the BIST's write data and the TAP paths are timed only in their own modes.
@@ -23,6 +24,14 @@ source flow/scan_stitch.tcl
 # here on gets buffers like any other net.
 unset_dont_touch [get_nets -quiet scan_si_low]
 
+# spare groups and revision tie pairs
+# The spares come in after the stitch, which takes every SDFH flop and would stop on one
+# with its clock tied.
+set spare_groups [spare_groups_insert]
+lassign [revision_pairs_place] pairs pair_distance
+puts [format "place: %d spare groups at their sites, %d revision tie pairs placed within %.1f um of their loads" \
+    $spare_groups $pairs $pair_distance]
+
 # port buffers
 # Sign-off wants a buffer at every port that switches; later repairs keep them.
 hook design
@@ -41,6 +50,9 @@ puts [format "place: fences regrouped %d cells, %d in the statistics corridor, %
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+spare_groups_hold
+spares_verify place
+spares_write $out_dir/spares.tsv placed
 
 # reports
 estimate_parasitics -placement

@@ -2,6 +2,7 @@
 source flow/setup.tcl
 source flow/fence.tcl
 source flow/report.tcl
+source flow/spares.tcl
 
 read_db $out_dir/cts.odb
 hook design
@@ -41,6 +42,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route/congestion_incremental.rpt
 estimate_parasitics -global_routing
 write_scene_slacks [lmap scene [lsort [get_scenes]] { get_name $scene }] $out_dir/route/slack_grt.rpt grt
+spares_verify route
 write_db $out_dir/grt.odb
 write_def $out_dir/grt.def
 
@@ -63,6 +65,7 @@ write_db $out_dir/final.odb
 write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $out_dir/final_pg.v
+spares_write $out_dir/spares.tsv routed
 
 # final timing on extracted wires
 # M8 and M9 carry only the mesh, and the platform gives them no resistance.

@@ -84,6 +84,24 @@ set place_threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS
 set clock_wire_layer M5
 set place_repair_timing 1
 
+# spare cells
+# A group stands at each site (x y in um, the centre of the group), so that every cell
+# lies within 30 um of one with 4 um to spare for legalization. The floorplan document
+# (Spare cells) derives the grid.
+set spare_prefix spare_
+set spare_sites {}
+# below the macro row: two rows 28 um apart along x, the second staggered
+lappend spare_sites {15 13} {43 13} {71 13} {99 13} {127 13} {155 13} {183 13}
+lappend spare_sites {3 51} {29 51} {57 51} {85 51} {113 51} {141 51} {169 51}
+# pin channels, and the strip below u_band_hist
+lappend spare_sites {16.44 86} {16.44 128} {64.04 86} {64.04 128} {111.64 86} {111.64 128} {159.24 86} {159.24 128}
+lappend spare_sites {6 90}
+# statistics corridor and the strip east of it
+lappend spare_sites {194 16} {194 46} {194 76} {194 106} {194 136}
+lappend spare_sites {213 16} {213 46} {213 76} {213 106} {213 136}
+# control logic: the register file's write decode, line-buffer control, output unit, BIST
+lappend spare_sites {6 74} {6 103} {16.44 107} {111.64 107} {64.04 142}
+
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L

@@ -49,9 +49,10 @@ to_ns = "band_to_ns"
 figure = "power_mw"
 max = 64.8
 
+# release 1.2's 8,450 um2 and at most 100 um2 of spare groups
 [[goal]]
 figure = "cell_area_um2"
-max = 8450
+max = 8550
 
 [[goal]]
 figure = "setup_slack_ns"
@@ -260,6 +261,13 @@ says = "the netlist has"
 needs = ["build/views/mar_top.lef", "build/views/mar_top.v", "build/views/mar_top.spef", "build/views/mar_top.gds",
          "build/views/mar_top_SS.lib", "build/views/mar_top_TT.lib", "build/views/mar_top_FF.lib",
          "build/views/mar_top.scan_chains", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "spare_output_load"
+build = "python3 tests/faults/damage.py spare-output-load build/flow/final.def"
+command = "python3 checks/spares.py --def build/flow/final.def --netlist build/flow/final.v --chains build/flow/scan_chains.txt --settings flow/settings.tcl"
+says = "spare outputs drive a load"
+needs = ["build/flow/final.def", "build/flow/final.v", "build/flow/scan_chains.txt"]
 
 [[fault]]
 name = "floorplan_pin_moved"

@@ -130,7 +130,9 @@ def split_pair(text):
 
 def clock_pin_open(text):
     # The first flop on a clock net loses its CLK connection; the net and its wires stay.
+    # Spare flops have CLK on a tie, not a clock net.
     flops = set(re.findall(r"^ *- (\S+) (?:SDF|DFF|ASYNC_DFF)\w+ ", text, flags=re.M))
+    flops = {name for name in flops if not name.startswith("spare_")}
     start = text.index("\nNETS ")
     for match in re.finditer(r" \( (\S+) CLK \)", text[start:]):
         if match.group(1) in flops:
@@ -138,6 +140,21 @@ def clock_pin_open(text):
             print("damage: %s CLK left open" % match.group(1).replace("\\", ""))
             return text[:begin] + text[end:]
     sys.exit("damage: no flop clock pin found")
+
+
+def spare_output_load(text):
+    # The output of the first spare inverter joins the first net that has a load, as a
+    # careless ECO would leave it; cells and positions stay.
+    spare = re.search(r"^ *- (spare_\w+_inv\d+) INVx1\w+ ", text, flags=re.M)
+    if not spare:
+        sys.exit("damage: no spare inverter found")
+    start = text.index("\nNETS ")
+    net = re.compile(r"^ *- (\S+) \( (?!PIN )\S+ \w+ \) \( (?!PIN )\S+ \w+ \)", re.M).search(text, start)
+    if not net:
+        sys.exit("damage: no net with a load found")
+    print("damage: %s/Y joins net %s" % (spare.group(1), net.group(1).replace("\\", "")))
+    at = net.end(1)
+    return text[:at] + " ( %s Y )" % spare.group(1) + text[at:]
 
 
 def extra_hold_buffers(text):
@@ -173,7 +190,8 @@ def revision_folded(text):
 DAMAGE = {"revision-folded": revision_folded, "short-chain": short_chain, "extra-hold-buffers": extra_hold_buffers, "split-pair": split_pair,
           "slvt-cells": slvt_cells, "pin-direction": pin_direction, "pin-moved": pin_moved,
           "pin-shifted": pin_shifted, "chain-swap": chain_swap, "solver-flop-east": solver_flop_east,
-          "stats-flop-west": stats_flop_west, "clock-pin-open": clock_pin_open}
+          "stats-flop-west": stats_flop_west, "clock-pin-open": clock_pin_open,
+          "spare-output-load": spare_output_load}
 
 
 def main():
