@@ -158,7 +158,12 @@ $(FLOW)/routed.png: $(FLOW)/stamps/picture-routed
 
 picture-routed: $(FLOW)/routed.png
 
-final: $(FLOW)/final.gds $(FLOW)/routed.png
+# the routed picture with the spare groups (circles) and revision tie pairs (squares) marked,
+# 720 pixels wide for the documents
+$(FLOW)/routed_spares.png: $(FLOW)/routed.png flow/picture_marks.py
+	python3 flow/picture_marks.py $< $(FLOW)/spares.tsv $(FLOW)/final.def $@ 720
+
+final: $(FLOW)/final.gds $(FLOW)/routed.png $(FLOW)/routed_spares.png
 
 # hand-off views for the chip
 VIEWS := build/views
@@ -201,11 +206,14 @@ OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check
 	check-hold-buffers check-spares check-revision
 SIGNOFF_ARGS ?=
 # The hold-buffer table comes first, since a planted fault of the sign-off run damages it.
-signoff: final views
+# Both levels: the base of release 1.3 (mar) and its metal-only ECO (mar-meco).
+signoff: final views eco-final eco-views
 	$(MAKE) hold-report HOLD_STAGE=final
 	signoff run signoff/mar.toml --out build/signoff/mar $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) power-breakdown POWER_SIGNOFF=build/signoff/mar || status=1; exit $$status
+	$(MAKE) power-breakdown POWER_SIGNOFF=build/signoff/mar || status=1; \
+	signoff run signoff/mar_meco.toml --out build/signoff/mar-meco $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k $(ECO_CHECKS) || status=1; exit $$status
 
 # floorplan and scan targets
 check: $(FLOW)/placed.def
@@ -398,3 +406,86 @@ $(ECO)/final.gds: $(ECO)/stamps/gds
 	@test -s $@
 
 eco-final: $(ECO)/final.gds
+
+# the project's own checks on the ECO's final layout and netlist
+ECO_CHECKS ?= check-eco-map check-eco-frozen eco-scan-check eco-check-bist eco-check-xprop eco-check-slvt \
+	eco-check-clocks eco-check-revision
+.PHONY: check-eco-map check-eco-frozen eco-checks eco-scan-check eco-check-bist eco-check-xprop eco-check-slvt \
+	eco-check-clocks eco-check-revision
+eco-checks: $(ECO_CHECKS)
+
+# the committed map is the one that the base gives
+check-eco-map: $(ECO)/spare_map.tsv
+
+# the new flops that the frozen clock tree excepts and the send flop that the crossings
+# name are the map's
+check-eco-frozen: eco/spare_map.tsv
+	@python3 -c 'import sys, tomllib; \
+	  config = tomllib.load(open("signoff/mar_meco.toml", "rb")); \
+	  rows = [l.rstrip("\n").split("\t") for l in open("eco/spare_map.tsv") if not l.startswith("#")]; \
+	  flops = {r[1] for r in rows if r[5].split()[1:2] == ["SDFH"]}; \
+	  send = {r[1] for r in rows if r[5].startswith("send_bypass ")}; \
+	  listed = set(config["frozen"]["except"]); \
+	  crossing = [set(c["from"]) for c in config["crossing"] if "u_regs.send_data" in c["from"]]; \
+	  ok = flops == listed and len(crossing) == 2 and all(send <= c for c in crossing); \
+	  print("eco frozen: %d new flops in the map, %d excepted, send flop %s in %d crossing entries: %s" \
+	        % (len(flops), len(listed), " ".join(sorted(send)), sum(send <= c for c in crossing), "PASS" if ok else "FAIL")); \
+	  sys.exit(0 if ok else 1)'
+
+eco-scan-check: $(ECO)/final.def
+	python3 checks/chain_balance.py $(ECO)/scan_chains.txt
+	python3 checks/scan_shift/run.py --netlist $(ECO)/final.v --chains $(ECO)/scan_chains.txt \
+		--work $(SCAN)/eco --simulate '$(call simulate,$(SCAN)/eco/files.f,scan_tb,1)'
+
+eco-check-bist: $(ECO)/final.def
+	CHECK_OUT=build/checks/eco/bist_netlist checks/bist_netlist $(ECO)/final.v
+
+eco-check-xprop: $(ECO)/final.def $(ECO_SRC)/applied
+	CHECK_OUT=build/checks/eco/xprop RTL_DIR=$(ECO_SRC)/rtl checks/xprop rtl
+	CHECK_OUT=build/checks/eco/xprop checks/xprop $(ECO)/final.v
+
+eco-check-slvt: $(ECO)/final.def
+	python3 checks/slvt_share.py $(ECO)/final.def
+
+# five spare flops now hang on clock leaves
+eco-check-clocks: $(ECO)/final.def
+	@mkdir -p build/checks/eco
+	@printf '%s\n' $(foreach mode,$(MODES),$(foreach corner,SS TT FF,$(mode)_$(corner))) | xargs -P $(CHECK_JOBS) -n 1 sh -c \
+	  'CLOCK_DESIGN=$(ECO)/final.def CLOCK_MODE=$${0%_*} CLOCK_CORNER=$${0#*_} CLOCK_SPEF=$(ECO)/final.spef \
+	  CLOCK_SPARES_OFF=$$(($(SPARE_FLOPS) - 5)) CLOCK_OUT=build/checks/eco/clock_report \
+	  timeout 1800 openroad -no_init -exit checks/clock_report.tcl > build/checks/eco/clock_$$0.log 2>&1'; status=$$?; \
+	for mode in $(MODES); do for corner in SS TT FF; do \
+	  grep '^clock_report' build/checks/eco/clock_$${mode}_$${corner}.log | grep -v ' over '; done; done; exit $$status
+
+# ID 0x4D410308 and IDCODE 0x24D41001, and each revision bit moved once more
+eco-check-revision: $(ECO)/final.def
+	CHECK_OUT=build/checks/eco/revision_netlist checks/revision_netlist $(ECO)/final.v 4D410308 24D41001
+
+# hand-off views of release 1.3, from the ECO's final database; the base's stay the tapeout views
+ECO_VIEWS := $(ECO)/views
+eco_view_step = $(3) VIEW_FROM=$(ECO) VIEW_DIR=$(ECO_VIEWS) VIEW_THREADS=$(VIEW_THREADS) $(STAGE_TIME) $(call layout,$(1)) \
+	> $(ECO_VIEWS)/logs/$(2).log 2>&1 || { tail -30 $(ECO_VIEWS)/logs/$(2).log; exit 1; }; \
+	grep -E "^(abstract|scan_view|mode_sdc|timing_model|stage):" $(ECO_VIEWS)/logs/$(2).log
+
+$(ECO_VIEWS)/stamps/views: $(ECO)/final.def $(ECO)/final.gds FORCE
+	$(call stamp,$(addprefix $(ECO)/,final.odb final.v final.spef final.gds scan_chains.txt) $(SDC_FILES) \
+		$(FLOW_SCRIPTS) $(VIEW_SCRIPTS) checks/views.py doc/tables.py,VIEW_CORNERS=$(VIEW_CORNERS))
+
+$(ECO_VIEWS)/check.txt: $(ECO_VIEWS)/stamps/views
+	rm -f $@ $(ECO_VIEWS)/mar_*
+	@mkdir -p $(ECO_VIEWS)/logs
+	@$(call eco_view_step,flow/abstract.tcl,abstract,)
+	@$(call eco_view_step,flow/scan_view.tcl,scan_view,)
+	@for mode in $(MODES); do $(call eco_view_step,flow/mode_sdc.tcl,sdc_$$mode,VIEW_MODE=$$mode); done
+	@for corner in $(VIEW_CORNERS); do $(call eco_view_step,flow/timing_model.tcl,model_$$corner,VIEW_CORNER=$$corner); done
+	cp $(ECO)/final.v $(ECO_VIEWS)/mar_top.v
+	cp $(ECO)/final.spef $(ECO_VIEWS)/mar_top.spef
+	cp $(ECO)/final.gds $(ECO_VIEWS)/mar_top.gds
+	python3 checks/views.py $(ECO_VIEWS) --stitch $(ECO)/scan_chains.txt > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mkdir -p $(ECO_VIEWS)/tables
+	python3 doc/tables.py chains $(ECO_VIEWS)/mar_top.scan_chains > $(ECO_VIEWS)/tables/chains.rst
+	python3 doc/tables.py pins $(ECO_VIEWS)/mar_top.lef > $(ECO_VIEWS)/tables/pins.rst
+	python3 doc/tables.py clocks $(ECO_VIEWS) > $(ECO_VIEWS)/tables/clocks.rst
+	@mv $@.new $@; cat $@
+
+eco-views: $(ECO_VIEWS)/check.txt

@@ -6,7 +6,9 @@ The logic file names each gate, its kind and its pins. A pin's signal is one of:
   NAME          a new net of the ECO (written eco_NAME)
   port:P        the net that input port P's buffer drives
   qn:INST       the net on the QN pin of base flop INST
-  clock:INST    the clock net on the CLK pin of base flop INST (its leaf)
+  clock:INST    a leaf of the clock of base flop INST: the one with a sink nearest the flop
+  leaf:INST     the leaf on the CLK pin of base flop INST itself (a port register's clock
+                must arrive near the mean of the port registers)
   old:INST/PIN  the net that INST/PIN had in the base (a pin that the ECO moves)
   find:NAME     a base net whose function equals the expression NAME of the script
                 (or its complement, as find:~NAME), found by simulating the base's
@@ -354,6 +356,9 @@ def main():
             return pin_net.get((signal[3:], "QN")) or fail("line %d: no flop %s" % (number, signal[3:]))
         if signal.startswith("clock:"):
             return pin_net.get((signal[6:], "CLK")) or fail("line %d: no flop %s" % (number, signal[6:]))
+        if signal.startswith("leaf:"):
+            exact_leaf.add(number)
+            return pin_net.get((signal[5:], "CLK")) or fail("line %d: no flop %s" % (number, signal[5:]))
         if signal.startswith("old:"):
             inst, pin = signal[4:].rsplit("/", 1)
             return pin_net.get((inst, pin)) or fail("line %d: no pin %s" % (number, signal[4:]))
@@ -380,49 +385,90 @@ def main():
     if not spares:
         fail("no spare cells with the prefix %s" % args.spare_prefix)
 
-    def position_of_net(net, chosen):
-        points = []
-        for name, pin in net_pins.get(net, []):
-            if name in places:
-                points.append(places[name][1:])
-        for gate, instance in chosen.items():
-            for pin, signal in gate_signals[gate].items():
-                if signal == net:
-                    points.append(spares[instance][1:])
-        return points
+    # Leaves of one clock: the nets that reach the same root (a port or a clock gate's output)
+    # through clock buffers alone. A new flop may hang on any leaf of its stage's clock.
+    drivers = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin in ("Y", "GCLK") or (master.startswith("BUF") and pin == "Y"):
+                drivers[net] = (name, master)
+
+    def clock_root(net):
+        seen = 0
+        while net in drivers and drivers[net][1].startswith("BUF") and seen < 64:
+            net = pin_net[(drivers[net][0], "A")]
+            seen += 1
+        return net
+
+    leaves_of_root = {}
+    for net, members in net_pins.items():
+        if any(cells[name][0].startswith(("SDFH", "DFF", "ICG")) and pin == "CLK" for name, pin in members):
+            leaves_of_root.setdefault(clock_root(net), []).append(net)
+
+    def clock_leaves(net):
+        return sorted(leaves_of_root.get(clock_root(net), [net]))
+
+    def sinks(nets):
+        return [places[name][1:] for net in nets for name, pin in net_pins.get(net, []) if name in places and pin == "CLK"]
 
     gate_signals = {}
+    exact_leaf = set()
     for name, kind, pins, number in gates:
         gate_signals[name] = {pin: resolve(signal, number) for pin, signal in pins.items()}
     move_rows = []
     for inst, pin, signal, number in moves:
         old = pin_net.get((inst, pin)) or fail("line %d: no pin %s/%s" % (number, inst, pin))
         move_rows.append((inst, pin, old, resolve(signal, number)))
+    moved_pins = {(inst, pin) for inst, pin, old, net in move_rows}
+    leaf_choices = {}
+    for name, kind, pins, number in gates:
+        if kind == "SDFH" and "CLK" in gate_signals[name]:
+            leaf = gate_signals[name]["CLK"]
+            leaf_choices[name] = [leaf] if number in exact_leaf else clock_leaves(leaf)
+
+    def manhattan(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    # Cost of a gate at a place: for a base net, the distance to its nearest pin, where the
+    # branch starts (the nearest sink of the flop's leaf counts six times, since a branch
+    # on a clock leaf adds skew); for a new net, the distance to each other gate on it and
+    # twice that to each moved pin that joins it (the gate that drives it sits near it).
+    def cost(name, where, chosen):
+        total = 0
+        for pin, net in gate_signals[name].items():
+            if net is None:
+                continue
+            if net.startswith("eco_"):
+                for gate, instance in chosen.items():
+                    if gate != name and net in gate_signals[gate].values():
+                        total += manhattan(where, spares[instance][1:])
+                total += 2 * sum(manhattan(where, places[i][1:]) for i, p, o, n in move_rows if n == net and i in places)
+            elif pin == "CLK" and name in leaf_choices:
+                total += 6 * min(manhattan(where, point) for point in sinks(leaf_choices[name]))
+            else:
+                # a pin that the ECO moves off this net is no place to branch from
+                points = [places[n][1:] for n, p in net_pins.get(net, []) if n in places and (n, p) not in moved_pins]
+                total += min(manhattan(where, point) for point in points) if points else 0
+        return total
 
     chosen = {}
-    for sweep in range(2):
-        taken = set(v for k, v in chosen.items())
+    for sweep in range(3):
         for name, kind, pins, number in gates:
-            if sweep and name in chosen:
-                taken.discard(chosen[name])
-            points = []
-            for pin, net in gate_signals[name].items():
-                if net is None:
-                    continue
-                others = {g: i for g, i in chosen.items() if g != name}
-                points += position_of_net(net, others)
-                points += [places[i][1:] for i, p, o, n in move_rows if n == net and i in places]
+            taken = {instance for gate, instance in chosen.items() if gate != name}
             best = None
             for instance, (master, x, y) in spares.items():
                 if master != KINDS[kind] or instance in taken:
                     continue
-                cost = sum(abs(x - px) + abs(y - py) for px, py in points)
-                if best is None or cost < best[0] or (cost == best[0] and instance < best[1]):
-                    best = (cost, instance)
+                value = cost(name, (x, y), chosen)
+                if best is None or value < best[0] or (value == best[0] and instance < best[1]):
+                    best = (value, instance)
             if best is None:
                 fail("no free spare of kind %s for %s" % (kind, name))
             chosen[name] = best[1]
-            taken.add(best[1])
+    # each new flop hangs on the leaf of its clock that has a sink nearest to it
+    for name, leaves in leaf_choices.items():
+        where = spares[chosen[name]][1:]
+        gate_signals[name]["CLK"] = min(leaves, key=lambda net: (min(manhattan(where, p) for p in sinks([net])), net))
 
     # rows of the metal-only ECO stage (flow/meco_route.py): action, instance, pin, net, was, reason
     rows = []

@@ -326,14 +326,15 @@ def cut_pin(design, library, net, instance, pin, log):
     for index in removed:
         if any(layer not in CUT_METALS for layer, _ in metal[index]):
             raise SystemExit(f"meco: the shape of {net.name} on {instance}/{pin} reaches above M3: {net.elements[index].text}")
-    # A via onto the pin goes, but its upper pad stays as a patch where it touches no metal
-    # of the pin, so that the wire behind it keeps its area and line ends.
+    # A via onto the pin goes. On a signal net its upper pad stays as a patch where it
+    # touches no metal of the pin, so that the wire behind it keeps its area and line ends;
+    # a tie net's pad would shut in the spare pin that leaves it.
     pin_shapes = design.pin_shapes(library, instance, pin)
     pads = []
     for index in sorted(removed):
         element = net.elements[index]
         log.append(f"{net.name}\t{instance}/{pin}\t{element.text}")
-        if not element.via or len(element.points) != 1:
+        if not element.via or len(element.points) != 1 or tie_net(design, net):
             continue
         x, y = element.points[0]
         layers = [layer for layer, _ in library.vias[element.via] if layer.startswith("M")]
@@ -492,16 +493,23 @@ def nearest_pin(design, library, net, new_pins, avoid):
 
 def prepare(args, library):
     design = Design(args.base)
+    rows = read_table(args.table)
+    # Pins that the held metal shut in on the last try: a branch's start pin is avoided; a
+    # new pin of the table gets the net that it left routed again, which frees its access.
+    if args.avoid and args.log and os.path.exists(args.log):
+        shut = re.findall(r"No access point for (\S+)", open(args.log, errors="replace").read())
+        left = {f"{row['instance']}/{row['pin']}".replace("\\", ""): row["was"] for row in rows if row["was"]}
+        with open(args.avoid, "a") as out:
+            out.write("".join(pin + "\n" for pin in shut if pin.replace("\\", "") not in left))
+        if args.reroute:
+            with open(args.reroute, "a") as out:
+                out.write("".join(left[pin.replace("\\", "")].replace("\\", "") + "\n"
+                                  for pin in shut if pin.replace("\\", "") in left))
     design.reroute_names = set()
     if args.reroute and os.path.exists(args.reroute):
         design.reroute_names = {line.strip() for line in open(args.reroute) if line.strip()}
-    rows = read_table(args.table)
     grown, new_nets, cuts = apply_table(design, library, rows)
     avoid = set()
-    if args.avoid and args.log and os.path.exists(args.log):
-        shut = re.findall(r"No access point for (\S+)", open(args.log, errors="replace").read())
-        with open(args.avoid, "a") as out:
-            out.write("".join(pin + "\n" for pin in shut))
     if args.avoid and os.path.exists(args.avoid):
         avoid = {line.strip().replace("\\", "") for line in open(args.avoid) if line.strip()}
     os.makedirs(args.out, exist_ok=True)

@@ -3,12 +3,12 @@ bypassed frame still take the blend of cored alpha and mask.
 
 --- a/rtl/mar_output.sv
 +++ b/rtl/mar_output.sv
-@@ -366,7 +366,7 @@ module mar_output #(
-       pixel_chain[k] <= pixel_chain[k-1];
-     end
-     // Bypass clears band and edge together, since the blend tests edge before band.
--    band_chain[0] <= {band_in & ~bypass, edge_in & ~bypass};
-+    band_chain[0] <= {band_in & ~bypass, edge_in};
-     for (int k = 1; k < BAND_DELAY; k++) begin
+@@ -369,7 +369,7 @@ module mar_output #(
+     // Bypass clears band and edge together, since the blend tests edge before band. It
+     // does so at the second stage, whose flags are the first stage's alone: no pixel of
+     // the frame before is in the line when the frame copy changes.
+-    band_chain[1] <= band_chain[0] & {2{~bypass}};
++    band_chain[1] <= band_chain[0] & {~bypass, 1'b1};
+     for (int k = 2; k < BAND_DELAY; k++) begin
        band_chain[k] <= band_chain[k-1];
      end
