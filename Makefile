@@ -207,7 +207,7 @@ OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check
 SIGNOFF_ARGS ?=
 # The hold-buffer table comes first, since a planted fault of the sign-off run damages it.
 # Both levels: the base of release 1.3 (mar) and its metal-only ECO (mar-meco).
-signoff: final views eco-final eco-views
+signoff: final views eco-synth eco-final eco-views
 	$(MAKE) hold-report HOLD_STAGE=final
 	signoff run signoff/mar.toml --out build/signoff/mar $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \

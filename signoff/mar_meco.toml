@@ -100,14 +100,14 @@ reason = "single levels of the set handshake, the status toggles and the BIST ru
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.send_data", "spare_g15_sdfh1"]
+from = ["u_regs.send_data", "spare_g34_sdfh1"]
 modes = ["capture"]
-reason = "the ECO's send bit is the spare flop spare_g15_sdfh1; in capture, test mode holds the set request low ahead of its synchronizer, so the received set loads only what a scan pattern puts on its enable, and the tester pulses one clock at a time"
+reason = "the ECO's send bit is the spare flop spare_g34_sdfh1; in capture, test mode holds the set request low ahead of its synchronizer, so the received set loads only what a scan pattern puts on its enable, and the tester pulses one clock at a time"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.send_data", "spare_g15_sdfh1"]
-reason = "the committed set, with the ECO's send bit in the spare flop spare_g15_sdfh1, held from the rising request to the falling acknowledge and captured under the synchronized request"
+from = ["u_regs.send_data", "spare_g34_sdfh1"]
+reason = "the committed set, with the ECO's send bit in the spare flop spare_g34_sdfh1, held from the rising request to the falling acknowledge and captured under the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -124,6 +124,14 @@ scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 asynchronous reset of the TAP; the tester releases trst_n while tck is still and tms is high"
 
+# In shift the ECO's five flops, which are on no chain, keep their function paths, and the
+# check then reads the shift paths too: the lockup latch of chain 11 shows as a hop.
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_11"]
+modes = ["shift"]
+reason = "the DLLx1 lockup latch where chain 11 passes from clk_isp to clk_cfg holds the last clk_isp flop's bit while clk_isp is low; in shift the tester runs both clocks in phase"
+
 [[crossing]]
 scheme = "other"
 from = ["u_regs.*"]
@@ -137,8 +145,8 @@ reason = "the chain that carries the clk_cfg flops ends on one of the register f
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-except = ["spare_g34_sdfh1", "spare_g34_sdfh2", "spare_g15_sdfh1", "spare_g15_sdfh2", "spare_g01_sdfh1"]
-reason = "release 1.3 is a metal-only ECO on the routed base; the excepted spare flops are the five new registers: spare_g34_sdfh1 the register bit, spare_g34_sdfh2 the committed copy, spare_g15_sdfh1 the send bit, spare_g15_sdfh2 the received bit, spare_g01_sdfh1 the frame copy of BYPASS, each joined to a clock leaf of its stage by a branch on M1 to M4"
+except = ["spare_g23_sdfh1", "spare_g23_sdfh2", "spare_g34_sdfh1", "spare_g15_sdfh1", "spare_g38_sdfh1"]
+reason = "release 1.3 is a metal-only ECO on the routed base; the excepted spare flops are the five new registers: spare_g23_sdfh1 the register bit, spare_g23_sdfh2 the committed copy, spare_g34_sdfh1 the send bit, spare_g15_sdfh1 the received bit, spare_g38_sdfh1 the frame copy of BYPASS, each joined to a clock leaf of its stage by a branch on M1 to M4"
 
 # planted faults of the 1.3 review (SR1) and of the bypass's path; each patch changes the
 # patched copy of the sources under build/eco/src
