@@ -275,3 +275,79 @@ leaves the wrapper input registers on the tree and its check must stop it). The
 hold-buffer budget check that PR1 to PR4 rest on has one
 (``hold_buffers_over_budget``), the chain balance check has one for PR6
 (``split_synchronizer_pair``), and the scan chain view has its own.
+
+Release 1.3 change
+==================
+
+Release 1.3 is a new layout of the 1.2 design with spare-cell groups and
+metal-programmable revision fields (level ``mar``), and one metal-only ECO on it that
+adds the bypass (level ``mar-meco``). The review of this change read the requirements,
+the whole plan and the released 1.2 sources and flow, hunting ordinary operation,
+limits, resets, mode changes and budgets. It found the eight cases below; the plan
+holds their fixes.
+
+The status column says where each fix is implemented and what covers it in release
+1.3 (run records *Release 1.3* and *Metal-only ECO of release 1.3*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 24 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - SR1
+     - Bypass forced only the band flag, but the output unit picks ``edge ? blend_mean : band ? cored : mask``, so an edge pixel with mask 255 and cored alpha 0 still leaves as 128 with ``BYPASS`` set.
+     - serious
+     - Both the band and the edge decision are forced off at the same stage
+     - bench: a frame whose 63 edge and 307 band pixels differ from the mask equals the mask with ``BYPASS`` set; ``BYPASS`` changed by ``COMMIT`` between frames and racing a start of frame
+     - fixed in the ECO's RTL (second stage of the output unit's delay line); planted fault ``sr1_bypass_band_only`` fails the bench (runs resets and frames)
+   * - SR2
+     - The new flops hang on existing clock nets, which run on M4 to M7; the 1.1 ECO script destroys a touched net's whole wire and reroutes it, which rewrites M5 to M7 and fails the frozen layers. Long signal nets such as ``start_frame`` or ``cfg_wdata`` have the same problem.
+     - serious
+     - No existing shape is ripped up: each new pin joins its net by a branch on M1 to M4 from an existing pin of that net, other nets held; spares for the new flops are chosen near a sink of their leaf; the ECO is timed on its extracted layout
+     - sign-off frozen (layers M5 to M9 and V4 to V9) and slack at level ``mar-meco``; the ECO stage's own comparison with the base
+     - fixed in the ECO stage (``flow/meco_map.py``, ``flow/meco_route.py``); frozen and slack pass at ``mar-meco``. Where a pin leaves a net, the via on it goes; three tie nets of spare groups that this opened or left too small were routed again on M1 to M4 (run record *Metal-only ECO of release 1.3*)
+   * - SR3
+     - Keeping the revision tie cells does not keep the logic that reads them: synthesis knows a tie cell's constant, can fold it into the ``ID`` read mux and the IDCODE capture, and placement splits tie nets per load, so moving a bit's net at the ECO would change nothing. No base check sees it, since a constant equals a constant.
+     - serious
+     - The cells and their nets are dont_touch from synthesis through routing, each pair abutted; before release a copy of the base's final netlist with each revision bit moved is simulated reading ``ID`` and IDCODE, and each shows its flipped bit
+     - ``check-revision`` on the base's final netlist (13 reads); ``eco-check-revision`` on the ECO's, which reads 0x4D410308 and 0x24D41001
+     - fixed in ``rtl/mar_revision.sv``, the synthesis script and the layout stages; planted fault ``revision_bit_folded`` fails the check
+   * - SR4
+     - Spares inserted at global placement meet the scan stitch (which takes every SDFH and stops on a flop with a tied clock), the floorplan check's SDFH count (off by two a group, so CI fails), and the tree builder, which stops on a dont_touch flop.
+     - serious
+     - Groups go in after the stitch; the stitch, chain count and floorplan check leave out the spare prefix; gates and ties are dont_touch at insertion, flops only after the clock tree
+     - CI's floorplan check; ``check-spares`` on the routed base; scan chain simulation
+     - fixed in ``flow/spares.tcl`` and the checks; the spare flops are dont_touch from insertion too, free only around the tree builder, because a free flop with no clock made the repairs size far fewer cells (specification, *Releases*)
+   * - SR5
+     - The bypass logic is about 30 gates, not 15: the flops have only QN, there is no AND or OR kind, synchronous resets need gates, and the register bit alone takes about 24 gates and 4 flops, more than two groups hold.
+     - minor
+     - Groups of 3 inverters, 3 NAND2 and 3 NOR2; at least four groups within 30 um of the register file's write decode; the plan counts about 30 gates
+     - ``check-spares``; the ECO itself
+     - fixed: 5 groups lie within 30 um of the write decode; the ECO takes 26 gates and 5 flops, since each flop's scan input and enable serve as its load path
+   * - SR6
+     - M1 to M4 with V1 to V3 are seven masks, not five.
+     - minor
+     - Corrected
+     - none needed
+     - the ECO changes M1 to M4 and V1 to V3 only
+   * - SR7
+     - A 0.5 to 1.5% range of standard-cell area allows 127 um2, more than the 100 um2 in the 8,550 um2 area bar.
+     - minor
+     - 0.5 to 1.2%
+     - sign-off goals; ``check-spares``
+     - fixed: 79.2 um2, 0.95% of the standard-cell area
+   * - SR8
+     - The ECO's crossings listed only the base's ``send_data``, so the new send flop (a spare instance) into the received flop is an unlisted crossing.
+     - minor
+     - The new send flop is named in the qualified entry and the capture-mode entry
+     - sign-off crossings at ``mar-meco``; ``check-eco-frozen`` compares the names with the map
+     - fixed in ``signoff/mar_meco.toml``
+
+SR1's bench checks and fault sit in the ECO's patch. SR4's floorplan check, SR3's
+revision check and ``check-spares`` have planted faults of their own
+(``spare_output_load``, ``revision_bit_folded``).

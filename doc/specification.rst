@@ -82,9 +82,10 @@ While the ``BYPASS`` bit of ``CONTROL`` is set in a frame's set, every pixel of
 that frame takes p unchanged, in the band and on its edge as everywhere else.
 The band, moment and solver units run as before, so a bypassed frame takes as
 many cycles as any other. The output unit clears both the band flag and the
-edge flag of each pixel where the flags enter its delay line. The two must be
-cleared in the same stage, because the blend tests the edge flag ahead of the
-band flag. Clearing only the band flag would still give every edge pixel
+edge flag of each pixel at the second stage of its delay line, where they come from
+its first stage alone; no pixel of an earlier frame is in the line when the frame
+copy changes (*Pixel slots*). The two must be cleared in the same stage, because the
+blend tests the edge flag ahead of the band flag. Clearing only the band flag would still give every edge pixel
 (cored alpha + p + 1) / 2.
 
 Arithmetic
@@ -639,14 +640,31 @@ check-hold-buffers`` holds its table to the limit. The figures of release 1.1 ar
 those of its ECO layout at level ``mar-eco``, and those of release 1.2 come from its
 sign-off run (run record *Release 1.2*).
 
-Release 1.3 changes the function by the bypass described in *Bypass*, as a metal-only
-ECO on the routed 1.2 layout. The new logic is built from the layout's spare cells,
-so the RTL keeps it to five flip-flops, one a stage on the clock, gate and enable of
-that stage's other registers. Three are on ``clk_cfg`` (``BYPASS``, its committed
-copy and one bit of the send register) and two on ``clk_isp`` (the received bit and
-its frame copy). The rest is the decode of address 0x0C, one term of the read mux
-and the clearing of the band and edge flags. The version field of the ``ID``
-register reads 0x03 and that of the IDCODE 2 (``ID`` 0x4D410308 at S = 8, IDCODE
-0x24D41001), set by the parameters of the revision fields alone. As for release
-1.1, the RTL, model, testbench and case changes are one patch on the 1.2 sources,
-applied to a copy of them.
+Release 1.3 is a new layout of the 1.2 design that carries spare cells and
+metal-programmable revision fields (level ``mar``, the tapeout base), and one ECO on it
+that changes metal alone (level ``mar-meco``). Function, ports, pin order, outline,
+macros, clocks, modes, budgets and test architecture of the base stay those of 1.2.
+
+- Spare cells: 38 groups of 2 scan flip-flops, 3 inverters, 2 buffers, 3 NAND2, 3
+  NOR2, an AOI22, an OAI22 and an XOR2, each with a tie-high and a tie-low cell that tie
+  every input; their outputs stay open and their flip-flops are on no clock and no
+  chain. Every standard cell lies within 30 um of a group, five groups within 30 um of
+  the register file's write decode, and the spares take 0.95% of the standard-cell
+  area (floorplan document, *Spare cells*; the own check ``make check-spares``).
+- Revision fields: the version byte of ``ID`` ([15:8]) and the IDCODE version ([31:28])
+  come from ``mar_revision``, one tie-high and one tie-low cell a bit, abutted, with the
+  bit's net on the cell that gives the value. Synthesis and layout keep both cells, the
+  net and the logic that reads it, so that a metal change can move the bit; the own
+  check ``make check-revision`` simulates the final netlist with each bit moved.
+
+The ECO adds the bypass described in *Bypass*. Its new logic is five flip-flops, one a
+stage on the clock, gate and enable of that stage's other registers: three on
+``clk_cfg`` (``BYPASS``, its committed copy and one bit of the send register) and two on
+``clk_isp`` (the received bit and its frame copy), with the decode of address 0x0C,
+one term of the read mux and the clearing of the band and edge flags. It is built from
+spare cells alone, and the three revision bits that change move by metal: ``ID`` reads
+0x4D410308 at S = 8 and IDCODE 0x24D41001. No cell is added, removed, moved or resized,
+and only M1 to M4 and V1 to V3 change. The five new flip-flops are on no chain (test
+protocol, *Scan*). As for release 1.1, the RTL, model, testbench and case changes are
+one patch on the base's sources, applied to a copy of them. The hand-off views of 1.3
+are the ECO's; the base's are the tapeout views.
