@@ -8,8 +8,10 @@ the eight SRAM macros. Both are controlled from the IEEE 1149.1 TAP, and a teste
 program can be written from this document and the scan chain view alone. Ports and
 registers are specified in *Scallop-MAR interface*.
 
-This document describes release 1.2, the block that ``make`` builds at level ``mar``,
-which carries the function of release 1.1. The tables marked as generated are made by
+This document describes release 1.3: the base that ``make`` builds at level ``mar``,
+which carries the function of release 1.1 with spare cells and revision fields, and
+its metal-only ECO at level ``mar-meco``, which adds the bypass. The ECO changes no
+chain; where the two differ, the text says so. The tables marked as generated are made by
 ``doc/tables.py`` from the hand-off views, which ``make views`` writes from the final
 database, and from the BIST check on the final netlist (``make check-bist``). Each
 one names the command and the build output that makes it. They show the release 1.2
@@ -28,7 +30,7 @@ listed selects BYPASS.
 ===========  =====  ======  ===================================================================
 instruction  code   length  data register
 ===========  =====  ======  ===================================================================
-IDCODE       0001   32      0x14D41001, selected after ``trst_n`` and in Test-Logic-Reset
+IDCODE       0001   32      0x24D41001 (the base: 0x14D41001), selected after ``trst_n`` and in Test-Logic-Reset
 BIST_CTRL    0010   1       BIST run bit
 BIST_STATUS  0011   73      BIST results, captured only while ``done`` is high
 TEST_MODE    0100   1       test mode bit
@@ -303,9 +305,25 @@ TAP has none on a chain:
   reset) stay off, because the scan test needs the TAP to keep test mode. Their
   SE is tied low as well.
 
-The layout also holds 76 spare flops (``spare_g<NN>_sdfh<k>``), which belong to no
+The base also holds 76 spare flops (``spare_g<NN>_sdfh<k>``), which belong to no
 clock and no chain: every input, the clock included, is on a tie-low cell (floorplan
 document, *Spare cells*).
+
+The ECO of release 1.3 builds the bypass from five of these spare flops and 26 spare
+gates, and leaves every chain as the base has it. Its five flops are on no chain: the
+register bit ``BYPASS``, its committed copy and its send register bit on ``clk_cfg``,
+and the received bit and the frame copy on ``clk_isp`` (the map ``eco/spare_map.tsv``
+names them). The received bit holds its value while the internal scan enable is on, so
+shift does not load it across the crossing; the other four take their function paths in
+every mode. What this leaves out of scan: the five flops cannot be loaded or read
+through a chain, so a fault inside their load paths (the 0x0C decode, the reset terms,
+the send and frame copies) is found only by the functional test of ``CONTROL`` through
+the register port and a bypassed frame. Faults on the gates that feed base scan flops
+(the read data bit 0 into ``rdata_q[0]``, and the band and edge clearing into the
+output unit's second delay stage) are observable there, but only with the bypass
+value that the unchainable frame copy holds. The ECO's 31 cells are about 0.06% of
+the block's cells; no ATPG tool was run, so no stuck-at coverage figure is given for
+either layout.
 
 Polarity
 --------

@@ -5,7 +5,7 @@ Metal-only ECO: prototype on the release 1.2 layout
 Release 1.3 will change its function through spare cells and revision bits by metal
 alone: no cell is added, moved or resized, M5 to M9 and V4 to V9 stay exactly as in the
 base, and no existing wire or via is removed, except the shapes on a pin that leaves its
-tie net. We built that stage (``make meco``) and tried it on the signed-off release 1.2
+tie net. That stage (then ``make meco``) was built and tried on the signed-off release 1.2
 layout with eight made-up changes, since the 1.3 base with its spares is not yet
 available.
 
@@ -160,7 +160,7 @@ sessions.
 What did not work
 =================
 
-We first kept each changed net as a regular net with its old wiring. The router then
+The first try kept each changed net as a regular net with its old wiring. The router then
 routed anew the two clock nets that have wire above M4 (108 um for branches of about
 1 um) and dropped the dead end on the revision bit net. Making the changed net's old
 wiring special and the net regular again did not help either: the router ignored that
@@ -180,3 +180,14 @@ What is open
   every mode.
 - The GDS of the result was not made, and signoff's ``drc`` and ``lvs`` were not run on
   it.
+
+After the prototype
+===================
+
+On the release 1.3 base the stage became ``make eco-route`` with the committed map
+``eco/spare_map.tsv`` as its table, and it changed in four ways (run record *Metal-only
+ECO of release 1.3*): a ``move`` row takes a pin off a signal net; the via of a pin that
+leaves a signal net goes but its upper pad stays as a patch, so the wire behind keeps its
+area and line ends, and nothing is pruned; a net that a cut opens, or that the result's
+rule check names, and that lies wholly on M1 to M4 is routed again; and a branch whose
+start the rule check names starts from the next pin of its net in the next round.
