@@ -32,6 +32,8 @@ gated, skew bound 20   route       +32.9                  0         +8.1        
 pads missed ends only  GDS         +34.8 (+39.2)          0         +4.1 (+4.5)          n/r       n/r  18,700      n/r
 pins of release 1.1    GDS         +40.0 (+44.0)          0         +7.3 (+5.4)          n/r       n/r  n/r         51,601
 release 1.2            GDS         +26.7 (+33.8)          0         +5.9 (+5.9)          0         0    18,655      51,585
+release 1.3 base       GDS         +34.7 (+41.9)          0         +3.4 (+3.6)          4         0    18,680      51,633
+ECO 1.3                GDS         +37.3 (+41.9)          0         +5.2 (+3.6)          -         0    18,680      51,633
 =====================  ==========  =====================  ========  ===================  ========  ===  ==========  ======
 
 Every run used 8 threads but "macro clocks" and "fenced corridor", which used 4. The
@@ -43,7 +45,10 @@ level ``mar-eco``. The last five rows are layouts of release 1.2 (run record *Ho
 buffers of release 1.2, class by class*, runs A, E, K, P and Q): the first two used 4
 threads and ended after routing, "pads missed ends only" was built on 4 and 8 threads
 with the same result, and the last two are clean-checkout sign-off builds on 8.
-All runs from "S = 8, chains" on take the S = 8 RTL with the twelve scan chains
+"release 1.3 base" is the clean-checkout ``make signoff`` of commit 5308833 at level
+``mar`` (its global route left 4 tracks of overflow on 4 gcell edges, which detailed
+routing cleared), and "ECO 1.3" the metal-only ECO on it at level ``mar-meco``, timed by
+the ECO stage on its own extraction (no global route). All runs from "S = 8, chains" on take the S = 8 RTL with the twelve scan chains
 stitched after global placement.
 
 ========================================  =============================================
@@ -66,6 +71,10 @@ class                                     pads missed ends only; pins of release
 Release 1.2                               release 1.2
 Power by unit and by kind on the release  1.1 function (power alone)
 1.1 layout
+Metal-only ECO: prototype on the release  (release 1.2 layout; no row)
+1.2 layout
+Release 1.3                               release 1.3 base; ECO 1.3
+Metal-only ECO of release 1.3             ECO 1.3
 ========================================  =============================================
 
 The choice of S itself is recorded in "Trial synthesis and the choice of S".
