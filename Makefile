@@ -337,8 +337,7 @@ $(ECO)/spare_map.tsv: $(FLOW)/final.def eco/bypass_gates.txt flow/meco_map.py
 	@mkdir -p $(ECO)
 	python3 flow/meco_map.py --netlist $(FLOW)/final.v --def $(FLOW)/final.def --lib $(ECO_LIBS) \
 		--logic eco/bypass_gates.txt --out $@
-	@diff -q <(grep -v '^#' $@) <(grep -v '^#' eco/spare_map.tsv) \
-		|| { echo "eco/spare_map.tsv differs from the map of this base: copy $@ over it"; exit 1; }
+	@$(MAKE) --no-print-directory check-eco-map
 
 eco-map: $(ECO)/spare_map.tsv
 
@@ -415,7 +414,11 @@ ECO_CHECKS ?= check-eco-map check-eco-frozen eco-scan-check eco-check-bist eco-c
 eco-checks: $(ECO_CHECKS)
 
 # the committed map is the one that the base gives
-check-eco-map: $(ECO)/spare_map.tsv
+check-eco-map:
+	@test -s $(ECO)/spare_map.tsv || { echo "eco map: no $(ECO)/spare_map.tsv (make eco-map): FAIL"; exit 1; }
+	@diff -q <(grep -v '^#' $(ECO)/spare_map.tsv) <(grep -v '^#' eco/spare_map.tsv) > /dev/null \
+		&& echo "eco map: eco/spare_map.tsv equals the map of this base: PASS" \
+		|| { echo "eco map: eco/spare_map.tsv differs from the map of this base ($(ECO)/spare_map.tsv): FAIL"; exit 1; }
 
 # the new flops that the frozen clock tree excepts and the send flop that the crossings
 # name are the map's
