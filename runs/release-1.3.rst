@@ -14,7 +14,20 @@ took 3,331 s (55.5 minutes) of wall time and ended SIGNOFF PASS at both levels, 
 every own check passing. The commits after 5308833 change only documents, CI, the
 tools' README and ``runs/signoff.csv``, which the run itself wrote.
 
-@@RELEASE_RUNS@@
+``signoff run signoff/mar.toml --release`` on the same build then passed with 30 checks
+(1,361 s), and ``signoff run signoff/mar_meco.toml --release`` with 31 (1,283 s), each
+``record`` comparing the 22 recorded figures of its level. CI (``.ci/run``) on a fresh
+clone of adb63a7 with an empty environment and ``HOME`` passed 11 of 11 steps in 498 s.
+Its first run, on ee0a9a1, failed one step: the CI flow check counted the 76 spare
+flops' clock pins, which sit on a tie-low cell, as unconstrained endpoints (sign-off's
+own constrained check had passed on the layout). The check now requires the unclocked
+count to equal the number of spare flops, and the second run passed.
+
+Before the release build, single sign-off checks at level ``mar-meco`` on the working
+build found four faults, each mended before the clean run (run record *Metal-only ECO
+of release 1.3*, *Earlier tries*): slew at the band clearing, the received bit loading
+in shift, port skew on the frame copy's leaf, and the names of the frozen exceptions
+and crossing entries after the map changed, which ``check-eco-frozen`` now compares.
 
 Sign-off of the base (``mar``)
 ==============================
