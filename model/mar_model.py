@@ -88,8 +88,13 @@ def core_alpha(alpha, core):
     return np.where(alpha <= core, 0, np.where(alpha >= 255 - core, 255, alpha))
 
 
-def refine_frame(frame, threshold, epsilon, core=0):
-    """frame is (H, W, 4) uint8 holding R, G, B and mask. Returns a FrameResult."""
+def refine_frame(frame, threshold, epsilon, core=0, bypass=0):
+    """frame is (H, W, 4) uint8 holding R, G, B and mask. Returns a FrameResult.
+
+    The other arguments are the set that the frame started with. With bypass set, the
+    band and edge flags are cleared ahead of the blend, so every pixel takes the mask.
+    The returned band, edge and alpha are those of the units, which run as before.
+    """
     frame = np.asarray(frame, dtype=np.uint8)
     height, width = frame.shape[:2]
     mask = frame[..., 3].astype(np.int64)
@@ -108,7 +113,9 @@ def refine_frame(frame, threshold, epsilon, core=0):
             alpha[y, x] = solver_alpha([int(v) for v in sum_a[y, x]], int(sum_b[y, x]), rgb)
 
     cored = core_alpha(alpha, core)
-    out = np.where(edge, (cored + mask + 1) >> 1, np.where(band, cored, mask))
+    take_edge = edge & (not bypass)
+    take_band = band & (not bypass)
+    out = np.where(take_edge, (cored + mask + 1) >> 1, np.where(take_band, cored, mask))
     return FrameResult(band=band, edge=edge, sums=sums, a=a, b=b, sum_a=sum_a,
                        sum_b=sum_b, alpha=alpha, cored=cored, out=out.astype(np.uint8))
 
@@ -215,10 +222,10 @@ def frame_output_beats(out):
             for y in range(height) for x in range(width)]
 
 
-def stream_model(beats, width, height, threshold, epsilon, core=0):
+def stream_model(beats, width, height, threshold, epsilon, core=0, bypass=0):
     """Expected output beats (alpha, tuser, tlast) for a list of input beats (data, tuser, tlast)."""
     frames, _ = assemble_frames(beats, width, height)
     output = []
     for frame in frames:
-        output.extend(frame_output_beats(refine_frame(frame, threshold, epsilon, core).out))
+        output.extend(frame_output_beats(refine_frame(frame, threshold, epsilon, core, bypass).out))
     return output

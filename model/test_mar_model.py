@@ -219,5 +219,49 @@ class Coring(unittest.TestCase):
             make_cases.check_race(first, second, frame)
 
 
+class Bypass(unittest.TestCase):
+
+    def test_output_is_mask(self):
+        frame = make_cases.core_scene(22, 30, make_cases.CORE_SEED)
+        mask = frame[..., 3]
+        for threshold, epsilon, core in ((128, 16, 0), (100, 64, 127), (90, 200, 10)):
+            plain = mar_model.refine_frame(frame, threshold, epsilon, core)
+            bypassed = mar_model.refine_frame(frame, threshold, epsilon, core, 1)
+            self.assertTrue((bypassed.out == mask).all())
+            self.assertTrue((plain.out != mask).any())
+            # the units run as before
+            self.assertTrue((bypassed.band == plain.band).all())
+            self.assertTrue((bypassed.edge == plain.edge).all())
+            self.assertTrue((bypassed.alpha == plain.alpha).all())
+
+    def test_zero_bypass_changes_nothing(self):
+        frame = make_cases.person_scene(40, 64, 21)
+        plain = mar_model.refine_frame(frame, 128, 64, 10)
+        self.assertTrue((mar_model.refine_frame(frame, 128, 64, 10, 0).out == plain.out).all())
+
+    def test_stream_of_bypassed_frames(self):
+        first = make_cases.blob_scene(HEIGHT, WIDTH, 4)
+        second = make_cases.random_scene(HEIGHT, WIDTH, 5)
+        beats = mar_model.frame_to_beats(first) + mar_model.frame_to_beats(second)
+        output = mar_model.stream_model(beats, WIDTH, HEIGHT, 128, 64, 0, 1)
+        expected = (mar_model.frame_output_beats(first[..., 3]) +
+                    mar_model.frame_output_beats(second[..., 3]))
+        self.assertEqual(output, expected)
+
+    def test_bypass_check_fails_without_edge(self):
+        # every pixel of the workload frame is in the band and none is on its edge
+        frame = make_cases.workload_scene(12, 64, 11)
+        case = make_cases.Case("bypass_workload", 64, 12, 128, 64, None, False, 0, 1)
+        with self.assertRaises(RuntimeError):
+            make_cases.check_bypass(case, frame)
+
+    def test_bypass_race_check_fails_on_equal_sets(self):
+        frame = make_cases.core_scene(22, 30, make_cases.CORE_SEED)
+        bypassed = make_cases.Case("bypass_10", 30, 22, 128, 16, None, False, 10, 1)
+        plain = make_cases.Case("core_10", 30, 22, 128, 16, None, False, 10)
+        with self.assertRaises(RuntimeError):
+            make_cases.check_bypass_race(bypassed, plain, frame)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -24,10 +24,12 @@ module mar_linebuf #(
   input  logic [7:0]              set_threshold,
   input  logic [15:0]             set_epsilon,
   input  logic [6:0]              set_alpha_core,
+  input  logic                    set_bypass,
   output logic [10:0]             frame_width,
   output logic [10:0]             frame_height,
   output logic [15:0]             frame_epsilon,
   output logic [6:0]              frame_alpha_core,
+  output logic                    frame_bypass,
   // slot engine
   input  logic                    bist_active,
   input  logic                    out_room,
@@ -70,6 +72,7 @@ module mar_linebuf #(
   logic [7:0]   threshold_q;
   logic [15:0]  epsilon_q;
   logic [6:0]   alpha_core_q;
+  logic         bypass_q;
 
   // engine state
   logic         tready_q;
@@ -141,6 +144,7 @@ module mar_linebuf #(
   assign frame_height  = height_q;
   assign frame_epsilon = epsilon_q;
   assign frame_alpha_core = alpha_core_q;
+  assign frame_bypass     = bypass_q;
 
   // next slot
   assign width_less1     = width_q - 11'd1;
@@ -317,6 +321,7 @@ module mar_linebuf #(
       threshold_q <= set_threshold;
       epsilon_q   <= set_epsilon;
       alpha_core_q <= set_alpha_core;
+      bypass_q     <= set_bypass;
       pixel_q     <= pending_sof ? pending_q : s_tdata;
     end else if (start_slot && in_frame && take) begin
       pixel_q <= s_tdata;

@@ -19,6 +19,7 @@ module mar_output #(
   input  logic [10:0]             frame_width,
   input  logic [10:0]             frame_height,
   input  logic [6:0]              alpha_core,
+  input  logic                    bypass,
   input  logic                    bist_active,
   // guide pixel at row c-3 and band flags
   input  logic [31:0]             pixel_in,
@@ -365,7 +366,11 @@ module mar_output #(
       pixel_chain[k] <= pixel_chain[k-1];
     end
     band_chain[0] <= {band_in, edge_in};
-    for (int k = 1; k < BAND_DELAY; k++) begin
+    // Bypass clears band and edge together, since the blend tests edge before band. It
+    // does so at the second stage, whose flags are the first stage's alone: no pixel of
+    // the frame before is in the line when the frame copy changes.
+    band_chain[1] <= band_chain[0] & {2{~bypass}};
+    for (int k = 2; k < BAND_DELAY; k++) begin
       band_chain[k] <= band_chain[k-1];
     end
   end

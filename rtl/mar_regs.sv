@@ -25,6 +25,7 @@ module mar_regs #(
   output logic [7:0]  isp_threshold,
   output logic [15:0] isp_epsilon,
   output logic [6:0]  isp_alpha_core,
+  output logic        isp_bypass,
   input  logic [3:0]  isp_event
 );
 
@@ -37,6 +38,7 @@ module mar_regs #(
   localparam logic [7:0] ADDR_STATUS       = 8'h09;
   localparam logic [7:0] ADDR_COMMITTED    = 8'h0A;
   localparam logic [7:0] ADDR_ALPHA_CORE   = 8'h0B;
+  localparam logic [7:0] ADDR_CONTROL      = 8'h0C;
 
   localparam logic [10:0] WIDTH_DEFAULT     = 11'd1024;
   localparam logic [10:0] HEIGHT_DEFAULT    = 11'd768;
@@ -46,9 +48,9 @@ module mar_regs #(
 
   // ID: the block's code, then the version byte from the metal-programmable revision field
   localparam logic [15:0] ID_CODE    = 16'h4D41;
-  localparam logic [7:0]  ID_VERSION = 8'h02;
+  localparam logic [7:0]  ID_VERSION = 8'h03;
 
-  // 9.4 ns at 943 ps, against 8 ns for two clk_cfg periods
+  // 8.3 ns at 833 ps (9.4 ns at 943 ps), against 8 ns for two clk_cfg periods
   localparam logic [3:0] EVENT_SPACING = 4'd10;
 
   typedef enum logic [1:0] {
@@ -119,6 +121,7 @@ module mar_regs #(
   logic [7:0]  threshold_reg;
   logic [15:0] epsilon_reg;
   logic [6:0]  alpha_core_reg;
+  logic        bypass_reg;
   logic [3:0]  status;
   logic [3:0]  status_clear;
 
@@ -127,10 +130,11 @@ module mar_regs #(
   logic [7:0]  committed_threshold;
   logic [15:0] committed_epsilon;
   logic [6:0]  committed_alpha_core;
+  logic        committed_bypass;
 
   logic        send_req;
   logic        send_wait;
-  logic [52:0] send_data;
+  logic [53:0] send_data;
   logic        send_start;
   logic        send_done;
   logic        request_level;
@@ -172,6 +176,7 @@ module mar_regs #(
       ADDR_STATUS:       read_value = {28'd0, status};
       ADDR_COMMITTED:    read_value = {committed_height, committed_width, 2'd0, committed_threshold};
       ADDR_ALPHA_CORE:   read_value = {25'd0, alpha_core_reg};
+      ADDR_CONTROL:      read_value = {31'd0, bypass_reg};
       default:           read_value = 32'd0;
     endcase
   end
@@ -197,6 +202,7 @@ module mar_regs #(
       threshold_reg <= THRESHOLD_DEFAULT;
       epsilon_reg   <= EPSILON_DEFAULT;
       alpha_core_reg <= CORE_DEFAULT;
+      bypass_reg     <= 1'b0;
     end else if (write_accept) begin
       if (cfg_addr == ADDR_FRAME_WIDTH) begin
         width_reg <= clamp_width(cfg_wdata);
@@ -212,6 +218,9 @@ module mar_regs #(
       end
       if (cfg_addr == ADDR_ALPHA_CORE) begin
         alpha_core_reg <= clamp_alpha_core(cfg_wdata);
+      end
+      if (cfg_addr == ADDR_CONTROL) begin
+        bypass_reg <= cfg_wdata[0];
       end
     end
   end
@@ -251,12 +260,14 @@ module mar_regs #(
       committed_threshold <= THRESHOLD_DEFAULT;
       committed_epsilon   <= EPSILON_DEFAULT;
       committed_alpha_core <= CORE_DEFAULT;
+      committed_bypass    <= 1'b0;
     end else if (commit_write) begin
       committed_width     <= width_reg;
       committed_height    <= height_reg;
       committed_threshold <= threshold_reg;
       committed_epsilon   <= epsilon_reg;
       committed_alpha_core <= alpha_core_reg;
+      committed_bypass    <= bypass_reg;
     end
   end
 
@@ -322,7 +333,7 @@ module mar_regs #(
   // No reset: a clk_cfg reset must not change the data while clk_isp may capture it.
   always_ff @(posedge clk_cfg) begin
     if (send_start) begin
-      send_data <= {committed_alpha_core, committed_width, committed_height, committed_threshold, committed_epsilon};
+      send_data <= {committed_bypass, committed_alpha_core, committed_width, committed_height, committed_threshold, committed_epsilon};
     end
   end
 
@@ -365,7 +376,7 @@ module mar_regs #(
   );
 
   always_ff @(posedge capture_clk) begin
-    {isp_alpha_core, isp_width, isp_height, isp_threshold, isp_epsilon} <= send_data;
+    {isp_bypass, isp_alpha_core, isp_width, isp_height, isp_threshold, isp_epsilon} <= send_data;
   end
 
   assign ack_level  = isp_ack & ~test_mode;

@@ -43,7 +43,7 @@ module mar_tap (
   localparam logic [3:0]  IR_CAPTURE     = 4'b0001;
   // IDCODE: the version [31:28] from the metal-programmable revision field, then the
   // part number and manufacturer
-  localparam logic [3:0]  IDCODE_VERSION = 4'h1;
+  localparam logic [3:0]  IDCODE_VERSION = 4'h2;
   localparam logic [27:0] IDCODE_PART    = 28'h4D4_1001;
 
   tap_state_t  state;

@@ -69,6 +69,7 @@ module mar_top #(
   logic [7:0]   set_threshold;
   logic [15:0]  set_epsilon;
   logic [6:0]   set_alpha_core;
+  logic         set_bypass;
   logic [3:0]   isp_event;
 
   // BIST
@@ -97,6 +98,7 @@ module mar_top #(
   logic [10:0]  frame_height;
   logic [15:0]  frame_epsilon;
   logic [6:0]   frame_alpha_core;
+  logic         frame_bypass;
   logic         out_room;
   logic         out_busy;
 
@@ -211,6 +213,7 @@ module mar_top #(
     .isp_threshold (set_threshold),
     .isp_epsilon   (set_epsilon),
     .isp_alpha_core (set_alpha_core),
+    .isp_bypass    (set_bypass),
     .isp_event     (isp_event)
   );
 
@@ -260,10 +263,12 @@ module mar_top #(
     .set_threshold (set_threshold),
     .set_epsilon   (set_epsilon),
     .set_alpha_core (set_alpha_core),
+    .set_bypass    (set_bypass),
     .frame_width   (frame_width),
     .frame_height  (frame_height),
     .frame_epsilon (frame_epsilon),
     .frame_alpha_core (frame_alpha_core),
+    .frame_bypass  (frame_bypass),
     .bist_active   (bist_active),
     .out_room      (out_room),
     .out_busy      (out_busy),
@@ -380,6 +385,7 @@ module mar_top #(
     .frame_width  (frame_width),
     .frame_height (frame_height),
     .alpha_core   (frame_alpha_core),
+    .bypass       (frame_bypass),
     .bist_active  (bist_active),
     .pixel_in     (col_top),
     .band_in      (in_band),
