@@ -1,5 +1,5 @@
 # Synthesis of mar_top at SS (0.63 V, 100 C) with RVT, LVT and SLVT cells.
-# Inputs come from the environment: SYNTH_RTL (files), SYNTH_TOP, SYNTH_SDC, SYNTH_OUT (folder),
+# Inputs come from the environment: SYNTH_RTL (files), SYNTH_TOP, SYNTH_SDC (files), SYNTH_OUT (folder),
 # SYNTH_THREADS and SYNTH_PARAMS (NAME=VALUE words for the top).
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -46,7 +46,10 @@ if {[llength $ties] != 24} { error "synth: [llength $ties] revision tie cells, 2
 set_dont_touch $ties
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties -filter "direction == output"]]
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# read_sdc runs each file alone, seeing only the script's global variables, so the grade
+# file that sets them (every file but the last) is sourced by the script itself.
+foreach file [lrange $::env(SYNTH_SDC) 0 end-1] { source $file }
+read_sdc -read_dir /opt/signoff [lindex $::env(SYNTH_SDC) end]
 
 # The stages guide the equivalence check and leave the netlist as it is.
 synthesize -effort medium -stages $out/stages

@@ -5,9 +5,12 @@ export PLATFORM_DIR
 SYNTH_THREADS ?= 4
 FLOW_THREADS ?= 8
 
-# synthesis: $(call synthesize,RTL files,SDC,output folder,top parameters)
-synthesize = SYNTH_RTL="$(1)" SYNTH_TOP=mar_top SYNTH_SDC=$(2) SYNTH_OUT=$(3) \
+# synthesis: $(call synthesize,RTL files,SDC files,output folder,top parameters)
+synthesize = SYNTH_RTL="$(1)" SYNTH_TOP=mar_top SYNTH_SDC="$(2)" SYNTH_OUT=$(3) \
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMS="$(4)" gatesyn tools/synth.tcl
+
+# An SDC line that synthesis cannot run is only a warning there: $(call synth_sdc_failed,log)
+synth_sdc_failed = grep -a "SDC-002.*constraints/" $(1)
 
 # layout step: $(call layout,script); the scripts source LAYOUT_HOOKS for the tool's own settings
 LAYOUT_FILES := tools/layout_hooks.tcl
