@@ -16,8 +16,9 @@ set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 set out_dir [expr {[info exists ::env(CLOCK_OUT)] ? $::env(CLOCK_OUT) : "build/checks/clock_report"}]
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/mar_$mode.sdc"}]
+set grade_sdc [expr {[info exists ::env(CLOCK_GRADE)] ? $::env(CLOCK_GRADE) : "constraints/mar_grade_1200.sdc"}]
 if {$corner ni {SS TT FF}} { fail "corner $corner is not one of SS TT FF" }
-foreach file [concat $design $sdc $spef] {
+foreach file [concat $design $grade_sdc $sdc $spef] {
     if {![file readable $file]} { fail "cannot read $file" }
 }
 file mkdir $out_dir
@@ -58,6 +59,7 @@ proc set_max_transition {args} {
     }
     uplevel 1 [list sdc_set_max_transition {*}$args]
 }
+read_sdc $grade_sdc
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

@@ -34,6 +34,7 @@ foreach vt {R L SL} {
 }
 foreach macro [dict keys $macro_extra_mw] { read_liberty $platform_dir/lib/NLDM/$macro.lib }
 read_def $::env(IR_DEF)
+read_sdc constraints/mar_grade_1200.sdc
 read_sdc constraints/mar_func.sdc
 
 # feed points

@@ -14,12 +14,13 @@ set design [setting POWER_DESIGN build/flow/final.def]
 set hold_list [setting POWER_HOLD_LIST build/checks/hold_buffers/buffers_final.tsv]
 set out_dir [setting POWER_OUT build/checks/power_breakdown]
 set platform_dir [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
+set grade_sdc [setting POWER_GRADE constraints/mar_grade_1060.sdc]
 set sdc constraints/mar_func.sdc
-set limits signoff/mar.limits.toml
+set limits [setting POWER_LIMITS signoff/mar.limits.toml]
 set spef $signoff_dir/parasitics/TT.spef
 set activity $signoff_dir/activity/activity.tcl
 set report $signoff_dir/report.json
-foreach file [list $design $sdc $limits $spef $activity $report] {
+foreach file [list $design $grade_sdc $sdc $limits $spef $activity $report] {
     if {![file readable $file]} { fail "cannot read $file" }
 }
 file mkdir $out_dir
@@ -53,6 +54,7 @@ foreach vt {R L SL} {
     }
 }
 foreach macro $macros { read_liberty $platform_dir/lib/NLDM/$macro.lib }
+read_sdc $grade_sdc
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef

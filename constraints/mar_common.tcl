@@ -2,6 +2,9 @@
 # Units are those of the ASAP7 libraries: ps and fF.
 
 if {![info exists sdc_mode]} { error "mar_common.tcl: set sdc_mode before sourcing it" }
+foreach name {isp_period_ps isp_setup_uncertainty_ps pixel_delay_ps alpha_delay_ps stats_delay_ps} {
+    if {![info exists ::$name]} { error "mar_common.tcl: $name is not set; read a grade file (mar_grade_*.sdc) first" }
+}
 set scan_mode [expr {$sdc_mode in {shift capture}}]
 
 # The register that holds a control bit, found by name in the flat netlist, and the
@@ -26,7 +29,7 @@ if {$scan_mode} {
     set isp_period 10000
     set cfg_period 10000
 } else {
-    set isp_period 943
+    set isp_period $::isp_period_ps
     set cfg_period 4000
 }
 set tck_period 20000
@@ -34,9 +37,11 @@ create_clock -name clk_isp -period $isp_period [get_ports clk_isp]
 create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
 create_clock -name tck -period $tck_period [get_ports tck]
 
-# Setup uncertainty is 3% of each period, rounded up to 0.1 ps.
-foreach clock {clk_isp clk_cfg tck} period [list $isp_period $cfg_period $tck_period] {
-    set_clock_uncertainty -setup [expr {ceil($period * 0.3) / 10.0}] [get_clocks $clock]
+# Setup uncertainty is 3% of each period, rounded up to 0.1 ps; in function the grade gives clk_isp's.
+set isp_uncertainty [expr {$scan_mode ? ceil($isp_period * 0.3) / 10.0 : $::isp_setup_uncertainty_ps}]
+foreach clock {clk_isp clk_cfg tck} uncertainty [list $isp_uncertainty [expr {ceil($cfg_period * 0.3) / 10.0}] \
+        [expr {ceil($tck_period * 0.3) / 10.0}]] {
+    set_clock_uncertainty -setup $uncertainty [get_clocks $clock]
     set_clock_uncertainty -hold 8 [get_clocks $clock]
 }
 
@@ -91,24 +96,24 @@ set tck_clock [at_mean_arrival tck]
 
 # pixel stream in
 set s_in [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
-set_input_delay {*}$isp_clock -max 330 $s_in
+set_input_delay {*}$isp_clock -max $::pixel_delay_ps $s_in
 set_input_delay {*}$isp_clock -min 0 $s_in
-set_output_delay {*}$isp_clock -max 330 [get_ports s_axis_tready]
+set_output_delay {*}$isp_clock -max $::pixel_delay_ps [get_ports s_axis_tready]
 set_output_delay {*}$isp_clock -min 0 [get_ports s_axis_tready]
 
 # alpha stream out
 set m_out [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tuser m_axis_tlast}]
-set_output_delay {*}$isp_clock -max 472 $m_out
+set_output_delay {*}$isp_clock -max $::alpha_delay_ps $m_out
 set_output_delay {*}$isp_clock -min 0 $m_out
-set_input_delay {*}$isp_clock -max 472 [get_ports m_axis_tready]
+set_input_delay {*}$isp_clock -max $::alpha_delay_ps [get_ports m_axis_tready]
 set_input_delay {*}$isp_clock -min 0 [get_ports m_axis_tready]
 
 # statistics pass-through
 set stats_in [get_ports {stats_in_data* stats_in_valid}]
 set stats_out [get_ports {stats_out_data* stats_out_valid}]
-set_input_delay {*}$isp_clock -max 424 $stats_in
+set_input_delay {*}$isp_clock -max $::stats_delay_ps $stats_in
 set_input_delay {*}$isp_clock -min 0 $stats_in
-set_output_delay {*}$isp_clock -max 424 $stats_out
+set_output_delay {*}$isp_clock -max $::stats_delay_ps $stats_out
 set_output_delay {*}$isp_clock -min 0 $stats_out
 
 # register port

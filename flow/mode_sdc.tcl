@@ -4,7 +4,9 @@ source flow/setup.tcl
 if {[info exists ::env(VIEW_FROM)]} { set out_dir $::env(VIEW_FROM) }
 set_thread_count $::env(VIEW_THREADS)
 set mode $::env(VIEW_MODE)
-set sdc_file $::env(VIEW_DIR)/mar_$mode.sdc
+set grade $::env(VIEW_GRADE)
+source constraints/mar_grade_$grade.sdc
+set sdc_file $::env(VIEW_DIR)/mar${grade}_$mode.sdc
 
 # Scenes at SS and FF as in the final slack report, so the port budgets take the same
 # reference registers.
@@ -24,4 +26,4 @@ set count [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text]
 set channel [open $sdc_file w]
 puts -nonewline $channel $text
 close $channel
-puts "mode_sdc: $mode, [llength [all_clocks]] clocks, $count drivers"
+puts "mode_sdc: $grade $mode, clk_isp [get_property [get_clocks clk_isp] period] ps, [llength [all_clocks]] clocks, $count drivers"

@@ -30,6 +30,10 @@ set flow_sdc constraints/mar_func.sdc
 set out_dir build/flow
 set modes {func mbist tap shift capture}
 set mode_sdc constraints/mar_%s.sdc
+# Synthesis, placement, the tree, repair and routing close at the 1.2 GHz grade, whose
+# budgets are tighter on every path than the 1.06 GHz grade's.
+set grade_sdc constraints/mar_grade_1200.sdc
+source $grade_sdc
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF*}
 
 # floorplan
