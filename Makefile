@@ -55,11 +55,11 @@ floorplan: $(FLOW)/floorplan.def
 
 # placement
 $(FLOW)/stamps/place: $(FLOW)/floorplan.def FORCE
-	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/place.tcl flow/fence.tcl flow/scan_stitch.tcl flow/spares.tcl,FLOW_THREADS=$(FLOW_THREADS))
+	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/place.tcl flow/path_classes.tcl flow/fence.tcl flow/scan_stitch.tcl flow/spares.tcl,FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW)/placed.def: $(FLOW)/stamps/place
 	$(STAGE_TIME) $(call layout,flow/place.tcl) > $(FLOW)/logs/place.log 2>&1 || { tail -30 $(FLOW)/logs/place.log; exit 1; }
-	@grep -aE "^(place|stage):" $(FLOW)/logs/place.log
+	@grep -aE "^(place|path classes|stage):" $(FLOW)/logs/place.log
 
 place: $(FLOW)/placed.def
 

@@ -2,6 +2,7 @@
 source flow/setup.tcl
 source flow/fence.tcl
 source flow/spares.tcl
+source flow/path_classes.tcl
 
 read_db $out_dir/floorplan.odb
 # Every mode at SS: the BIST's write data and the TAP paths are timed only in their own modes.
@@ -40,6 +41,8 @@ buffer_ports
 # repair
 estimate_parasitics -placement
 repair_design
+file mkdir $out_dir/place
+path_classes "placement before timing repair" 0 $out_dir/place/classes_unrepaired.tsv
 if {$place_repair_timing} {
     repair_timing -setup -skip_pin_swap
 }
@@ -56,7 +59,6 @@ spares_write $out_dir/spares.tsv placed
 
 # reports
 estimate_parasitics -placement
-file mkdir $out_dir/place
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded \
     > $out_dir/place/setup.rpt
 report_checks -path_delay min -group_path_count 5 > $out_dir/place/hold.rpt
@@ -68,6 +70,7 @@ report_tns >> $out_dir/place/wns.rpt
 foreach clock {clk_isp clk_cfg tck} {
     report_checks -path_delay max -path_group $clock -format end >> $out_dir/place/wns.rpt
 }
+path_classes "placed" 30 $out_dir/place/classes.tsv
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 puts [format "place: worst setup slack %.1f ps, TNS %.1f ps" $worst $total]
