@@ -462,7 +462,7 @@ module mar_solver
     .WIDTH_A     (25),
     .WIDTH_B     (10),
     .PARTS       (2),
-    .INPUT_STAGE (LATENCY == 3)
+    .LATENCY     (LATENCY)
   ) u_first_error (
     .clk     (clk_run),
     .a       ({1'b0, mantissa_hold[0][32:9]}),
@@ -478,7 +478,7 @@ module mar_solver
     .WIDTH_A     (10),
     .WIDTH_B     (18),
     .PARTS       (2),
-    .INPUT_STAGE (LATENCY == 3)
+    .LATENCY     (LATENCY)
   ) u_first_step (
     .clk     (clk_run),
     .a       ({1'b0, mantissa_hold[hold_stage(S, MANTISSA_EDGE, FIRST_STEP_EDGE) - 1][8:0]}),
@@ -507,7 +507,7 @@ module mar_solver
     .WIDTH_A     (25),
     .WIDTH_B     (17),
     .PARTS       (2),
-    .INPUT_STAGE (LATENCY == 3)
+    .LATENCY     (LATENCY)
   ) u_second_error (
     .clk     (clk_run),
     .a       ({1'b0, mantissa_hold[MANTISSA_STAGES-1][32:9]}),
@@ -523,7 +523,7 @@ module mar_solver
     .WIDTH_A     (17),
     .WIDTH_B     (26),
     .PARTS       (2),
-    .INPUT_STAGE (LATENCY == 3)
+    .LATENCY     (LATENCY)
   ) u_second_step (
     .clk     (clk_run),
     .a       ({1'b0, reciprocal_hold[RECIPROCAL_STAGES-1]}),
@@ -816,7 +816,7 @@ module mar_solver
     .WIDTH_A     (30),
     .WIDTH_B     (13),
     .PARTS       (2),
-    .INPUT_STAGE (LATENCY == 3)
+    .LATENCY     (LATENCY)
   ) u_offset_scale (
     .clk     (clk_run),
     .a       (offset_sum[0]),

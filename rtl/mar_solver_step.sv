@@ -107,7 +107,7 @@ module mar_solver_step
       .WIDTH_A     (WIDTH_A),
       .WIDTH_B     (WIDTH_B),
       .PARTS       (PARTS),
-      .INPUT_STAGE (LATENCY == 3)
+      .LATENCY     (LATENCY)
     ) u_mul (
       .clk     (clk_run),
       .a       (a),
