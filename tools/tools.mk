@@ -19,6 +19,12 @@ layout = env FLOW_THREADS=$(FLOW_THREADS) LAYOUT_HOOKS=$(LAYOUT_FILES) laypnr -e
 # simulation: $(call simulate,file list,testbench top,seed)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
+# unit bench simulation on at most SIM_THREADS threads; sources without a time unit of
+# their own (the RTL and the models) take 1ps/1ps: $(call simulate_unit,file list,testbench top,seed)
+SIM_THREADS ?= 4
+simulate_unit = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	--timescale 1ps/1ps
+
 # equivalence: $(call equivalence,job file)
 equivalence = eqcheck --config $(1)
 
