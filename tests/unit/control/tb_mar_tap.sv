@@ -8,7 +8,10 @@ module tb_mar_tap;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0]  IR_TEST_MODE   = 4'b0100;
   localparam logic [3:0]  IR_BYPASS      = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h04D4_1001;
+  // interface document, Test access port: version 2, part 0x4D41, manufacturer 0, bit 0 one
+  localparam logic [31:0] IDCODE_VALUE   = 32'h24D4_1001;
+  localparam logic [3:0]  IDCODE_VERSION = 4'h2;
+  localparam logic [15:0] IDCODE_PART    = 16'h4D41;
 
   logic tck = 1'b0;
   logic trst_n = 1'b0;
@@ -123,7 +126,10 @@ module tb_mar_tap;
 
     // IDCODE is the reset instruction
     read_data(32, '0, captured);
-    check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE %h", captured[31:0]));
+    check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE %h, expected %h", captured[31:0], IDCODE_VALUE));
+    check(captured[0] == 1'b1 && captured[11:1] == 11'd0, $sformatf("IDCODE bit 0 / manufacturer %h", captured[11:0]));
+    check(captured[27:12] == IDCODE_PART, $sformatf("IDCODE part number %h", captured[27:12]));
+    check(captured[31:28] == IDCODE_VERSION, $sformatf("IDCODE version %h", captured[31:28]));
     load_instruction(IR_IDCODE);
     read_data(40, 128'hA5, captured);
     check(captured[31:0] == IDCODE_VALUE, $sformatf("IDCODE %h after loading it", captured[31:0]));
@@ -134,9 +140,16 @@ module tb_mar_tap;
     load_instruction(IR_BYPASS);
     read_data(64, pattern, captured);
     check(captured[63:0] == {pattern[62:0], 1'b0}, $sformatf("BYPASS gave %h", captured[63:0]));
-    load_instruction(4'b1010);
-    read_data(16, pattern, captured);
-    check(captured[15:0] == {pattern[14:0], 1'b0}, "unused code does not select BYPASS");
+    // every code that is not listed selects BYPASS
+    for (int code = 0; code < 16; code++) begin
+      if (code inside {1, 2, 3, 4, 15}) begin
+        continue;
+      end
+      load_instruction(4'(code));
+      read_data(16, pattern >> code, captured);
+      check(captured[15:0] == {pattern[code +: 15], 1'b0},
+            $sformatf("unused code %b does not select BYPASS (%h)", 4'(code), captured[15:0]));
+    end
 
     // BIST_CTRL and TEST_MODE
     load_instruction(IR_BIST_CTRL);
@@ -163,6 +176,27 @@ module tb_mar_tap;
     read_data(73, '0, captured);
     status_expected = {bist_fail_addr, bist_fail, 1'b1};
     check(captured[72:0] == status_expected, $sformatf("BIST_STATUS %h, expected %h", captured[72:0], status_expected));
+    // the test protocol's example: u_guide1 (k = 2) first fails at 0x5A, so bit 3 reads 1
+    // and bits 25 to 32 read 0x5A
+    bist_done = 1'b0;
+    repeat (3) @(posedge tck);
+    bist_fail = 8'b0000_0100;
+    bist_fail_addr = 64'h0000_0000_005A_0000;
+    bist_done = 1'b1;
+    repeat (3) @(posedge tck);
+    read_data(73, '0, captured);
+    check(captured[0] == 1'b1 && captured[3] == 1'b1 && captured[32:25] == 8'h5A,
+          $sformatf("BIST_STATUS example reads %h", captured[72:0]));
+    check((captured[72:0] & ~73'h1_FE00_0009) == '0, $sformatf("BIST_STATUS example has other bits set: %h", captured[72:0]));
+    // done low again: the whole register reads 0
+    bist_done = 1'b0;
+    repeat (3) @(posedge tck);
+    read_data(73, '0, captured);
+    check(captured[72:0] == '0, $sformatf("BIST_STATUS %h after done fell", captured[72:0]));
+    // set the run bit again, so that trst_n below has one to clear
+    load_instruction(IR_BIST_CTRL);
+    read_data(1, 128'd1, captured);
+    check(bist_run, "BIST run bit not set");
 
     // trst_n in a shift clears the controller, the instruction and both bits
     move(1'b1);
@@ -171,16 +205,18 @@ module tb_mar_tap;
     #3;
     trst_n = 1'b0;
     #25;
-    check(!bist_run && !test_mode && !tdo_en, "trst_n did not clear the TAP");
+    check(!bist_run && !test_mode && !tdo_en && !tdo, "trst_n did not clear the TAP");
     trst_n = 1'b1;
     move(1'b0);
     read_data(32, '0, captured);
     check(captured[31:0] == IDCODE_VALUE, "instruction after trst_n is not IDCODE");
 
     // five tms ones clear both bits too
+    load_instruction(IR_BIST_CTRL);
+    read_data(1, 128'd1, captured);
     load_instruction(IR_TEST_MODE);
     read_data(1, 128'd1, captured);
-    check(test_mode, "test mode not set");
+    check(test_mode && bist_run, "test mode or run bit not set");
     reset_by_tms();
     check(!test_mode && !bist_run, "Test-Logic-Reset kept test mode");
     read_data(32, '0, captured);
