@@ -216,6 +216,11 @@ signoff: final views eco-synth eco-final eco-views
 	signoff run signoff/mar_meco.toml --out build/signoff/mar-meco $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(ECO_CHECKS) || status=1; exit $$status
 
+# unit benches of the TAP, the register file and the BIST
+unit-control:
+	$(MAKE) -C tests/unit/control run
+.PHONY: unit-control
+
 # floorplan and scan targets
 check: $(FLOW)/placed.def
 	python3 flow/check_floorplan.py --def $(FLOW)/placed.def --netlist $(FLOW)/synth/synth.v --settings flow/settings.tcl

@@ -43,7 +43,7 @@ run:
 	  start=$$(date +%s.%N); \
 	  (cd $(ROOT) && timeout $(RUN_TIMEOUT) $(call simulate_unit,tests/unit/control/$$bench.f,tb_mar_$$bench,$$seed) $$args) > $$log 2>&1; \
 	  code=$$?; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { print b - a }'); \
 	  if [ $$code -eq 0 ] && grep -q "^tb_mar_$$bench: PASS$$" $$log && ! grep -q -E "^(ERROR|FATAL)" $$log; then \
 	    passed=$$((passed + 1)); printf 'PASS  %-4s seed %s %-64s %5.1f s\n' $$bench $$seed "$$args" $$seconds; \
 	  else \
@@ -51,7 +51,7 @@ run:
 	    grep -E "^(ERROR|FATAL)|time-out|%Error" $$log | head -5 | sed 's/^/      /'; \
 	  fi; \
 	done; \
-	seconds=$$(echo "$$(date +%s.%N) - $$start_all" | bc); \
+	seconds=$$(awk -v a=$$start_all -v b=$$(date +%s.%N) 'BEGIN { print b - a }'); \
 	printf 'control unit benches: %d passed, %d failed, %.1f s\n' $$passed $$failed $$seconds; \
 	test $$failed -eq 0 && test $$passed -gt 0
 
