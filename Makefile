@@ -81,7 +81,7 @@ $(FLOW)/stamps/cts: $(FLOW)/placed.def FORCE
 
 $(FLOW)/cts.def: $(FLOW)/stamps/cts
 	$(STAGE_TIME) $(call layout,flow/cts.tcl) > $(FLOW)/logs/cts.log 2>&1 || { tail -30 $(FLOW)/logs/cts.log; exit 1; }
-	@grep -aE "^(cts|stage):" $(FLOW)/logs/cts.log
+	@grep -aE "^(cts|stage)[: ]" $(FLOW)/logs/cts.log
 	@$(call slack_by_mode,cts)
 
 cts: $(FLOW)/cts.def

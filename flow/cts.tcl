@@ -157,6 +157,7 @@ source flow/scan_reorder.tcl
 
 # repair
 estimate_parasitics -placement
+gate_enable_slack [get_scenes *_ss] "cts before repair"
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}[hook hold_options]
@@ -170,6 +171,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 report_design_area > $out_dir/cts/area.rpt
 report_cell_usage > $out_dir/cts/cells.rpt
 write_scene_slacks [lmap scene [lsort [get_scenes]] { get_name $scene }] $out_dir/cts/slack.rpt cts
+gate_enable_slack [get_scenes *_ss] cts
 
 write_db $out_dir/cts.odb
 write_def $out_dir/cts.def

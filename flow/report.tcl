@@ -33,3 +33,14 @@ proc write_scene_slacks {scenes file stage} {
     }
     close $out
 }
+
+# Worst setup slack at the clock gates' enables, which only a built tree shows
+proc gate_enable_slack {scenes stage} {
+    set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+    if {[llength $pins] == 0} { error "$stage: no clock gate enables found" }
+    set paths [find_timing_paths -scenes $scenes -path_delay max -to $pins -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} { error "$stage: no timed path to a clock gate enable" }
+    set path [lindex $paths 0]
+    puts [format "%s: clock-gate enables: %d gates, worst setup slack %.1f ps at %s" $stage [llength $pins] \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}

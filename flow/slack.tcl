@@ -21,6 +21,7 @@ read_sdc -mode $mode [format $mode_sdc $mode]
 
 file mkdir $out_dir/$stage
 write_scene_slacks [list ${mode}_ss ${mode}_ff] $out_dir/$stage/slack_$mode.rpt "$stage $mode"
+gate_enable_slack [get_scenes ${mode}_ss] "$stage $mode"
 foreach corner $scene_corners {
     report_checks -scenes ${mode}_$corner -path_delay max -group_path_count 3 -format full_clock_expanded \
         -fields {slew cap fanout} > $out_dir/$stage/setup_${mode}_$corner.rpt
