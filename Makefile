@@ -121,10 +121,14 @@ check-hold-buffers: $(FLOW)/final.def
 
 # power at the all-band rows by unit and by kind, from the folder of a sign-off power check
 POWER_SIGNOFF ?= build/signoff-power
+POWER_GRADE ?= constraints/mar_grade_1060.sdc
+POWER_LIMITS ?= signoff/mar.limits.toml
+POWER_OUT ?= build/checks/power_breakdown
 power-breakdown: $(FLOW)/final.def
-	@mkdir -p build/checks
-	POWER_SIGNOFF=$(POWER_SIGNOFF) timeout 1800 openroad -no_init -exit checks/power_breakdown.tcl \
-		> build/checks/power_breakdown.log 2>&1; status=$$?; grep -a '^power_breakdown' build/checks/power_breakdown.log; exit $$status
+	@mkdir -p $(POWER_OUT)
+	POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_GRADE=$(POWER_GRADE) POWER_LIMITS=$(POWER_LIMITS) POWER_OUT=$(POWER_OUT) \
+		timeout 1800 openroad -no_init -exit checks/power_breakdown.tcl > $(POWER_OUT)/power_breakdown.log 2>&1; status=$$?; \
+		grep -a '^power_breakdown' $(POWER_OUT)/power_breakdown.log; exit $$status
 .PHONY: power-breakdown
 
 # GDS: the kit's cells merged into the routed DEF; the SRAM macros have no layout and stay black boxes
@@ -169,6 +173,7 @@ final: $(FLOW)/final.gds $(FLOW)/routed.png $(FLOW)/routed_spares.png
 # hand-off views for the chip
 VIEWS := build/views
 VIEW_CORNERS := SS TT FF
+GRADES := 1060 1200
 VIEW_THREADS ?= 4
 VIEW_SCRIPTS := flow/abstract.tcl flow/scan_view.tcl flow/mode_sdc.tcl flow/timing_model.tcl
 # one layout session for the views: $(call view_step,script,log name,settings)
@@ -178,14 +183,15 @@ view_step = $(3) VIEW_DIR=$(VIEWS) VIEW_THREADS=$(VIEW_THREADS) $(STAGE_TIME) $(
 
 $(VIEWS)/stamps/views: $(FLOW)/final.def $(FLOW)/final.gds FORCE
 	$(call stamp,$(addprefix $(FLOW)/,final.odb final.v final.spef final.gds scan_chains.txt) $(SDC_FILES) \
-		$(FLOW_SCRIPTS) $(VIEW_SCRIPTS) checks/views.py doc/tables.py,VIEW_CORNERS=$(VIEW_CORNERS))
+		$(FLOW_SCRIPTS) $(VIEW_SCRIPTS) checks/views.py doc/tables.py,VIEW_CORNERS=$(VIEW_CORNERS) GRADES=$(GRADES))
 
 $(VIEWS)/check.txt: $(VIEWS)/stamps/views
-	rm -f $@ $(VIEWS)/mar_*
+	rm -f $@ $(VIEWS)/mar*
 	@mkdir -p $(VIEWS)/logs
 	@$(call view_step,flow/abstract.tcl,abstract,)
 	@$(call view_step,flow/scan_view.tcl,scan_view,)
-	@for mode in $(MODES); do $(call view_step,flow/mode_sdc.tcl,sdc_$$mode,VIEW_MODE=$$mode); done
+	@for grade in $(GRADES); do for mode in $(MODES); do \
+		$(call view_step,flow/mode_sdc.tcl,sdc_$${grade}_$$mode,VIEW_GRADE=$$grade VIEW_MODE=$$mode); done; done
 	@for corner in $(VIEW_CORNERS); do $(call view_step,flow/timing_model.tcl,model_$$corner,VIEW_CORNER=$$corner); done
 	cp $(FLOW)/final.v $(VIEWS)/mar_top.v
 	cp $(FLOW)/final.spef $(VIEWS)/mar_top.spef
@@ -202,19 +208,23 @@ views: $(VIEWS)/check.txt
 
 # Sign-off of the whole block from its sources. The stamps rebuild every stage that a
 # checkout lacks or that changed; OWN_CHECKS lists the project's own check targets,
-# which run after the sign-off command.
+# which run once after the sign-off command, since both levels share the layout.
 OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-power-sources \
 	check-hold-buffers check-spares check-revision
 SIGNOFF_ARGS ?=
 # The hold-buffer table comes first, since a planted fault of the sign-off run damages it.
-# Both levels: the base of release 1.3 (mar) and its metal-only ECO (mar-meco).
-signoff: final views eco-synth eco-final eco-views
+# Levels: mar at 1.06 GHz and mar1200 at 1.2 GHz, on one layout.
+signoff: final views
 	$(MAKE) hold-report HOLD_STAGE=final
-	signoff run signoff/mar.toml --out build/signoff/mar $(SIGNOFF_ARGS); status=$$?; \
+	status=0; \
+	signoff run signoff/mar.toml --out build/signoff/mar $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mar1200.toml --out build/signoff/mar1200 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) power-breakdown POWER_SIGNOFF=build/signoff/mar || status=1; \
-	signoff run signoff/mar_meco.toml --out build/signoff/mar-meco $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(ECO_CHECKS) || status=1; exit $$status
+	$(MAKE) power-breakdown POWER_SIGNOFF=build/signoff/mar POWER_GRADE=constraints/mar_grade_1060.sdc \
+		POWER_LIMITS=signoff/mar.limits.toml POWER_OUT=build/checks/power_breakdown/mar || status=1; \
+	$(MAKE) power-breakdown POWER_SIGNOFF=build/signoff/mar1200 POWER_GRADE=constraints/mar_grade_1200.sdc \
+		POWER_LIMITS=signoff/mar1200.limits.toml POWER_OUT=build/checks/power_breakdown/mar1200 || status=1; \
+	exit $$status
 
 # unit benches of the TAP, the register file and the BIST
 unit-control:
@@ -225,17 +235,18 @@ unit-control:
 check: $(FLOW)/placed.def
 	python3 flow/check_floorplan.py --def $(FLOW)/placed.def --netlist $(FLOW)/synth/synth.v --settings flow/settings.tcl
 
-# constraints and taps at sign-off, before routing
+# constraints and taps at sign-off, before routing, at both grades
 early: $(FLOW)/placed.def
 	signoff run signoff/mar.toml --early $(FLOW)/placed.def --out build/signoff-early
+	signoff run signoff/mar1200.toml --early $(FLOW)/placed.def --out build/signoff-early-1200
 
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(FLOW)/synth $(FLOW)/stamps $(FLOW)/logs $(FLOW)/place $(FLOW)/floorplan.* $(FLOW)/placed.* build/signoff-early \
+	rm -rf $(FLOW)/synth $(FLOW)/stamps $(FLOW)/logs $(FLOW)/place $(FLOW)/floorplan.* $(FLOW)/placed.* build/signoff-early build/signoff-early-1200 \
 		$(FLOW)/cts $(FLOW)/cts.* $(FLOW)/route $(FLOW)/grt.* $(FLOW)/route.* $(FLOW)/final.* $(FLOW)/final_pg.v \
-		$(FLOW)/mar.lyt $(FLOW)/routed.png build/signoff/mar
+		$(FLOW)/mar.lyt $(FLOW)/routed.png build/signoff/mar build/signoff/mar1200
 
 # scan chains: balance, and a shift simulation of the stitched netlist
 SCAN := build/scan
@@ -258,8 +269,8 @@ check-xprop: $(FLOW)/final.def
 	checks/xprop $(FLOW)/final.v
 
 # ID and IDCODE of the final netlist, and of a copy for each revision bit moved to its other tie cell
-REVISION_ID := 4D410208
-REVISION_IDCODE := 14D41001
+REVISION_ID := 4D410308
+REVISION_IDCODE := 24D41001
 check-revision: $(FLOW)/final.def
 	checks/revision_netlist $(FLOW)/final.v $(REVISION_ID) $(REVISION_IDCODE)
 .PHONY: check-revision
@@ -299,21 +310,38 @@ check-power-sources: $(FLOW)/placed.def
 	@diff <(grep -v '^#' build/checks/mar.power.toml) <(grep -v '^#' signoff/mar.power.toml) > /dev/null \
 		|| { echo "signoff/mar.power.toml differs from the layout's bump grid: regenerate it"; exit 1; }
 
-# Release 1.3: the bypass as a metal-only ECO on the routed base (level mar-meco).
-# The patch in eco/ applies to a copy of the base's sources; rtl/, model/, tb/ and tests/
-# stay those of the base.
+# Metal-only ECO on the routed layout. A release that takes one commits its source patch,
+# the new logic in spare-cell gates, the spare map and a sign-off level; the patch applies
+# to a copy of the sources under build/eco/src, and rtl/, model/, tb/ and tests/ stay as
+# they are. Release 1.3's inputs stay at its tag. None of this is part of make signoff.
 ECO := build/eco
 ECO_SRC := $(ECO)/src
+ECO_PATCH ?= eco/change.patch
+ECO_LOGIC ?= eco/gates.txt
+ECO_MAP ?= eco/spare_map.tsv
+ECO_LEVEL ?= signoff/mar_meco.toml
+ECO_ID ?=
+ECO_IDCODE ?=
 ECO_SOURCE_FILES := $(shell find rtl model tb tests -type f -not -name '*.pyc' | sort)
 
+ECO_CHECKS ?= check-eco-map check-eco-frozen eco-scan-check eco-check-bist eco-check-xprop eco-check-slvt \
+	eco-check-clocks eco-check-revision
+ECO_GOALS := eco-sources eco-synth eco-map eco-route eco-final eco-views eco-checks $(ECO_CHECKS)
+ECO_MISSING := $(foreach file,$(ECO_PATCH) $(ECO_LOGIC) $(ECO_MAP) $(ECO_LEVEL),$(if $(wildcard $(file)),,$(file)))
+ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
+ifneq ($(strip $(ECO_MISSING)),)
+$(error metal-only ECO: no $(strip $(ECO_MISSING)); set ECO_PATCH, ECO_LOGIC, ECO_MAP and ECO_LEVEL to the inputs of the ECO)
+endif
+endif
+
 $(ECO)/stamps/sources: FORCE
-	$(call stamp,$(ECO_SOURCE_FILES) eco/bypass.patch,)
+	$(call stamp,$(ECO_SOURCE_FILES) $(ECO_PATCH),)
 
 $(ECO_SRC)/applied: $(ECO)/stamps/sources
 	rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	cp -r rtl model tb tests $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) < eco/bypass.patch
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
 	@find $(ECO_SRC) -name '*.orig' -delete
 	@touch $@
 
@@ -328,21 +356,21 @@ $(ECO)/stamps/synth: $(ECO_SRC)/applied FORCE
 
 $(ECO)/synth/synth.v: $(ECO)/stamps/synth
 	@mkdir -p $(ECO)/synth $(ECO)/logs
-	$(call synthesize,$(ECO_RTL),constraints/mar_func.sdc,$(ECO)/synth,SOLVE_CYCLES=$(SOLVE_CYCLES)) \
+	$(call synthesize,$(ECO_RTL),constraints/mar_grade_1200.sdc constraints/mar_func.sdc,$(ECO)/synth,SOLVE_CYCLES=$(SOLVE_CYCLES)) \
 		> $(ECO)/logs/synth.log 2>&1 || { tail -30 $(ECO)/logs/synth.log; exit 1; }
 	@grep -aE "^cells|^area" $(ECO)/logs/synth.log
 
 eco-synth: $(ECO)/synth/synth.v
 
-# the ECO's logic on the spare cells of the routed base: eco/spare_map.tsv, committed,
-# is written by this target and compared with the committed copy
+# the ECO's logic on the spare cells of the routed base, written again and compared with
+# the committed map
 ECO_LIBS = $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
 	OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
-$(ECO)/spare_map.tsv: $(FLOW)/final.def eco/bypass_gates.txt flow/meco_map.py
+$(ECO)/spare_map.tsv: $(FLOW)/final.def $(ECO_LOGIC) flow/meco_map.py
 	@mkdir -p $(ECO)
 	python3 flow/meco_map.py --netlist $(FLOW)/final.v --def $(FLOW)/final.def --lib $(ECO_LIBS) \
-		--logic eco/bypass_gates.txt --out $@
+		--logic $(ECO_LOGIC) --out $@
 	@$(MAKE) --no-print-directory check-eco-map
 
 eco-map: $(ECO)/spare_map.tsv
@@ -352,7 +380,7 @@ eco-map: $(ECO)/spare_map.tsv
 # base's DEF, checked, and written with netlists and parasitics (flow/meco_route.py,
 # flow/meco_route.tcl, flow/meco.tcl). The comparison with the base and the slack of
 # the changed nets before and after come last.
-ECO_TABLE := eco/spare_map.tsv
+ECO_TABLE := $(ECO_MAP)
 ECO_TRIES := 1 2 3 4
 ECO_ROUNDS := 1 2 3 4 5 6
 $(ECO)/stamps/route: $(FLOW)/final.def $(ECO)/spare_map.tsv FORCE
@@ -413,8 +441,6 @@ $(ECO)/final.gds: $(ECO)/stamps/gds
 eco-final: $(ECO)/final.gds
 
 # the project's own checks on the ECO's final layout and netlist
-ECO_CHECKS ?= check-eco-map check-eco-frozen eco-scan-check eco-check-bist eco-check-xprop eco-check-slvt \
-	eco-check-clocks eco-check-revision
 .PHONY: check-eco-map check-eco-frozen eco-checks eco-scan-check eco-check-bist eco-check-xprop eco-check-slvt \
 	eco-check-clocks eco-check-revision
 eco-checks: $(ECO_CHECKS)
@@ -422,24 +448,23 @@ eco-checks: $(ECO_CHECKS)
 # the committed map is the one that the base gives
 check-eco-map:
 	@test -s $(ECO)/spare_map.tsv || { echo "eco map: no $(ECO)/spare_map.tsv (make eco-map): FAIL"; exit 1; }
-	@diff -q <(grep -v '^#' $(ECO)/spare_map.tsv) <(grep -v '^#' eco/spare_map.tsv) > /dev/null \
-		&& echo "eco map: eco/spare_map.tsv equals the map of this base: PASS" \
-		|| { echo "eco map: eco/spare_map.tsv differs from the map of this base ($(ECO)/spare_map.tsv): FAIL"; exit 1; }
+	@diff -q <(grep -v '^#' $(ECO)/spare_map.tsv) <(grep -v '^#' $(ECO_MAP)) > /dev/null \
+		&& echo "eco map: $(ECO_MAP) equals the map of this base: PASS" \
+		|| { echo "eco map: $(ECO_MAP) differs from the map of this base ($(ECO)/spare_map.tsv): FAIL"; exit 1; }
 
-# the new flops that the frozen clock tree excepts and the send flop that the crossings
-# name are the map's
-check-eco-frozen: eco/spare_map.tsv
+# The new flops of the map are those that the level's frozen clock tree excepts, and every
+# spare flop that its crossings name is one of them.
+check-eco-frozen: $(ECO_MAP) $(ECO_LEVEL)
 	@python3 -c 'import sys, tomllib; \
-	  config = tomllib.load(open("signoff/mar_meco.toml", "rb")); \
-	  rows = [l.rstrip("\n").split("\t") for l in open("eco/spare_map.tsv") if not l.startswith("#")]; \
+	  config = tomllib.load(open(sys.argv[1], "rb")); \
+	  rows = [l.rstrip("\n").split("\t") for l in open(sys.argv[2]) if not l.startswith("#")]; \
 	  flops = {r[1] for r in rows if r[5].split()[1:2] == ["SDFH"]}; \
-	  send = {r[1] for r in rows if r[5].startswith("send_bypass ")}; \
-	  listed = set(config["frozen"]["except"]); \
-	  crossing = [set(c["from"]) for c in config["crossing"] if "u_regs.send_data" in c["from"]]; \
-	  ok = flops == listed and len(crossing) == 2 and all(send <= c for c in crossing); \
-	  print("eco frozen: %d new flops in the map, %d excepted, send flop %s in %d crossing entries: %s" \
-	        % (len(flops), len(listed), " ".join(sorted(send)), sum(send <= c for c in crossing), "PASS" if ok else "FAIL")); \
-	  sys.exit(0 if ok else 1)'
+	  listed = set(config.get("frozen", {}).get("except", [])); \
+	  named = {name for c in config.get("crossing", []) for name in c["from"] if name.startswith("spare_")}; \
+	  ok = flops == listed and named <= flops; \
+	  print("eco frozen: %d new flops in the map, %d excepted, %d named in crossings, %d of them not new: %s" \
+	        % (len(flops), len(listed), len(named), len(named - flops), "PASS" if ok else "FAIL")); \
+	  sys.exit(0 if ok else 1)' $(ECO_LEVEL) $(ECO_MAP)
 
 eco-scan-check: $(ECO)/final.def
 	python3 checks/chain_balance.py $(ECO)/scan_chains.txt
@@ -456,21 +481,24 @@ eco-check-xprop: $(ECO)/final.def $(ECO_SRC)/applied
 eco-check-slvt: $(ECO)/final.def
 	python3 checks/slvt_share.py $(ECO)/final.def
 
-# five spare flops now hang on clock leaves
+# the map's new flops now hang on clock leaves
 eco-check-clocks: $(ECO)/final.def
 	@mkdir -p build/checks/eco
-	@printf '%s\n' $(foreach mode,$(MODES),$(foreach corner,SS TT FF,$(mode)_$(corner))) | xargs -P $(CHECK_JOBS) -n 1 sh -c \
+	@flops=$$(awk -F'\t' '!/^#/ && split($$6, words, " ") > 1 && words[2] == "SDFH" && !($$2 in seen) { seen[$$2]; count++ } \
+		END { print count + 0 }' $(ECO_MAP)); \
+	printf '%s\n' $(foreach mode,$(MODES),$(foreach corner,SS TT FF,$(mode)_$(corner))) | xargs -P $(CHECK_JOBS) -n 1 sh -c \
 	  'CLOCK_DESIGN=$(ECO)/final.def CLOCK_MODE=$${0%_*} CLOCK_CORNER=$${0#*_} CLOCK_SPEF=$(ECO)/final.spef \
-	  CLOCK_SPARES_OFF=$$(($(SPARE_FLOPS) - 5)) CLOCK_OUT=build/checks/eco/clock_report \
+	  CLOCK_SPARES_OFF=$$(($(SPARE_FLOPS) - '$$flops')) CLOCK_OUT=build/checks/eco/clock_report \
 	  timeout 1800 openroad -no_init -exit checks/clock_report.tcl > build/checks/eco/clock_$$0.log 2>&1'; status=$$?; \
 	for mode in $(MODES); do for corner in SS TT FF; do \
 	  grep '^clock_report' build/checks/eco/clock_$${mode}_$${corner}.log | grep -v ' over '; done; done; exit $$status
 
-# ID 0x4D410308 and IDCODE 0x24D41001, and each revision bit moved once more
+# the ECO's ID and IDCODE, and each revision bit moved once more
 eco-check-revision: $(ECO)/final.def
-	CHECK_OUT=build/checks/eco/revision_netlist checks/revision_netlist $(ECO)/final.v 4D410308 24D41001
+	@[ -n "$(ECO_ID)" ] && [ -n "$(ECO_IDCODE)" ] || { echo "eco revision: set ECO_ID and ECO_IDCODE (hex, as REVISION_ID): FAIL"; exit 1; }
+	CHECK_OUT=build/checks/eco/revision_netlist checks/revision_netlist $(ECO)/final.v $(ECO_ID) $(ECO_IDCODE)
 
-# hand-off views of release 1.3, from the ECO's final database; the base's stay the tapeout views
+# hand-off views from the ECO's final database
 ECO_VIEWS := $(ECO)/views
 eco_view_step = $(3) VIEW_FROM=$(ECO) VIEW_DIR=$(ECO_VIEWS) VIEW_THREADS=$(VIEW_THREADS) $(STAGE_TIME) $(call layout,$(1)) \
 	> $(ECO_VIEWS)/logs/$(2).log 2>&1 || { tail -30 $(ECO_VIEWS)/logs/$(2).log; exit 1; }; \
@@ -478,14 +506,15 @@ eco_view_step = $(3) VIEW_FROM=$(ECO) VIEW_DIR=$(ECO_VIEWS) VIEW_THREADS=$(VIEW_
 
 $(ECO_VIEWS)/stamps/views: $(ECO)/final.def $(ECO)/final.gds FORCE
 	$(call stamp,$(addprefix $(ECO)/,final.odb final.v final.spef final.gds scan_chains.txt) $(SDC_FILES) \
-		$(FLOW_SCRIPTS) $(VIEW_SCRIPTS) checks/views.py doc/tables.py,VIEW_CORNERS=$(VIEW_CORNERS))
+		$(FLOW_SCRIPTS) $(VIEW_SCRIPTS) checks/views.py doc/tables.py,VIEW_CORNERS=$(VIEW_CORNERS) GRADES=$(GRADES))
 
 $(ECO_VIEWS)/check.txt: $(ECO_VIEWS)/stamps/views
-	rm -f $@ $(ECO_VIEWS)/mar_*
+	rm -f $@ $(ECO_VIEWS)/mar*
 	@mkdir -p $(ECO_VIEWS)/logs
 	@$(call eco_view_step,flow/abstract.tcl,abstract,)
 	@$(call eco_view_step,flow/scan_view.tcl,scan_view,)
-	@for mode in $(MODES); do $(call eco_view_step,flow/mode_sdc.tcl,sdc_$$mode,VIEW_MODE=$$mode); done
+	@for grade in $(GRADES); do for mode in $(MODES); do \
+		$(call eco_view_step,flow/mode_sdc.tcl,sdc_$${grade}_$$mode,VIEW_GRADE=$$grade VIEW_MODE=$$mode); done; done
 	@for corner in $(VIEW_CORNERS); do $(call eco_view_step,flow/timing_model.tcl,model_$$corner,VIEW_CORNER=$$corner); done
 	cp $(ECO)/final.v $(ECO_VIEWS)/mar_top.v
 	cp $(ECO)/final.spef $(ECO_VIEWS)/mar_top.spef

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Agreement of the hand-off views of mar_top: abstract, netlist, timing models, parasitics, GDS, SDC and scan chains."""
+"""Agreement of the hand-off views of mar_top: abstract, netlist, timing models, parasitics, GDS, SDC of each grade and scan chains."""
 
 import argparse
 import fnmatch
@@ -11,6 +11,10 @@ import sys
 
 CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "mbist", "tap", "shift", "capture"]
+GRADES = ["1060", "1200"]
+# modes that run clk_isp at the grade's period; scan runs it at the tester's
+GRADE_MODES = ["func", "mbist", "tap"]
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CLOCKS = {"clk_isp", "clk_cfg", "tck"}
 LEF_DIRECTION = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
 SPEF_DIRECTION = {"I": "input", "O": "output", "B": "inout"}
@@ -561,9 +565,18 @@ def compare_ports(reference, other, label, problems):
             problems.append("%s: %s is %s, the abstract has %s" % (label, name, other[name], reference[name]))
 
 
+def grade_period(grade):
+    path = os.path.join(ROOT, "constraints", "mar_grade_%s.sdc" % grade)
+    found = re.search(r"^set\s+::isp_period_ps\s+([\d.]+)", read(path), re.M)
+    if not found:
+        raise Failure("%s sets no isp_period_ps" % path)
+    return float(found.group(1))
+
+
 def check(folder, top, stitch_path):
     problems = []
     notes = []
+    grade_periods = {grade: grade_period(grade) for grade in GRADES}
 
     macro = lef_macro(os.path.join(folder, top + ".lef"), top)
     check_lef(macro, problems)
@@ -625,13 +638,18 @@ def check(folder, top, stitch_path):
     if None not in values and not values[0] > values[1] > values[2]:
         problems.append("timing models: clk_isp tree delay is not SS > TT > FF: %s" % values)
 
-    for mode in MODES:
-        path = os.path.join(folder, "mar_%s.sdc" % mode)
+    for grade, mode in [(grade, mode) for grade in GRADES for mode in MODES]:
+        path = os.path.join(folder, "mar%s_%s.sdc" % (grade, mode))
         text = read(path)
         label = os.path.basename(path)
         clocks = set(re.findall(r"^create_clock\s+-name\s+(\S+)", text, re.M))
         if clocks != CLOCKS:
             problems.append("%s: clocks are %s" % (label, sorted(clocks)))
+        if mode in GRADE_MODES:
+            found = re.search(r"^create_clock\s+-name\s+clk_isp\s+-period\s+([\d.]+)", text, re.M)
+            period = float(found.group(1)) if found else None
+            if period is None or abs(period - grade_periods[grade]) > 1e-3:
+                problems.append("%s: clk_isp period %s ps, the grade gives %g" % (label, period, grade_periods[grade]))
         named = set()
         for found in re.findall(r"get_ports\s+(\{[^}]*\}|[^\s\]]+)", text):
             named.update(found.strip("{}").split())

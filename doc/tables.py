@@ -11,6 +11,7 @@ import views  # noqa: E402
 
 CORNERS = ["SS", "TT", "FF"]
 CLOCKS = ["clk_isp", "clk_cfg", "tck"]
+GRADES = [("1060", "1.06 GHz"), ("1200", "1.2 GHz")]
 
 
 def table(header, rows):
@@ -117,9 +118,23 @@ def pins(path):
                       table(["port", "dir", "edge", "layers", "position (um)"], body)])
 
 
-# clock tree delays of the timing models
+# clock periods of each grade's func constraints, and clock tree delays of the timing models
 
 CLOCK_SLEW = 20.0
+
+
+def periods(folder):
+    found = {}
+    for grade, _ in GRADES:
+        path = os.path.join(folder, "mar%s_func.sdc" % grade)
+        text = views.read(path)
+        for clock in CLOCKS:
+            match = re.search(r"^create_clock\s+-name\s+%s\s+-period\s+([\d.]+)" % clock, text, re.M)
+            if not match:
+                raise views.Failure("%s: no clock %s" % (path, clock))
+            found[clock, grade] = float(match.group(1))
+    rows = [["``%s``" % clock] + ["%g" % found[clock, grade] for grade, _ in GRADES] for clock in CLOCKS]
+    return table(["clock pin"] + ["period at %s (ps)" % label for _, label in GRADES], rows)
 
 
 def interpolate(points, values, at):
@@ -160,7 +175,7 @@ def clocks(folder):
             earliest = delays["min_clock_tree_path"]
             latest = delays["max_clock_tree_path"]
             rows.append(["``%s``" % clock, corner, "%.1f" % earliest, "%.1f" % latest, "%.1f" % (latest - earliest)])
-    return "\n".join([generated("clocks " + folder), "",
+    return "\n".join([generated("clocks " + folder), "", periods(folder), "",
                       table(["clock pin", "corner", "earliest (ps)", "latest (ps)", "spread (ps)"], rows)])
 
 

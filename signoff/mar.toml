@@ -1,4 +1,4 @@
-# Scallop-MAR, level mar: what follows the implementation
+# Scallop-MAR, level mar at 1.06 GHz: what follows the implementation
 include = ["signoff/mar.limits.toml", "signoff/mar.power.toml"]
 design = "design.json"
 patience = 3
@@ -10,23 +10,23 @@ gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mar_func.sdc"]
+sdc = ["constraints/mar_grade_1060.sdc", "constraints/mar_func.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/mar_mbist.sdc"]
+sdc = ["constraints/mar_grade_1060.sdc", "constraints/mar_mbist.sdc"]
 
 [[mode]]
 name = "tap"
-sdc = ["constraints/mar_tap.sdc"]
+sdc = ["constraints/mar_grade_1060.sdc", "constraints/mar_tap.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mar_shift.sdc"]
+sdc = ["constraints/mar_grade_1060.sdc", "constraints/mar_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/mar_capture.sdc"]
+sdc = ["constraints/mar_grade_1060.sdc", "constraints/mar_capture.sdc"]
 
 # project's plain-write models; the kit's OR each write into the old word
 [[macro]]
@@ -43,20 +43,22 @@ workload = "test=workload"
 from_ns = "band_from_ns"
 to_ns = "band_to_ns"
 
-# release 1.2 targets: the cells' power 15% below release 1.1's, with the macros' 44.9 mW
-# unchanged; standard-cell area below release 1.1's 8,734 um2; and setup margin kept
+# release 1.4 at 1.06 GHz; the slack figures are the least over every mode at SS, TT and FF
 [[goal]]
 figure = "power_mw"
 max = 64.8
 
-# release 1.2's 8,450 um2 and at most 100 um2 of spare groups
 [[goal]]
 figure = "cell_area_um2"
-max = 8550
+max = 8800
 
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0
 
 # scan ports have no budget in the specification; they take a fifth of the clk_isp period
 [[timing.port]]
@@ -194,6 +196,31 @@ fails = "bench"
 patch = "tests/faults/er4_core_no_clamp.patch"
 fails = "bench"
 
+# planted faults of the 1.3 review (SR1) and of the bypass
+[[fault]]
+patch = "tests/faults/sr1_bypass_band_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sr1_bypass_late_copy.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bypass_from_received_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/control_reserved_bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/control_kept_through_cfg_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bypass_send_uncommitted.patch"
+fails = "bench"
+
 # The RTL run of xprop passes on this patch, because an unknown request level does not
 # propagate through the RTL's if statements. Only the netlist shows it.
 [[fault]]
@@ -297,10 +324,10 @@ command = "python3 flow/check_floorplan.py --def build/flow/placed.def --netlist
 says = "statistics flops lie outside the corridor"
 needs = ["build/flow/placed.def", "build/flow/synth/synth.v"]
 
-# release 1.3: a revision bit whose readers take a constant cannot be moved by metal
+# a revision bit whose readers take a constant cannot be moved by metal
 [[fault]]
 name = "revision_bit_folded"
 build = "python3 tests/faults/damage.py revision-folded build/flow/final.v"
-command = "checks/revision_netlist build/flow/final.v 4D410208 14D41001"
+command = "checks/revision_netlist build/flow/final.v 4D410308 24D41001"
 says = "(13 runs due): FAIL"
 needs = ["build/flow/final.v"]

@@ -1,7 +1,8 @@
 # Placed layout held to its constraints, macros and supplies, in every mode
 # Include after the Makefile, which defines FLOW and the layout command.
 
-CI_FLOW_MODES := $(patsubst constraints/mar_%.sdc,%,$(wildcard constraints/mar_*.sdc))
+# the grade files set clk_isp figures for the modes and are no mode of their own
+CI_FLOW_MODES := $(filter-out grade_%,$(patsubst constraints/mar_%.sdc,%,$(wildcard constraints/mar_*.sdc)))
 CI_FLOW_LOGS := build/ci/flow
 
 .PHONY: flow-checks $(addprefix flow-check-,$(CI_FLOW_MODES))

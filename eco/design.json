@@ -1,110 +1,0 @@
-{
- "top": "mar_top",
- "files": [
-  "build/eco/src/rtl/mar_pkg.sv",
-  "build/eco/src/rtl/mar_band.sv",
-  "build/eco/src/rtl/mar_bist.sv",
-  "build/eco/src/rtl/mar_bist_collar.sv",
-  "build/eco/src/rtl/mar_clock_gate.sv",
-  "build/eco/src/rtl/mar_linebuf.sv",
-  "build/eco/src/rtl/mar_moment.sv",
-  "build/eco/src/rtl/mar_mul.sv",
-  "build/eco/src/rtl/mar_output.sv",
-  "build/eco/src/rtl/mar_regs.sv",
-  "build/eco/src/rtl/mar_reset_sync.sv",
-  "build/eco/src/rtl/mar_revision.sv",
-  "build/eco/src/rtl/mar_solver.sv",
-  "build/eco/src/rtl/mar_solver_hold.sv",
-  "build/eco/src/rtl/mar_solver_step.sv",
-  "build/eco/src/rtl/mar_sram_256x128.sv",
-  "build/eco/src/rtl/mar_sram_256x32.sv",
-  "build/eco/src/rtl/mar_stats_pipe.sv",
-  "build/eco/src/rtl/mar_sync.sv",
-  "build/eco/src/rtl/mar_tap.sv",
-  "build/eco/src/rtl/mar_top.sv"
- ],
- "inc": [],
- "clocks": [
-  {
-   "port": "clk_isp",
-   "period_ns": 0.943,
-   "target_ns": 0.943
-  },
-  {
-   "port": "clk_cfg",
-   "period_ns": 4.0,
-   "target_ns": 4.0
-  },
-  {
-   "port": "tck",
-   "period_ns": 20.0,
-   "target_ns": 20.0
-  }
- ],
- "reset": {
-  "port": "isp_rst_n",
-  "active": "low",
-  "sync": false
- },
- "more_resets": [
-  {
-   "port": "cfg_rst_n",
-   "active": "low",
-   "sync": false
-  },
-  {
-   "port": "trst_n",
-   "active": "low",
-   "sync": false
-  }
- ],
- "bench": {
-  "top": "mar_tb",
-  "files": [
-   "build/eco/src/tb/mar_tb.sv"
-  ],
-  "inc": [],
-  "data": [
-   "build/eco/src/tests/cases"
-  ],
-  "plusargs": [
-   "+test=workload",
-   "+test=random +seed=11",
-   "+test=regs",
-   "+test=resets +seed=5",
-   "+test=framing",
-   "+test=bist",
-   "+test=bist_fail +mar_fault_macro=u_ +mar_fault_addr=77",
-   "+test=bist_fail +mar_fault_macro=u_ +mar_fault_addr=178",
-   "+test=bist_frame +seed=3",
-   "+test=tap",
-   "+test=stats +seed=4",
-   "+test=frames +seed=6"
-  ]
- },
- "spec": "doc/specification.rst",
- "model": "build/eco/src/model/mar_model.py",
- "macros": [
-  "fakeram_256x128",
-  "fakeram7_256x32"
- ],
- "platform": "asap7",
- "flow": {
-  "config": "flow/settings.tcl",
-  "sdc": [
-   "constraints/mar_func.sdc",
-   "constraints/mar_mbist.sdc",
-   "constraints/mar_tap.sdc",
-   "constraints/mar_shift.sdc",
-   "constraints/mar_capture.sdc"
-  ]
- },
- "goal": {
-  "figure": "cells",
-  "claimed": null
- },
- "lineage": {
-  "kind": "own",
-  "documents": []
- }
-}
