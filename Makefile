@@ -262,6 +262,7 @@ check-floorplan: check
 
 check-bist: $(FLOW)/final.def
 	checks/bist_netlist $(FLOW)/final.v
+	CHECK_OUT=build/checks/bist_netlist_1200 checks/bist_netlist $(FLOW)/final.v +isp_period_ns=0.833
 	python3 doc/tables.py tap build/checks/bist_netlist/random.tap > build/checks/bist_netlist/tap_sequence.rst
 
 check-xprop: $(FLOW)/final.def

@@ -7,7 +7,13 @@ module bist_netlist_tb;
   logic clk_isp = 1'b0;
   logic clk_cfg = 1'b0;
   logic tck = 1'b0;
-  always #0.4715 clk_isp = ~clk_isp;
+  // clk_isp of the 1.06 GHz grade unless +isp_period_ns gives another
+  real isp_half_ns = 0.4715;
+  initial begin
+    real period_ns;
+    if ($value$plusargs("isp_period_ns=%f", period_ns)) isp_half_ns = period_ns / 2.0;
+  end
+  always #(isp_half_ns) clk_isp = ~clk_isp;
   always #2.0 clk_cfg = ~clk_cfg;
   initial begin
     #3.3;
