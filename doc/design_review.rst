@@ -281,10 +281,10 @@ Release 1.3 change
 
 Release 1.3 is a new layout of the 1.2 design with spare-cell groups and
 metal-programmable revision fields (level ``mar``), and one metal-only ECO on it that
-adds the bypass (level ``mar-meco``). The review of this change read the requirements,
-the whole plan and the released 1.2 sources and flow, hunting ordinary operation,
-limits, resets, mode changes and budgets. It found the eight cases below; the plan
-holds their fixes.
+added the bypass (level ``mar-meco``, which left the head in release 1.4). The review
+of this change read the requirements, the whole plan and the released 1.2 sources and
+flow, hunting ordinary operation, limits, resets, mode changes and budgets. It found
+the eight cases below; the plan holds their fixes.
 
 The status column says where each fix is implemented and what covers it in release
 1.3 (run records *Release 1.3* and *Metal-only ECO of release 1.3*).
@@ -351,3 +351,66 @@ The status column says where each fix is implemented and what covers it in relea
 SR1's bench checks and fault sit in the ECO's patch. SR4's floorplan check, SR3's
 revision check and ``check-spares`` have planted faults of their own
 (``spare_output_load``, ``revision_bit_folded``).
+
+Release 1.4 change
+==================
+
+Release 1.4 signs off one RTL and one layout at 1.06 GHz (level ``mar``) and at 1.2 GHz
+(level ``mar1200``), and folds the bypass of release 1.3 into the base. The review of
+this change found the six cases below. Five concern where the time at 1.2 GHz is lost
+and how it is counted, and one the views that the chip already uses.
+
+The status column says where each fix is implemented and what covers it in release
+1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 24 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - GR1
+     - The first cut aimed at the solver's multipliers alone. At placement the worst path of release 1.3 is the covariance bias (9 x ``squares_hold`` + 81 x epsilon), 870 ps long, +14.0 ps at 943 ps and about -93 ps at 833 ps. The routed worst path ends at ``partial``, so a stage between the slice products and their sum would land after it. The slices are 9 bits wide in ``u_coefficient`` and 13 in ``u_second_step``.
+     - serious
+     - The failing endpoints at placement are grouped by unit and cause before any change. Known cuts: 81 x epsilon registered once from the frame copy, and more slices or carry-save rows inside the slice product
+     - run record of the placement classes at 833 ps; sign-off slack at ``mar1200``
+     - placement writes the classes (``flow/path_classes.tcl``, floorplan document, *Runs*); no cut was needed: the release 1.3 function, synthesized at 833 ps, places at +17.0 ps, and the four cuts tried gave no placed gain (run record *Placement classes at 833 ps and RTL cuts*); sign-off setup at ``mar1200`` +22.0 ps
+   * - GR2
+     - The chip took the views of the 1.3 ECO. A 1.4 base without the bypass would drop a register that the chip uses, and the ECO, signed off at 1.06 GHz alone, would hand off metal that was never timed at 833 ps.
+     - serious
+     - Bypass folded into the sources; ``ID`` and IDCODE from the revision ties; the 1.3 ECO's bench and cases locked; level ``mar-meco`` leaves the head; one layout signed off at both grades
+     - locked bench at both levels; ``check-revision``; sign-off at ``mar`` and ``mar1200``
+     - fixed in the sources (``ID`` 0x4D410308, IDCODE 0x24D41001, locked bench and cases unchanged); locked bench 17 of 17 at both levels, ``check-revision`` 13 of 13 reads, SIGNOFF PASS at ``mar`` and ``mar1200`` (run record *Release 1.4*)
+   * - GR3
+     - The plan allowed placed timing down to -42 ps at 833 ps, which would land at about -21 to -14 ps at sign-off.
+     - moderate
+     - The RTL is cut until placed timing at 833 ps is about -10 ps or better
+     - placement run record; sign-off goals at ``mar1200``
+     - placed +17.0 ps at 833 ps with no cut; sign-off setup +22.0 ps at ``mar1200`` against the +10 ps goal
+   * - GR4
+     - Port delays written as a share times the period round below the locked figures: 291.55 against 292 ps, 416.5 against 417 ps and 374.85 against 375 ps at 833 ps, and 471.5 against 472 ps at 943 ps.
+     - moderate
+     - Each level's variables carry the delays in ps
+     - sign-off sdc at both levels
+     - fixed in the grade files ``constraints/mar_grade_1060.sdc`` and ``constraints/mar_grade_1200.sdc`` (specification, *Speed grades*); sign-off sdc 49 of 49 items at both levels
+   * - GR5
+     - Every solver multiplier kept its operand register only at ``LATENCY == 3`` (``INPUT_STAGE``). Raising ``SOLVER_MUL_LATENCY`` to 4 would drop that register everywhere, so the multipliers would keep three stages while the schedule counts four.
+     - moderate
+     - ``mar_mul`` takes its stage count from a ``LATENCY`` parameter of its own and keeps the operand register at every latency; stages beyond three delay the sum, and elaboration stops below 3
+     - locked bench; sign-off equivalence and slack
+     - fixed in ``rtl/mar_mul.sv``; at latency 3 the netlist is the same byte for byte as before the change (specification, *Multiplier*); sign-off equivalence 6 of 6 and slack 105 of 105 items at both levels
+   * - GR6
+     - The 620 ps stage budget takes 20 ps of skew, but the enable of the solver's run gate, from ``u_linebuf.run``, sees about 180 ps of setup skew at SS, which placement cannot show. Duplicating the ``partial`` stage (about 940 flops) would take about 340 um2 and 1 mW of the 441 um2 and 1.6 mW left.
+     - minor
+     - Gate enables are budgeted on their own and checked after the clock tree; narrower cuts come first
+     - timing after the tree at 833 ps; sign-off goals (area, power)
+     - budget in the specification (*Stage budget*), check after the tree (floorplan document, *Timing at 833 ps*); worst gate enable +28.0 ps after the tree before its repair, +102.9 ps after it and +135.1 ps routed; no cut taken, so area 8,498.7 um2 and power 64.0 / 72.3 mW
+
+GR2 rests on the bench and the cases of the 1.3 ECO, which are kept as they were
+(verification document, *Release 1.4*). GR1, GR3, GR4 and GR6 concern timing and the
+constraints rather than the function, so the testbench cannot see one undone. GR5 keeps the function at latency 3, so it is
+covered by the locked bench and by equivalence, not by a planted fault.

@@ -24,6 +24,15 @@ chains after the clock tree (*Scan order*). The figures below are those of the 1
 layout unless a section names another run. Release 1.2 figures follow from its
 sign-off run.
 
+Release 1.4 keeps the outline, pins, pin order, macro row, power grid and bumps of
+release 1.3, and its spare groups and revision tie pairs go in as there. What changes
+is the clock. The chip runs ``clk_isp`` at 1.2 GHz, and one layout is signed off at
+1.06 GHz and at 1.2 GHz (specification, *Speed grades*). The 1.2 GHz budgets are the
+tighter on every path, so synthesis, placement, the clock tree, the repairs and
+routing all read the 1.2 GHz constraints (``grade_sdc`` in ``flow/settings.tcl``),
+and the 1.06 GHz grade is checked at sign-off alone. *Timing at 833 ps* gives what
+that asks of the tree and the repairs, and *Runs* what it asks of placement.
+
 Outline
 =======
 
@@ -240,7 +249,10 @@ placement of release 1.0, with the corrected script, at 57.2 mW. The sign-off ro
 the ir check on the routed layout of release 1.0 at the workload's 68.29 mW, once with
 the 16 um pads and once with one feed point a bump, nearest its centre (run record
 *Release 1.0*). Static drop scales with current, so 1.25 times the power adds a quarter
-(1.45% on VDD for the estimate).
+(1.45% on VDD for the estimate). Release 1.4 keeps this grid at 1.2 GHz, where the
+power limit is 73.4 mW against 64.8 mW at 1.06 GHz, and the drop grows in the same
+ratio. Sign-off reads 1.02% on VDD and 1.16% on VSS at
+1.2 GHz, against the 2.4% limit.
 
 ===========================================  ================  ================  ================
 run                                          feed              VDD               VSS
@@ -513,6 +525,24 @@ register-to-register paths mostly short ones in the solver. Before the macro clo
 were moved, the macro inputs took 2,394 buffers at the clock tree and 2,774 after
 routing.
 
+Timing at 833 ps
+----------------
+
+At 833 ps a register stage has about 620 ps of logic and wire at SS, against 700 ps at
+943 ps (specification, *Stage budget*). The tree's skew bound of 20 ps is the skew that
+budget takes, and the repair margins stay as they are: setup is repaired to 15 ps past
+the 833 ps clock and hold to 14 ps, and the setup uncertainty is 25 ps.
+
+Placement times with ideal clocks, so it sees neither the tree's skew nor the late
+launch of a gate enable. A clock gate sits early in the tree, while the register that
+drives its enable hangs on a leaf. The solver's run gate, whose enable comes from
+``u_linebuf.run``, loses about 180 ps of setup that way at SS. The gate enables are
+therefore checked once the tree stands and the constraints are read again, and
+placement is not asked to show them. After the tree the worst gate enable at 833 ps
+reads +28.0 ps before the tree's repair (``u_guide2.u_input_gate``) and +102.9 ps after
+it (``u_output.u_operand_gate``), and the worst register path -1.4 ps on placement
+parasitics, which routing takes to +19.3 ps.
+
 Wrapper input registers
 =======================
 
@@ -690,3 +720,20 @@ register to a partial product (``u_solver.u_product.g_mul[1].u_mul.partial``,
 ``u_solver.u_second_error.partial``), about 20 cells deep. All lie within 25 ps of the
 clock. Placement inserted 176 buffers and resized 12,370 cells, 10,411 of them by
 threshold flavour.
+
+From release 1.4, placement times at 833 ps with 25 ps of uncertainty. It writes the
+setup endpoints by launching and capturing unit, with the logic depth of each class's
+worst path, once before timing repair (every failing endpoint,
+``build/flow/place/classes_unrepaired.tsv``) and once after legalization (every
+endpoint below 30 ps, ``build/flow/place/classes.tsv``). The RTL is cut from these
+classes, not from the worst path alone, until placed timing at 833 ps is about -10 ps
+or better. Sign-off reads some 20 to 30 ps above placed timing, so a placed -42 ps
+would land at about -21 to -14 ps, and -10 ps leaves the +10 ps that the 1.2 GHz grade
+asks for (design review, GR1 and GR3). In the placement of release 1.3 at 943 ps the
+worst path is the covariance bias (9 x ``squares_hold`` + 81 x epsilon), 870 ps long at
++14.0 ps, which the plan scaled to about -93 ps at 833 ps. The release 1.4 RTL places
+at +17.0 ps (TNS 0) with no cut, because synthesis now works to 833 ps: before timing
+repair only three endpoints of ``u_coefficient``'s slice product fail, by 5.1 ps, and
+after it the worst classes are the slice products of the solver's multipliers. The same
+RTL synthesized at 943 ps and placed at 833 ps reads -0.2 ps (run record *Placement
+classes at 833 ps and RTL cuts*).

@@ -12,7 +12,7 @@ Ports
 ==========================  =====  =========  ==========================================================
 port                        dir    clock      meaning
 ==========================  =====  =========  ==========================================================
-``clk_isp``                 in                datapath clock, 943 ps
+``clk_isp``                 in                datapath clock, 943 ps or 833 ps (two grades)
 ``isp_rst_n``               in     async      datapath reset, active low
 ``clk_cfg``                 in                register port clock, 4 ns
 ``cfg_rst_n``               in     async      register port reset, active low
@@ -47,10 +47,23 @@ port                        dir    clock      meaning
 ``scan_out[11:0]``          out    both       scan chain outputs
 ==========================  =====  =========  ==========================================================
 
-Every budget is the outside share of the period, on inputs and outputs alike
-and in every mode: pixel in 330 ps, alpha out 472 ps, pass-through 424 ps,
-register port 2.0 ns and TAP 10 ns. Inputs are driven by
-``BUFx4_ASAP7_75t_R``; outputs see 10 fF, and ``m_axis_*`` 20 fF.
+The block is signed off at two grades of ``clk_isp``, 1.06 GHz (943 ps, the
+specification's grade) and 1.2 GHz (833 ps). Every budget is the outside share, on
+inputs and outputs alike and in every mode:
+
+============================  =========  =========
+interface                     943 ps     833 ps
+============================  =========  =========
+pixel in (``s_axis_*``)       330 ps     292 ps
+alpha out (``m_axis_*``)      472 ps     417 ps
+pass-through (``stats_*``)    424 ps     375 ps
+register port (``cfg_*``)     2.0 ns     2.0 ns
+TAP                           10 ns      10 ns
+============================  =========  =========
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R``; outputs see 10 fF, and ``m_axis_*``
+20 fF. ``clk_cfg``, ``tck`` and everything that this document counts in cycles are
+the same at both grades.
 
 Streams
 =======
@@ -106,8 +119,8 @@ address  name               access  reset       fields
 0x0C     ``CONTROL``        RW      0           [0] ``BYPASS``, every pixel takes the mask; writes to bits [31:1] are ignored
 =======  =================  ======  ==========  =====================================================================
 
-The ``ID`` above is that of release 1.3. It reads 0x4D410208 in releases 1.1 and
-1.2, and 0x4D410108 in release 1.0.
+The ``ID`` above is that of releases 1.3 and 1.4, at both grades. It reads
+0x4D410208 in releases 1.1 and 1.2, and 0x4D410108 in release 1.0.
 Unused bits of every register read 0.
 
 ``STATUS`` bits are sticky; writing a one clears a bit. Events in ``clk_isp``

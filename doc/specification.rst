@@ -10,8 +10,10 @@ guided filter whose guide is the RGB frame. Outside the band the mask passes
 through unchanged. Release 1.1 adds alpha coring, which takes the filter's
 alpha to exactly 0 or 255 near either end, and release 1.3 a bypass that passes
 the whole mask through. The block is one flat ASAP7 macro
-(level ``mar``, top module ``mar_top``) clocked at 1.06 GHz, with eight SRAM
-macros, full scan, memory BIST and an IEEE 1149.1 TAP. Ports, registers and protocols are specified in
+(top module ``mar_top``) with eight SRAM macros, full scan, memory BIST and an
+IEEE 1149.1 TAP. Its datapath clock runs at 1.06 GHz (level ``mar``), and from
+release 1.4 the same layout is also signed off at 1.2 GHz (level ``mar1200``,
+*Speed grades*). Ports, registers and protocols are specified in
 *Scallop-MAR interface* (the interface document); this document covers the
 function, the arithmetic, the micro-architecture, the clocks and the floorplan.
 
@@ -248,7 +250,8 @@ the arithmetic above. Each step has an operand bank that is loaded once a slot,
 a set of multipliers that each serve S products of the step in turn, behind an
 operand mux driven by the step's own one-hot phase, and a result bank. The
 multipliers register their operands and then take two more cycles, so a
-product is ready three cycles after its operands. Steps are offset by S plus
+product is ready three cycles after its operands. The schedule counts that latency
+as ``mar_pkg::SOLVER_MUL_LATENCY`` (*Multiplier*). Steps are offset by S plus
 that latency plus one cycle for the adder that combines a step's products, so
 that a step loads its operands in the cycle after the previous step's last
 result is registered. The reciprocal is a seed table and two Newton steps on
@@ -328,7 +331,8 @@ Every gate is a ``mar_clock_gate``, and the gated groups follow these rules:
 * A group has at least 16 flip-flops on one enable, so that the gate and its enable
   logic cost less than the clock pins that it stops.
 * The enable is a register, the one-hot phase or a small decode of them. A gate sits
-  early in the tree, so its enable has less than a full period to settle.
+  early in the tree, so its enable has less than a full period to settle (*Stage
+  budget*).
 * The registers lose their feedback mux. Where the exact load condition settles too
   late for a gate, the gate opens on a wider condition and the registers keep their
   selection logic. The line buffer's slot group opens in the last phase of every
@@ -446,28 +450,95 @@ The two reset synchronizers and the TAP stay as they were.
 Clocks, resets and modes
 ========================
 
-=========  =========  =======================  =============================================
-clock      port       period                   domain
-=========  =========  =======================  =============================================
-clk_isp    clk_isp    943 ps (1.06 GHz)        datapath, line buffers, BIST, pass-through
-clk_cfg    clk_cfg    4.0 ns, asynchronous     register port and register file
-tck        tck        20 ns, asynchronous      TAP
-=========  =========  =======================  =============================================
+=========  =========  ==================================  =============================================
+clock      port       period                              domain
+=========  =========  ==================================  =============================================
+clk_isp    clk_isp    943 ps (1.06 GHz) or 833 ps         datapath, line buffers, BIST, pass-through
+                      (1.2 GHz), *Speed grades*
+clk_cfg    clk_cfg    4.0 ns, asynchronous                register port and register file
+tck        tck        20 ns, asynchronous                 TAP
+=========  =========  ==================================  =============================================
 
 Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Every
 flip-flop has a synchronous reset or none, except the TAP's, which
 ``trst_n`` resets asynchronously as IEEE 1149.1 requires. ``isp_rst_n`` and
 ``cfg_rst_n`` pass through two-flop reset synchronizers.
 
-=========  =========  =======  =======  ==========================================
-mode       clk_isp    clk_cfg  tck      case analysis
-=========  =========  =======  =======  ==========================================
-func       943 ps     4 ns     20 ns    scan_en 0, test mode 0, BIST select 0
-mbist      943 ps     4 ns     20 ns    scan_en 0, test mode 0, BIST select 1
-tap        943 ps     4 ns     20 ns    scan_en 0, TAP registers free
-shift      10 ns      10 ns    20 ns    scan_en 1, test mode 1
-capture    10 ns      10 ns    20 ns    scan_en 0, test mode 1
-=========  =========  =======  =======  ==========================================
+=========  ==================  =======  =======  ==========================================
+mode       clk_isp             clk_cfg  tck      case analysis
+           (mar / mar1200)
+=========  ==================  =======  =======  ==========================================
+func       943 ps / 833 ps     4 ns     20 ns    scan_en 0, test mode 0, BIST select 0
+mbist      943 ps / 833 ps     4 ns     20 ns    scan_en 0, test mode 0, BIST select 1
+tap        943 ps / 833 ps     4 ns     20 ns    scan_en 0, TAP registers free
+shift      10 ns               10 ns    20 ns    scan_en 1, test mode 1
+capture    10 ns               10 ns    20 ns    scan_en 0, test mode 1
+=========  ==================  =======  =======  ==========================================
+
+Speed grades
+------------
+
+The chip runs ``clk_isp`` at 1.2 GHz in the same pixel slot, so one RTL and one
+layout are signed off at two grades. Level ``mar`` is the specification's grade at
+1.06 GHz, with the limits as before, and level ``mar1200`` is the 1.2 GHz grade. The
+grades differ only in ``clk_isp`` in func, mbist and tap, and in the budgets of its
+ports. ``clk_cfg``, ``tck`` and the scan clocks are the same at both.
+
+==================================  ===========  ===========
+figure                              ``mar``      ``mar1200``
+==================================  ===========  ===========
+``clk_isp`` period                  943 ps       833 ps
+setup uncertainty                   28.3 ps      25 ps
+hold uncertainty                    8 ps         8 ps
+pixel stream ``s_axis_*``           330 ps       292 ps
+alpha stream ``m_axis_*``           472 ps       417 ps
+pass-through ``stats_*``            424 ps       375 ps
+register port, on ``clk_cfg``       2.0 ns       2.0 ns
+TAP, on ``tck``                     10 ns        10 ns
+==================================  ===========  ===========
+
+Each port budget is the outside share, set as the maximum input and output delay on
+both sides of the interface. The streams keep the shares of the 1.06 GHz grade (pixel
+35%, alpha 50%, pass-through 45%), but the delays are given in ps, because a share of
+833 ps rounds below them: 35% of 833 ps is 291.55 ps, against 292 ps.
+
+The inside time is larger at 1.06 GHz on every port (pixel in 613 against 541 ps,
+alpha out 471 against 416 ps, pass-through 519 against 458 ps), and hold does not
+depend on the period. So every path at 1.06 GHz has at least the margin that it has at
+1.2 GHz, and synthesis, placement, the clock tree, the repairs and routing all close
+against the 1.2 GHz set. Sign-off checks each level against its own.
+
+A grade file sets the period, the setup uncertainty and the three port delays of
+``clk_isp`` in ps (``::isp_period_ps``, ``::isp_setup_uncertainty_ps``,
+``::pixel_delay_ps``, ``::alpha_delay_ps``, ``::stats_delay_ps``), in
+``constraints/mar_grade_1060.sdc`` and ``constraints/mar_grade_1200.sdc``. Each
+level's modes read their grade file first and then the mode file
+``constraints/mar_<mode>.sdc``, which sources the common constraints. These stop when
+no grade has been read.
+
+Stage budget
+------------
+
+A register-to-register stage at SS has the period less the setup uncertainty, the
+launching flop's clock-to-output with its derate (about 100 ps), the capturing flop's
+setup (about 30 ps), the local skew (about 20 ps, the tree's bound) and the 5% late
+derate on the logic (about 35 ps on a 700 ps path). At 833 ps that leaves
+
+  833 - 25 - 100 - 30 - 20 - 35 = about 620 ps of logic and wire,
+
+against the 700 ps that every stage was pipelined to at 1.06 GHz (design review, DR8).
+Placement times the stages with ideal clocks, so this is the figure that placed timing
+checks.
+
+Clock-gate enables have less. A gate sits early in the tree, and its enable must
+settle by the gate's own clock edge, while the register that launches the enable
+hangs on a late leaf. The solver's run gate is the worst case. Its enable comes from
+``u_linebuf.run`` and sees about 180 ps of setup skew at SS. The enables are
+therefore budgeted on their own, and they are checked after the clock tree, because
+placement's ideal clocks cannot show the skew. Narrow cuts come first, because the
+area and power targets leave little room: a duplicated ``partial`` stage (about 940
+flops) would take about 340 um2 and 1 mW of the 441 um2 and 1.6 mW that are left
+(design review, GR6).
 
 Test
 ====
@@ -565,7 +636,8 @@ Register file and crossing
 
 ``mar_regs #(SOLVE_CYCLES)`` has the register port (``clk_cfg``, ``cfg_rst``,
 ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``,
-``cfg_rdata``, ``test_mode``) and, in ``clk_isp`` (``clk_isp``, ``isp_rst``),
+``cfg_rdata``, ``test_mode``) and, in ``clk_isp`` (``clk_isp``, ``isp_rst``, and
+``scan_enable`` for the test enable of the capture gate ``u_capture_gate``),
 the received set: ``isp_set_valid`` (a set has arrived since the ``clk_isp``
 reset), ``isp_set_new`` (one cycle when a set arrives), ``isp_width[10:0]``,
 ``isp_height[10:0]``, ``isp_threshold[7:0]``, ``isp_epsilon[15:0]``,
@@ -594,6 +666,21 @@ the sums ``in_sum_r``, ``in_sum_g``, ``in_sum_b``, ``in_sum_p`` (12 bits) and
 bits) belong to the window that was taken ``mar_pkg::solver_slots(S)`` slots
 earlier; they change only in the run cycle with ``phase[0]`` high and hold for
 the whole slot. Every register of the solver advances only in run cycles.
+
+Multiplier
+----------
+
+``mar_mul #(WIDTH_A, WIDTH_B, PARTS, LATENCY)`` (``clk``, ``a``, ``b``,
+``product``) multiplies two signed operands. It registers both operands, then the
+products of ``a`` with ``PARTS`` slices of ``b`` (``partial``, the top slice signed),
+then their shifted sum. ``LATENCY`` is the number of register stages and defaults to
+``mar_pkg::SOLVER_MUL_LATENCY`` (3). The operand register is kept at every latency,
+and stages beyond three delay the sum. Elaboration stops for a latency below 3. At 3
+synthesis gives the same netlist byte for byte as before the parameter. The multiplier takes its
+latency from a parameter of its own because in release 1.3 the operand register
+was kept only while the latency was exactly 3. Raising the schedule's latency to 4
+would have dropped that register from every solver multiplier, and the multipliers
+would no longer have matched the schedule (design review, GR5).
 
 Releases
 ========
@@ -642,7 +729,7 @@ sign-off run (run record *Release 1.2*).
 
 Release 1.3 is a new layout of the 1.2 design that carries spare cells and
 metal-programmable revision fields (level ``mar``, the tapeout base), and one ECO on it
-that changes metal alone (level ``mar-meco``). Function, ports, pin order, outline,
+that changed metal alone (level ``mar-meco``). Function, ports, pin order, outline,
 macros, clocks, modes, budgets and test architecture of the base stay those of 1.2.
 
 - Spare cells: 38 groups of 2 scan flip-flops, 3 inverters, 2 buffers, 3 NAND2, 3
@@ -657,14 +744,66 @@ macros, clocks, modes, budgets and test architecture of the base stay those of 1
   net and the logic that reads it, so that a metal change can move the bit; the own
   check ``make check-revision`` simulates the final netlist with each bit moved.
 
-The ECO adds the bypass described in *Bypass*. Its new logic is five flip-flops, one a
-stage on the clock, gate and enable of that stage's other registers: three on
+The ECO added the bypass described in *Bypass*. Its new logic was five flip-flops, one
+a stage on the clock, gate and enable of that stage's other registers: three on
 ``clk_cfg`` (``BYPASS``, its committed copy and one bit of the send register) and two on
 ``clk_isp`` (the received bit and its frame copy), with the decode of address 0x0C,
-one term of the read mux and the clearing of the band and edge flags. It is built from
-spare cells alone, and the three revision bits that change move by metal: ``ID`` reads
-0x4D410308 at S = 8 and IDCODE 0x24D41001. No cell is added, removed, moved or resized,
-and only M1 to M4 and V1 to V3 change. The five new flip-flops are on no chain (test
-protocol, *Scan*). As for release 1.1, the RTL, model, testbench and case changes are
-one patch on the base's sources, applied to a copy of them. The hand-off views of 1.3
-are the ECO's; the base's are the tapeout views.
+one term of the read mux and the clearing of the band and edge flags. It was built from
+spare cells alone, and the three revision bits that change moved by metal: ``ID`` reads
+0x4D410308 at S = 8 and IDCODE 0x24D41001. No cell was added, removed, moved or resized,
+and only M1 to M4 and V1 to V3 changed. The five new flip-flops were on no chain. As
+for release 1.1, the RTL, model, testbench and case changes were one patch on the
+base's sources, applied to a copy of them. The hand-off views of 1.3 were the ECO's,
+and the base's were the tapeout views. Release 1.3 is rebuilt from its tag ``v1.3``.
+
+Release 1.4 adds a 1.2 GHz grade (*Speed grades*) and folds the bypass into the base.
+The bypass is now part of the sources under ``rtl``, ``model``, ``tb`` and
+``tests/cases``: ``CONTROL`` at 0x0C with ``BYPASS`` in bit 0, taken through
+``COMMIT`` like the rest of the set. ``ID`` reads 0x4D410308 and IDCODE 0x24D41001,
+and both version fields are set by the revision tie cells of the base
+(``mar_revision``). The five bypass flip-flops are ordinary flip-flops of the base, on
+the chains like any other (test protocol, *Chains*). The testbench and the cases of the
+1.3 ECO are locked and unchanged. Level ``mar-meco`` and its patch have left the head,
+but the metal-only ECO scripts stay for the next metal fix (integration notes, *Spare
+cells and metal changes*). The 38 spare groups and the 12 revision tie pairs go in as
+in release 1.3, with the same targets. ``ID`` and IDCODE are the same at both grades,
+and the chip tells the grades apart by its test program.
+
+``SOLVE_CYCLES`` stays 8, one pixel a slot, and ``mar_pkg::solver_slots(8)`` is
+unchanged. Outline, pins, pin order, macro row, power grid and bumps are those of
+release 1.3. No pipeline stage was added. Synthesized at 833 ps, the release 1.3
+function already places at +17.0 ps, and the cuts that were tried (more slices in two
+multipliers, 81 x epsilon registered once) gave no placed gain (run record *Placement
+classes at 833 ps and RTL cuts*). ``mar_mul`` takes its stage count from a parameter
+of its own (*Multiplier*).
+
+The macro power estimates scale with the clock. At 1.2 GHz a 256x128 macro is
+estimated at 6.79 mW, against the 3.36 mW that its Liberty view gives, so the limits of
+level ``mar1200`` add 3.4 mW to each 256x128 macro (3.0 mW at 1.06 GHz). The 256x32
+macro is estimated at 2.26 mW and its view already gives about 3.4 mW, so nothing is
+added to it. Besides every sign-off limit at both grades, release 1.4 has these
+targets:
+
+==========================================  ===========================================
+figure                                      target
+==========================================  ===========================================
+setup at SS, every mode                     at least +20 ps at mar, +10 ps at mar1200
+hold at SS, TT and FF, every mode           at least 0
+power at the all-band rows, TT              at most 64.8 mW at mar, 73.4 mW at mar1200
+static IR drop at that power                within 2.4% a rail at both
+standard-cell area                          at most 8,800 um2
+SLVT share                                  at most 35% of cells
+hold buffers in the routed layout           at most 1,000
+clock-pin slew at TT                        at most 60 ps
+chain lengths                               within 2%
+BIST cycles on the final netlist            under 20,000
+outline, pins and pin order                 those of release 1.3
+spares and revision fields                  the targets of release 1.3
+==========================================  ===========================================
+
+The power limit at ``mar1200`` is that of ``mar`` at the same energy a pixel
+(64.8 mW x 943 / 833). Over release 1.3 the area bar leaves 441 um2 and the power
+limit at ``mar`` 1.6 mW for the cuts of the 1.2 GHz grade. BIST runs at 1.2 GHz in
+mbist at ``mar1200``. ``check-revision`` reads the tie values 0x4D410308 and
+0x24D41001 on the final netlist and on a copy for each revision bit moved. The README
+gives the figures of each release against these targets.

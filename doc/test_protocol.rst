@@ -8,10 +8,10 @@ the eight SRAM macros. Both are controlled from the IEEE 1149.1 TAP, and a teste
 program can be written from this document and the scan chain view alone. Ports and
 registers are specified in *Scallop-MAR interface*.
 
-This document describes release 1.3: the base that ``make`` builds at level ``mar``,
-which carries the function of release 1.1 with spare cells and revision fields, and
-its metal-only ECO at level ``mar-meco``, which adds the bypass. The ECO changes no
-chain; where the two differ, the text says so. The tables marked as generated are made by
+This document describes release 1.4. Its one layout carries the bypass in the base
+function, with spare cells and revision fields, and is signed off at two grades of
+``clk_isp``, 1.06 GHz (level ``mar``) and 1.2 GHz (level ``mar1200``). Scan runs at the
+same 100 MHz at both. The tables marked as generated are made by
 ``doc/tables.py`` from the hand-off views, which ``make views`` writes from the final
 database, and from the BIST check on the final netlist (``make check-bist``). Each
 one names the command and the build output that makes it. They show the release 1.2
@@ -30,7 +30,7 @@ listed selects BYPASS.
 ===========  =====  ======  ===================================================================
 instruction  code   length  data register
 ===========  =====  ======  ===================================================================
-IDCODE       0001   32      0x24D41001 (the base: 0x14D41001), selected after ``trst_n`` and in Test-Logic-Reset
+IDCODE       0001   32      0x24D41001, selected after ``trst_n`` and in Test-Logic-Reset
 BIST_CTRL    0010   1       BIST run bit
 BIST_STATUS  0011   73      BIST results, captured only while ``done`` is high
 TEST_MODE    0100   1       test mode bit
@@ -47,7 +47,7 @@ register          bits      content
 IDCODE            0         1
                   11:1      manufacturer, 0 (left to the chip)
                   27:12     part number 0x4D41
-                  31:28     version 1 (0 in release 1.0)
+                  31:28     version 2 (1 in releases 1.1 and 1.2, 0 in release 1.0)
 BIST_CTRL         0         run bit, 0 after reset
 TEST_MODE         0         test mode, 0 after reset
 BIST_STATUS       0         ``done``
@@ -123,8 +123,9 @@ is the highest failing address. The element of that read is not recorded.
 Running
 -------
 
-BIST needs no test mode. It runs at the functional clock (943 ps), with both
-functional resets released after their power-up reset and ``scan_en`` low.
+BIST needs no test mode. It runs at the functional clock of the grade, 943 ps at
+level ``mar`` and 833 ps at ``mar1200``, with both functional resets released after
+their power-up reset and ``scan_en`` low.
 ``isp_rst_n`` clears the results, so it must stay high from the start of a run
 to the last read of BIST_STATUS. The run starts at the rising edge of the run
 bit, which reaches ``clk_isp`` through a synchronizer, and the datapath stops at
@@ -181,7 +182,10 @@ cycles for both memory starts (random and all ones) at ``clk_isp`` 943 ps and ``
 20 ns. A poll takes six ``tck`` periods (about 127 ``clk_isp`` cycles), so that figure
 is up to one poll above the run itself. A tester that does not poll can instead wait 2,712
 ``clk_isp`` cycles plus three ``tck`` periods in Run-Test/Idle and read once. The
-run's exact length without the poll was not measured on the final netlist.
+run's exact length without the poll was not measured on the final netlist. In release
+1.4 ``make check-bist`` runs the check twice, with ``clk_isp`` at 943 ps and at 833 ps
+(``+isp_period_ns``), and reads 2,712 and 2,782 cycles for both memory starts. At the
+faster clock a poll spans more ``clk_isp`` cycles, which accounts for the difference.
 
 A passing run reads ``done`` = 1 and every other bit 0 (``1 0 x72`` on TDO). A
 failing macro k shows its fail bit and its first failing address. For example,
@@ -257,6 +261,8 @@ chain    flops  elements from ``scan_in``                                       
 =======  =====  ======================================================================================  ============
 
 That makes 11,306 flops and one lockup latch in release 1.2 (11,305 in release 1.1).
+Release 1.4 adds the five flops of the bypass, which makes 11,311 flops and the lockup
+latch: chains 0 to 6 and 11 hold 943 cells and chains 7 to 10 hold 942.
 The chains are stitched after the first global placement, each across a horizontal
 stripe of the core from ``scan_in[i]`` on the west edge and back to ``scan_out[i]``. Lengths differ by
 at most one flop. The ``clk_cfg`` flops are kept together at the end of chain 11,
@@ -309,21 +315,20 @@ The base also holds 76 spare flops (``spare_g<NN>_sdfh<k>``), which belong to no
 clock and no chain: every input, the clock included, is on a tie-low cell (floorplan
 document, *Spare cells*).
 
-The ECO of release 1.3 builds the bypass from five of these spare flops and 26 spare
-gates, and leaves every chain as the base has it. Its five flops are on no chain: the
-register bit ``BYPASS``, its committed copy and its send register bit on ``clk_cfg``,
-and the received bit and the frame copy on ``clk_isp`` (the map ``eco/spare_map.tsv``
-names them). The received bit holds its value while the internal scan enable is on, so
-shift does not load it across the crossing; the other four take their function paths in
-every mode. What this leaves out of scan: the five flops cannot be loaded or read
-through a chain, so a fault inside their load paths (the 0x0C decode, the reset terms,
-the send and frame copies) is found only by the functional test of ``CONTROL`` through
-the register port and a bypassed frame. Faults on the gates that feed base scan flops
-(the read data bit 0 into ``rdata_q[0]``, and the band and edge clearing into the
-output unit's second delay stage) are observable there, but only with the bypass
-value that the unchainable frame copy holds. The ECO's 31 cells are about 0.06% of
-the block's cells; no ATPG tool was run, so no stuck-at coverage figure is given for
-either layout.
+In release 1.3 the bypass was a metal-only ECO built from five of these spare flops,
+which were on no chain. From release 1.4 the bypass is part of the base, and its five
+flip-flops are ordinary scan flops on the chains: the register bit ``BYPASS``, its
+committed copy and its send register bit on ``clk_cfg``, and the received bit and the
+frame copy (``bypass_q``) on ``clk_isp``. They shift, capture and unload like any other
+flop, so the faults in their load paths (the 0x0C decode, the reset terms, the send
+and frame copies) are reached by scan as well as by the functional test of
+``CONTROL``. Note that the received bit does not hold its value during scan enable.
+It sits with the rest of the received set behind the capture gate ``u_capture_gate``,
+whose test enable is the internal scan enable, so the gate is open at every
+``clk_isp`` edge while scan enable is on. In the RTL the whole
+received set, ``isp_bypass`` included, then reloads from the send register at each
+edge, and in the netlist these flops take their chain's bit in shift like any other.
+No ATPG tool was run, so no stuck-at coverage figure is given.
 
 Polarity
 --------

@@ -34,6 +34,8 @@ pins of release 1.1    GDS         +40.0 (+44.0)          0         +7.3 (+5.4) 
 release 1.2            GDS         +26.7 (+33.8)          0         +5.9 (+5.9)          0         0    18,655      51,585
 release 1.3 base       GDS         +34.7 (+41.9)          0         +3.4 (+3.6)          4         0    18,680      51,633
 ECO 1.3                GDS         +37.3 (+41.9)          0         +5.2 (+3.6)          -         0    18,680      51,633
+1.4 RTL synth. 943 ps  GDS         +13.9                  0         +7.8                 n/r       n/r  18,720      n/r
+release 1.4            GDS         +19.3 (+22.0)          0         +6.0 (+6.1)          6         0    18,819      53,067
 =====================  ==========  =====================  ========  ===================  ========  ===  ==========  ======
 
 Every run used 8 threads but "macro clocks" and "fenced corridor", which used 4. The
@@ -41,14 +43,20 @@ two were built side by side from the same commit, each with its own change alone
 "release 1.0" joins both and is the clean-checkout ``make signoff`` of commit 2ac8c78,
 whose sign-off figures are those of the whole command (SIGNOFF PASS). "ECO 1.1" is
 the ECO on that database (``flow/eco.tcl``), with the figures of the whole command at
-level ``mar-eco``. The last five rows are layouts of release 1.2 (run record *Hold
+level ``mar-eco``. The five rows from "1.1 function, new" to "release 1.2" are layouts of release 1.2 (run record *Hold
 buffers of release 1.2, class by class*, runs A, E, K, P and Q): the first two used 4
 threads and ended after routing, "pads missed ends only" was built on 4 and 8 threads
 with the same result, and the last two are clean-checkout sign-off builds on 8.
 "release 1.3 base" is the clean-checkout ``make signoff`` of commit 5308833 at level
 ``mar`` (its global route left 4 tracks of overflow on 4 gcell edges, which detailed
 routing cleared), and "ECO 1.3" the metal-only ECO on it at level ``mar-meco``, timed by
-the ECO stage on its own extraction (no global route). All runs from "S = 8, chains" on take the S = 8 RTL with the twelve scan chains
+the ECO stage on its own extraction (no global route). The last two rows are timed at
+the 1.2 GHz grade (833 ps): "1.4 RTL synth. 943 ps" is the release 1.4 RTL synthesized
+against the 1.06 GHz constraints and laid out at 833 ps on 4 threads (run record
+*Placement classes at 833 ps and RTL cuts*, run B), and "release 1.4" the
+clean-checkout ``make signoff`` of commit 9431b06, whose sign-off figures are those of
+level ``mar1200`` (its global route left 6 tracks of overflow, which detailed routing
+cleared). All runs from "S = 8, chains" on take the S = 8 RTL with the twelve scan chains
 stitched after global placement.
 
 ========================================  =============================================
@@ -75,6 +83,8 @@ Metal-only ECO: prototype on the release  (release 1.2 layout; no row)
 1.2 layout
 Release 1.3                               release 1.3 base; ECO 1.3
 Metal-only ECO of release 1.3             ECO 1.3
+Placement classes at 833 ps and RTL cuts  1.4 RTL synth. 943 ps (placement runs A to E)
+Release 1.4                               release 1.4
 ========================================  =============================================
 
 The choice of S itself is recorded in "Trial synthesis and the choice of S".

@@ -1,21 +1,41 @@
 name,figure,value
-mar,bench_band_from_ns,39047
-mar,bench_band_to_ns,93280.8
+mar,bench_band_from_ns,39058.3
+mar,bench_band_to_ns,93292.1
 mar,bench_bist_cycles,2715
 mar,bench_cycles,123338
 mar,bench_cycles_per_pixel,8.0234
 mar,bench_solve_cycles,8
-mar,cell_area_um2,8359.27
+mar,cell_area_um2,8498.73
 mar,core_area_um2,32962.2
 mar,die_area_um2,33767.4
-mar,excepted_endpoints,2077
+mar,excepted_endpoints,2087
 mar,exceptions,31
-mar,hold_slack_ns,0.003605
+mar,hold_slack_ns,0.006069
 mar,max_delays_ns,14.943
 mar,period_ns,0.943
-mar,power_mw,63.2086
-mar,setup_slack_ns,0.041905
-mar,synth_cells,46302
+mar,power_mw,64.0019
+mar,setup_slack_ns,0.073741
+mar,synth_cells,47160
 mar,throughput_ratio,1.00293
-mar,timed_endpoints,120094
-mar,wire_length_um,359173
+mar,timed_endpoints,120144
+mar,wire_length_um,362413
+mar1200,bench_band_from_ns,39058.3
+mar1200,bench_band_to_ns,93292.1
+mar1200,bench_bist_cycles,2715
+mar1200,bench_cycles,123338
+mar1200,bench_cycles_per_pixel,8.0234
+mar1200,bench_solve_cycles,8
+mar1200,cell_area_um2,8498.73
+mar1200,core_area_um2,32962.2
+mar1200,die_area_um2,33767.4
+mar1200,excepted_endpoints,2087
+mar1200,exceptions,31
+mar1200,hold_slack_ns,0.006069
+mar1200,max_delays_ns,14.833
+mar1200,period_ns,0.833
+mar1200,power_mw,72.3198
+mar1200,setup_slack_ns,0.022041
+mar1200,synth_cells,47160
+mar1200,throughput_ratio,1.00293
+mar1200,timed_endpoints,120144
+mar1200,wire_length_um,362413
