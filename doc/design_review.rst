@@ -378,7 +378,7 @@ The status column says where each fix is implemented and what covers it in relea
      - serious
      - The failing endpoints at placement are grouped by unit and cause before any change. Known cuts: 81 x epsilon registered once from the frame copy, and more slices or carry-save rows inside the slice product
      - run record of the placement classes at 833 ps; sign-off slack at ``mar1200``
-     - placement writes the classes (``flow/path_classes.tcl``, floorplan document, *Runs*); no cut was needed: the release 1.3 function, synthesized at 833 ps, places at +17.0 ps, and the four cuts tried gave no placed gain (run record *Placement classes at 833 ps and RTL cuts*); sign-off setup at ``mar1200`` +22.0 ps
+     - placement writes the classes (``flow/path_classes.tcl``, floorplan document, *Runs*); no cut was needed: the release 1.3 function, synthesized at 833 ps, places at +17.0 ps, and the three cuts tried gave no placed gain (run record *Placement classes at 833 ps and RTL cuts*); sign-off setup at ``mar1200`` +22.0 ps
    * - GR2
      - The chip took the views of the 1.3 ECO. A 1.4 base without the bypass would drop a register that the chip uses, and the ECO, signed off at 1.06 GHz alone, would hand off metal that was never timed at 833 ps.
      - serious
