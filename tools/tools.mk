@@ -9,6 +9,9 @@ FLOW_THREADS ?= 8
 synthesize = SYNTH_RTL="$(1)" SYNTH_TOP=mar_top SYNTH_SDC="$(2)" SYNTH_OUT=$(3) \
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMS="$(4)" gatesyn tools/synth.tcl
 
+# the summary lines of a synthesis log: $(call synth_summary,log)
+synth_summary = grep -aE "FLOW-040|^cells|^area|worst slack" $(1)
+
 # An SDC line that synthesis cannot run is only a warning there: $(call synth_sdc_failed,log)
 synth_sdc_failed = grep -a "SDC-002.*constraints/" $(1)
 
