@@ -35,7 +35,7 @@ $(FLOW)/synth/synth.v: $(FLOW)/stamps/synth
 	@mkdir -p $(FLOW)/synth $(FLOW)/logs
 	$(call synthesize,$(RTL_FILES),constraints/mar_grade_1200.sdc constraints/mar_func.sdc,$(FLOW)/synth,SOLVE_CYCLES=$(SOLVE_CYCLES)) \
 		> $(FLOW)/logs/synth.log 2>&1 || { tail -30 $(FLOW)/logs/synth.log; exit 1; }
-	@grep -aE "FLOW-040|^cells|^area|worst slack" $(FLOW)/logs/synth.log
+	@$(call synth_summary,$(FLOW)/logs/synth.log)
 	@! $(call synth_sdc_failed,$(FLOW)/logs/synth.log) || { echo "synth: constraints not read"; rm -f $@; exit 1; }
 	@awk '$$1 ~ /_ASAP7_75t_/ { n++; if ($$1 ~ /_SL$$/) s++ } \
 		END { printf "synth: %d cells, SLVT %.1f%%\n", n, 100*s/n; if (s > 0.35*n) { print "synth: SLVT share over 35%"; exit 1 } }' $@
