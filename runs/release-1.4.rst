@@ -12,15 +12,16 @@ both levels, and ran the project's own checks once on the layout and the power
 breakdown once a level. It took 3,576 s (59.6 minutes) of wall time and ended SIGNOFF
 PASS at both levels, with every own check passing. Its ``final.def`` is byte for byte
 that of the working build on which the two levels were first signed off. The commits
-after 9431b06 change only documents, the run records, the picture and
-``runs/signoff.csv``, which the run itself wrote.
+after 9431b06 change only documents, the run records, the picture,
+``runs/signoff.csv``, which the run itself wrote, and the make include line that picks
+out the synthesis log's summary, which leaves the build unchanged.
 
 ``signoff run signoff/mar.toml --release`` on the same build then passed with 30 checks
 (1,528 s), and ``signoff run signoff/mar1200.toml --release`` with 29 (1,232 s), each
 ``record`` comparing the 22 recorded figures of its level. CI (``.ci/run``, 11 steps) on
-a fresh clone of 59859e7 with an empty environment and ``HOME`` passed 11 of 11 steps in
-395 s; commit 9431b06 after it changed only the BIST check on the final netlist, which
-CI does not run.
+a fresh clone of e8aab58, the last commit that touches the build, with an empty
+environment and ``HOME`` passed 11 of 11 steps in 410 s (and in 395 s on 59859e7,
+before the BIST check's second grade).
 
 Before the release build, both levels were signed off on the working build of the same
 sources (its ``final.def`` equal to the release build's). Level ``mar`` passed but for
