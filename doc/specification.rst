@@ -754,7 +754,7 @@ spare cells alone, and the three revision bits that change moved by metal: ``ID`
 and only M1 to M4 and V1 to V3 changed. The five new flip-flops were on no chain. As
 for release 1.1, the RTL, model, testbench and case changes were one patch on the
 base's sources, applied to a copy of them. The hand-off views of 1.3 were the ECO's,
-and the base's were the tapeout views. Release 1.3 is rebuilt from its tag ``v1.3``.
+and the base's were the tapeout views. Release 1.3 is rebuilt from commit 5308833.
 
 Release 1.4 adds a 1.2 GHz grade (*Speed grades*) and folds the bypass into the base.
 The bypass is now part of the sources under ``rtl``, ``model``, ``tb`` and
