@@ -1,6 +1,6 @@
-# Synthesis of mar_top at SS (0.63 V, 100 C) with RVT, LVT and SLVT cells.
+# Synthesis of mar_top or mar2k_top at SS (0.63 V, 100 C) with RVT, LVT and SLVT cells.
 # Inputs come from the environment: SYNTH_RTL (files), SYNTH_TOP, SYNTH_SDC (files), SYNTH_OUT (folder),
-# SYNTH_THREADS and SYNTH_PARAMS (NAME=VALUE words for the top).
+# SYNTH_THREADS, SYNTH_PARAMS (NAME=VALUE words for the top) and SYNTH_MACROS (the top's SRAM masters).
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set out $::env(SYNTH_OUT)
@@ -13,12 +13,10 @@ foreach vt {R L SL} {
         read_liberty $lib_dir/asap7sc7p5t_[format $group $vt]
     }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
+foreach macro $::env(SYNTH_MACROS) { read_liberty $lib_dir/$macro.lib }
 read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef
-read_lef $::env(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+foreach macro $::env(SYNTH_MACROS) { read_lef $::env(PLATFORM_DIR)/lef/$macro.lef }
 
 # cells left out
 # DFFHQx4 and DFFLQx4 have no scan twin, and scan flops come in by a swap after the floorplan.

@@ -5,9 +5,11 @@ export PLATFORM_DIR
 SYNTH_THREADS ?= 4
 FLOW_THREADS ?= 8
 
-# synthesis: $(call synthesize,RTL files,SDC files,output folder,top parameters)
-synthesize = SYNTH_RTL="$(1)" SYNTH_TOP=mar_top SYNTH_SDC="$(2)" SYNTH_OUT=$(3) \
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMS="$(4)" gatesyn tools/synth.tcl
+# synthesis: $(call synthesize,RTL files,SDC files,output folder,top parameters[,top[,macros]]);
+# the top and its macros default to the base's
+synthesize = SYNTH_RTL="$(1)" SYNTH_TOP=$(or $(5),mar_top) SYNTH_SDC="$(2)" SYNTH_OUT=$(3) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMS="$(4)" SYNTH_MACROS="$(or $(6),fakeram_256x128 fakeram7_256x32)" \
+	gatesyn tools/synth.tcl
 
 # the summary lines of a synthesis log: $(call synth_summary,log)
 synth_summary = grep -aE "FLOW-040|^cells|^area|worst slack" $(1)
