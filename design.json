@@ -23,7 +23,9 @@
   "rtl/mar_tap.sv",
   "rtl/mar_top.sv"
  ],
- "inc": [],
+ "inc": [
+  "rtl"
+ ],
  "clocks": [
   {
    "port": "clk_isp",

@@ -5,7 +5,9 @@
 // cycle of every slot the column bank takes the guide of rows c-3..c-1 and the threshold
 // history of rows c-6..c at the slot's column, which feed the moment and band units.
 module mar_linebuf #(
-  parameter int SOLVE_CYCLES = 4
+  parameter int SOLVE_CYCLES = 4,
+  parameter int LINE_PIXELS = 1024,
+  parameter int LANES = LINE_PIXELS / 256
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -19,13 +21,13 @@ module mar_linebuf #(
   output logic                    s_tready,
   // received set
   input  logic                    set_valid,
-  input  logic [10:0]             set_width,
+  input  logic [$clog2(LINE_PIXELS):0] set_width,
   input  logic [10:0]             set_height,
   input  logic [7:0]              set_threshold,
   input  logic [15:0]             set_epsilon,
   input  logic [6:0]              set_alpha_core,
   input  logic                    set_bypass,
-  output logic [10:0]             frame_width,
+  output logic [$clog2(LINE_PIXELS):0] frame_width,
   output logic [10:0]             frame_height,
   output logic [15:0]             frame_epsilon,
   output logic [6:0]              frame_alpha_core,
@@ -43,16 +45,16 @@ module mar_linebuf #(
   output logic [2:0]              guide_ce,
   output logic                    guide_we,
   output logic [7:0]              guide_addr,
-  output logic [127:0]            guide_wdata,
-  input  logic [127:0]            guide_rdata0,
-  input  logic [127:0]            guide_rdata1,
-  input  logic [127:0]            guide_rdata2,
+  output logic [32*LANES-1:0]     guide_wdata,
+  input  logic [32*LANES-1:0]     guide_rdata0,
+  input  logic [32*LANES-1:0]     guide_rdata1,
+  input  logic [32*LANES-1:0]     guide_rdata2,
   // band history
   output logic                    hist_ce,
   output logic                    hist_we,
   output logic [7:0]              hist_addr,
-  output logic [31:0]             hist_wdata,
-  input  logic [31:0]             hist_rdata,
+  output logic [8*LANES-1:0]      hist_wdata,
+  input  logic [8*LANES-1:0]      hist_rdata,
   // column bank
   output logic [31:0]             col_top,
   output logic [31:0]             col_mid,
@@ -65,9 +67,11 @@ module mar_linebuf #(
   localparam int S = SOLVE_CYCLES;
   localparam int LAST = S - 1;
   localparam int BEFORE_LAST = S - 2;
+  localparam int XW = $clog2(LINE_PIXELS) + 1;
+  localparam int LB = $clog2(LANES);
 
   // frame set
-  logic [10:0]  width_q;
+  logic [XW-1:0] width_q;
   logic [10:0]  height_q;
   logic [7:0]   threshold_q;
   logic [15:0]  epsilon_q;
@@ -87,10 +91,10 @@ module mar_linebuf #(
   logic         dropping;
   logic         line_flush;
   logic [31:0]  pixel_q;
-  logic [10:0]  x;
+  logic [XW-1:0] x;
   logic [11:0]  c;
   logic [1:0]   rot;
-  logic [1:0]   lane;
+  logic [LB-1:0] lane;
   logic         bist_q;
 
   // next slot
@@ -99,15 +103,15 @@ module mar_linebuf #(
   logic         idle;
   logic         line_end;
   logic         frame_end;
-  logic [10:0]  next_x;
+  logic [XW-1:0] next_x;
   logic [11:0]  next_c;
   logic         next_repl;
   logic         next_flush_line;
   logic         next_pixel;
   logic         want_pixel;
   logic         can_start;
-  logic [10:0]  width_less1;
-  logic [1:0]   next_lane;
+  logic [XW-1:0] width_less1;
+  logic [LB-1:0] next_lane;
 
   // decision
   logic         start_slot;
@@ -127,13 +131,15 @@ module mar_linebuf #(
   logic         read_now;
   logic         write_now;
   logic [7:0]   read_addr;
-  logic [127:0] top_word;
-  logic [127:0] mid_word;
-  logic [127:0] bottom_word;
+  logic [32*LANES-1:0] top_word;
+  logic [32*LANES-1:0] mid_word;
+  logic [32*LANES-1:0] bottom_word;
+  logic [32*LANES-1:0] line_word;
   logic [5:0]   hist_lane;
   logic         t_live;
-  logic [31:0]  wbuf [3];
-  logic [2:0]   tbuf;
+  logic         last_word;
+  logic [31:0]  wbuf [LANES-1];
+  logic [LANES-2:0] tbuf;
 
   assign s_tready  = tready_q;
   assign handshake = tready_q & s_tvalid;
@@ -147,17 +153,17 @@ module mar_linebuf #(
   assign frame_bypass     = bypass_q;
 
   // next slot
-  assign width_less1     = width_q - 11'd1;
-  assign line_end        = (x == width_q + 11'd2);
+  assign width_less1     = width_q - XW'(1);
+  assign line_end        = (x == width_q + XW'(2));
   assign frame_end       = line_end & (c == {1'b0, height_q} + 12'd2);
-  assign next_x          = line_end ? 11'd0 : x + 11'd1;
+  assign next_x          = line_end ? XW'(0) : x + XW'(1);
   assign next_c          = line_end ? c + 12'd1 : c;
   assign next_repl       = repl_line & ~line_end;
   assign next_flush_line = line_end ? ((next_c >= {1'b0, height_q}) | flush_rest) : line_flush;
   assign next_pixel      = in_frame & ~frame_end & ~next_flush_line & ~next_repl & (next_x < width_q);
   assign want_pixel      = idle ? (~pending_sof & set_valid & ~out_busy) : next_pixel;
   assign can_start       = out_room & ~bist_active;
-  assign next_lane       = (next_x < width_q) ? next_x[1:0] : width_less1[1:0];
+  assign next_lane       = (next_x < width_q) ? next_x[LB-1:0] : width_less1[LB-1:0];
 
   // decision at the end of a slot, or while waiting
   always_comb begin
@@ -282,22 +288,22 @@ module mar_linebuf #(
 
   always_ff @(posedge slot_clk) begin
     if (rst) begin
-      width_q    <= 11'd0;
+      width_q    <= XW'(0);
       height_q   <= 11'd0;
-      x          <= 11'd0;
+      x          <= XW'(0);
       c          <= 12'd0;
       rot        <= 2'd0;
-      lane       <= 2'd0;
+      lane       <= LB'(0);
       line_flush <= 1'b0;
       flush_rest <= 1'b0;
       repl_line  <= 1'b0;
     end else if (start_frame) begin
       width_q    <= set_width;
       height_q   <= set_height;
-      x          <= 11'd0;
+      x          <= XW'(0);
       c          <= 12'd0;
       rot        <= 2'd0;
-      lane       <= 2'd0;
+      lane       <= LB'(0);
       line_flush <= 1'b0;
       flush_rest <= 1'b0;
       repl_line  <= first_last;
@@ -348,11 +354,20 @@ module mar_linebuf #(
 
   // Line buffer access. Reads fetch the next word in the first cycle of the slot before
   // it is needed, so the read register changes only after this slot's column is taken.
-  assign read_slot  = in_frame & (((x[1:0] == 2'd3) & (x + 11'd1 < width_q)) | line_end);
-  assign write_slot = in_frame & (x[1:0] == 2'd3);
+  assign read_slot  = in_frame & (((x[LB-1:0] == LB'(LANES - 1)) & (x + XW'(1) < width_q)) | line_end);
+  assign write_slot = in_frame & ((x[LB-1:0] == LB'(LANES - 1)) | last_word);
   assign read_now   = run & phase[0] & read_slot;
   assign write_now  = run & phase[1] & write_slot;
-  assign read_addr  = line_end ? 8'd0 : 8'((x + 11'd1) >> 2);
+  assign read_addr  = line_end ? 8'd0 : 8'((x + XW'(1)) >> LB);
+
+  // The three padding slots after a line reach the last lane of its last word only when
+  // that word holds at least LANES - 3 pixels. With eight lanes a shorter last word is
+  // written in the slot of pixel W-1, and its lanes from there on take that pixel.
+  if (LANES > 4) begin : g_last_word
+    assign last_word = (x == width_less1) & (width_less1[LB-1:0] < LB'(LANES - 4));
+  end else begin : g_no_last_word
+    assign last_word = 1'b0;
+  end
 
   always_comb begin
     case (rot)
@@ -385,8 +400,16 @@ module mar_linebuf #(
   end
 
   assign guide_we    = write_now;
-  assign guide_addr  = phase[0] ? read_addr : 8'(x >> 2);
-  assign guide_wdata = line_flush ? bottom_word : {pixel_q, wbuf[2], wbuf[1], wbuf[0]};
+  assign guide_addr  = phase[0] ? read_addr : 8'(x >> LB);
+
+  always_comb begin
+    line_word = {pixel_q, {32*(LANES-1){1'b0}}};
+    for (int k = 0; k < LANES - 1; k++) begin
+      line_word[32*k +: 32] = (k < LANES - 4 && x[LB-1:0] <= LB'(k)) ? pixel_q : wbuf[k];
+    end
+  end
+
+  assign guide_wdata = line_flush ? bottom_word : line_word;
 
   // band history: bit 0 of a pixel is row c-1, bit 5 row c-6
   assign hist_lane = hist_rdata[6*lane +: 6];
@@ -396,10 +419,10 @@ module mar_linebuf #(
   assign hist_addr = guide_addr;
 
   always_comb begin
-    hist_wdata = 32'd0;
-    for (int k = 0; k < 4; k++) begin
+    hist_wdata = '0;
+    for (int k = 0; k < LANES; k++) begin
       logic t_k;
-      t_k = (k == 3) ? t_live : tbuf[k];
+      t_k = (k == LANES - 1 || (k < LANES - 4 && x[LB-1:0] <= LB'(k))) ? t_live : tbuf[k];
       if (c == 12'd0) begin
         hist_wdata[6*k +: 6] = {6{t_k}};
       end else begin
@@ -423,18 +446,18 @@ module mar_linebuf #(
     col_mid    <= mid_word[32*lane +: 32];
     col_bottom <= bottom_word[32*lane +: 32];
     col_t      <= {hist_lane, t_live};
-    col_first  <= (x == 11'd0);
+    col_first  <= (x == XW'(0));
   end
 
   // write buffers, one per lane of the word
-  for (genvar k = 0; k < 3; k++) begin : g_write_buffer
+  for (genvar k = 0; k < LANES - 1; k++) begin : g_write_buffer
     logic        buffer_clk;
     logic [31:0] pixel;
     logic        t;
 
     mar_clock_gate u_buffer_gate (
       .clk     (clk),
-      .enable  (run & phase[1] & (x[1:0] == 2'(k))),
+      .enable  (run & phase[1] & (x[LB-1:0] == LB'(k))),
       .test_se (scan_enable),
       .gclk    (buffer_clk)
     );

@@ -7,7 +7,9 @@
 // Each group of registers that loads in one phase of the slot runs on its own gated clock.
 module mar_output #(
   parameter int SOLVE_CYCLES = 4,
-  parameter int LAG_SLOTS = 14
+  parameter int LAG_SLOTS = 14,
+  parameter int LINE_PIXELS = 1024,
+  parameter int LANES = LINE_PIXELS / 512
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -16,7 +18,7 @@ module mar_output #(
   input  logic                    run,
   input  logic [SOLVE_CYCLES-1:0] phase,
   input  logic                    frame_first,
-  input  logic [10:0]             frame_width,
+  input  logic [$clog2(LINE_PIXELS):0] frame_width,
   input  logic [10:0]             frame_height,
   input  logic [6:0]              alpha_core,
   input  logic                    bypass,
@@ -34,11 +36,11 @@ module mar_output #(
   output logic [3:0]              coef_ce,
   output logic                    coef_we,
   output logic [7:0]              coef_addr,
-  output logic [127:0]            coef_wdata,
-  input  logic [127:0]            coef_rdata0,
-  input  logic [127:0]            coef_rdata1,
-  input  logic [127:0]            coef_rdata2,
-  input  logic [127:0]            coef_rdata3,
+  output logic [64*LANES-1:0]     coef_wdata,
+  input  logic [64*LANES-1:0]     coef_rdata0,
+  input  logic [64*LANES-1:0]     coef_rdata1,
+  input  logic [64*LANES-1:0]     coef_rdata2,
+  input  logic [64*LANES-1:0]     coef_rdata3,
   // alpha stream
   output logic [7:0]              m_tdata,
   output logic                    m_tvalid,
@@ -57,6 +59,8 @@ module mar_output #(
   localparam int PIXEL_DELAY = LAG_SLOTS + 3;
   localparam int BAND_DELAY = LAG_SLOTS - 1;
   localparam int DEPTH = 4;
+  localparam int XW = $clog2(LINE_PIXELS) + 1;
+  localparam int LB = $clog2(LANES);
 
   // stage offsets in cycles from the start of the output slot
   localparam int OFF_SUM = 4 + PRODUCT_CYCLES;
@@ -78,9 +82,9 @@ module mar_output #(
   // slot counters
   logic [7:0]   pre;
   logic         active;
-  logic [10:0]  xo;
+  logic [XW-1:0] xo;
   logic [11:0]  co;
-  logic [10:0]  j;
+  logic [XW-1:0] j;
   logic         fill;
   logic         slot_clk;
 
@@ -89,10 +93,10 @@ module mar_output #(
   logic         write_now;
   logic [8:0]   read_word;
   logic [63:0]  live;
-  logic [63:0]  cbuf;
-  logic [127:0] coef_rdata [4];
-  logic [127:0] word4;
-  logic [127:0] word3;
+  logic [64*LANES-65:0] cbuf;
+  logic [64*LANES-1:0] coef_rdata [4];
+  logic [64*LANES-1:0] word4;
+  logic [64*LANES-1:0] word3;
   logic [63:0]  stored4;
   logic [63:0]  stored3;
   logic [63:0]  stored4_used;
@@ -166,7 +170,7 @@ module mar_output #(
   logic         push;
   logic         pop;
   logic         ready;
-  logic [10:0]  px;
+  logic [XW-1:0] px;
   logic [10:0]  py;
   logic         last_pixel;
   logic         m_tvalid_q;
@@ -198,7 +202,7 @@ module mar_output #(
           if (pre == 8'd1) begin
             active <= 1'b1;
           end
-        end else if (active && xo == frame_width + 11'd2 && co == {1'b0, frame_height} + 12'd2) begin
+        end else if (active && xo == frame_width + XW'(2) && co == {1'b0, frame_height} + 12'd2) begin
           active <= 1'b0;
         end
       end
@@ -218,30 +222,32 @@ module mar_output #(
 
   always_ff @(posedge slot_clk) begin
     if (pre == 8'd1) begin
-      xo <= 11'd0;
+      xo <= XW'(0);
       co <= 12'd0;
-    end else if (xo == frame_width + 11'd2) begin
-      xo <= 11'd0;
+    end else if (xo == frame_width + XW'(2)) begin
+      xo <= XW'(0);
       co <= co + 12'd1;
     end else begin
-      xo <= xo + 11'd1;
+      xo <= xo + XW'(1);
     end
   end
 
-  assign j = xo - 11'd2;
+  assign j = xo - XW'(2);
 
   // Coefficient memories. Rows of even index live in u_coef0/1, odd ones in u_coef2/3,
-  // and word w of a row sits in the macro w / 256 of its pair.
+  // and word w of a row sits in the macro w / 256 of its pair. A word holds LANES
+  // pixels, and the last word of a line is written at pixel W-1 however full it is.
   assign coef_rdata[0] = coef_rdata0;
   assign coef_rdata[1] = coef_rdata1;
   assign coef_rdata[2] = coef_rdata2;
   assign coef_rdata[3] = coef_rdata3;
 
   assign read_now  = run & phase[0] & active &
-                     ((xo[0] & (xo >= 11'd3) & (xo <= frame_width)) | (xo == frame_width + 11'd2));
-  assign write_now = run & phase[1] & active & (xo >= 11'd2) & (xo <= frame_width + 11'd1) &
-                     (j[0] | (j == frame_width - 11'd1));
-  assign read_word = (xo == frame_width + 11'd2) ? 9'd0 : 9'((xo - 11'd1) >> 1);
+                     (((xo[LB-1:0] == LB'(1)) & (xo >= XW'(LANES + 1)) & (xo <= frame_width)) |
+                      (xo == frame_width + XW'(2)));
+  assign write_now = run & phase[1] & active & (xo >= XW'(2)) & (xo <= frame_width + XW'(1)) &
+                     ((j[LB-1:0] == LB'(LANES - 1)) | (j == frame_width - XW'(1)));
+  assign read_word = (xo == frame_width + XW'(2)) ? 9'd0 : 9'((xo - XW'(1)) >> LB);
   assign live      = {a_r, a_g, a_b, b_in};
 
   always_comb begin
@@ -250,13 +256,19 @@ module mar_output #(
       coef_ce[{1'b0, read_word[8]}] = 1'b1;
       coef_ce[{1'b1, read_word[8]}] = 1'b1;
     end else if (write_now) begin
-      coef_ce[{co[0], j[9]}] = 1'b1;
+      coef_ce[{co[0], j[8+LB]}] = 1'b1;
     end
   end
 
   assign coef_we    = write_now;
-  assign coef_addr  = phase[0] ? read_word[7:0] : j[8:1];
-  assign coef_wdata = {live, j[0] ? cbuf : live};
+  assign coef_addr  = phase[0] ? read_word[7:0] : j[7+LB:LB];
+
+  always_comb begin
+    coef_wdata = {live, {64*(LANES-1){1'b0}}};
+    for (int k = 0; k < LANES - 1; k++) begin
+      coef_wdata[64*k +: 64] = (j[LB-1:0] > LB'(k)) ? cbuf[64*k +: 64] : live;
+    end
+  end
 
   mar_clock_gate u_coef_gate (
     .clk     (clk),
@@ -265,24 +277,62 @@ module mar_output #(
     .gclk    (coef_clk)
   );
 
-  always_ff @(posedge coef_clk) begin
-    cbuf <= live;
+  // One buffer per lane below the last. With two lanes it loads in every slot, and
+  // with more each lane loads only in its own slot.
+  if (LANES == 2) begin : g_cbuf_every_slot
+    always_ff @(posedge coef_clk) begin
+      cbuf <= live;
+    end
+  end else begin : g_cbuf_lanes
+    for (genvar k = 0; k < LANES - 1; k++) begin : g_lane
+      logic        lane_clk;
+      logic [63:0] buffer;
+
+      mar_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (run & phase[1] & (j[LB-1:0] == LB'(k))),
+        .test_se (scan_enable),
+        .gclk    (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        buffer <= live;
+      end
+
+      assign cbuf[64*k +: 64] = buffer;
+    end
   end
 
   // stage A: stored rows, with the top and bottom replacements
-  assign word4        = coef_rdata[{co[0], j[9]}];
-  assign word3        = coef_rdata[{~co[0], j[9]}];
-  assign stored4      = j[0] ? word4[127:64] : word4[63:0];
-  assign stored3      = j[0] ? word3[127:64] : word3[63:0];
+  assign word4        = coef_rdata[{co[0], j[8+LB]}];
+  assign word3        = coef_rdata[{~co[0], j[8+LB]}];
+
+  // word selects, 2:1 in the base and 4:1 at 2,048 pixels
+  if (LANES == 2) begin : g_two_lanes
+    assign stored4 = j[0] ? word4[127:64] : word4[63:0];
+    assign stored3 = j[0] ? word3[127:64] : word3[63:0];
+  end else begin : g_lanes
+    logic [63:0] lanes4 [LANES];
+    logic [63:0] lanes3 [LANES];
+
+    for (genvar k = 0; k < LANES; k++) begin : g_lane
+      assign lanes4[k] = word4[64*k +: 64];
+      assign lanes3[k] = word3[64*k +: 64];
+    end
+
+    assign stored4 = lanes4[j[LB-1:0]];
+    assign stored3 = lanes3[j[LB-1:0]];
+  end
+
   assign stored4_used = (co == 12'd3) ? stored3 : stored4;
   assign live_used    = (co == {1'b0, frame_height} + 12'd2) ? stored3 : live;
 
   // The stored rows in use were written in this frame.
   always_ff @(posedge clk) begin
-    if (!rst && run && phase[1] && active && co >= 12'd3 && xo >= 11'd2 && xo <= frame_width + 11'd1) begin
+    if (!rst && run && phase[1] && active && co >= 12'd3 && xo >= XW'(2) && xo <= frame_width + XW'(1)) begin
       assert (!$isunknown(stored3));
     end
-    if (!rst && run && phase[1] && active && co >= 12'd4 && xo >= 11'd2 && xo <= frame_width + 11'd1) begin
+    if (!rst && run && phase[1] && active && co >= 12'd4 && xo >= XW'(2) && xo <= frame_width + XW'(1)) begin
       assert (!$isunknown(stored4));
     end
   end
@@ -292,9 +342,9 @@ module mar_output #(
       pair_sum[f] <= 17'($signed(stored4_used[48-16*f +: 16])) + 17'($signed(stored3[48-16*f +: 16]));
       live_q[f]   <= $signed(live_used[48-16*f +: 16]);
     end
-    fill_a  <= active & (xo == 11'd2);
-    shift_a <= active & (xo >= 11'd3) & (xo <= frame_width + 11'd1);
-    hold_a  <= active & (xo == frame_width + 11'd2);
+    fill_a  <= active & (xo == XW'(2));
+    shift_a <= active & (xo >= XW'(3)) & (xo <= frame_width + XW'(1));
+    hold_a  <= active & (xo == frame_width + XW'(2));
   end
 
   always_ff @(posedge clk) begin
@@ -303,7 +353,7 @@ module mar_output #(
       valid_b <= 1'b0;
     end else begin
       if (run && phase[1]) begin
-        valid_a <= active & (co >= 12'd3) & (xo >= 11'd3);
+        valid_a <= active & (co >= 12'd3) & (xo >= XW'(3));
       end
       if (run && phase[PH_COLUMN]) begin
         valid_b <= valid_a;
@@ -543,12 +593,12 @@ module mar_output #(
   assign push_fill  = fill & ~bist_active & (count < 3'(DEPTH));
   assign push       = push_pipe | push_fill;
   assign pop        = (count != 3'd0) & (~m_tvalid_q | ready);
-  assign last_pixel = (px == frame_width - 11'd1) & (py == frame_height - 11'd1);
+  assign last_pixel = (px == frame_width - XW'(1)) & (py == frame_height - 11'd1);
   assign room       = count <= 3'(DEPTH - 2);
 
   always_ff @(posedge clk) begin
     if (push) begin
-      fifo[wr_ptr] <= {(px == 11'd0) & (py == 11'd0), px == frame_width - 11'd1,
+      fifo[wr_ptr] <= {(px == XW'(0)) & (py == 11'd0), px == frame_width - XW'(1),
                        push_fill ? 8'd0 : blended};
     end
     if (pop) begin
@@ -565,13 +615,13 @@ module mar_output #(
 
   always_ff @(posedge position_clk) begin
     if (run && phase[0] && frame_first) begin
-      px <= 11'd0;
+      px <= XW'(0);
       py <= 11'd0;
-    end else if (px == frame_width - 11'd1) begin
-      px <= 11'd0;
+    end else if (px == frame_width - XW'(1)) begin
+      px <= XW'(0);
       py <= py + 11'd1;
     end else begin
-      px <= px + 11'd1;
+      px <= px + XW'(1);
     end
   end
 

@@ -4,7 +4,11 @@
 // rising request to the falling acknowledge. After a clk_isp reset the datapath asks
 // for a set with a level of its own, and the committed set is sent again.
 module mar_regs #(
-  parameter int SOLVE_CYCLES = 4
+  parameter int SOLVE_CYCLES = 4,
+  parameter int LINE_PIXELS = 1024,
+  // ID: the block's code, then the version byte from the metal-programmable revision field
+  parameter logic [15:0] ID_CODE = 16'h4D41,
+  parameter logic [7:0]  ID_VERSION = 8'h03
 ) (
   input  logic        clk_cfg,
   input  logic        cfg_rst,
@@ -20,7 +24,7 @@ module mar_regs #(
   input  logic        scan_enable,
   output logic        isp_set_valid,
   output logic        isp_set_new,
-  output logic [10:0] isp_width,
+  output logic [$clog2(LINE_PIXELS):0] isp_width,
   output logic [10:0] isp_height,
   output logic [7:0]  isp_threshold,
   output logic [15:0] isp_epsilon,
@@ -40,15 +44,12 @@ module mar_regs #(
   localparam logic [7:0] ADDR_ALPHA_CORE   = 8'h0B;
   localparam logic [7:0] ADDR_CONTROL      = 8'h0C;
 
-  localparam logic [10:0] WIDTH_DEFAULT     = 11'd1024;
+  localparam int WIDTH_BITS = $clog2(LINE_PIXELS) + 1;
+  localparam logic [WIDTH_BITS-1:0] WIDTH_DEFAULT = WIDTH_BITS'(LINE_PIXELS);
   localparam logic [10:0] HEIGHT_DEFAULT    = 11'd768;
   localparam logic [7:0]  THRESHOLD_DEFAULT = 8'd128;
   localparam logic [15:0] EPSILON_DEFAULT   = 16'd64;
   localparam logic [6:0]  CORE_DEFAULT      = 7'd0;
-
-  // ID: the block's code, then the version byte from the metal-programmable revision field
-  localparam logic [15:0] ID_CODE    = 16'h4D41;
-  localparam logic [7:0]  ID_VERSION = 8'h03;
 
   // 8.3 ns at 833 ps (9.4 ns at 943 ps), against 8 ns for two clk_cfg periods
   localparam logic [3:0] EVENT_SPACING = 4'd10;
@@ -60,13 +61,13 @@ module mar_regs #(
   } commit_state_t;
 
   // write clamps
-  function automatic logic [10:0] clamp_width(input logic [31:0] value);
+  function automatic logic [WIDTH_BITS-1:0] clamp_width(input logic [31:0] value);
     if (value < 32'd8) begin
-      return 11'd8;
-    end else if (value > 32'd1024) begin
-      return 11'd1024;
+      return WIDTH_BITS'(8);
+    end else if (value > 32'(LINE_PIXELS)) begin
+      return WIDTH_BITS'(LINE_PIXELS);
     end else begin
-      return value[10:0];
+      return value[WIDTH_BITS-1:0];
     end
   endfunction
 
@@ -116,7 +117,7 @@ module mar_regs #(
     .value (id_version)
   );
 
-  logic [10:0] width_reg;
+  logic [WIDTH_BITS-1:0] width_reg;
   logic [10:0] height_reg;
   logic [7:0]  threshold_reg;
   logic [15:0] epsilon_reg;
@@ -125,7 +126,7 @@ module mar_regs #(
   logic [3:0]  status;
   logic [3:0]  status_clear;
 
-  logic [10:0] committed_width;
+  logic [WIDTH_BITS-1:0] committed_width;
   logic [10:0] committed_height;
   logic [7:0]  committed_threshold;
   logic [15:0] committed_epsilon;
@@ -134,7 +135,7 @@ module mar_regs #(
 
   logic        send_req;
   logic        send_wait;
-  logic [53:0] send_data;
+  logic [WIDTH_BITS+42:0] send_data;
   logic        send_start;
   logic        send_done;
   logic        request_level;
@@ -169,12 +170,12 @@ module mar_regs #(
   always_comb begin
     unique case (cfg_addr)
       ADDR_ID:           read_value = {ID_CODE, id_version, 4'd0, 4'(SOLVE_CYCLES)};
-      ADDR_FRAME_WIDTH:  read_value = {21'd0, width_reg};
+      ADDR_FRAME_WIDTH:  read_value = 32'(width_reg);
       ADDR_FRAME_HEIGHT: read_value = {21'd0, height_reg};
       ADDR_THRESHOLD:    read_value = {24'd0, threshold_reg};
       ADDR_EPSILON:      read_value = {16'd0, epsilon_reg};
       ADDR_STATUS:       read_value = {28'd0, status};
-      ADDR_COMMITTED:    read_value = {committed_height, committed_width, 2'd0, committed_threshold};
+      ADDR_COMMITTED:    read_value = {committed_height, committed_width, (13 - WIDTH_BITS)'(0), committed_threshold};
       ADDR_ALPHA_CORE:   read_value = {25'd0, alpha_core_reg};
       ADDR_CONTROL:      read_value = {31'd0, bypass_reg};
       default:           read_value = 32'd0;

@@ -3,7 +3,12 @@
 // edge of tck, tdo and tdo_en included: they are loaded with the values that belong to
 // the next state, and the chip retimes them on the falling edge. BIST_STATUS captures
 // the results from clk_isp only while the synchronized done is high, and zeros otherwise.
-module mar_tap (
+module mar_tap #(
+  // IDCODE: the version [31:28] from the metal-programmable revision field, then the
+  // part number and manufacturer
+  parameter logic [3:0]  IDCODE_VERSION = 4'h2,
+  parameter logic [27:0] IDCODE_PART    = 28'h4D4_1001
+) (
   input  logic        tck,
   input  logic        trst_n,
   input  logic        tms,
@@ -41,10 +46,6 @@ module mar_tap (
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0]  IR_TEST_MODE   = 4'b0100;
   localparam logic [3:0]  IR_CAPTURE     = 4'b0001;
-  // IDCODE: the version [31:28] from the metal-programmable revision field, then the
-  // part number and manufacturer
-  localparam logic [3:0]  IDCODE_VERSION = 4'h2;
-  localparam logic [27:0] IDCODE_PART    = 28'h4D4_1001;
 
   tap_state_t  state;
   tap_state_t  state_next;

@@ -43,7 +43,7 @@ if [ -z "${SIMULATOR:-}" ]; then
   rm -rf "$build/obj"
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-      -j 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module mar_tb --Mdir "$build/obj" -o mar_tb -f "$build/files.f" \
+      -Irtl -j 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module mar_tb --Mdir "$build/obj" -o mar_tb -f "$build/files.f" \
       >"$build/build.log" 2>&1; then
     grep -m1 '%Error' "$build/build.log"
     echo "FAIL: the bench does not build, see $build/build.log"

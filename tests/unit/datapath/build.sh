@@ -13,7 +13,7 @@ if [ "$solver" = behavioural ]; then
 fi
 mkdir -p "$out"
 verilator --binary --timing --assert -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -GSOLVE_CYCLES="$solve_cycles" --top-module tb_datapath -Mdir "$out/obj" -o tb \
+  -GSOLVE_CYCLES="$solve_cycles" -Irtl --top-module tb_datapath -Mdir "$out/obj" -o tb \
   $rtl tests/models/*.v tests/unit/datapath/tb_datapath.sv > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; exit 1; }
 echo "$out/obj/tb"
