@@ -82,7 +82,15 @@
    "+test=tap",
    "+test=stats +seed=4",
    "+test=frames +seed=6"
-  ]
+  ],
+  "defines": {
+   "MAR_DUT": "mar_top",
+   "MAR_LINE_PIXELS": "1024",
+   "MAR_ID_UPPER": "28'h4D4_1030",
+   "MAR_IDCODE": "32'h24D4_1001",
+   "MAR_COMMITTED_WIDTH_LSB": "10",
+   "MAR_CASES": "tests/cases"
+  }
  },
  "spec": "doc/specification.rst",
  "model": "model/mar_model.py",
