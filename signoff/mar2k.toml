@@ -103,3 +103,21 @@ scheme = "other"
 from = ["u_regs.*"]
 to = ["scan_out*"]
 reason = "the chain that carries the clk_cfg flops ends on one of the register file's, whichever placement puts last; scan_out is observed only in shift, where the tester runs both clocks in phase"
+
+# planted faults of the derivative: its word selects, the last-word write and the collar width
+[[fault]]
+patch = "tests/faults/dk_guide_word_select.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dk_coef_word_select.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dk_last_word_not_written.patch"
+fails = "bench"
+
+# caught only by the BIST run whose stuck bit is the top bit of each word
+[[fault]]
+patch = "tests/faults/dk_collar_half_word.patch"
+fails = "bench"

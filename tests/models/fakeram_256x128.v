@@ -23,6 +23,7 @@ module fakeram_256x128 (
    reg [8*256-1:0] instance_path;
    reg [8*64-1:0] fault_text;
    integer fault_addr;
+   integer fault_bit;
    integer j;
 
    // substring search in Verilog-2001, for simulators that take .v files as such
@@ -55,17 +56,23 @@ module fakeram_256x128 (
 
    // fault injection
    // +mar_fault_macro=TEXT and +mar_fault_addr=N keep bit 0 of word N at 1 in each
-   // instance whose path contains TEXT.
+   // instance whose path contains TEXT. +mar_fault_bit=B moves the bit to B, or to the
+   // top bit of a narrower word.
    initial begin
       stuck_mask = {BITS{1'b0}};
       fault_addr = -1;
+      fault_bit = 0;
       fault_text = 0;
       instance_path = 0;
       $sformat(instance_path, "%m");
       if ($value$plusargs("mar_fault_macro=%s", fault_text) && $value$plusargs("mar_fault_addr=%d", fault_addr)) begin
+         if (!$value$plusargs("mar_fault_bit=%d", fault_bit) || fault_bit < 0)
+            fault_bit = 0;
+         if (fault_bit > BITS - 1)
+            fault_bit = BITS - 1;
          if (path_contains(instance_path, fault_text)) begin
-            stuck_mask[0] = 1'b1;
-            $display("%m: bit 0 of word %0d stuck at 1", fault_addr);
+            stuck_mask[fault_bit] = 1'b1;
+            $display("%m: bit %0d of word %0d stuck at 1", fault_bit, fault_addr);
          end else begin
             fault_addr = -1;
          end
