@@ -120,6 +120,83 @@ def refine_frame(frame, threshold, epsilon, core=0, bypass=0):
                        sum_b=sum_b, alpha=alpha, cored=cored, out=out.astype(np.uint8))
 
 
+# Line lengths and the register view
+#
+# Both tops share the datapath, so the frames come out the same. The line length sets the
+# pixels a memory word, the FRAME_WIDTH range, its field in COMMITTED, and ID and IDCODE.
+
+PADDING_SLOTS = 3
+FLUSH_ROWS = 3
+HEIGHT_RANGE = (8, 2047)
+EPSILON_RANGE = (16, 0xFFFF)
+CORE_LIMIT = 127
+
+
+class LineLength:
+    """lanes is the number of pixels in a guide or band-history word."""
+
+    def __init__(self, pixels, width_shift, ident, idcode, lanes):
+        self.pixels = pixels
+        self.width_shift = width_shift
+        self.width_bits = pixels.bit_length()
+        self.ident = ident
+        self.idcode = idcode
+        self.lanes = lanes
+        self.reset = {"width": pixels, "height": 768, "threshold": 128, "epsilon": 64,
+                      "core": 0, "bypass": 0}
+
+    def clamp_width(self, value):
+        return max(8, min(self.pixels, int(value) & 0xFFFFFFFF))
+
+    def committed(self, width, height, threshold):
+        return (height << 21) | (width << self.width_shift) | threshold
+
+    def committed_fields(self, word):
+        return {"height": word >> 21, "width": (word >> self.width_shift) & ((1 << self.width_bits) - 1),
+                "threshold": word & 0xFF}
+
+    def padding_reaches_last_lane(self, width):
+        """False where the line buffer must write the last word of a line at the slot of pixel W-1."""
+        return (width - 1) % self.lanes + PADDING_SLOTS >= self.lanes - 1
+
+
+LINE_LENGTHS = {
+    1024: LineLength(1024, 10, 0x4D410308, 0x24D41001, lanes=4),
+    2048: LineLength(2048, 9, 0x4D320108, 0x14D32001, lanes=8),
+}
+
+
+def line_length(pixels):
+    if pixels not in LINE_LENGTHS:
+        raise ValueError("no line length of %s pixels" % pixels)
+    return LINE_LENGTHS[pixels]
+
+
+def clamp_height(value):
+    return max(HEIGHT_RANGE[0], min(HEIGHT_RANGE[1], int(value) & 0xFFFFFFFF))
+
+
+def clamp_epsilon(value):
+    return max(EPSILON_RANGE[0], min(EPSILON_RANGE[1], int(value) & 0xFFFFFFFF))
+
+
+def clamp_core(value):
+    return min(CORE_LIMIT, int(value) & 0xFFFFFFFF)
+
+
+def write_set(line_pixels, width, height, threshold, epsilon, core=0, bypass=0):
+    """The set that register writes of these values leave, as COMMIT sends it."""
+    line = line_length(line_pixels)
+    return {"width": line.clamp_width(width), "height": clamp_height(height),
+            "threshold": int(threshold) & 0xFF, "epsilon": clamp_epsilon(epsilon),
+            "core": clamp_core(core), "bypass": int(bypass) & 1}
+
+
+def frame_slots(width, height):
+    """Pixel slots of one frame, with the padding slots of every line and the flush rows."""
+    return (height + FLUSH_ROWS) * (width + PADDING_SLOTS)
+
+
 # Double-precision guided filter
 
 def guided_filter_double(frame, epsilon):
@@ -222,8 +299,15 @@ def frame_output_beats(out):
             for y in range(height) for x in range(width)]
 
 
-def stream_model(beats, width, height, threshold, epsilon, core=0, bypass=0):
-    """Expected output beats (alpha, tuser, tlast) for a list of input beats (data, tuser, tlast)."""
+def stream_model(beats, width, height, threshold, epsilon, core=0, bypass=0, line_pixels=1024):
+    """Expected output beats (alpha, tuser, tlast) for a list of input beats (data, tuser, tlast).
+
+    The set is taken as written to the registers, so out-of-range values are clamped first.
+    """
+    applied = write_set(line_pixels, width, height, threshold, epsilon, core, bypass)
+    width, height = applied["width"], applied["height"]
+    threshold, epsilon = applied["threshold"], applied["epsilon"]
+    core, bypass = applied["core"], applied["bypass"]
     frames, _ = assemble_frames(beats, width, height)
     output = []
     for frame in frames:
