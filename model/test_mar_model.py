@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import make_cases  # noqa: E402
 import mar_model  # noqa: E402
+from mar_solver_model import alpha as solver_alpha  # noqa: E402
 from mar_solver_model import solve  # noqa: E402
 
 WIDTH = 8
@@ -261,6 +262,168 @@ class Bypass(unittest.TestCase):
         plain = make_cases.Case("core_10", 30, 22, 128, 16, None, False, 10)
         with self.assertRaises(RuntimeError):
             make_cases.check_bypass_race(bypassed, plain, frame)
+
+
+def plain_refine(frame, threshold, epsilon, core, columns):
+    """Output of the given columns, pixel by pixel with clamped coordinates."""
+    height, width = frame.shape[:2]
+    values = frame.astype(np.int64)
+    coefficients = {}
+
+    def pixel(y, x):
+        return values[min(max(y, 0), height - 1), min(max(x, 0), width - 1)]
+
+    def coefficient(y, x):
+        if (y, x) not in coefficients:
+            sums = [0] * 13
+            for dy in (-1, 0, 1):
+                for dx in (-1, 0, 1):
+                    r, g, b, p = (int(v) for v in pixel(y + dy, x + dx))
+                    terms = (r, g, b, p, r * r, r * g, r * b, g * g, g * b, b * b, r * p, g * p, b * p)
+                    sums = [total + term for total, term in zip(sums, terms)]
+            coefficients[(y, x)] = solve(tuple(sums), epsilon)
+        return coefficients[(y, x)]
+
+    def above(y, x, radius):
+        return [pixel(y + dy, x + dx)[3] >= threshold
+                for dy in range(-radius, radius + 1) for dx in range(-radius, radius + 1)]
+
+    out = {}
+    for y in range(height):
+        for x in columns:
+            band = any(above(y, x, 3)) and not all(above(y, x, 3))
+            edge = band and (all(above(y, x, 2)) or not any(above(y, x, 2)))
+
+            total = [0, 0, 0, 0]
+            for dy in (-1, 0, 1):
+                for dx in (-1, 0, 1):
+                    near = coefficient(min(max(y + dy, 0), height - 1), min(max(x + dx, 0), width - 1))
+                    total = [sum_ + value for sum_, value in zip(total, near)]
+            rgb = [int(v) for v in values[y, x, 0:3]]
+            alpha = solver_alpha(total[0:3], total[3], rgb)
+            cored = 0 if alpha <= core else 255 if alpha >= 255 - core else alpha
+            mask = int(values[y, x, 3])
+            out[(y, x)] = (cored + mask + 1) >> 1 if edge else cored if band else mask
+    return out
+
+
+class LineLengths(unittest.TestCase):
+
+    def test_width_clamps(self):
+        reads = {1024: {0: 8, 7: 8, 8: 8, 1023: 1023, 1024: 1024, 1025: 1024, 2047: 1024, 2048: 1024},
+                 2048: {0: 8, 7: 8, 8: 8, 1024: 1024, 1025: 1025, 2047: 2047, 2048: 2048, 2049: 2048,
+                        4095: 2048, 4096: 2048, 0xFFFFFFFF: 2048}}
+        for pixels, table in reads.items():
+            line = mar_model.line_length(pixels)
+            for written, read in table.items():
+                self.assertEqual(line.clamp_width(written), read, (pixels, written))
+        with self.assertRaises(ValueError):
+            mar_model.line_length(1536)
+
+    def test_other_fields_as_the_base(self):
+        for pixels in (1024, 2048):
+            applied = mar_model.write_set(pixels, 4095, 0, 0x1FF, 15, 0x80, 3)
+            self.assertEqual(applied, {"width": pixels, "height": 8, "threshold": 0xFF, "epsilon": 16,
+                                       "core": 127, "bypass": 1})
+            applied = mar_model.write_set(pixels, 100, 2048, 85, 0x10000, 126, 2)
+            self.assertEqual(applied, {"width": 100, "height": 2047, "threshold": 85, "epsilon": 0xFFFF,
+                                       "core": 126, "bypass": 0})
+
+    def test_committed_layout(self):
+        base = mar_model.line_length(1024)
+        wide = mar_model.line_length(2048)
+        self.assertEqual(base.committed(1024, 768, 128), (768 << 21) | (1024 << 10) | 128)
+        self.assertEqual(wide.committed(2048, 768, 128), (768 << 21) | (2048 << 9) | 128)
+        self.assertEqual(wide.committed(2048, 0, 0), 1 << 20)
+        for width, height, threshold in ((8, 8, 0), (1025, 2047, 255), (2047, 1, 0x80), (2048, 2047, 255)):
+            word = wide.committed(width, height, threshold)
+            self.assertEqual(word & 0x100, 0)
+            self.assertLess(word, 1 << 32)
+            self.assertEqual(wide.committed_fields(word),
+                             {"height": height, "width": width, "threshold": threshold})
+        # the base's 11-bit field cannot hold 2048
+        self.assertNotEqual(base.committed_fields(base.committed(2048, 8, 0))["height"], 8)
+        for line in (base, wide):
+            reset = line.reset
+            self.assertEqual(line.committed_fields(line.committed(reset["width"], reset["height"],
+                                                                  reset["threshold"]))["width"], line.pixels)
+
+    def test_ident(self):
+        for pixels, code, version, idcode_version in ((1024, 0x4D41, 0x03, 2), (2048, 0x4D32, 0x01, 1)):
+            line = mar_model.line_length(pixels)
+            self.assertEqual(line.ident >> 16, code)
+            self.assertEqual((line.ident >> 8) & 0xFF, version)
+            self.assertEqual(line.ident & 0xF, 8)
+            self.assertEqual(line.idcode >> 28, idcode_version)
+            self.assertEqual((line.idcode >> 12) & 0xFFFF, code)
+            self.assertEqual(line.idcode & 0xFFF, 1)
+
+    def test_last_word_rule(self):
+        base = mar_model.line_length(1024)
+        wide = mar_model.line_length(2048)
+        self.assertTrue(all(base.padding_reaches_last_lane(width) for width in range(8, 1025)))
+        short = [width for width in range(1024, 2049) if not wide.padding_reaches_last_lane(width)]
+        self.assertEqual(short, [width for width in range(1024, 2049) if width % 8 in (1, 2, 3, 4)])
+        self.assertEqual([width for width in short if width > 2040], [2041, 2042, 2043, 2044])
+        self.assertIn(1025, short)
+        self.assertNotIn(1024, short)
+        self.assertNotIn(2047, short)
+
+    def test_frame_slots(self):
+        self.assertEqual(mar_model.frame_slots(2048, 1536) * 8, 25_251_912)
+        self.assertEqual(mar_model.frame_slots(8, 8), 121)
+
+    def test_stream_clamps_width(self):
+        frame = make_cases.soft_scene(8, 2048, 3)
+        beats = mar_model.frame_to_beats(frame)
+        expected = mar_model.frame_output_beats(frame[..., 3])
+        for written in (2048, 2049, 4095):
+            self.assertEqual(mar_model.stream_model(beats, written, 8, 128, 16, line_pixels=2048), expected)
+        # the base takes the same stream as lines of 1024 with 1024 pixels dropped from each
+        base = mar_model.stream_model(beats, 2048, 8, 128, 16)
+        self.assertEqual(base, mar_model.frame_output_beats(frame[..., 3][:, :1024]))
+        narrow = make_cases.soft_scene(8, 8, 3)
+        self.assertEqual(mar_model.stream_model(mar_model.frame_to_beats(narrow), 7, 8, 128, 16,
+                                                line_pixels=2048),
+                         mar_model.frame_output_beats(narrow[..., 3]))
+
+    def test_short_line_in_last_word(self):
+        width = 2043
+        beats = line(0, width, first=True) + line(1, width - 2) + line(2, width - 7)
+        beats += [beat for y in range(3, 8) for beat in line(y, width)]
+        frames, events = mar_model.assemble_frames(beats, width, 8)
+        rows = words(frames[0])
+        self.assertEqual(rows[1][2040:], [pixel(256 + 2040)] * 3)
+        self.assertEqual(rows[2][2035:], [pixel(512 + 2035)] * 8)
+        self.assertEqual(events["short_line"], 2)
+
+    def test_last_word_widths_against_plain_reference(self):
+        for seed, width in enumerate((1025, 2041, 2042, 2043, 2044)):
+            frame = make_cases.edge_scene(8, width, 20 + seed)
+            core = 10 if width == 2043 else 0
+            result = mar_model.refine_frame(frame, 128, 32, core)
+            self.assertTrue(result.band[:, -8:].any(), width)
+            start = (width - 1) // 8 * 8
+            columns = sorted(set(range(0, 3)) | set(range(1020, min(1028, width))) | set(range(start - 10, width)))
+            plain = plain_refine(frame, 128, 32, core, columns)
+            for (y, x), value in plain.items():
+                self.assertEqual(int(result.out[y, x]), value, (width, y, x))
+
+    def test_last_word_check_fails_on_same_rows(self):
+        frame = make_cases.edge_scene(8, 1025, 4)
+        frame[:] = frame[0]
+        case = make_cases.Case("width_1025", 1025, 8, 128, 32, mar_model.frame_to_beats(frame), False,
+                               line_pixels=2048)
+        with self.assertRaisesRegex(RuntimeError, "same three rows down"):
+            make_cases.check_last_word(case)
+
+    def test_last_word_check_fails_outside_the_band(self):
+        frame = make_cases.edge_scene(8, 1025, 4)
+        frame[..., 3] = 0
+        case = make_cases.Case("width_1025", 1025, 8, 128, 32, mar_model.frame_to_beats(frame), False,
+                               line_pixels=2048)
+        with self.assertRaisesRegex(RuntimeError, "leaves the output"):
+            make_cases.check_last_word(case)
 
 
 if __name__ == "__main__":
