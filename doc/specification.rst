@@ -13,7 +13,9 @@ the whole mask through. The block is one flat ASAP7 macro
 (top module ``mar_top``) with eight SRAM macros, full scan, memory BIST and an
 IEEE 1149.1 TAP. Its datapath clock runs at 1.06 GHz (level ``mar``), and from
 release 1.4 the same layout is also signed off at 1.2 GHz (level ``mar1200``,
-*Speed grades*). Ports, registers and protocols are specified in
+*Speed grades*). Release 1.5 adds a derivative for preview lines of up to 2,048
+pixels, ``mar2k_top`` (level ``mar2k``, 1.06 GHz only), built from the same RTL
+with memories of twice the word width (*Line length*). Ports, registers and protocols are specified in
 *Scallop-MAR interface* (the interface document); this document covers the
 function, the arithmetic, the micro-architecture, the clocks and the floorplan.
 
@@ -205,7 +207,9 @@ pipeline is deep, so that the last alpha leaves before the next frame's first
 slot. The next frame's first slot never starts while a pixel of the previous
 frame is in the pipeline, and the received configuration set is applied in
 that first slot. A 1024 x 768 frame takes (768 + 3) x (1024 + 3) x S cycles plus the
-drain, 6.33 M cycles (6.0 ms) at the block's S = 8 and 3.17 M at S = 4.
+drain, 6.33 M cycles (6.0 ms) at the block's S = 8 and 3.17 M at S = 4. The
+derivative's 2048 x 1536 frame takes (1536 + 3) x (2048 + 3) x 8 = 25.25 M cycles
+plus the drain, 23.8 ms at 1.06 GHz.
 
 S is set to the value whose synthesized cell count comes nearest the planned
 48,000 cells, 8 for the present RTL (48,151 cells, against 49,063 at S = 6 and
@@ -287,6 +291,96 @@ the input registers. Macro enables are low except in an access phase and held
 low during scan shift. Simulations use the project's plain-write model of both
 macros (``tests/models``), since the kit's behavioural models OR each write
 into the old word.
+
+Line length
+-----------
+
+``mar_top`` takes the longest line as a parameter, ``LINE_PIXELS``, which is 1024
+for the base and 2048 for the derivative. The pixels a word of the line memories,
+their word widths and word selects, the column, width and height counters, the
+register fields that carry the width and the memory wrappers all follow from it. The
+depth of every macro stays 256 words, so the addresses, the March C- sequence and its
+cycle count are the same in both.
+
+The derivative's top is ``mar2k_top``. It has the ports of ``mar_top`` and the same
+instance paths below it (``u_linebuf``, ``u_solver``, ``u_regs``, ``u_collar_*``,
+``u_guide0..2``, ``u_coef0..3``, ``u_band_hist`` and the rest). The floorplan's
+fences, the macro row, the sign-off crossings and our own checks select objects by
+these names, and a derivative that instantiated ``mar_top`` would move every one of
+them a level down. So the two tops are thin module shells that include one shared
+body, the ports and the whole block, and differ only in their parameters and their
+memory wrappers. ``mar_top`` has ``LINE_PIXELS`` = 1024 and ``mar2k_top`` 2048. At
+1024 the base synthesizes to the netlist of release 1.4 byte for byte, so it keeps the
+1.4 layout and every 1.4 result.
+
+The derivative's memories are still eight macros of 256 words, each twice as wide as
+the base's:
+
+=================  ====================  ====================================================  ==================================================
+instance           macro                 contents                                              accesses
+=================  ====================  ====================================================  ==================================================
+``u_guide0..2``    ``fakeram7_256x256``  guide and mask lines c - 3, c - 2, c - 1 (rotating),  one read every eight slots, of the word holding
+                   (33.25 x 84 um)       eight 32-bit pixels a word                            columns 8w .. 8w + 7; row c's word is written into
+                                                                                               line c - 3's macro after that macro's read
+``u_coef0..3``     ``fakeram7_256x256``  a and b' of rows c - 4 and c - 3, four pixels of      one read of each stored row and one write every
+                                         4 x 16 bits a word, half a line a macro               four slots
+``u_band_hist``    ``fakeram_256x64``    T of lines c - 6 .. c - 1, eight pixels of six bits   one read and one write every eight slots
+                   (16.72 x 42 um)       a word (bits 6k .. 6k + 5 for pixel k, 48 of the 64
+                                         bits)
+=================  ====================  ====================================================  ==================================================
+
+The word selects become 8:1 for the guide and band history and 4:1 for the
+coefficients, and the read registers double: three of 256 bits for the guide lines,
+four of 256 bits for the coefficient lines and 64 bits for the history. The wrappers
+``mar_sram_256x256`` and ``mar_sram_256x64`` follow the rules of the base's
+(*Memory wrappers*), and the collars compare 256 or 64 bits. The macros are numbered
+as in the base: 0 ``u_band_hist``, 1 to 3 ``u_guide0..2``, 4 to 7 ``u_coef0..3``.
+
+The base writes a guide or band-history word in the slot of its last lane, and for
+the last word of a line, which may be only partly filled, it relies on the three
+padding slots to reach that lane. With four lanes that always holds, because lane 3
+of the last word comes at most three slots after pixel W - 1. With eight lanes it
+does not. At a width of 1,025 the last word is word 128, which holds pixel 1,024
+alone. Its lane 7 would come at x = 1,031, but the line ends with its third padding
+slot at x = 1,027, so word 128 would never be written and the next rows would read
+stale data or X at the right border. The derivative therefore writes the last guide
+and band-history word of a line no later than the slot of pixel W - 1 wherever the
+padding slots do not reach its last lane, as the output unit already does for the
+coefficient lines, and the word's lanes past pixel W - 1 carry that pixel, as the
+padding slots would have. This is the case for every width whose last word holds one to four
+pixels (W mod 8 from 1 to 4), 1,025 and 2,041 to 2,044 among them. At 2,048 the last
+word is full and its lane 7 is pixel 2,047 itself. Edge replication, the three
+padding slots of a line and the three flush lines of a frame are unchanged.
+
+Size and power of the derivative
+--------------------------------
+
+Release 1.4 has 47,160 cells after synthesis and 8,499 um2 of standard-cell area. The
+derivative adds about 2,100 flip-flops. The wrappers' read registers grow by 928
+bits (3 x 128 + 4 x 128 + 32), their write-data input registers by another 928, and
+the write assembly of the line buffer and the output unit by about 260. The BIST
+write muxes and the collars' comparators double in width with the words. We plan the
+derivative at about 52,000 cells and about 9,600 um2 of cell area, against a bar of
+10,200 um2.
+
+The specification gives the macro power at 1.06 GHz for two widths only (6 mW for a
+256x128, 2 mW for a 256x32). We scale it linearly in word width, and each Liberty
+view already gives about 2.98 mW with its clock toggling in every cycle, so the limits
+of level ``mar2k`` add only the difference:
+
+======================  ========  =========  =============  ==========
+macro                   count     estimate   Liberty view   added
+======================  ========  =========  =============  ==========
+``fakeram7_256x256``    7         11.3 mW    2.98 mW        8.4 mW
+``fakeram_256x64``      1         3.3 mW     2.98 mW        0.4 mW
+======================  ========  =========  =============  ==========
+
+The macros then count 8 x 2.98 + 7 x 8.4 + 0.4 = 83.0 mW. In release 1.4 the cells
+drew 19.1 mW of the 64.0 mW of an all-band frame. Most of the new flip-flops are
+gated and load once in four or eight slots, so we expect about 22 mW in the cells and
+about 105 mW for the all-band frame, 83 mW of it in the macro row. The power limit is
+108 mW (the macros' 83.0 mW and 25 mW for the cells), and the static drop is judged
+at 2.4% of that power, which is the specification's 3% at 1.25 times it.
 
 Configuration
 -------------
@@ -482,7 +576,9 @@ The chip runs ``clk_isp`` at 1.2 GHz in the same pixel slot, so one RTL and one
 layout are signed off at two grades. Level ``mar`` is the specification's grade at
 1.06 GHz, with the limits as before, and level ``mar1200`` is the 1.2 GHz grade. The
 grades differ only in ``clk_isp`` in func, mbist and tap, and in the budgets of its
-ports. ``clk_cfg``, ``tck`` and the scan clocks are the same at both.
+ports. ``clk_cfg``, ``tck`` and the scan clocks are the same at both. The derivative
+``mar2k_top`` has the 1.06 GHz grade alone (level ``mar2k``), with the figures of the
+``mar`` column below.
 
 ==================================  ===========  ===========
 figure                              ``mar``      ``mar1200``
@@ -572,6 +668,7 @@ inside the block (``isp_rst``, ``cfg_rst``), from ``mar_reset_sync``.
 module                     clock       what it does
 =========================  ==========  ====================================================================
 ``mar_top``                all         ports, test-mode gating of the handshake outputs, unit wiring
+``mar2k_top``              all         the same for the derivative, around the same body (*Line length*)
 ``mar_linebuf``            clk_isp     AXI4-Stream slave, slot engine (``run``, phase), row and column
                                        counters, framing, guide and band-history memory control, word select,
                                        frame copy of the set
@@ -587,6 +684,8 @@ module                     clock       what it does
 ``mar_bist_collar``        clk_isp     comparator, fail bit and first failing address of one macro
 ``mar_sram_256x128``       clk_isp     ``fakeram_256x128`` with BIST mux, input and read registers
 ``mar_sram_256x32``        clk_isp     ``fakeram7_256x32`` likewise
+``mar_sram_256x256``       clk_isp     ``fakeram7_256x256`` likewise, in the derivative
+``mar_sram_256x64``        clk_isp     ``fakeram_256x64`` likewise, in the derivative
 ``mar_clock_gate``         any         ``ICGx1_ASAP7_75t_R``
 ``mar_sync``               any         two-flop synchronizer, no reset
 ``mar_reset_sync``         any         two-flop reset synchronizer, gives an active-high synchronous reset
@@ -595,7 +694,8 @@ module                     clock       what it does
 Memory wrappers
 ---------------
 
-``mar_sram_256x128`` and ``mar_sram_256x32`` (``W`` = 128 or 32) have the ports
+``mar_sram_256x128`` and ``mar_sram_256x32`` (``W`` = 128 or 32), and the derivative's
+``mar_sram_256x256`` and ``mar_sram_256x64`` (``W`` = 256 or 64), have the ports
 ``clk``, ``scan_enable``, ``bist_sel``, ``f_ce``, ``f_load``, ``f_we``,
 ``f_addr[7:0]``, ``f_wdata[W-1:0]`` (functional), ``b_ce``, ``b_we``,
 ``b_addr[7:0]``, ``b_wdata[W-1:0]`` (BIST) and ``rdata[W-1:0]``. A request
@@ -639,7 +739,8 @@ Register file and crossing
 ``cfg_rdata``, ``test_mode``) and, in ``clk_isp`` (``clk_isp``, ``isp_rst``, and
 ``scan_enable`` for the test enable of the capture gate ``u_capture_gate``),
 the received set: ``isp_set_valid`` (a set has arrived since the ``clk_isp``
-reset), ``isp_set_new`` (one cycle when a set arrives), ``isp_width[10:0]``,
+reset), ``isp_set_new`` (one cycle when a set arrives), ``isp_width[10:0]``
+(``[11:0]`` in the derivative),
 ``isp_height[10:0]``, ``isp_threshold[7:0]``, ``isp_epsilon[15:0]``,
 ``isp_alpha_core[6:0]``, ``isp_bypass``, and the status events ``isp_event[3:0]`` (one-cycle
 pulses, bit order of ``STATUS``).
@@ -807,3 +908,49 @@ limit at ``mar`` 1.6 mW for the cuts of the 1.2 GHz grade. BIST runs at 1.2 GHz 
 mbist at ``mar1200``. ``check-revision`` reads the tie values 0x4D410308 and
 0x24D41001 on the final netlist and on a copy for each revision bit moved. The README
 gives the figures of each release against these targets.
+
+Release 1.5 adds the derivative ``mar2k_top`` for preview lines of up to 2,048 pixels
+(2048 x 1536 frames), signed off at level ``mar2k`` at 1.06 GHz, while the base keeps
+its release 1.4 netlist and layout at ``mar`` and ``mar1200``. Both come from one RTL
+(*Line length*). Clocks, modes, port names and budgets at 1.06 GHz, ``SOLVE_CYCLES`` =
+8, the test architecture, the spare groups and the revision ties are those of the
+base. The derivative has its own ``ID`` (0x4D320108) and IDCODE (0x14D32001), whose
+revision fields start at 1, a ``FRAME_WIDTH`` of 8 to 2,048 and its own layout of the
+``COMMITTED`` read-back (interface document, *Registers*). It fills a slot of the same
+ISP row as the base, so it keeps the base's die height, pin sides and pin order, and
+takes its width from 53% utilization at its first synthesis. That replaces the
+requirements' 1.5:1, which is the base's outline and which the derivative's macro row
+does not fit (floorplan document, *Derivative outline*).
+
+Besides every sign-off limit of level ``mar2k``, release 1.5 has these targets, at SS
+with OCV as for the base:
+
+==============================================  ==============================================  =============
+figure                                          target                                          release 1.5
+==============================================  ==============================================  =============
+setup at SS, every mode                         at least +20 ps                                 TBD-RUN
+hold at SS, TT and FF, every mode               at least 0                                      TBD-RUN
+power at the all-band rows, TT                  at most 108 mW                                  TBD-RUN
+static IR drop at that power                    within 2.4% a rail                              TBD-RUN
+standard-cell area                              at most 10,200 um2                              TBD-RUN
+SLVT share                                      at most 35% of cells                            TBD-RUN
+hold buffers in the routed layout               at most 1,000                                   TBD-RUN
+clock-pin slew at TT                            at most 60 ps                                   TBD-RUN
+chain lengths                                   within 2%                                       TBD-RUN
+BIST cycles on the final netlist                under 20,000                                    TBD-RUN
+throughput over mid-frame rows of 2,048 pixels  one pixel a slot (at most 1.01 cycles a pixel   TBD-RUN
+                                                per ``SOLVE_CYCLES``)
+die height                                      150.390 um (core 148.230 um)                    TBD-RUN
+utilization at the first synthesis              53%                                             TBD-RUN
+pin sides and pin order                         those of the base                               TBD-RUN
+spares and revision fields                      the targets of release 1.3                      TBD-RUN
+base at ``mar`` and ``mar1200``                 the 1.4 netlist byte for byte, every 1.4        TBD-RUN
+                                                result
+==============================================  ==============================================  =============
+
+The power limit is the macros' 83.0 mW and 25 mW for the cells (*Size and power of
+the derivative*), and the area bar leaves about 600 um2 over the plan. The outline is
+written as die height and utilization rather than as an aspect ratio, and the
+floorplan check holds the layout to both. ``check-revision`` reads 0x4D320108 and
+0x14D32001 on the derivative's final netlist and on a copy for each revision bit
+moved.
