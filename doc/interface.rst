@@ -3,8 +3,11 @@ Scallop-MAR interface
 =========================
 
 This document gives everything that can be seen at the ports and registers of
-``mar_top``, fully enough to verify the block from outside. Function and
-arithmetic are in *Scallop-MAR matting alpha refiner* (the specification).
+``mar_top``, fully enough to verify the block from outside. From release 1.5 it
+covers the 2K derivative ``mar2k_top`` as well, which takes lines of up to 2,048
+pixels and has the same ports. Everything below holds for both tops, except where a
+row is marked 2K (the derivative) or base (``mar_top``). Function and arithmetic are
+in *Scallop-MAR matting alpha refiner* (the specification).
 
 Ports
 =====
@@ -61,8 +64,8 @@ register port (``cfg_*``)     2.0 ns     2.0 ns
 TAP                           10 ns      10 ns
 ============================  =========  =========
 
-Inputs are driven by ``BUFx4_ASAP7_75t_R``; outputs see 10 fF, and ``m_axis_*``
-20 fF. ``clk_cfg``, ``tck`` and everything that this document counts in cycles are
+The derivative is signed off at 943 ps alone. Inputs are driven by
+``BUFx4_ASAP7_75t_R``; outputs see 10 fF, and ``m_axis_*`` 20 fF. ``clk_cfg``, ``tck`` and everything that this document counts in cycles are
 the same at both grades.
 
 Streams
@@ -104,24 +107,39 @@ acknowledged and ignored.
 Registers
 =========
 
-=======  =================  ======  ==========  =====================================================================
-address  name               access  reset       fields
-=======  =================  ======  ==========  =====================================================================
-0x00     ``ID``             RO      0x4D410308  [31:16] block code 0x4D41, [15:8] version 0x03, [3:0] ``SOLVE_CYCLES``
-0x04     ``FRAME_WIDTH``    RW      1024        [10:0] pixels a line, 8 to 1024; writes outside are clamped
-0x05     ``FRAME_HEIGHT``   RW      768         [10:0] lines a frame, 8 to 2047; writes outside are clamped
-0x06     ``THRESHOLD``      RW      128         [7:0] T = mask >= ``THRESHOLD``
-0x07     ``EPSILON``        RW      64          [15:0] regularization in intensity squared, at least 16; writes below are clamped to 16
-0x08     ``COMMIT``         WO                  any write sends the register file to the datapath; reads return 0
-0x09     ``STATUS``         RW1C    0           [0] ``EARLY_SOF``, [1] ``SHORT_LINE``, [2] ``DROPPED``, [3] ``BIST_ABORT``
-0x0A     ``COMMITTED``      RO      see fields  [31:21] height, [20:10] width, [7:0] threshold of the committed set
-0x0B     ``ALPHA_CORE``     RW      0           [6:0] coring limit c, 0 to 127; writes above 127 are clamped to 127
-0x0C     ``CONTROL``        RW      0           [0] ``BYPASS``, every pixel takes the mask; writes to bits [31:1] are ignored
-=======  =================  ======  ==========  =====================================================================
+=======  =================  ====  ======  ==========  ====================================================================
+address  name               top   access  reset       fields
+=======  =================  ====  ======  ==========  ====================================================================
+0x00     ``ID``             base  RO      0x4D410308  [31:16] block code 0x4D41, [15:8] version 0x03, [3:0] ``SOLVE_CYCLES``
+0x00     ``ID``             2K    RO      0x4D320108  [31:16] block code 0x4D32, [15:8] version 0x01, [3:0] ``SOLVE_CYCLES``
+0x04     ``FRAME_WIDTH``    base  RW      1024        [10:0] pixels a line, 8 to 1024; writes outside are clamped
+0x04     ``FRAME_WIDTH``    2K    RW      2048        [11:0] pixels a line, 8 to 2048; writes outside are clamped
+0x05     ``FRAME_HEIGHT``   both  RW      768         [10:0] lines a frame, 8 to 2047; writes outside are clamped
+0x06     ``THRESHOLD``      both  RW      128         [7:0] T = mask >= ``THRESHOLD``
+0x07     ``EPSILON``        both  RW      64          [15:0] regularization in intensity squared, at least 16; writes below
+                                                      are clamped to 16
+0x08     ``COMMIT``         both  WO                  any write sends the register file to the datapath; reads return 0
+0x09     ``STATUS``         both  RW1C    0           [0] ``EARLY_SOF``, [1] ``SHORT_LINE``, [2] ``DROPPED``, [3] ``BIST_ABORT``
+0x0A     ``COMMITTED``      base  RO      see fields  [31:21] height, [20:10] width, [7:0] threshold of the committed set
+0x0A     ``COMMITTED``      2K    RO      see fields  [31:21] height, [20:9] width, [7:0] threshold of the committed set
+0x0B     ``ALPHA_CORE``     both  RW      0           [6:0] coring limit c, 0 to 127; writes above 127 are clamped to 127
+0x0C     ``CONTROL``        both  RW      0           [0] ``BYPASS``, every pixel takes the mask; writes to bits [31:1] are
+                                                      ignored
+=======  =================  ====  ======  ==========  ====================================================================
 
-The ``ID`` above is that of releases 1.3 and 1.4, at both grades. It reads
-0x4D410208 in releases 1.1 and 1.2, and 0x4D410108 in release 1.0.
-Unused bits of every register read 0.
+The base's ``ID`` is that of releases 1.3 to 1.5, at both grades. It reads
+0x4D410208 in releases 1.1 and 1.2, and 0x4D410108 in release 1.0. The derivative
+has its own block code, and its revision fields start at 1: ``ID`` version 0x01 and
+IDCODE version 1 (*Test access port*). In both tops the version fields come from
+revision tie cells that a change of metal alone can move. Unused bits of every
+register read 0.
+
+A 12-bit width does not fit the 11-bit width field of the base's ``COMMITTED``, so
+the derivative moves the width down by one bit, and its bit 8 reads 0. After a
+``clk_cfg`` reset both tops read ``COMMITTED`` as 0x60100080 (768 lines, 1024 or
+2048 pixels, threshold 128). With 1,025 pixels committed the derivative reads
+0x60080280. A write of 2,049 or more to the derivative's ``FRAME_WIDTH`` reads back
+2048, and a write of 7 or less reads back 8.
 
 ``STATUS`` bits are sticky; writing a one clears a bit. Events in ``clk_isp``
 are collected and sent as toggles at most every ten ``clk_isp`` cycles, so each
@@ -211,7 +229,8 @@ standard requires.
 ===========  =====  ======  ===================================================================================
 instruction  code   length  data register
 ===========  =====  ======  ===================================================================================
-IDCODE       0001   32      0x24D41001: version 2, part 0x4D41, manufacturer field 0 (assigned by the chip)
+IDCODE       0001   32      base: 0x24D41001, version 2, part 0x4D41, manufacturer field 0 (assigned by the chip)
+                            2K: 0x14D32001, version 1, part 0x4D32, manufacturer field 0
 BIST_CTRL    0010   1       BIST run bit; captures its value, updates at Update-DR
 BIST_STATUS  0011   73      captures {first failing addresses (8 x 8 bits, macro 7 first), fail bits [7:0], done}
 TEST_MODE    0100   1       test mode bit; captures its value, updates at Update-DR
@@ -229,7 +248,7 @@ Memory BIST
 
 A rising edge of the BIST run bit, seen in ``clk_isp`` through a
 synchronizer, starts March C- on all eight macros (about 2,600 ``clk_isp``
-cycles). The datapath stops at once: ``s_axis_tready`` is low, the frame in
+cycles in both tops, whose macros have the same 256 words). The datapath stops at once: ``s_axis_tready`` is low, the frame in
 progress is abandoned and ``STATUS.BIST_ABORT`` is set if one was in progress.
 The output FIFO keeps its contents and ``m_axis_tvalid``. When the run ends,
 the output completes the interrupted frame to its configured size with alpha
