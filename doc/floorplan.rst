@@ -33,6 +33,12 @@ routing all read the 1.2 GHz constraints (``grade_sdc`` in ``flow/settings.tcl``
 and the 1.06 GHz grade is checked at sign-off alone. *Timing at 833 ps* gives what
 that asks of the tree and the repairs, and *Runs* what it asks of placement.
 
+Release 1.5 adds the 2K derivative ``mar2k_top``, with memories of twice the word
+width (specification, *Line length*). The base keeps its 1.4 layout. The derivative
+is laid out by the same scripts in a build folder of its own, and it takes a slot of
+the same ISP row, so it keeps the base's height and pins and grows east-west
+(*The 2K derivative*).
+
 Outline
 =======
 
@@ -737,3 +743,120 @@ repair only three endpoints of ``u_coefficient``'s slice product fail, by 5.1 ps
 after it the worst classes are the slice products of the solver's multipliers. The same
 RTL synthesized at 943 ps and placed at 833 ps reads -0.2 ps (run record *Placement
 classes at 833 ps and RTL cuts*).
+
+The 2K derivative
+=================
+
+Outline
+-------
+
+The derivative fills a slot of the same ISP row as the base, so it keeps the base's
+die height of 150.390 um (core 148.230 um, 549 rows) and takes its width from 53%
+utilization at its first synthesis, counting the macros:
+
+  core width = (standard-cell area + macro area) / 0.53 / 148.230 um
+
+============================  ===========  ======================================
+item                          area (um2)   note
+============================  ===========  ======================================
+7 x ``fakeram7_256x256``      19,551.0     33.25 x 84 um each
+1 x ``fakeram_256x64``        702.2        16.72 x 42 um
+standard cells, planned       9,600        specification, *Size and power of the
+                                           derivative*
+core at 53%                   56,300       about 380 um x 148.230 um
+============================  ===========  ======================================
+
+With the planned 9,600 um2 the core is about 380 um wide and the die about 382 x 150
+um. The frozen core width is TBD-RUN um, from TBD-RUN um2 of cells at the first
+synthesis, and it stays fixed for later netlists as the base's does. The floorplan
+check holds the placed die to the 150.390 um height and the core to 53% at the cell
+area of the first synthesis.
+
+The requirements' 1.5:1 is the base's outline, and the derivative cannot take it. At
+1.5:1 the same core would be about 291 x 194 um. The macro row with its pin channels
+is about 304 um long (below), so it does not fit that width. Two rows of 84 um macros
+would fit, but they leave about 20 um of the 194 um for the logic below them, where
+the cells need about 60 um at 53%. The derivative's targets therefore state the die
+height and the utilization in place of the aspect ratio (specification, *Releases*).
+
+Macro row
+---------
+
+The row is built as in the base (*Macro row*): one row along the north edge, in the
+order of the data flow, in facing pairs that share a 12 um pin channel, back to back
+2.16 um apart between pairs, with a 1 um keep-out round every macro. Only the masters
+and so the x positions change:
+
+====  ================  ====================  ===========  ==========
+pair  macro             master                orientation  x (um)
+====  ================  ====================  ===========  ==========
+1     ``u_band_hist``   ``fakeram_256x64``    MY           2.08
+1     ``u_guide0``      ``fakeram7_256x256``  R0           30.80
+2     ``u_guide1``      ``fakeram7_256x256``  MY           66.21
+2     ``u_guide2``      ``fakeram7_256x256``  R0           111.46
+3     ``u_coef0``       ``fakeram7_256x256``  MY           146.87
+3     ``u_coef1``       ``fakeram7_256x256``  R0           192.12
+4     ``u_coef2``       ``fakeram7_256x256``  MY           227.53
+4     ``u_coef3``       ``fakeram7_256x256``  R0           272.78
+====  ================  ====================  ===========  ==========
+
+The row is 16.72 + 7 x 33.25 + 4 x 12 + 3 x 2.16 = 303.95 um long and, with its
+keep-outs, ends at x = 307.03 um. The wide macros are 84 um tall like the base's, so
+the logic strip below them is the base's height, from y = 1.08 to 63.32 um, and
+``u_band_hist`` is 42 um tall, so the rows below it join the strip as before. The strip
+carries input, band, moment, solver and output from west to east. Each macro's
+``clk`` pin gets its own ``BUFx4`` at the floorplan, and the clock tree stage moves
+the macro pins ahead of the registers and the wrapper input registers behind them, as
+in the base (*Clock tree*, *Wrapper input registers*).
+
+Statistics corridor and pins
+----------------------------
+
+The corridor starts 2 um east of the macro row and is 18 um wide, as in the base, so
+it runs from x = 309.03 to 327.03 um. The same two fences close it and the region east
+of it, and the floorplan check applies the same rules to ``u_stats``, ``u_moment`` and
+``u_solver``, whose instance paths are those of the base.
+
+The pins keep the base's sides, layers and order. The west pins keep their places, the
+east pins (``m_axis_*``) move to the new east edge at the same heights, and the north
+and south pins (``stats_in_*`` and ``stats_out_*``) move east with the corridor by the
+length that the macro row gains. The pin list of the derivative is written from the
+base's list by that rule, and the floorplan check compares every pin with it.
+
+Power grid, bumps, spares and revision ties
+-------------------------------------------
+
+The grid is the base's (*Power grid*): the same straps, pitches and widths, the M8
+and M9 mesh at 6.25 um under bumps on a 50 um grid in a VDD/VSS checkerboard centred
+on the die, and the 16 um pad model. The bump grid follows the die, so the feed points
+of the derivative's sign-off configuration are written from its own placed DEF. The
+planned all-band power is about 105 mW, 83 mW of it in the macros. Over a die of about
+57,500 um2 that is 1.8 mW a 1,000 um2, against 1.9 mW for the base's 64.0 mW over
+33,767 um2, so we expect a drop of about the base's share of the 2.4% limit (0.90% and
+1.02% in release 1.4).
+
+Taps, end caps, scan flops, the clock tree rules and the routing layers are those of
+the base. The spare groups follow the base's rules (*Spare cells*): the same group of
+18 cells, every standard cell within 30 um of a group, at least four groups within 30
+um of the register file's write decode, and 0.5 to 1.2% of the standard-cell area. The
+grid of sites is laid out the same way over the wider strip, its pin channels and the
+corridor. The twelve revision tie pairs are placed as in the base, and carry the
+derivative's values (``ID`` 0x4D320108 and IDCODE 0x14D32001).
+
+Figures
+-------
+
+These figures come from the derivative's layout:
+
+=====================================  =============
+figure                                 value
+=====================================  =============
+die                                    TBD-RUN
+core                                   TBD-RUN
+utilization at the floorplan           TBD-RUN
+cells after synthesis                  TBD-RUN
+standard-cell area (LEF)               TBD-RUN
+worst setup slack at placement         TBD-RUN
+spare groups                           TBD-RUN
+static drop at sign-off, VDD / VSS     TBD-RUN
+=====================================  =============
