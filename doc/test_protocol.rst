@@ -17,6 +17,10 @@ database, and from the BIST check on the final netlist (``make check-bist``). Ea
 one names the command and the build output that makes it. They show the release 1.2
 sign-off build and must be made again from any other layout that is handed over.
 
+Release 1.5 adds the 2K derivative ``mar2k_top`` (level ``mar2k``, 1.06 GHz). Its
+test architecture is the base's, with its own IDCODE and wider memories, and
+everything here holds for it except where *The 2K derivative* says otherwise.
+
 TAP
 ===
 
@@ -30,7 +34,8 @@ listed selects BYPASS.
 ===========  =====  ======  ===================================================================
 instruction  code   length  data register
 ===========  =====  ======  ===================================================================
-IDCODE       0001   32      0x24D41001, selected after ``trst_n`` and in Test-Logic-Reset
+IDCODE       0001   32      0x24D41001 (0x14D32001 in the derivative), selected after ``trst_n``
+                            and in Test-Logic-Reset
 BIST_CTRL    0010   1       BIST run bit
 BIST_STATUS  0011   73      BIST results, captured only while ``done`` is high
 TEST_MODE    0100   1       test mode bit
@@ -46,8 +51,9 @@ register          bits      content
 ================  ========  ===========================================================
 IDCODE            0         1
                   11:1      manufacturer, 0 (left to the chip)
-                  27:12     part number 0x4D41
-                  31:28     version 2 (1 in releases 1.1 and 1.2, 0 in release 1.0)
+                  27:12     part number 0x4D41 (0x4D32 in the derivative)
+                  31:28     version 2 (1 in releases 1.1 and 1.2, 0 in release 1.0, 1 in
+                            the derivative)
 BIST_CTRL         0         run bit, 0 after reset
 TEST_MODE         0         test mode, 0 after reset
 BIST_STATUS       0         ``done``
@@ -415,3 +421,52 @@ These checks run on the final layout and netlist of the build:
   (``make views``).
 - The BIST check runs the sequence above on the final netlist from a random and
   from an all-ones memory start (``make check-bist``).
+
+The 2K derivative
+=================
+
+``mar2k_top`` is tested like the base, from the same TAP with the same instructions,
+data registers and sequences. Its IDCODE reads 0x14D32001 (version 1, part 0x4D32,
+manufacturer field 0), so the IDCODE scan of *Instructions* shifts out
+``1 0 0 0 0 0 0 0 0 0 0 0 0 1 0 0 1 1 0 0 1 0 1 1 0 0 1 0 1 0 0 0`` from bit 0.
+
+Memory BIST
+-----------
+
+March C- runs on all eight macros in parallel, as in *March C-*. The macros still have
+256 words, so the elements, the address orders, the 2,560 operations and the cycle
+count are those of the base. Every operation writes or reads the whole word, 256 bits
+in the seven ``fakeram7_256x256`` and 64 bits in ``fakeram_256x64``, and each collar
+compares all of them:
+
+===========  ================  ====================  ================================
+macro k      instance          macro                 background 1
+===========  ================  ====================  ================================
+0            ``u_band_hist``   ``fakeram_256x64``    0xFFFFFFFFFFFFFFFF
+1 to 3       ``u_guide0..2``   ``fakeram7_256x256``  the 256-bit word of ones
+4 to 7       ``u_coef0..3``    ``fakeram7_256x256``  the 256-bit word of ones
+===========  ================  ====================  ================================
+
+Background 0 is the all-zero word of each width. BIST_STATUS is unchanged: 73 bits,
+``done``, one fail bit and one 8-bit first failing address a macro, in the macro
+numbering of the base. The BIST check on the derivative's final netlist (``make
+check-bist BLOCK=mar2k``) applies the sequence of *Sequence* at 943 ps and reads
+TBD-RUN ``clk_isp`` cycles for both memory starts, against the base's 2,712 at the
+same clock.
+
+Chains
+------
+
+The derivative has twelve chains within 2% of each other, stitched, reordered and
+handed over by the rules of *Chains*, with the ``clk_cfg`` flops behind a lockup latch
+at the end of one chain. It has about 2,100 more flip-flops than the base
+(specification, *Size and power of the derivative*), so its chains are about 175
+flops longer. Its chain view is ``mar2k_top.scan_chains``, and its chains hold
+TBD-RUN flops, TBD-RUN apart (TBD-RUN%).
+
+The masking rule of *Capture* applies with the derivative's widths. The read registers
+behind the macros, which capture an undefined word when their gate is enabled, are
+1,856 flops (256 for each ``fakeram7_256x256`` and 64 for ``u_band_hist``). The
+wrappers' address and write-data registers are 1,920 flops (264 in each
+``mar_sram_256x256`` and 72 in ``u_band_hist``), and they capture under the same
+enables as in the base.
