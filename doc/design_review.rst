@@ -414,3 +414,71 @@ GR2 rests on the bench and the cases of the 1.3 ECO, which are kept as they were
 (verification document, *Release 1.4*). GR1, GR3, GR4 and GR6 concern timing and the
 constraints rather than the function, so the testbench cannot see one undone. GR5 keeps the function at latency 3, so it is
 covered by the locked bench and by equivalence, not by a planted fault.
+
+Release 1.5 change
+==================
+
+Release 1.5 adds the derivative ``mar2k_top`` for lines of up to 2,048 pixels, from the
+same RTL with memories of twice the word width, while the base keeps its 1.4 netlist
+and layout. The review of this change read the requirements, the whole plan and the
+released 1.4 sources, flow and macro views, hunting ordinary operation, limits, mode
+changes and budgets. It found the five cases below, and the plan holds their fixes.
+
+It also worked through these and found them sound: the frame time (25.25 M cycles,
+23.8 ms at 2048 x 1536), throughput within 1%, the macro power estimates (11.3 and
+3.3 mW, 8.4 and 0.4 mW added, 83.0 mW), the wide macros' pins on M4 along one edge
+with their obstructions on M1 to M4, the drop at about the base's power density, BIST
+at about 2,700 cycles with 8-bit addresses, the wider word selects and compare trees
+at 943 ps, the coefficient lines at widths 8, 2,047 and 2,048, and chains of about
+1,120 flops.
+
+The status column says where each fix is implemented and what covers it in release
+1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 24 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DK1
+     - The line buffer writes a guide or band-history word in the slot of its last lane and counts on the three padding slots to reach that lane for the last word of a line. With eight lanes and ``FRAME_WIDTH`` 1,025 the last word is word 128, whose lane 7 would come at x = 1,031 while the line ends at x = 1,027. Word 128 is never written, and the rows below read stale data or X at the right border. Widths 2,041 to 2,044 fail the same way.
+     - serious
+     - The last guide and band-history word of a line is written no later than the slot of pixel W - 1 wherever the padding slots do not reach its last lane, as the output unit does for the coefficient lines
+     - the derivative's cases at widths 1,025, 2,041 to 2,044 and 2,047 and ``lines_2043``; bench and gate simulation at ``mar2k``; planted fault
+     - fixed in ``mar_linebuf`` (specification, *Line length*); the case generator fails unless a stale last word changes the output; results TBD-RUN
+   * - DK2
+     - The bench instantiated ``mar_top`` with no parameter and fixed the base's ``ID``, IDCODE, ``COMMITTED`` with an 11-bit width, the clamp at 1,024 and cases no wider than 1,024, and the sign-off command cannot set a parameter of the bench. At ``mar2k`` it would test the base at 1,024, find no ``mar_top`` in the derivative's netlist and reject every 2K case.
+     - serious
+     - The bench instantiates the device under test by a name and takes its configuration from defines that each level's design file sets. The bench leaves the lock for this release, and the base's cases stay locked
+     - sign-off design, bench, gate simulation, coverage and mutants at ``mar``, ``mar1200`` and ``mar2k``
+     - fixed in the bench and the design files (verification document, *Release 1.5*); results TBD-RUN
+   * - DK3
+     - The plan counted about 900 new flip-flops. The read registers add 928, the wrappers' write-data registers another 928 and the write assembly about 260, so about 2,100, which with the wider BIST muxes and comparators gives about 9,500 to 9,700 um2 against a bar of 9,600 um2. The 55,600 um2 of the outline formula is core area, not die area.
+     - moderate
+     - Planned at about 9,600 um2 with the bar at 10,200 um2. The core width is derived from the core height of 148.23 um, about 380 um, for a die of about 382 x 150 um
+     - sign-off goal on cell area; the floorplan check of utilization
+     - plan in the specification (*Size and power of the derivative*) and the floorplan document (*The 2K derivative*); cell area TBD-RUN
+   * - DK4
+     - A ``mar2k_top`` that instantiates ``mar_top`` moves every path one level down. The fences (``u_stats``, ``u_moment``, ``u_solver``), the macro row order, the crossings (``u_regs.send_data``, ``u_collar_*``) and the prefixes of our own checks then match nothing, or an empty fence lets the covariance inputs cross the corridor.
+     - moderate
+     - The derivative keeps the base's instance paths: two thin module shells share one body
+     - sign-off crossings and early run at ``mar2k``; the floorplan check of the fences; ``check-spares``
+     - fixed in the RTL, where ``mar_top`` and ``mar2k_top`` include the same body (specification, *Line length*); results TBD-RUN
+   * - DK5
+     - The requirements give a 1.5:1 outline, and the plan's derivative is about 2.5:1 without saying so. At 1.5:1 it would be about 291 x 194 um, and the macro row with its channels (about 304 um) does not fit.
+     - moderate
+     - The plan states that 1.5:1 is the base's outline, and that the derivative's outline is set by the row height and 53% utilization at its first synthesis, which its targets state instead
+     - the floorplan check of die height and utilization at the first synthesis
+     - floorplan document, *The 2K derivative*; figures TBD-RUN
+
+DK1 is a change of the RTL that can be undone in a few lines, so it has a planted
+fault at level ``mar2k`` beside those of the word selects and the collars
+(verification document, *Release 1.5*). DK2 is the bench itself, which every level's
+sign-off runs. DK3 and DK5 concern the plan and the layout, and DK4 the structure of
+the RTL, so the testbench cannot see one undone. The sign-off goals and crossings and the
+floorplan check cover them.
