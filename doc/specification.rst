@@ -296,8 +296,8 @@ Line length
 -----------
 
 ``mar_top`` takes the longest line as a parameter, ``LINE_PIXELS``, which is 1024
-for the base and 2048 for the derivative. The pixels a word of the line memories,
-their word widths and word selects, the column, width and height counters, the
+for the base and 2048 for the derivative. The pixels held in a word of each line
+memory, the word widths and word selects, the column, width and height counters, the
 register fields that carry the width and the memory wrappers all follow from it. The
 depth of every macro stays 256 words, so the addresses, the March C- sequence and its
 cycle count are the same in both.
@@ -363,7 +363,7 @@ write muxes and the collars' comparators double in width with the words. We plan
 derivative at about 52,000 cells and about 9,600 um2 of cell area, against a bar of
 10,200 um2.
 
-The specification gives the macro power at 1.06 GHz for two widths only (6 mW for a
+The requirements give the macro power at 1.06 GHz for two widths only (6 mW for a
 256x128, 2 mW for a 256x32). We scale it linearly in word width, and each Liberty
 view already gives about 2.98 mW with its clock toggling in every cycle, so the limits
 of level ``mar2k`` add only the difference:
@@ -380,7 +380,7 @@ drew 19.1 mW of the 64.0 mW of an all-band frame. Most of the new flip-flops are
 gated and load once in four or eight slots, so we expect about 22 mW in the cells and
 about 105 mW for the all-band frame, 83 mW of it in the macro row. The power limit is
 108 mW (the macros' 83.0 mW and 25 mW for the cells), and the static drop is judged
-at 2.4% of that power, which is the specification's 3% at 1.25 times it.
+at 2.4% of that power, which is the requirements' 3% at 1.25 times it.
 
 Configuration
 -------------
