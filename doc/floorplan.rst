@@ -812,16 +812,19 @@ in the base (*Clock tree*, *Wrapper input registers*).
 Statistics corridor and pins
 ----------------------------
 
-The corridor starts 2 um east of the macro row and is 18 um wide, as in the base, so
-it runs from x = 309.03 to 327.03 um. The same two fences close it and the region east
-of it, and the floorplan check applies the same rules to ``u_stats``, ``u_moment`` and
-``u_solver``, whose instance paths are those of the base.
+The corridor is 18 um wide and keeps the base's distance from the east edge, so the
+east region is 20.5 um wide as in the base. With a core wider than the macro row needs,
+this leaves a zone of logic rows between the row's keep-out and the corridor, rather
+than a wide east region that only the output port buffers may use. The corridor runs
+from x = TBD-RUN to TBD-RUN um in the frozen core. The same two fences close it and
+the region east of it, and the floorplan check applies the same rules to ``u_stats``,
+``u_moment`` and ``u_solver``, whose instance paths are those of the base.
 
 The pins keep the base's sides, layers and order. The west pins keep their places, the
 east pins (``m_axis_*``) move to the new east edge at the same heights, and the north
-and south pins (``stats_in_*`` and ``stats_out_*``) move east with the corridor by the
-length that the macro row gains. The pin list of the derivative is written from the
-base's list by that rule, and the floorplan check compares every pin with it.
+and south pins (``stats_in_*`` and ``stats_out_*``) move east with the corridor. The
+pin list of the derivative is written from the base's list by that rule
+(``flow/pin_list.py --widen``), and the floorplan check compares every pin with it.
 
 Power grid, bumps, spares and revision ties
 -------------------------------------------
@@ -839,8 +842,9 @@ Taps, end caps, scan flops, the clock tree rules and the routing layers are thos
 the base. The spare groups follow the base's rules (*Spare cells*): the same group of
 18 cells, every standard cell within 30 um of a group, at least four groups within 30
 um of the register file's write decode, and 0.5 to 1.2% of the standard-cell area. The
-grid of sites is laid out the same way over the wider strip, its pin channels and the
-corridor. The twelve revision tie pairs are placed as in the base, and carry the
+write decode is taken as the mean of 54 flops in the derivative, whose width register
+has 12 bits. The grid of sites is laid out the same way over the wider strip, its four
+pin channels, the zone west of the corridor, the corridor and the east region. The twelve revision tie pairs are placed as in the base, and carry the
 derivative's values (``ID`` 0x4D320108 and IDCODE 0x14D32001).
 
 Figures
