@@ -920,7 +920,7 @@ revision fields start at 1, a ``FRAME_WIDTH`` of 8 to 2,048 and its own layout o
 ISP row as the base, so it keeps the base's die height, pin sides and pin order, and
 takes its width from 53% utilization at its first synthesis. That replaces the
 requirements' 1.5:1, which is the base's outline and which the derivative's macro row
-does not fit (floorplan document, *Derivative outline*).
+does not fit (floorplan document, *The 2K derivative*).
 
 Besides every sign-off limit of level ``mar2k``, release 1.5 has these targets, at SS
 with OCV as for the base:
