@@ -834,9 +834,9 @@ and M9 mesh at 6.25 um under bumps on a 50 um grid in a VDD/VSS checkerboard cen
 on the die, and the 16 um pad model. The bump grid follows the die, so the feed points
 of the derivative's sign-off configuration are written from its own placed DEF. The
 planned all-band power is about 105 mW, 83 mW of it in the macros. Over a die of about
-57,500 um2 that is 1.8 mW a 1,000 um2, against 1.9 mW for the base's 64.0 mW over
-33,767 um2, so we expect a drop of about the base's share of the 2.4% limit (0.90% and
-1.02% in release 1.4).
+57,500 um2 that is 1.8 mW for every 1,000 um2, against 1.9 mW for the base's 64.0 mW
+over 33,767 um2, so we expect a drop of about the base's share of the 2.4% limit (0.90%
+and 1.02% in release 1.4).
 
 Taps, end caps, scan flops, the clock tree rules and the routing layers are those of
 the base. The spare groups follow the base's rules (*Spare cells*): the same group of
@@ -844,8 +844,9 @@ the base. The spare groups follow the base's rules (*Spare cells*): the same gro
 um of the register file's write decode, and 0.5 to 1.2% of the standard-cell area. The
 write decode is taken as the mean of 54 flops in the derivative, whose width register
 has 12 bits. The grid of sites is laid out the same way over the wider strip, its four
-pin channels, the zone west of the corridor, the corridor and the east region. The twelve revision tie pairs are placed as in the base, and carry the
-derivative's values (``ID`` 0x4D320108 and IDCODE 0x14D32001).
+pin channels, the zone west of the corridor, the corridor and the east region. The
+twelve revision tie pairs are placed as in the base, and carry the derivative's values
+(``ID`` 0x4D320108 and IDCODE 0x14D32001).
 
 Figures
 -------
