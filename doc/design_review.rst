@@ -449,7 +449,7 @@ The status column says where each fix is implemented and what covers it in relea
      - The line buffer writes a guide or band-history word in the slot of its last lane and counts on the three padding slots to reach that lane for the last word of a line. With eight lanes and ``FRAME_WIDTH`` 1,025 the last word is word 128, whose lane 7 would come at x = 1,031 while the line ends at x = 1,027. Word 128 is never written, and the rows below read stale data or X at the right border. Widths 2,041 to 2,044 fail the same way.
      - serious
      - The last guide and band-history word of a line is written no later than the slot of pixel W - 1 wherever the padding slots do not reach its last lane, as the output unit does for the coefficient lines
-     - the derivative's cases at widths 1,025, 2,041 to 2,044 and 2,047 and ``lines_2043``; bench and gate simulation at ``mar2k``; planted fault
+     - the derivative's cases at widths 1,025, 2,041 to 2,044 and 2,047 and ``lines_2043``; bench and gate simulation at ``mar2k``; planted fault ``dk_last_word_not_written``
      - fixed in ``mar_linebuf`` (specification, *Line length*); the case generator fails unless a stale last word changes the output; results TBD-RUN
    * - DK2
      - The bench instantiated ``mar_top`` with no parameter and fixed the base's ``ID``, IDCODE, ``COMMITTED`` with an 11-bit width, the clamp at 1,024 and cases no wider than 1,024, and the sign-off command cannot set a parameter of the bench. At ``mar2k`` it would test the base at 1,024, find no ``mar_top`` in the derivative's netlist and reject every 2K case.
@@ -477,7 +477,8 @@ The status column says where each fix is implemented and what covers it in relea
      - floorplan document, *The 2K derivative*; figures TBD-RUN
 
 DK1 is a change of the RTL that can be undone in a few lines, so it has a planted
-fault at level ``mar2k`` beside those of the word selects and the collars
+fault at level ``mar2k`` (``dk_last_word_not_written``) beside those of the word selects
+and the collars
 (verification document, *Release 1.5*). DK2 is the bench itself, which every level's
 sign-off runs. DK3 and DK5 concern the plan and the layout, and DK4 the structure of
 the RTL, so the testbench cannot see one undone. The sign-off goals and crossings and the
