@@ -845,8 +845,9 @@ um of the register file's write decode, and 0.5 to 1.2% of the standard-cell are
 write decode is taken as the mean of 54 flops in the derivative, whose width register
 has 12 bits. The grid of sites is laid out the same way over the wider strip, its four
 pin channels, the zone west of the corridor, the corridor and the east region, and
-holds 47 sites against the base's 38. The 47 groups take 98.2 um2, so the share
-limit of 1.2% needs at least 8,180 um2 of standard-cell area in the routed layout. The
+holds TBD-RUN sites against the base's 38. A group takes 2.09 um2, so the share limit
+of 1.2% allows one group for every 174 um2 of standard-cell area in the routed layout,
+and about 47 groups need about 8,200 um2. The
 twelve revision tie pairs are placed as in the base, and carry the derivative's values
 (``ID`` 0x4D320108 and IDCODE 0x14D32001).
 
@@ -864,6 +865,7 @@ utilization at the floorplan           TBD-RUN
 cells after synthesis                  TBD-RUN
 standard-cell area (LEF)               TBD-RUN
 worst setup slack at placement         TBD-RUN
+spare groups                           TBD-RUN
 spares: share of standard-cell area    TBD-RUN
 spares: farthest cell from a group     TBD-RUN
 static drop at sign-off, VDD / VSS     TBD-RUN
