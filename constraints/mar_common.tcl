@@ -83,8 +83,9 @@ set_load 20 [get_ports m_axis_*]
 # derates
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-# The SRAM macros have a typical view only, so they carry 10% instead of 5%.
-set macro_cells [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_256x32}]
+# The SRAM macros (every fakeram master of either top) have a typical view only, so they
+# carry 10% instead of 5%.
+set macro_cells [get_lib_cells -quiet */fakeram*]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late 1.10 -cell_delay $macro_cells
 
