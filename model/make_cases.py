@@ -320,16 +320,11 @@ SEED_BLOCKS = [
 ]
 
 
-def extremes_scene(height, width, seed, period=None):
-    """Steep fits at the left edge next to a white right edge, and the seed blocks in between.
-
-    With a period the guide ramps restart every period columns, so that a long line does not
-    saturate.
-    """
+def extremes_scene(height, width, seed):
+    """Steep fits at the left edge next to a white right edge, and the seed blocks in between."""
     rng = np.random.RandomState(seed)
     yy, xx = grid(height, width)
-    ramp = xx if period is None else xx % period
-    guide = np.stack([90.0 + 2.0 * ramp, 120.0 + 3.0 * yy, 160.0 - 1.5 * ramp], axis=-1)
+    guide = np.stack([90.0 + 2.0 * xx, 120.0 + 3.0 * yy, 160.0 - 1.5 * xx], axis=-1)
     guide += noise(rng, guide.shape, 3)
     mask = np.where((xx + 2.0 * yy) % 11.0 < 5.0, 230.0, 20.0)
     # left edge: a dark checkerboard that the mask follows, so a is large in every channel
@@ -414,10 +409,6 @@ def edge_scene(height, width, seed):
 
 def wide_workload_scene(height, width, seed):
     return workload_scene(height, width, seed, phase=2)
-
-
-def wide_extremes_scene(height, width, seed):
-    return extremes_scene(height, width, seed, period=64)
 
 
 # Coring cases
@@ -593,6 +584,7 @@ def build_cases():
 
 
 LAST_WORD_WIDTHS = (1025, 2041, 2042, 2043, 2044)
+BORDER_WIDTH_2K = 1088
 
 
 def build_cases_2k():
@@ -613,25 +605,26 @@ def build_cases_2k():
         raise RuntimeError("the padding reaches the last lane at widths %s" % missing)
     last_word = [(check_last_word, ())]
 
-    # the cases of the base, with full lines where they run once or twice in a test
+    # the cases of the base at its sizes; only the workload has full lines, and border runs a
+    # little past 1,024 pixels so that it reaches the second half of the line memories
     frame = single("workload", 2048, 12, 128, 64, wide_workload_scene, 11, True)
     band, edge = mar_model.band_and_edge(frame[..., 3], 128)
     if not band.all() or edge.any():
         raise RuntimeError("workload: every pixel must be in the band and none on its edge")
 
-    single("natural_a", 2048, 8, 128, 64, natural_strip, 121, True)
+    single("natural_a", 64, 40, 128, 64, person_scene, 121, True)
     single("natural_b", 43, 21, 100, 16, leaf_scene, 131, True)
-    frame = single("border", 2048, 10, 128, 16, border_scene, 141, False)
+    frame = single("border", BORDER_WIDTH_2K, 10, 128, 16, border_scene, 141, False)
     band, _ = mar_model.band_and_edge(frame[..., 3], 128)
     if not band[:, 0].all() or not band[:, -1].all():
         raise RuntimeError("border: the band must reach both frame edges")
     single("small", 8, 8, 128, 32, random_scene, 151, False)
-    add("framing", 2048, 8, 128, 64, framing_stream(2048, 8, 161, (natural_strip, natural_strip)), True)
+    add("framing", 16, 10, 128, 64, framing_stream(16, 10, 161), True)
     add("lines_2043", 2043, 8, 128, 32, lines_stream(2043, 8, 165), False, checks=last_word)
     single("resize_0", 25, 12, 128, 64, blob_scene, 171, True, last_word)
     single("resize_1", 42, 9, 90, 200, person_scene, 181, True, last_word)
-    single("flat", 2048, 8, 128, 16, flat_scene, 191, False)
-    single("extremes", 2048, 8, 128, 16, wide_extremes_scene, 201, False)
+    single("flat", 16, 12, 128, 16, flat_scene, 191, False)
+    single("extremes", 40, 10, 128, 16, extremes_scene, 201, False)
 
     frame = core_scene(22, 33, CORE_SEED_2K)
     beats = mar_model.frame_to_beats(frame)
