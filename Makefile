@@ -231,6 +231,12 @@ unit-control:
 	$(MAKE) -C tests/unit/control run
 .PHONY: unit-control
 
+# the locked bench with the solver multipliers at four stages, and two copies whose
+# multipliers and schedule disagree, which must fail
+unit-latency:
+	$(MAKE) -C tests/unit/latency run
+.PHONY: unit-latency
+
 # floorplan and scan targets
 check: $(FLOW)/placed.def
 	python3 flow/check_floorplan.py --def $(FLOW)/placed.def --netlist $(FLOW)/synth/synth.v --settings flow/settings.tcl
