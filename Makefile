@@ -107,8 +107,8 @@ MODES := func mbist tap shift capture
 # hold buffers of a saved stage, by the endpoint of their worst hold path: HOLD_STAGE=cts or final
 HOLD_STAGE ?= final
 hold-report: $(FLOW)/$(HOLD_STAGE).def
-	HOLD_STAGE=$(HOLD_STAGE) $(call layout,checks/hold_buffers.tcl) > $(FLOW)/logs/hold_buffers_$(HOLD_STAGE).log 2>&1 \
-		|| { tail -30 $(FLOW)/logs/hold_buffers_$(HOLD_STAGE).log; exit 1; }
+	HOLD_STAGE=$(HOLD_STAGE) HOLD_OUT=$(CHECKS)/hold_buffers $(call layout,checks/hold_buffers.tcl) \
+		> $(FLOW)/logs/hold_buffers_$(HOLD_STAGE).log 2>&1 || { tail -30 $(FLOW)/logs/hold_buffers_$(HOLD_STAGE).log; exit 1; }
 	@grep -a "^hold_buffers:" $(FLOW)/logs/hold_buffers_$(HOLD_STAGE).log
 .PHONY: hold-report
 
@@ -116,7 +116,7 @@ hold-report: $(FLOW)/$(HOLD_STAGE).def
 HOLD_BUFFER_LIMIT := 1000
 check-hold-buffers: $(FLOW)/final.def
 	$(MAKE) hold-report HOLD_STAGE=final
-	python3 checks/hold_budget.py build/checks/hold_buffers/buffers_final.tsv --limit $(HOLD_BUFFER_LIMIT)
+	python3 checks/hold_budget.py $(CHECKS)/hold_buffers/buffers_final.tsv --limit $(HOLD_BUFFER_LIMIT)
 .PHONY: check-hold-buffers
 
 # power at the all-band rows by unit and by kind, from the folder of a sign-off power check
@@ -254,11 +254,37 @@ clean:
 		$(FLOW)/cts $(FLOW)/cts.* $(FLOW)/route $(FLOW)/grt.* $(FLOW)/route.* $(FLOW)/final.* $(FLOW)/final_pg.v \
 		$(FLOW)/mar.lyt $(FLOW)/routed.png build/signoff/mar build/signoff/mar1200
 
-# scan chains: balance, and a shift simulation of the stitched netlist
+# values of the own checks for each block; the derivative's write to build/checks2k and build/scan2k
+BLOCK ?= mar
+TOP ?= mar_top
+MACRO_MASTERS ?= fakeram_256x128 fakeram7_256x32
+ifeq ($(BLOCK),mar2k)
+CHECKS := build/checks2k
+SCAN := build/scan2k
+REVISION_ID := 4D320108
+REVISION_IDCODE := 14D32001
+# The clock report reads the grade that the layout closes at.
+CLOCK_GRADE := constraints/mar_grade_1060.sdc
+# two spare flops in each of 48 groups
+SPARE_FLOPS := 96
+# width 12, height 11, threshold 8, epsilon and alpha core
+DECODE_FLOPS := 54
+else
+CHECKS := build/checks
 SCAN := build/scan
+REVISION_ID := 4D410308
+REVISION_IDCODE := 24D41001
+CLOCK_GRADE := constraints/mar_grade_1200.sdc
+# two spare flops in each of 38 groups
+SPARE_FLOPS := 76
+# width 11, height 11, threshold 8, epsilon and alpha core
+DECODE_FLOPS := 53
+endif
+
+# scan chains: balance, and a shift simulation of the stitched netlist
 scan-check: $(FLOW)/final.def
 	python3 checks/chain_balance.py $(FLOW)/scan_chains.txt
-	python3 checks/scan_shift/run.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt \
+	python3 checks/scan_shift/run.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt --top $(TOP) \
 		--work $(SCAN)/sim --simulate '$(call simulate,$(SCAN)/sim/files.f,scan_tb,1)'
 .PHONY: scan-check
 
@@ -266,20 +292,21 @@ scan-check: $(FLOW)/final.def
 .PHONY: check-floorplan check-bist check-xprop check-slvt check-clocks check-ir check-power-sources check-spares
 check-floorplan: check
 
+# March C- at each grade's clk_isp period
 check-bist: $(FLOW)/final.def
-	checks/bist_netlist $(FLOW)/final.v
-	CHECK_OUT=build/checks/bist_netlist_1200 checks/bist_netlist $(FLOW)/final.v +isp_period_ns=0.833
-	python3 doc/tables.py tap build/checks/bist_netlist/random.tap > build/checks/bist_netlist/tap_sequence.rst
+	CHECK_OUT=$(CHECKS)/bist_netlist CHECK_TOP=$(TOP) checks/bist_netlist $(FLOW)/final.v
+	$(if $(filter 1200,$(GRADES)),CHECK_OUT=$(CHECKS)/bist_netlist_1200 CHECK_TOP=$(TOP) \
+		checks/bist_netlist $(FLOW)/final.v +isp_period_ns=0.833)
+	python3 doc/tables.py tap $(CHECKS)/bist_netlist/random.tap > $(CHECKS)/bist_netlist/tap_sequence.rst
 
 check-xprop: $(FLOW)/final.def
-	checks/xprop rtl
-	checks/xprop $(FLOW)/final.v
+	CHECK_OUT=$(CHECKS)/xprop CHECK_TOP=$(TOP) checks/xprop rtl
+	CHECK_OUT=$(CHECKS)/xprop CHECK_TOP=$(TOP) checks/xprop $(FLOW)/final.v
 
 # ID and IDCODE of the final netlist, and of a copy for each revision bit moved to its other tie cell
-REVISION_ID := 4D410308
-REVISION_IDCODE := 24D41001
 check-revision: $(FLOW)/final.def
-	checks/revision_netlist $(FLOW)/final.v $(REVISION_ID) $(REVISION_IDCODE)
+	CHECK_OUT=$(CHECKS)/revision_netlist CHECK_TOP=$(TOP) \
+		checks/revision_netlist $(FLOW)/final.v $(REVISION_ID) $(REVISION_IDCODE)
 .PHONY: check-revision
 
 check-slvt: $(FLOW)/final.def
@@ -288,20 +315,19 @@ check-slvt: $(FLOW)/final.def
 # spare groups and revision tie pairs of the routed layout
 check-spares: $(FLOW)/final.def
 	python3 checks/spares.py --def $(FLOW)/final.def --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt \
-		--settings flow/settings.tcl
+		--settings flow/settings.tcl --decode-flops $(DECODE_FLOPS)
 
 # insertion delay, skew and slew of every clock tree pin, each mode at each corner
 check-clocks: $(FLOW)/final.def
-	@mkdir -p build/checks
+	@mkdir -p $(CHECKS)
 	@printf '%s\n' $(foreach mode,$(MODES),$(foreach corner,SS TT FF,$(mode)_$(corner))) | xargs -P $(CHECK_JOBS) -n 1 sh -c \
 	  'CLOCK_DESIGN=$(FLOW)/final.def CLOCK_MODE=$${0%_*} CLOCK_CORNER=$${0#*_} CLOCK_SPEF=$(FLOW)/final.spef \
-	  CLOCK_SPARES_OFF=$(SPARE_FLOPS) \
-	  timeout 1800 openroad -no_init -exit checks/clock_report.tcl > build/checks/clock_$$0.log 2>&1'; status=$$?; \
+	  CLOCK_SPARES_OFF=$(SPARE_FLOPS) CLOCK_GRADE=$(CLOCK_GRADE) CLOCK_MACROS="$(MACRO_MASTERS)" \
+	  CLOCK_OUT=$(CHECKS)/clock_report timeout 1800 openroad -no_init -exit checks/clock_report.tcl \
+	  > $(CHECKS)/clock_$$0.log 2>&1'; status=$$?; \
 	for mode in $(MODES); do for corner in SS TT FF; do \
-	  grep '^clock_report' build/checks/clock_$${mode}_$${corner}.log | grep -v ' over '; done; done; exit $$status
+	  grep '^clock_report' $(CHECKS)/clock_$${mode}_$${corner}.log | grep -v ' over '; done; done; exit $$status
 CHECK_JOBS ?= 5
-# spare flops of the base, whose clock pins are on a tie-low cell (two in each of 38 groups)
-SPARE_FLOPS := 76
 
 # static drop at placement with the bump feed points, the project's own estimate
 check-ir: $(FLOW)/placed.def
@@ -312,10 +338,15 @@ check-ir: $(FLOW)/placed.def
 
 # the committed feed points of the sign-off configuration follow the layout's bump grid
 check-power-sources: $(FLOW)/placed.def
-	@mkdir -p build/checks
-	python3 checks/power_sources.py $< --toml build/checks/mar.power.toml --list build/checks/power_sources.txt
-	@diff <(grep -v '^#' build/checks/mar.power.toml) <(grep -v '^#' signoff/mar.power.toml) > /dev/null \
-		|| { echo "signoff/mar.power.toml differs from the layout's bump grid: regenerate it"; exit 1; }
+	@mkdir -p $(CHECKS)
+	python3 checks/power_sources.py $< --toml $(CHECKS)/$(BLOCK).power.toml --list $(CHECKS)/power_sources.txt
+	@diff <(grep -v '^#' $(CHECKS)/$(BLOCK).power.toml) <(grep -v '^#' signoff/$(BLOCK).power.toml) > /dev/null \
+		|| { echo "signoff/$(BLOCK).power.toml differs from the layout's bump grid: regenerate it"; exit 1; }
+
+# agreement of the hand-off views, with the SDC set of each grade of the block
+check-views:
+	python3 checks/views.py $(VIEWS) --top $(TOP) --grades $(GRADES)
+.PHONY: check-views
 
 # Metal-only ECO on the routed layout. A release that takes one commits its source patch,
 # the new logic in spare-cell gates, the spare map and a sign-off level; the patch applies

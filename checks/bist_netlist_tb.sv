@@ -1,4 +1,4 @@
-// March C- through the TAP on a netlist of mar_top, from a chosen memory start
+// March C- through the TAP on a netlist of the block (MAR_TOP), from a chosen memory start
 `timescale 1ns/1ps
 
 module bist_netlist_tb;
@@ -33,7 +33,7 @@ module bist_netlist_tb;
   wire [31:0] cfg_rdata;
   wire [11:0] scan_out;
 
-  mar_top dut (
+  `MAR_TOP dut (
     .clk_isp(clk_isp), .isp_rst_n(isp_rst_n), .clk_cfg(clk_cfg), .cfg_rst_n(cfg_rst_n),
     .tck(tck), .trst_n(trst_n),
     .s_axis_tdata(32'h0), .s_axis_tvalid(1'b0), .s_axis_tready(s_axis_tready),
@@ -51,13 +51,16 @@ module bist_netlist_tb;
   longint isp_cycle = 0;
   always @(posedge clk_isp) isp_cycle <= isp_cycle + 1;
 
-  // memory start, written by the script for the macros it found in the netlist
+  // memory start, written by the script for the macros it found in the netlist, with
+  // FILL_BITS the widest word among them
   int memory_start = 0;
   int unsigned fill_seed = 1;
 
-  function automatic logic [127:0] fill_word();
-    logic [127:0] word;
-    for (int k = 0; k < 4; k++) begin
+  `include "memory_fill.svh"
+
+  function automatic logic [FILL_BITS-1:0] fill_word();
+    logic [FILL_BITS-1:0] word;
+    for (int k = 0; k < FILL_BITS / 32; k++) begin
       fill_seed ^= fill_seed << 13;
       fill_seed ^= fill_seed >> 17;
       fill_seed ^= fill_seed << 5;
@@ -65,8 +68,6 @@ module bist_netlist_tb;
     end
     return memory_start == 1 ? '1 : word;
   endfunction
-
-  `include "memory_fill.svh"
 
   // tdo is retimed on the falling edge of tck, as on the chip
   logic tdo_retimed = 1'b0;

@@ -1,5 +1,6 @@
-# Clock tree of mar_top in one mode at one corner: insertion delay, skew and the slew at every tree pin
-# Run: CLOCK_DESIGN=DEF|ODB CLOCK_MODE=func CLOCK_CORNER=TT [CLOCK_SPEF=SPEF] openroad -no_init -exit checks/clock_report.tcl
+# Clock tree of the block in one mode at one corner: insertion delay, skew and the slew at every tree pin
+# Run: CLOCK_DESIGN=DEF|ODB CLOCK_MODE=func CLOCK_CORNER=TT [CLOCK_SPEF=SPEF] [CLOCK_MACROS="MASTER ..."]
+#      openroad -no_init -exit checks/clock_report.tcl
 
 proc fail {message} {
     puts "clock_report: FAIL: $message"
@@ -31,7 +32,7 @@ set typical_slew_limit 60.0
 set leaf_fanout_limit 64
 
 # design and libraries of the corner
-set macros {fakeram_256x128 fakeram7_256x32}
+set macros [expr {[info exists ::env(CLOCK_MACROS)] ? $::env(CLOCK_MACROS) : {fakeram_256x128 fakeram7_256x32}}]
 if {[file extension $design] eq ".odb"} {
     read_db $design
 } else {

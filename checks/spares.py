@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check the spare cell groups and the revision tie pairs of the routed mar_top."""
+"""Check the spare cell groups and the revision tie pairs of the routed block."""
 import argparse
 import os
 import re
@@ -96,6 +96,8 @@ def main():
     parser.add_argument("--netlist", default="build/flow/final.v")
     parser.add_argument("--chains", default="build/flow/scan_chains.txt")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--decode-flops", type=int, default=53,
+                        help="flops of the width, height, threshold, epsilon and alpha core registers")
     args = parser.parse_args()
 
     failures = []
@@ -245,7 +247,8 @@ def main():
 
     # (b) groups near the register file's write decode
     decode_flops = [name for name, (master, *_) in components.items() if DECODE_REGISTERS.match(name)]
-    check(len(decode_flops) == 53, f"{len(decode_flops)} register file flops found, 53 expected")
+    check(len(decode_flops) == args.decode_flops,
+          f"{len(decode_flops)} register file flops found, {args.decode_flops} expected")
     near = []
     if decode_flops:
         points = [centre(name) for name in decode_flops]

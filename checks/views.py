@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Agreement of the hand-off views of mar_top: abstract, netlist, timing models, parasitics, GDS, SDC of each grade and scan chains."""
+"""Agreement of the hand-off views of a block: abstract, netlist, timing models, parasitics, GDS, SDC of each grade and scan chains."""
 
 import argparse
 import fnmatch
@@ -573,10 +573,10 @@ def grade_period(grade):
     return float(found.group(1))
 
 
-def check(folder, top, stitch_path):
+def check(folder, top, stitch_path, grades):
     problems = []
     notes = []
-    grade_periods = {grade: grade_period(grade) for grade in GRADES}
+    grade_periods = {grade: grade_period(grade) for grade in grades}
 
     macro = lef_macro(os.path.join(folder, top + ".lef"), top)
     check_lef(macro, problems)
@@ -638,7 +638,7 @@ def check(folder, top, stitch_path):
     if None not in values and not values[0] > values[1] > values[2]:
         problems.append("timing models: clk_isp tree delay is not SS > TT > FF: %s" % values)
 
-    for grade, mode in [(grade, mode) for grade in GRADES for mode in MODES]:
+    for grade, mode in [(grade, mode) for grade in grades for mode in MODES]:
         path = os.path.join(folder, "mar%s_%s.sdc" % (grade, mode))
         text = read(path)
         label = os.path.basename(path)
@@ -669,11 +669,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="folder of the views, such as build/views")
     parser.add_argument("--top", default="mar_top")
-    parser.add_argument("--stitch", help="stitch report of the same build (default: flow/scan_chains.txt beside the folder)")
+    parser.add_argument("--grades", nargs="+", default=GRADES, help="grades whose SDC sets the folder holds (default: %(default)s)")
+    parser.add_argument("--stitch", help="stitch report of the same build (default: scan_chains.txt of the layout "
+                        "folder beside the views, build/flow for build/views and build/flow2k for build/views2k)")
     args = parser.parse_args()
-    stitch = args.stitch or os.path.join(os.path.dirname(os.path.abspath(args.folder)), "flow", "scan_chains.txt")
+    folder = os.path.abspath(args.folder)
+    layout = re.sub(r"^views", "flow", os.path.basename(folder))
+    stitch = args.stitch or os.path.join(os.path.dirname(folder), layout, "scan_chains.txt")
     try:
-        problems, notes = check(args.folder, args.top, stitch)
+        problems, notes = check(args.folder, args.top, stitch, args.grades)
     except Failure as error:
         print("views: FAIL: cannot check: %s" % error)
         return 1

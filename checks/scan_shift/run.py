@@ -164,6 +164,7 @@ def main():
     parser.add_argument("--work", default="build/scan/sim")
     parser.add_argument("--simulate", default=os.environ.get("SIMULATE", ""),
                         help="simulator command that runs WORK/files.f with top scan_tb")
+    parser.add_argument("--top", help="module of the netlist (default: its one module)")
     parser.add_argument("--margin", type=int, default=32)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
@@ -176,6 +177,13 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                               "platforms/asap7")
+
+    top = args.top
+    if not top:
+        modules = re.findall(r"^\s*module\s+(\w+)", open(args.netlist).read(), re.M)
+        if len(modules) != 1:
+            fail(f"{args.netlist} has {len(modules)} modules; name the top with --top")
+        top = modules[0]
 
     chains = read_chains(args.chains)
     cells, assigns = read_netlist(args.netlist)
@@ -194,11 +202,11 @@ def main():
     longest = write_chain_data(chains, exempt, os.path.join(args.work, "scan_chains.svh"))
 
     with open(os.path.join(args.work, "files.f"), "w") as handle:
-        handle.write("\n".join([f"+incdir+{args.work}", f"+define+SCAN_MARGIN={args.margin}",
+        handle.write("\n".join([f"+incdir+{args.work}", f"+define+SCAN_MARGIN={args.margin}", f"+define+MAR_TOP={top}",
                                 cell_models] + models
                                + [args.netlist, os.path.join(HERE, "scan_tb.sv")]) + "\n")
 
-    print(f"scan shift: {len(chains)} chains, longest {longest} flops, {len(exempt)} read registers "
+    print(f"scan shift: {top}, {len(chains)} chains, longest {longest} flops, {len(exempt)} read registers "
           f"behind macros may capture X, simulating")
     log_path = os.path.join(args.work, "sim.log")
     start = time.time()
