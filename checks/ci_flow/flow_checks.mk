@@ -3,7 +3,7 @@
 
 # the grade files set clk_isp figures for the modes and are no mode of their own
 CI_FLOW_MODES := $(filter-out grade_%,$(patsubst constraints/mar_%.sdc,%,$(wildcard constraints/mar_*.sdc)))
-CI_FLOW_LOGS := build/ci/flow
+CI_FLOW_LOGS := build/ci/$(if $(filter mar2k,$(BLOCK)),flow2k,flow)
 
 .PHONY: flow-checks $(addprefix flow-check-,$(CI_FLOW_MODES))
 flow-checks: $(addprefix flow-check-,$(CI_FLOW_MODES))
