@@ -265,8 +265,8 @@ REVISION_ID := 4D320108
 REVISION_IDCODE := 14D32001
 # The clock report reads the grade that the layout closes at.
 CLOCK_GRADE := constraints/mar_grade_1060.sdc
-# two spare flops in each of 48 groups
-SPARE_FLOPS := 96
+# two spare flops in each of 47 groups
+SPARE_FLOPS := 94
 # width 12, height 11, threshold 8, epsilon and alpha core
 DECODE_FLOPS := 54
 else
