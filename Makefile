@@ -263,22 +263,25 @@ CHECKS := build/checks2k
 SCAN := build/scan2k
 REVISION_ID := 4D320108
 REVISION_IDCODE := 14D32001
-# The clock report reads the grade that the layout closes at.
-CLOCK_GRADE := constraints/mar_grade_1060.sdc
+# the grade that the layout closes at, which the clock report and the drop estimate read
+LAYOUT_GRADE := constraints/mar_grade_1060.sdc
 # two spare flops in each of 47 groups
 SPARE_FLOPS := 94
 # width 12, height 11, threshold 8, epsilon and alpha core
 DECODE_FLOPS := 54
+# macro power added to the Liberty views in the drop estimate, as the locked limits add it
+IR_MACRO_MW := fakeram7_256x256 8.4 fakeram_256x64 0.4
 else
 CHECKS := build/checks
 SCAN := build/scan
 REVISION_ID := 4D410308
 REVISION_IDCODE := 24D41001
-CLOCK_GRADE := constraints/mar_grade_1200.sdc
+LAYOUT_GRADE := constraints/mar_grade_1200.sdc
 # two spare flops in each of 38 groups
 SPARE_FLOPS := 76
 # width 11, height 11, threshold 8, epsilon and alpha core
 DECODE_FLOPS := 53
+IR_MACRO_MW := fakeram_256x128 3.0 fakeram7_256x32 0.0
 endif
 
 # scan chains: balance, and a shift simulation of the stitched netlist
@@ -322,7 +325,7 @@ check-clocks: $(FLOW)/final.def
 	@mkdir -p $(CHECKS)
 	@printf '%s\n' $(foreach mode,$(MODES),$(foreach corner,SS TT FF,$(mode)_$(corner))) | xargs -P $(CHECK_JOBS) -n 1 sh -c \
 	  'CLOCK_DESIGN=$(FLOW)/final.def CLOCK_MODE=$${0%_*} CLOCK_CORNER=$${0#*_} CLOCK_SPEF=$(FLOW)/final.spef \
-	  CLOCK_SPARES_OFF=$(SPARE_FLOPS) CLOCK_GRADE=$(CLOCK_GRADE) CLOCK_MACROS="$(MACRO_MASTERS)" \
+	  CLOCK_SPARES_OFF=$(SPARE_FLOPS) CLOCK_GRADE=$(LAYOUT_GRADE) CLOCK_MACROS="$(MACRO_MASTERS)" \
 	  CLOCK_OUT=$(CHECKS)/clock_report timeout 1800 openroad -no_init -exit checks/clock_report.tcl \
 	  > $(CHECKS)/clock_$$0.log 2>&1'; status=$$?; \
 	for mode in $(MODES); do for corner in SS TT FF; do \
@@ -331,10 +334,11 @@ CHECK_JOBS ?= 5
 
 # static drop at placement with the bump feed points, the project's own estimate
 check-ir: $(FLOW)/placed.def
-	@mkdir -p build/checks
-	python3 checks/power_sources.py $< --toml build/checks/power_sources.toml --list build/checks/power_sources.txt
-	IR_DEF=$< IR_SOURCES=build/checks/power_sources.txt timeout 1800 openroad -no_init -exit checks/ir_floorplan.tcl \
-		> build/checks/ir_floorplan.log 2>&1; status=$$?; grep '^ir_floorplan' build/checks/ir_floorplan.log; exit $$status
+	@mkdir -p $(CHECKS)
+	python3 checks/power_sources.py $< --toml $(CHECKS)/power_sources.toml --list $(CHECKS)/power_sources.txt
+	IR_DEF=$< IR_SOURCES=$(CHECKS)/power_sources.txt IR_OUT=$(CHECKS)/ir_floorplan IR_GRADE=$(LAYOUT_GRADE) \
+		IR_MACRO_MW="$(IR_MACRO_MW)" timeout 1800 openroad -no_init -exit checks/ir_floorplan.tcl \
+		> $(CHECKS)/ir_floorplan.log 2>&1; status=$$?; grep '^ir_floorplan' $(CHECKS)/ir_floorplan.log; exit $$status
 
 # the committed feed points of the sign-off configuration follow the layout's bump grid
 check-power-sources: $(FLOW)/placed.def

@@ -1,6 +1,7 @@
-# Static IR drop of mar_top before routing, fed at the bump feed points
+# Static IR drop of the block before routing, fed at the bump feed points
 # Run: IR_DEF=DEF IR_SOURCES=LIST openroad -no_init -exit checks/ir_floorplan.tcl
-# (IR_SOURCES from checks/power_sources.py; IR_OUT is the report folder)
+# (IR_SOURCES from checks/power_sources.py; IR_OUT is the report folder; IR_MACRO_MW gives each
+# macro master and the mW added to its Liberty power, IR_GRADE the grade file)
 
 proc fail {message} {
     puts "ir_floorplan: FAIL: $message"
@@ -20,7 +21,8 @@ set activity [expr {[info exists ::env(IR_ACTIVITY)] ? $::env(IR_ACTIVITY) : 0.2
 # the same bar, because static drop is linear in current.
 set drop_limit_pct 2.4
 set workload_scale 1.25
-set macro_extra_mw {fakeram_256x128 3.0 fakeram7_256x32 0.0}
+set macro_extra_mw [expr {[info exists ::env(IR_MACRO_MW)] ? $::env(IR_MACRO_MW) : {fakeram_256x128 3.0 fakeram7_256x32 0.0}}]
+set grade_sdc [expr {[info exists ::env(IR_GRADE)] ? $::env(IR_GRADE) : "constraints/mar_grade_1200.sdc"}]
 
 # design at the typical corner
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -34,7 +36,7 @@ foreach vt {R L SL} {
 }
 foreach macro [dict keys $macro_extra_mw] { read_liberty $platform_dir/lib/NLDM/$macro.lib }
 read_def $::env(IR_DEF)
-read_sdc constraints/mar_grade_1200.sdc
+read_sdc $grade_sdc
 read_sdc constraints/mar_func.sdc
 
 # feed points

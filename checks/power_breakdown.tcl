@@ -42,7 +42,7 @@ foreach line [split [read $handle] \n] {
 close $handle
 
 # design, typical libraries, the func mode's drivers and loads, extracted wires
-set macros {fakeram_256x128 fakeram7_256x32}
+set macros [setting POWER_MACROS {fakeram_256x128 fakeram7_256x32}]
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach macro $macros { read_lef $platform_dir/lef/$macro.lef }
