@@ -1,4 +1,4 @@
-// March C- through the TAP on a netlist of the block (MAR_TOP), from a chosen memory start
+// March C- through the TAP on a netlist of the block (MAR_DUT), from a chosen memory start
 `timescale 1ns/1ps
 
 module bist_netlist_tb;
@@ -33,7 +33,7 @@ module bist_netlist_tb;
   wire [31:0] cfg_rdata;
   wire [11:0] scan_out;
 
-  `MAR_TOP dut (
+  `MAR_DUT dut (
     .clk_isp(clk_isp), .isp_rst_n(isp_rst_n), .clk_cfg(clk_cfg), .cfg_rst_n(cfg_rst_n),
     .tck(tck), .trst_n(trst_n),
     .s_axis_tdata(32'h0), .s_axis_tvalid(1'b0), .s_axis_tready(s_axis_tready),

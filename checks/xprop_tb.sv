@@ -1,4 +1,4 @@
-// Control outputs of the block (MAR_TOP) known after each reset, from an unknown start
+// Control outputs of the block (MAR_DUT) known after each reset, from an unknown start
 `timescale 1ns/1ps
 
 module xprop_tb;
@@ -27,7 +27,7 @@ module xprop_tb;
   wire [31:0] cfg_rdata;
   wire [11:0] scan_out;
 
-  `MAR_TOP dut (
+  `MAR_DUT dut (
     .clk_isp(clk_isp), .isp_rst_n(isp_rst_n), .clk_cfg(clk_cfg), .cfg_rst_n(cfg_rst_n),
     .tck(tck), .trst_n(trst_n),
     .s_axis_tdata(32'h0), .s_axis_tvalid(1'b0), .s_axis_tready(s_axis_tready),

@@ -202,7 +202,7 @@ def main():
     longest = write_chain_data(chains, exempt, os.path.join(args.work, "scan_chains.svh"))
 
     with open(os.path.join(args.work, "files.f"), "w") as handle:
-        handle.write("\n".join([f"+incdir+{args.work}", f"+define+SCAN_MARGIN={args.margin}", f"+define+MAR_TOP={top}",
+        handle.write("\n".join([f"+incdir+{args.work}", f"+define+SCAN_MARGIN={args.margin}", f"+define+MAR_DUT={top}",
                                 cell_models] + models
                                + [args.netlist, os.path.join(HERE, "scan_tb.sv")]) + "\n")
 

@@ -1,4 +1,4 @@
-// Scan shift testbench for the stitched netlist of the block (MAR_TOP)
+// Scan shift testbench for the stitched netlist of the block (MAR_DUT)
 `timescale 1ns/1ps
 
 module scan_tb;
@@ -45,7 +45,7 @@ module scan_tb;
   logic [11:0]  scan_in = '0;
   logic [11:0]  scan_out;
 
-  `MAR_TOP dut (.*);
+  `MAR_DUT dut (.*);
 
   `include "scan_chains.svh"
 

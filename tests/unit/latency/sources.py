@@ -40,7 +40,11 @@ def main():
     substitute("rtl/mar_pkg.sv", r"^(\s*localparam\s+int\s+SOLVER_MUL_LATENCY\s*=\s*)\d+\s*;",
                r"\g<1>%d;" % args.schedule, package)
     replaced = {"rtl/mar_pkg.sv": [package]}
-    defines = list(bench.get("defines") or [])
+    # the design file's defines are a table of names and values, or a list of NAME=VALUE
+    defines = bench.get("defines") or []
+    if isinstance(defines, dict):
+        defines = ["%s=%s" % (name, value) if value is not None else name for name, value in defines.items()]
+    defines = list(defines)
     if args.offset is not None:
         stages = os.path.join(args.work, "mar_mul_stages.sv")
         substitute("rtl/mar_mul.sv", r"^module\s+mar_mul\b", "module mar_mul_stages", stages)
