@@ -231,7 +231,7 @@ unit-control:
 	$(MAKE) -C tests/unit/control run
 .PHONY: unit-control
 
-# the locked bench with the solver multipliers at four stages, and two copies whose
+# the testbench with the solver multipliers at four stages, and two copies whose
 # multipliers and schedule disagree, which must fail
 unit-latency:
 	$(MAKE) -C tests/unit/latency run

@@ -1,4 +1,4 @@
-# The locked bench on copies of the RTL with another solver multiplier latency.
+# The testbench on copies of the RTL with another solver multiplier latency.
 # The simulator is called only through simulate_unit of tools/tools.mk.
 #
 #   make -C tests/unit/latency run     every run; exits non-zero if any run ends other than expected

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""File list and runs of the locked bench on a copy of the RTL with another multiplier latency."""
+"""File list and runs of the testbench on a copy of the RTL with another multiplier latency."""
 import argparse
 import glob
 import json
