@@ -1,5 +1,5 @@
 # Scallop-MAR 2K derivative, level mar2k at 1.06 GHz: what follows the implementation
-include = ["signoff/mar2k.limits.toml"]
+include = ["signoff/mar2k.limits.toml", "signoff/mar2k.power.toml"]
 design = "design_2k.json"
 patience = 3
 
@@ -42,6 +42,23 @@ model = ["tests/models/fakeram_256x64.v"]
 workload = "test=workload"
 from_ns = "band_from_ns"
 to_ns = "band_to_ns"
+
+# release 1.5 targets of the derivative; the slack figures are the least over every mode at SS, TT and FF
+[[goal]]
+figure = "power_mw"
+max = 108
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10200
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0
 
 # scan ports have no budget in the specification; they take a fifth of the clk_isp period
 [[timing.port]]
@@ -121,3 +138,117 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/dk_collar_half_word.patch"
 fails = "bench"
+
+# planted faults of the own checks at mar2k: the base's rows on the derivative's layout,
+# netlist, views and hold-buffer table, with its ID, IDCODE, grade and macros
+
+# The RTL run of xprop passes on this patch, because an unknown request level does not
+# propagate through the RTL's if statements. Only the netlist shows it.
+[[fault]]
+name = "r7_isp_reset_early"
+patch = "tests/faults/r7_isp_reset_early.patch"
+command = "checks/xprop build/flow2k/final.v"
+says = "in the power-up phase"
+needs = ["build/flow2k/final.v"]
+
+[[fault]]
+name = "short_scan_chain"
+build = "python3 tests/faults/damage.py short-chain build/flow2k/scan_chains.txt"
+command = "python3 checks/chain_balance.py build/flow2k/scan_chains.txt"
+says = "differ by"
+
+[[fault]]
+name = "hold_buffers_over_budget"
+build = "python3 tests/faults/damage.py extra-hold-buffers build/checks2k/hold_buffers/buffers_final.tsv"
+command = "python3 checks/hold_budget.py build/checks2k/hold_buffers/buffers_final.tsv --limit 1000"
+says = "limit 1000: FAIL"
+needs = ["build/checks2k/hold_buffers/buffers_final.tsv"]
+
+[[fault]]
+name = "split_synchronizer_pair"
+build = "python3 tests/faults/damage.py split-pair build/flow2k/scan_chains.txt"
+command = "python3 checks/chain_balance.py build/flow2k/scan_chains.txt"
+says = "is not followed by"
+
+[[fault]]
+name = "clock_pin_open"
+build = "python3 tests/faults/damage.py clock-pin-open build/flow2k/final.def"
+command = "env CLOCK_DESIGN=build/flow2k/final.def CLOCK_MODE=func CLOCK_CORNER=TT CLOCK_SPEF=build/flow2k/final.spef CLOCK_GRADE=constraints/mar_grade_1060.sdc CLOCK_MACROS='fakeram7_256x256 fakeram_256x64' openroad -no_init -exit checks/clock_report.tcl"
+says = "are on no clock tree"
+needs = ["build/flow2k/final.def", "build/flow2k/final.spef"]
+
+# The clock stage of a copy with this patch runs again.
+[[fault]]
+name = "pr2_macro_inputs_on_tree"
+patch = "tests/faults/pr2_macro_inputs_on_tree.patch"
+command = "make BLOCK=mar2k cts"
+says = "ps before"
+needs = ["build/flow2k/placed.def", "build/flow2k/placed.odb"]
+
+[[fault]]
+name = "slvt_cells"
+build = "python3 tests/faults/damage.py slvt-cells build/flow2k/final.def"
+command = "python3 checks/slvt_share.py build/flow2k/final.def"
+says = "limit 35%: FAIL"
+needs = ["build/flow2k/final.def"]
+
+[[fault]]
+name = "abstract_pin_direction"
+build = "python3 tests/faults/damage.py pin-direction build/views2k/mar2k_top.lef"
+command = "python3 checks/views.py build/views2k --top mar2k_top --grades 1060"
+says = "the abstract has input"
+needs = ["build/views2k/mar2k_top.lef", "build/views2k/mar2k_top.v", "build/views2k/mar2k_top.spef", "build/views2k/mar2k_top.gds",
+         "build/views2k/mar2k_top_SS.lib", "build/views2k/mar2k_top_TT.lib", "build/views2k/mar2k_top_FF.lib",
+         "build/views2k/mar2k_top.scan_chains", "build/flow2k/scan_chains.txt"]
+
+[[fault]]
+name = "scan_view_order"
+build = "python3 tests/faults/damage.py chain-swap build/views2k/mar2k_top.scan_chains"
+command = "python3 checks/views.py build/views2k --top mar2k_top --grades 1060"
+says = "the netlist has"
+needs = ["build/views2k/mar2k_top.lef", "build/views2k/mar2k_top.v", "build/views2k/mar2k_top.spef", "build/views2k/mar2k_top.gds",
+         "build/views2k/mar2k_top_SS.lib", "build/views2k/mar2k_top_TT.lib", "build/views2k/mar2k_top_FF.lib",
+         "build/views2k/mar2k_top.scan_chains", "build/flow2k/scan_chains.txt"]
+
+[[fault]]
+name = "spare_output_load"
+build = "python3 tests/faults/damage.py spare-output-load build/flow2k/final.def"
+command = "env FLOW_BLOCK=mar2k python3 checks/spares.py --def build/flow2k/final.def --netlist build/flow2k/final.v --chains build/flow2k/scan_chains.txt --settings flow/settings.tcl --decode-flops 54"
+says = "spare outputs drive a load"
+needs = ["build/flow2k/final.def", "build/flow2k/final.v", "build/flow2k/scan_chains.txt"]
+
+[[fault]]
+name = "floorplan_pin_moved"
+build = "python3 tests/faults/damage.py pin-moved build/flow2k/placed.def"
+command = "env FLOW_BLOCK=mar2k python3 flow/check_floorplan.py --def build/flow2k/placed.def --netlist build/flow2k/synth/synth.v --settings flow/settings.tcl"
+says = "is not on the left edge"
+needs = ["build/flow2k/placed.def", "build/flow2k/synth/synth.v"]
+
+[[fault]]
+name = "floorplan_pin_shifted"
+build = "python3 tests/faults/damage.py pin-shifted build/flow2k/placed.def"
+command = "env FLOW_BLOCK=mar2k python3 flow/check_floorplan.py --def build/flow2k/placed.def --netlist build/flow2k/synth/synth.v --settings flow/settings.tcl"
+says = "pins differ from"
+needs = ["build/flow2k/placed.def", "build/flow2k/synth/synth.v"]
+
+[[fault]]
+name = "floorplan_solver_flop_east"
+build = "python3 tests/faults/damage.py solver-flop-east build/flow2k/placed.def"
+command = "env FLOW_BLOCK=mar2k python3 flow/check_floorplan.py --def build/flow2k/placed.def --netlist build/flow2k/synth/synth.v --settings flow/settings.tcl"
+says = "reach east of the corridor's west edge"
+needs = ["build/flow2k/placed.def", "build/flow2k/synth/synth.v"]
+
+[[fault]]
+name = "floorplan_stats_flop_west"
+build = "python3 tests/faults/damage.py stats-flop-west build/flow2k/placed.def"
+command = "env FLOW_BLOCK=mar2k python3 flow/check_floorplan.py --def build/flow2k/placed.def --netlist build/flow2k/synth/synth.v --settings flow/settings.tcl"
+says = "statistics flops lie outside the corridor"
+needs = ["build/flow2k/placed.def", "build/flow2k/synth/synth.v"]
+
+# a revision bit whose readers take a constant cannot be moved by metal
+[[fault]]
+name = "revision_bit_folded"
+build = "python3 tests/faults/damage.py revision-folded build/flow2k/final.v"
+command = "checks/revision_netlist build/flow2k/final.v 4D320108 14D32001"
+says = "(13 runs due): FAIL"
+needs = ["build/flow2k/final.v"]
