@@ -3,9 +3,32 @@
 # Each stage runs again only when the content of its inputs changes: a stage's stamp
 # holds the sha256 of its inputs and settings, and is rewritten only when that differs.
 
-FLOW := build/flow
 SHELL := /bin/bash
 SOLVE_CYCLES ?= 8
+
+# block: mar (mar_top, the base) or mar2k (mar2k_top, the 2K derivative); the flow's
+# settings and scripts take it from FLOW_BLOCK
+BLOCK ?= mar
+ifeq ($(BLOCK),mar)
+FLOW := build/flow
+TOP := mar_top
+MACRO_MASTERS := fakeram_256x128 fakeram7_256x32
+VIEWS := build/views
+GRADES := 1060 1200
+# The base closes synthesis and layout at the 1.2 GHz grade.
+SYNTH_GRADE := constraints/mar_grade_1200.sdc
+else ifeq ($(BLOCK),mar2k)
+FLOW := build/flow2k
+TOP := mar2k_top
+MACRO_MASTERS := fakeram7_256x256 fakeram_256x64
+VIEWS := build/views2k
+GRADES := 1060
+SYNTH_GRADE := constraints/mar_grade_1060.sdc
+else
+$(error BLOCK is $(BLOCK); it must be mar or mar2k)
+endif
+export FLOW_BLOCK := $(BLOCK)
+
 SDC_FILES := constraints/mar_common.tcl $(wildcard constraints/mar_*.sdc)
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/scenes.tcl
 
@@ -33,7 +56,7 @@ $(FLOW)/stamps/synth: FORCE
 
 $(FLOW)/synth/synth.v: $(FLOW)/stamps/synth
 	@mkdir -p $(FLOW)/synth $(FLOW)/logs
-	$(call synthesize,$(RTL_FILES),constraints/mar_grade_1200.sdc constraints/mar_func.sdc,$(FLOW)/synth,SOLVE_CYCLES=$(SOLVE_CYCLES)) \
+	$(call synthesize,$(RTL_FILES),$(SYNTH_GRADE) constraints/mar_func.sdc,$(FLOW)/synth,SOLVE_CYCLES=$(SOLVE_CYCLES),$(TOP),$(MACRO_MASTERS)) \
 		> $(FLOW)/logs/synth.log 2>&1 || { tail -30 $(FLOW)/logs/synth.log; exit 1; }
 	@$(call synth_summary,$(FLOW)/logs/synth.log)
 	@! $(call synth_sdc_failed,$(FLOW)/logs/synth.log) || { echo "synth: constraints not read"; rm -f $@; exit 1; }
@@ -133,9 +156,9 @@ power-breakdown: $(FLOW)/final.def
 
 # GDS: the kit's cells merged into the routed DEF; the SRAM macros have no layout and stay black boxes
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+	$(foreach name,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(name).lef)
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-BLACK_BOXES := fakeram_256x128 fakeram7_256x32
+BLACK_BOXES := $(MACRO_MASTERS)
 
 $(FLOW)/stamps/gds: $(FLOW)/final.def FORCE
 	$(call stamp,$< flow/gds.py $(GDS_LEFS) $(GDS_CELLS),BLACK_BOXES=$(BLACK_BOXES))
@@ -143,7 +166,7 @@ $(FLOW)/stamps/gds: $(FLOW)/final.def FORCE
 $(FLOW)/final.gds: $(FLOW)/stamps/gds
 	rm -f $@
 	klayout -zz -r flow/gds.py -rd platform_lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(FLOW)/final.def \
-		-rd gds_file=$@ -rd top=mar_top -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+		-rd gds_file=$@ -rd top=$(TOP) -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
 		-rd black_boxes="$(BLACK_BOXES)" -rd lyt_file=$(FLOW)/mar.lyt > $(FLOW)/logs/gds.log 2>&1 \
 		|| { tail -20 $(FLOW)/logs/gds.log; exit 1; }
 	@grep -aE "^gds:" $(FLOW)/logs/gds.log
@@ -171,11 +194,10 @@ $(FLOW)/routed_spares.png: $(FLOW)/routed.png flow/picture_marks.py
 final: $(FLOW)/final.gds $(FLOW)/routed.png $(FLOW)/routed_spares.png
 
 # hand-off views for the chip
-VIEWS := build/views
 VIEW_CORNERS := SS TT FF
-GRADES := 1060 1200
 VIEW_THREADS ?= 4
 VIEW_SCRIPTS := flow/abstract.tcl flow/scan_view.tcl flow/mode_sdc.tcl flow/timing_model.tcl
+VIEW_CHECK_ARGS := $(if $(filter mar2k,$(BLOCK)),--top $(TOP))
 # one layout session for the views: $(call view_step,script,log name,settings)
 view_step = $(3) VIEW_DIR=$(VIEWS) VIEW_THREADS=$(VIEW_THREADS) $(STAGE_TIME) $(call layout,$(1)) \
 	> $(VIEWS)/logs/$(2).log 2>&1 || { tail -30 $(VIEWS)/logs/$(2).log; exit 1; }; \
@@ -193,13 +215,13 @@ $(VIEWS)/check.txt: $(VIEWS)/stamps/views
 	@for grade in $(GRADES); do for mode in $(MODES); do \
 		$(call view_step,flow/mode_sdc.tcl,sdc_$${grade}_$$mode,VIEW_GRADE=$$grade VIEW_MODE=$$mode); done; done
 	@for corner in $(VIEW_CORNERS); do $(call view_step,flow/timing_model.tcl,model_$$corner,VIEW_CORNER=$$corner); done
-	cp $(FLOW)/final.v $(VIEWS)/mar_top.v
-	cp $(FLOW)/final.spef $(VIEWS)/mar_top.spef
-	cp $(FLOW)/final.gds $(VIEWS)/mar_top.gds
-	python3 checks/views.py $(VIEWS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	cp $(FLOW)/final.v $(VIEWS)/$(TOP).v
+	cp $(FLOW)/final.spef $(VIEWS)/$(TOP).spef
+	cp $(FLOW)/final.gds $(VIEWS)/$(TOP).gds
+	python3 checks/views.py $(VIEWS) $(VIEW_CHECK_ARGS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mkdir -p $(VIEWS)/tables
-	python3 doc/tables.py chains $(VIEWS)/mar_top.scan_chains > $(VIEWS)/tables/chains.rst
-	python3 doc/tables.py pins $(VIEWS)/mar_top.lef > $(VIEWS)/tables/pins.rst
+	python3 doc/tables.py chains $(VIEWS)/$(TOP).scan_chains > $(VIEWS)/tables/chains.rst
+	python3 doc/tables.py pins $(VIEWS)/$(TOP).lef > $(VIEWS)/tables/pins.rst
 	python3 doc/tables.py clocks $(VIEWS) > $(VIEWS)/tables/clocks.rst
 	@mv $@.new $@; cat $@
 
@@ -235,10 +257,14 @@ unit-control:
 check: $(FLOW)/placed.def
 	python3 flow/check_floorplan.py --def $(FLOW)/placed.def --netlist $(FLOW)/synth/synth.v --settings flow/settings.tcl
 
-# constraints and taps at sign-off, before routing, at both grades
+# constraints and taps at sign-off, before routing: the base at both grades, the derivative at its own
 early: $(FLOW)/placed.def
+ifeq ($(BLOCK),mar)
 	signoff run signoff/mar.toml --early $(FLOW)/placed.def --out build/signoff-early
 	signoff run signoff/mar1200.toml --early $(FLOW)/placed.def --out build/signoff-early-1200
+else
+	signoff run signoff/mar2k.toml --early $(FLOW)/placed.def --out build/so2k-early
+endif
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -270,8 +296,8 @@ check-xprop: $(FLOW)/final.def
 	checks/xprop $(FLOW)/final.v
 
 # ID and IDCODE of the final netlist, and of a copy for each revision bit moved to its other tie cell
-REVISION_ID := 4D410308
-REVISION_IDCODE := 24D41001
+REVISION_ID := $(if $(filter mar2k,$(BLOCK)),4D320108,4D410308)
+REVISION_IDCODE := $(if $(filter mar2k,$(BLOCK)),14D32001,24D41001)
 check-revision: $(FLOW)/final.def
 	checks/revision_netlist $(FLOW)/final.v $(REVISION_ID) $(REVISION_IDCODE)
 .PHONY: check-revision
@@ -294,8 +320,9 @@ check-clocks: $(FLOW)/final.def
 	for mode in $(MODES); do for corner in SS TT FF; do \
 	  grep '^clock_report' build/checks/clock_$${mode}_$${corner}.log | grep -v ' over '; done; done; exit $$status
 CHECK_JOBS ?= 5
-# spare flops of the base, whose clock pins are on a tie-low cell (two in each of 38 groups)
-SPARE_FLOPS := 76
+# spare flops, whose clock pins are on a tie-low cell: two in each group, 38 groups in the
+# base and 48 in the derivative
+SPARE_FLOPS := $(if $(filter mar2k,$(BLOCK)),96,76)
 
 # static drop at placement with the bump feed points, the project's own estimate
 check-ir: $(FLOW)/placed.def
@@ -307,9 +334,9 @@ check-ir: $(FLOW)/placed.def
 # the committed feed points of the sign-off configuration follow the layout's bump grid
 check-power-sources: $(FLOW)/placed.def
 	@mkdir -p build/checks
-	python3 checks/power_sources.py $< --toml build/checks/mar.power.toml --list build/checks/power_sources.txt
-	@diff <(grep -v '^#' build/checks/mar.power.toml) <(grep -v '^#' signoff/mar.power.toml) > /dev/null \
-		|| { echo "signoff/mar.power.toml differs from the layout's bump grid: regenerate it"; exit 1; }
+	python3 checks/power_sources.py $< --toml build/checks/$(BLOCK).power.toml --list build/checks/power_sources.txt
+	@diff <(grep -v '^#' build/checks/$(BLOCK).power.toml) <(grep -v '^#' signoff/$(BLOCK).power.toml) > /dev/null \
+		|| { echo "signoff/$(BLOCK).power.toml differs from the layout's bump grid: regenerate it"; exit 1; }
 
 # Metal-only ECO on the routed layout. A release that takes one commits its source patch,
 # the new logic in spare-cell gates, the spare map and a sign-off level; the patch applies

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed mar_top DEF and the flow settings to the floorplan and scan targets."""
+"""Holds a placed mar_top or mar2k_top DEF and the flow settings to the floorplan and scan targets."""
 
 import argparse
 import fnmatch
@@ -12,12 +12,26 @@ sys.setrecursionlimit(20000)
 
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 CELL_LEFS = [f"{PLATFORM}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
-MACRO_LEFS = [f"{PLATFORM}/lef/{name}.lef" for name in ("fakeram_256x128", "fakeram7_256x32")]
+MACRO_LEFS = [f"{PLATFORM}/lef/{name}.lef"
+              for name in ("fakeram_256x128", "fakeram7_256x32", "fakeram7_256x256", "fakeram_256x64")]
 
 
-def read_settings(path):
+def read_settings(path, block=None):
+    """Plain values of the settings file for a block (mar or mar2k, by default FLOW_BLOCK, as
+    the file itself takes it); a block's own section overrides the base's values."""
+    block = block or os.environ.get("FLOW_BLOCK", "mar")
     settings = {}
+    section = None
     for line in open(path):
+        opened = re.match(r'if \{\$block eq "(\w+)"\} \{\s*$', line)
+        if opened:
+            section = opened.group(1)
+            continue
+        if section is not None and line.startswith("}"):
+            section = None
+            continue
+        if section is not None and section != block:
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
         if not match:
             continue
@@ -265,6 +279,25 @@ def main():
     check(utilization < target + 0.01,
           f"floorplan utilization {100 * utilization:.1f}% over the planned {100 * target:.0f}%")
 
+    # The base's outline is 1.5:1. The derivative keeps the base's die height and takes its
+    # width from the planned utilization at its first synthesis, whose cell area the settings record.
+    rule, value = settings["outline"]
+    die_width, die_height = um(die[2] - die[0]), um(die[3] - die[1])
+    if rule == "aspect":
+        check(abs(core_width / core_height - float(value)) < 0.005,
+              f"core aspect {core_width / core_height:.3f}:1, planned {float(value)}:1")
+        outline = f"aspect {core_width / core_height:.3f}:1"
+    else:
+        check(rule == "height", f"outline rule {rule} is neither aspect nor height")
+        check(abs(die_height - float(value)) < 0.001, f"die height {die_height:.3f} um, planned {float(value):.3f}")
+        first_area = float(settings["first_synthesis_area"])
+        first = (first_area + macro_area) / (core_width * core_height)
+        site = 0.054
+        check(abs(first - target) <= (first_area + macro_area) * site / (core_width ** 2 * core_height) + 1e-6,
+              f"utilization at the first synthesis ({first_area:.1f} um2 of cells) {100 * first:.2f}%, "
+              f"planned {100 * target:.0f}%")
+        outline = f"die height {die_height:.3f} um, {100 * first:.2f}% at the first synthesis"
+
     # macro row
     order = settings["macro_row"]
     macros = {name: value for name, value in design["components"].items()
@@ -393,6 +426,7 @@ def main():
     unplaced = [name for name, value in design["components"].items() if value[0] is None]
     check(not unplaced, f"{len(unplaced)} instances unplaced, such as {unplaced[:3]}")
 
+    print(f"die {die_width:.3f} x {die_height:.3f} um, {outline}")
     print(f"core {core_width:.2f} x {core_height:.2f} um, utilization {100 * utilization:.1f}%, "
           f"{len(macros)} macros, {len(design['pins'])} pins, {scan} scan flops")
     print(f"statistics corridor from x {corridor_west:.2f} to {corridor_east:.2f} um: {len(stats_flops)} flops "

@@ -1,10 +1,17 @@
-# Flow settings for mar_top, by stage
+# Flow settings for mar_top and mar2k_top, by stage
+
+# block: mar (mar_top) or mar2k (mar2k_top), from the Makefile's BLOCK
+set block [expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "mar"}]
+if {$block ni {mar mar2k}} { error "settings: FLOW_BLOCK is $block, not mar or mar2k" }
 
 # platform
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {R L SL} { format %s/lef/asap7sc7p5t_28_%s_1x_220121a.lef $platform_dir $vt }]
 set macro_masters {fakeram_256x128 fakeram7_256x32}
+if {$block eq "mar2k"} {
+    set macro_masters {fakeram7_256x256 fakeram_256x64}
+}
 set macro_lefs [lmap name $macro_masters { format %s/lef/%s.lef $platform_dir $name }]
 set lib_files {}
 foreach vt {R L SL} {
@@ -33,6 +40,12 @@ set mode_sdc constraints/mar_%s.sdc
 # Synthesis, placement, the tree, repair and routing close at the 1.2 GHz grade, whose
 # budgets are tighter on every path than the 1.06 GHz grade's.
 set grade_sdc constraints/mar_grade_1200.sdc
+# The derivative has only the 1.06 GHz grade.
+if {$block eq "mar2k"} {
+    set top mar2k_top
+    set out_dir build/flow2k
+    set grade_sdc constraints/mar_grade_1060.sdc
+}
 source $grade_sdc
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF*}
 
@@ -40,6 +53,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF*}
 # The outline is release 1.1's, which the chip has placed. It came from 53%
 # utilization at 1.5:1, and later netlists must fit it.
 set core_size {222.372 148.230}
+set outline {aspect 1.5}
 set pin_list flow/pins.txt
 set core_utilization 0.53
 set core_margin 1.08
