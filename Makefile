@@ -15,6 +15,7 @@ TOP := mar_top
 MACRO_MASTERS := fakeram_256x128 fakeram7_256x32
 VIEWS := build/views
 GRADES := 1060 1200
+PIN_LIST := flow/pins.txt
 # The base closes synthesis and layout at the 1.2 GHz grade.
 SYNTH_GRADE := constraints/mar_grade_1200.sdc
 else ifeq ($(BLOCK),mar2k)
@@ -23,6 +24,7 @@ TOP := mar2k_top
 MACRO_MASTERS := fakeram7_256x256 fakeram_256x64
 VIEWS := build/views2k
 GRADES := 1060
+PIN_LIST := flow/pins_2k.txt
 SYNTH_GRADE := constraints/mar_grade_1060.sdc
 else
 $(error BLOCK is $(BLOCK); it must be mar or mar2k)
@@ -38,8 +40,9 @@ FLOW_SCRIPTS += $(LAYOUT_FILES)
 STAGE_TIME := /usr/bin/time -f "stage: %e s, peak %M KB"
 include tools/equivalence.mk
 
-# packages first
+# packages first; the included files count for the stamp
 RTL_FILES := $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_INCLUDES := $(sort $(wildcard rtl/*.svh))
 
 .PHONY: all synth floorplan place picture check early cts route gds final picture-routed signoff clean versions FORCE
 all: final check
@@ -52,7 +55,7 @@ endef
 
 # synthesis
 $(FLOW)/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,SOLVE_CYCLES=$(SOLVE_CYCLES))
+	$(call stamp,$(RTL_FILES) $(RTL_INCLUDES) $(SDC_FILES) tools/synth.tcl,SOLVE_CYCLES=$(SOLVE_CYCLES))
 
 $(FLOW)/synth/synth.v: $(FLOW)/stamps/synth
 	@mkdir -p $(FLOW)/synth $(FLOW)/logs
@@ -67,7 +70,7 @@ synth: $(FLOW)/synth/synth.v
 
 # floorplan, power grid and scan flops
 $(FLOW)/stamps/floorplan: $(FLOW)/synth/synth.v FORCE
-	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/fence.tcl flow/pdn.tcl flow/scan_swap.tcl flow/pins.txt,)
+	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/fence.tcl flow/pdn.tcl flow/scan_swap.tcl $(PIN_LIST),)
 
 $(FLOW)/floorplan.def: $(FLOW)/stamps/floorplan
 	@mkdir -p $(FLOW)/logs
@@ -321,8 +324,8 @@ check-clocks: $(FLOW)/final.def
 	  grep '^clock_report' build/checks/clock_$${mode}_$${corner}.log | grep -v ' over '; done; done; exit $$status
 CHECK_JOBS ?= 5
 # spare flops, whose clock pins are on a tie-low cell: two in each group, 38 groups in the
-# base and 48 in the derivative
-SPARE_FLOPS := $(if $(filter mar2k,$(BLOCK)),96,76)
+# base and 47 in the derivative
+SPARE_FLOPS := $(if $(filter mar2k,$(BLOCK)),94,76)
 
 # static drop at placement with the bump feed points, the project's own estimate
 check-ir: $(FLOW)/placed.def

@@ -72,6 +72,17 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set signal_layers M1-M7
 set clock_layers M4-M7
+# The derivative keeps the base's die height, pin sides and pin order. Its core width is
+# (cells + 20,253.2 um2 of macros) / 0.53 / 148.230 um at its first synthesis, rounded
+# to a site. The corridor keeps the base's distance from the east edge, so it stands
+# clear of the macro row, and the pins above and below it move with it.
+if {$block eq "mar2k"} {
+    set core_size {359.424 148.230}
+    set outline {height 150.390}
+    set first_synthesis_area 7981.8
+    set pin_list flow/pins_2k.txt
+    set corridor_gap 15.018
+}
 
 # pins
 set west_ports {s_axis_* cfg_* tck tms tdi tdo tdo_en trst_n scan_* clk_isp clk_cfg isp_rst_n cfg_rst_n}
@@ -119,6 +130,17 @@ lappend spare_sites {194 16} {194 46} {194 76} {194 106} {194 136}
 lappend spare_sites {213 16} {213 46} {213 76} {213 106} {213 136}
 # control logic: the register file's write decode, line-buffer control, output unit, BIST
 lappend spare_sites {6 74} {6 103} {16.44 107} {111.64 107} {64.04 142}
+# The derivative's grid follows the same rules over its wider strip, its pin channels and
+# the zone between the macro row and the corridor.
+if {$block eq "mar2k"} {
+    set spare_sites {}
+    foreach x {15 43 71 99 127 155 183 211 239 267 295} { lappend spare_sites [list $x 13] }
+    foreach x {3 29 57 85 113 141 169 197 225 253 281 309} { lappend spare_sites [list $x 51] }
+    foreach x {24.8 105.46 186.12 266.78} { lappend spare_sites [list $x 86] [list $x 128] }
+    lappend spare_sites {6 74} {6 103} {12 88} {24.8 107}
+    lappend spare_sites {314.5 86} {314.5 128}
+    foreach y {16 46 76 106 136} { lappend spare_sites [list 331 $y] [list 350.3 $y] }
+}
 
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
