@@ -200,7 +200,7 @@ final: $(FLOW)/final.gds $(FLOW)/routed.png $(FLOW)/routed_spares.png
 VIEW_CORNERS := SS TT FF
 VIEW_THREADS ?= 4
 VIEW_SCRIPTS := flow/abstract.tcl flow/scan_view.tcl flow/mode_sdc.tcl flow/timing_model.tcl
-VIEW_CHECK_ARGS := $(if $(filter mar2k,$(BLOCK)),--top $(TOP))
+VIEW_CHECK_ARGS := $(if $(filter mar2k,$(BLOCK)),--top $(TOP) --stitch $(FLOW)/scan_chains.txt)
 # one layout session for the views: $(call view_step,script,log name,settings)
 view_step = $(3) VIEW_DIR=$(VIEWS) VIEW_THREADS=$(VIEW_THREADS) $(STAGE_TIME) $(call layout,$(1)) \
 	> $(VIEWS)/logs/$(2).log 2>&1 || { tail -30 $(VIEWS)/logs/$(2).log; exit 1; }; \
@@ -324,8 +324,8 @@ check-clocks: $(FLOW)/final.def
 	  grep '^clock_report' build/checks/clock_$${mode}_$${corner}.log | grep -v ' over '; done; done; exit $$status
 CHECK_JOBS ?= 5
 # spare flops, whose clock pins are on a tie-low cell: two in each group, 38 groups in the
-# base and 47 in the derivative
-SPARE_FLOPS := $(if $(filter mar2k,$(BLOCK)),94,76)
+# base and 48 in the derivative
+SPARE_FLOPS := $(if $(filter mar2k,$(BLOCK)),96,76)
 
 # static drop at placement with the bump feed points, the project's own estimate
 check-ir: $(FLOW)/placed.def

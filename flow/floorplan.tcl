@@ -81,6 +81,21 @@ foreach {east_inst west_inst} [lrange $placed_macros 1 end-1] {
         [expr {round($core_top * $dbu)}]
 }
 
+# soft keep-outs at the mouths of the pin channels, where the macro pins' wires turn into
+# the logic strip
+if {$channel_mouth ne ""} {
+    lassign $channel_mouth below above aside
+    foreach {west_inst east_inst} $placed_macros {
+        set west_box [$west_inst getBBox]
+        set east_box [$east_inst getBBox]
+        set low [expr {min([$west_box yMin], [$east_box yMin])}]
+        set mouth [odb::dbBlockage_create $block [expr {[$west_box xMax] - round($aside * $dbu)}] \
+            [expr {$low - round($below * $dbu)}] [expr {[$east_box xMin] + round($aside * $dbu)}] \
+            [expr {$low + round($above * $dbu)}]]
+        $mouth setSoft
+    }
+}
+
 # statistics corridor east of the macro row
 set corridor_west [expr {$row_east + $corridor_gap}]
 set corridor_east [expr {$corridor_west + $corridor_width}]

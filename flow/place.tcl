@@ -37,6 +37,21 @@ puts [format "place: %d spare groups at their sites, %d revision tie pairs place
 # Sign-off wants a buffer at every port that switches; later repairs keep them.
 hook design
 buffer_ports
+set delayed 0
+foreach pattern $delay_input_ports {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                $inst swapMaster [[ord::get_db] findMaster $delay_input_cell]
+                $inst setDoNotTouch 1
+                incr delayed
+            }
+        }
+    }
+}
+if {[llength $delay_input_ports]} { puts "place: $delayed input port buffers now $delay_input_cell" }
 
 # repair
 estimate_parasitics -placement

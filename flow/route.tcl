@@ -32,7 +32,7 @@ global_route -start_incremental
 # tree, whose long nets then stay above the Liberty limit that sign-off reads. Its slew
 # and load are therefore repaired with scan_en free in tap, whose SDC holds it at 0.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design {*}$route_repair_options
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}[hook hold_options]

@@ -1,15 +1,15 @@
 # Flow settings for mar_top and mar2k_top, by stage
 
 # block: mar (mar_top) or mar2k (mar2k_top), from the Makefile's BLOCK
-set block [expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "mar"}]
-if {$block ni {mar mar2k}} { error "settings: FLOW_BLOCK is $block, not mar or mar2k" }
+set flow_block [expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "mar"}]
+if {$flow_block ni {mar mar2k}} { error "settings: FLOW_BLOCK is $flow_block, not mar or mar2k" }
 
 # platform
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {R L SL} { format %s/lef/asap7sc7p5t_28_%s_1x_220121a.lef $platform_dir $vt }]
 set macro_masters {fakeram_256x128 fakeram7_256x32}
-if {$block eq "mar2k"} {
+if {$flow_block eq "mar2k"} {
     set macro_masters {fakeram7_256x256 fakeram_256x64}
 }
 set macro_lefs [lmap name $macro_masters { format %s/lef/%s.lef $platform_dir $name }]
@@ -41,7 +41,7 @@ set mode_sdc constraints/mar_%s.sdc
 # budgets are tighter on every path than the 1.06 GHz grade's.
 set grade_sdc constraints/mar_grade_1200.sdc
 # The derivative has only the 1.06 GHz grade.
-if {$block eq "mar2k"} {
+if {$flow_block eq "mar2k"} {
     set top mar2k_top
     set out_dir build/flow2k
     set grade_sdc constraints/mar_grade_1060.sdc
@@ -60,6 +60,7 @@ set core_margin 1.08
 set site asap7sc7p5t
 set macro_row {u_band_hist u_guide0 u_guide1 u_guide2 u_coef0 u_coef1 u_coef2 u_coef3}
 set pin_channel 12.0
+set channel_mouth {}
 set pair_gap 2.16
 set macro_halo 1.0
 set corridor_width 18.0
@@ -76,12 +77,13 @@ set clock_layers M4-M7
 # (cells + 20,253.2 um2 of macros) / 0.53 / 148.230 um at its first synthesis, rounded
 # to a site. The corridor keeps the base's distance from the east edge, so it stands
 # clear of the macro row, and the pins above and below it move with it.
-if {$block eq "mar2k"} {
+if {$flow_block eq "mar2k"} {
     set core_size {359.424 148.230}
     set outline {height 150.390}
     set first_synthesis_area 7981.8
     set pin_list flow/pins_2k.txt
     set corridor_gap 15.018
+    set channel_mouth {8.0 16.0 0.0}
 }
 
 # pins
@@ -112,6 +114,15 @@ set place_density 0.66
 set place_threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set clock_wire_layer M5
 set place_repair_timing 1
+# Input ports whose port buffer is a delay cell, under dont_touch so that the repairs keep
+# it. In the derivative the corridor's registers are clocked about 25 ps after the
+# reference register of the stats_in budgets at FF, and hold repair gave each stats_in bit
+# one or two buffers (407 to 414 in all).
+set delay_input_ports {}
+set delay_input_cell HB4xp67_ASAP7_75t_R
+if {$flow_block eq "mar2k"} {
+    set delay_input_ports {stats_in_data*}
+}
 
 # spare cells
 # A group stands at each site (x y in um, the centre of the group), so that every cell
@@ -132,12 +143,12 @@ lappend spare_sites {213 16} {213 46} {213 76} {213 106} {213 136}
 lappend spare_sites {6 74} {6 103} {16.44 107} {111.64 107} {64.04 142}
 # The derivative's grid follows the same rules over its wider strip, its pin channels and
 # the zone between the macro row and the corridor.
-if {$block eq "mar2k"} {
+if {$flow_block eq "mar2k"} {
     set spare_sites {}
     foreach x {15 43 71 99 127 155 183 211 239 267 295} { lappend spare_sites [list $x 13] }
     foreach x {3 29 57 85 113 141 169 197 225 253 281 309} { lappend spare_sites [list $x 51] }
     foreach x {24.8 105.46 186.12 266.78} { lappend spare_sites [list $x 86] [list $x 128] }
-    lappend spare_sites {6 74} {6 103} {12 88} {24.8 107}
+    lappend spare_sites {6 74} {6 103} {12 80} {16 60} {24.8 107}
     lappend spare_sites {314.5 86} {314.5 128}
     foreach y {16 46 76 106 136} { lappend spare_sites [list 331 $y] [list 350.3 $y] }
 }
@@ -154,6 +165,11 @@ set cts_max_slew 50
 # stats_in_data lost 6 ps between global routing and extraction and ended at +4.1 ps;
 # 14 ps ended at +8.6 ps for 801 hold buffers (15 ps: +9.9 ps, 928).
 set hold_margin 14
+# The derivative's hold repair took 1,370 to 1,430 buffers at 14 ps, most on the stats_in
+# inputs, within the solver and on the scan paths, so it pads to 12 ps.
+if {$flow_block eq "mar2k"} {
+    set hold_margin 12
+}
 set setup_margin 15
 # Repairs run on tap and shift alone, at SS and FF, to keep memory near 5 GB (all ten
 # scenes took 21 GB). tap leaves the BIST select and test mode free, so its paths take in
@@ -168,6 +184,11 @@ set clock_follow_buffer BUFx4_ASAP7_75t_L
 set macro_input_lag 14.0
 set macro_input_buffer BUFx4_ASAP7_75t_L
 set macro_input_rounds 4
+# In the derivative global routing took the guide1 and guide2 pins back under a lag of 14
+# (397 hold buffers on their write data), so it keeps 20.
+if {$flow_block eq "mar2k"} {
+    set macro_input_lag 20.0
+}
 # Scan chains are reordered on the arrivals of shift at FF, in runs over windows of the
 # core's width. Within a run, a leaf less than the tolerance later than the latest one left
 # may come first where it lies nearer.
@@ -179,6 +200,13 @@ set scan_order_tolerance 0.5
 set route_signal_layers M2-M7
 set route_clock_layers M4-M7
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+# The derivative's longest nets (such as u_band_hist's read_done) gained slew between
+# global and detailed routing and ended up to 0.44 ns against the 0.32 ns limit, so its
+# repair on the global routes keeps a fifth of each slew limit in hand.
+set route_repair_options {}
+if {$flow_block eq "mar2k"} {
+    set route_repair_options {-slew_margin 20}
+}
 # Filler cells of each threshold flavour, which fill the gaps next to cells of that flavour.
 set fill_cells {}
 foreach vt {R L SL} {
