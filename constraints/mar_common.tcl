@@ -84,7 +84,7 @@ set_load 20 [get_ports m_axis_*]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 # The SRAM macros have a typical view only, so they carry 10% instead of 5%.
-set macro_cells [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_256x32}]
+set macro_cells [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_256x256 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late 1.10 -cell_delay $macro_cells
 
