@@ -23,7 +23,7 @@ def read_settings(path, block=None):
     settings = {}
     section = None
     for line in open(path):
-        opened = re.match(r'if \{\$block eq "(\w+)"\} \{\s*$', line)
+        opened = re.match(r'if \{\$flow_block eq "(\w+)"\} \{\s*$', line)
         if opened:
             section = opened.group(1)
             continue

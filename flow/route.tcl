@@ -40,6 +40,15 @@ lassign [fence_assign] changed corridor east
 puts [format "route: fences regrouped %d cells, %d in the statistics corridor, %d east of it" $changed $corridor $east]
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route/congestion_incremental.rpt
+# Regrouping can move a repair buffer into a fence far from its driver, so the nets are
+# repaired once more where route_repair_again is set.
+if {$route_repair_again} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design {*}$route_repair_options
+    detailed_placement
+    global_route -end_incremental
+}
 estimate_parasitics -global_routing
 write_scene_slacks [lmap scene [lsort [get_scenes]] { get_name $scene }] $out_dir/route/slack_grt.rpt grt
 spares_verify route

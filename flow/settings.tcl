@@ -200,12 +200,16 @@ set scan_order_tolerance 0.5
 set route_signal_layers M2-M7
 set route_clock_layers M4-M7
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-# The derivative's longest nets (such as u_band_hist's read_done) gained slew between
-# global and detailed routing and ended up to 0.44 ns against the 0.32 ns limit, so its
-# repair on the global routes keeps a fifth of each slew limit in hand.
+# The derivative's long nets gained slew between global and detailed routing, up to 0.44 ns
+# against the 0.32 ns limit on u_band_hist's read_done, so its repair on the global routes
+# keeps a fifth of each limit in hand. Its east strip lies 160 um from the output unit, and
+# the regrouping after repair moved a slew buffer of m_tdata[1] there, which left the
+# register driving 166 um of wire (0.324 ns), so it repairs once more after the regrouping.
 set route_repair_options {}
+set route_repair_again 0
 if {$flow_block eq "mar2k"} {
     set route_repair_options {-slew_margin 20}
+    set route_repair_again 1
 }
 # Filler cells of each threshold flavour, which fill the gaps next to cells of that flavour.
 set fill_cells {}
