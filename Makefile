@@ -196,6 +196,11 @@ $(FLOW)/routed_spares.png: $(FLOW)/routed.png flow/picture_marks.py
 
 final: $(FLOW)/final.gds $(FLOW)/routed.png $(FLOW)/routed_spares.png
 
+# the documents' copy of that picture
+doc-picture: $(FLOW)/routed_spares.png
+	cp $< doc/images/routed_spares$(if $(filter mar2k,$(BLOCK)),_2k).png
+.PHONY: doc-picture
+
 # hand-off views for the chip
 VIEW_CORNERS := SS TT FF
 VIEW_THREADS ?= 4
