@@ -36,6 +36,8 @@ release 1.3 base       GDS         +34.7 (+41.9)          0         +3.4 (+3.6) 
 ECO 1.3                GDS         +37.3 (+41.9)          0         +5.2 (+3.6)          -         0    18,680      51,633
 1.4 RTL synth. 943 ps  GDS         +13.9                  0         +7.8                 n/r       n/r  18,720      n/r
 release 1.4            GDS         +19.3 (+22.0)          0         +6.0 (+6.1)          6         0    18,819      53,067
+2K first form          GDS         +40.6 (+43.1)          0         +7.2 (+6.3)          40        0    30,155      65,795
+2K final form          GDS         +26.9 (+31.2)          0         +9.3 (+2.2)          19        0    30,109      65,124
 =====================  ==========  =====================  ========  ===================  ========  ===  ==========  ======
 
 Every run used 8 threads but "macro clocks" and "fenced corridor", which used 4. The
@@ -57,7 +59,10 @@ against the 1.06 GHz constraints and laid out at 833 ps on 4 threads (run record
 clean-checkout ``make signoff`` of commit 9431b06, whose sign-off figures are those of
 level ``mar1200`` (its global route left 6 tracks of overflow, which detailed routing
 cleared). All runs from "S = 8, chains" on take the S = 8 RTL with the twelve scan chains
-stitched after global placement.
+stitched after global placement. The two "2K" rows are the derivative ``mar2k_top``
+(``make BLOCK=mar2k``) at the 1.06 GHz grade on 8 threads, with the sign-off figures of
+``--only slack,electrical`` at level ``mar2k`` (run record *First layouts of the 2K
+block*). The first form was timed with a 5% derate on its macros, the final form with 10%.
 
 ========================================  =============================================
 record                                    runs
