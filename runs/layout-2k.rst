@@ -114,9 +114,10 @@ drop, own estimate              0.96%                0.96%
 chains                          0.09%                0.09%
 ==============================  ===================  ===================
 
-Hold at sign-off is thin, +2.2 ps at FF in every mode against the flow's +9.3 ps. On the
-layout before the derate fix its worst path was a scan hop into a wrapper input register
-of guide1, whose clock runs through the lag buffers of that macro's input registers.
+Hold at sign-off is thin, +2.2 ps at FF against the flow's +9.3 ps. Its worst path runs
+from ``u_regs.event_toggle[2]`` into the first stage of its ``clk_cfg`` synchronizer, timed
+with both clocks in phase. Padding to 14 ps instead of 12 gave only +2.5 ps there, for 647
+hold buffers and 5 ps less setup, so the derivative keeps 12 ps.
 
 The spare check still fails, because it expects the base's 53 register-file flops and the
 derivative's 12-bit width register gives 54. The views check expects both grades, and
