@@ -3,9 +3,34 @@
 # Each stage runs again only when the content of its inputs changes: a stage's stamp
 # holds the sha256 of its inputs and settings, and is rewritten only when that differs.
 
-FLOW := build/flow
 SHELL := /bin/bash
 SOLVE_CYCLES ?= 8
+
+# block: mar (mar_top, the base) or mar2k (mar2k_top, the 2K derivative); the flow's
+# settings and scripts take it from FLOW_BLOCK
+BLOCK ?= mar
+ifeq ($(BLOCK),mar)
+FLOW := build/flow
+TOP := mar_top
+MACRO_MASTERS := fakeram_256x128 fakeram7_256x32
+VIEWS := build/views
+GRADES := 1060 1200
+PIN_LIST := flow/pins.txt
+# The base closes synthesis and layout at the 1.2 GHz grade.
+SYNTH_GRADE := constraints/mar_grade_1200.sdc
+else ifeq ($(BLOCK),mar2k)
+FLOW := build/flow2k
+TOP := mar2k_top
+MACRO_MASTERS := fakeram7_256x256 fakeram_256x64
+VIEWS := build/views2k
+GRADES := 1060
+PIN_LIST := flow/pins_2k.txt
+SYNTH_GRADE := constraints/mar_grade_1060.sdc
+else
+$(error BLOCK is $(BLOCK); it must be mar or mar2k)
+endif
+export FLOW_BLOCK := $(BLOCK)
+
 SDC_FILES := constraints/mar_common.tcl $(wildcard constraints/mar_*.sdc)
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/scenes.tcl
 
@@ -15,8 +40,9 @@ FLOW_SCRIPTS += $(LAYOUT_FILES)
 STAGE_TIME := /usr/bin/time -f "stage: %e s, peak %M KB"
 include tools/equivalence.mk
 
-# packages first
+# packages first; the included files count for the stamp
 RTL_FILES := $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_INCLUDES := $(sort $(wildcard rtl/*.svh))
 
 .PHONY: all synth floorplan place picture check early cts route gds final picture-routed signoff clean versions FORCE
 all: final check
@@ -29,11 +55,11 @@ endef
 
 # synthesis
 $(FLOW)/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,SOLVE_CYCLES=$(SOLVE_CYCLES))
+	$(call stamp,$(RTL_FILES) $(RTL_INCLUDES) $(SDC_FILES) tools/synth.tcl,SOLVE_CYCLES=$(SOLVE_CYCLES))
 
 $(FLOW)/synth/synth.v: $(FLOW)/stamps/synth
 	@mkdir -p $(FLOW)/synth $(FLOW)/logs
-	$(call synthesize,$(RTL_FILES),constraints/mar_grade_1200.sdc constraints/mar_func.sdc,$(FLOW)/synth,SOLVE_CYCLES=$(SOLVE_CYCLES)) \
+	$(call synthesize,$(RTL_FILES),$(SYNTH_GRADE) constraints/mar_func.sdc,$(FLOW)/synth,SOLVE_CYCLES=$(SOLVE_CYCLES),$(TOP),$(MACRO_MASTERS)) \
 		> $(FLOW)/logs/synth.log 2>&1 || { tail -30 $(FLOW)/logs/synth.log; exit 1; }
 	@$(call synth_summary,$(FLOW)/logs/synth.log)
 	@! $(call synth_sdc_failed,$(FLOW)/logs/synth.log) || { echo "synth: constraints not read"; rm -f $@; exit 1; }
@@ -44,7 +70,7 @@ synth: $(FLOW)/synth/synth.v
 
 # floorplan, power grid and scan flops
 $(FLOW)/stamps/floorplan: $(FLOW)/synth/synth.v FORCE
-	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/fence.tcl flow/pdn.tcl flow/scan_swap.tcl flow/pins.txt,)
+	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/fence.tcl flow/pdn.tcl flow/scan_swap.tcl $(PIN_LIST),)
 
 $(FLOW)/floorplan.def: $(FLOW)/stamps/floorplan
 	@mkdir -p $(FLOW)/logs
@@ -133,9 +159,9 @@ power-breakdown: $(FLOW)/final.def
 
 # GDS: the kit's cells merged into the routed DEF; the SRAM macros have no layout and stay black boxes
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+	$(foreach name,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(name).lef)
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-BLACK_BOXES := fakeram_256x128 fakeram7_256x32
+BLACK_BOXES := $(MACRO_MASTERS)
 
 $(FLOW)/stamps/gds: $(FLOW)/final.def FORCE
 	$(call stamp,$< flow/gds.py $(GDS_LEFS) $(GDS_CELLS),BLACK_BOXES=$(BLACK_BOXES))
@@ -143,7 +169,7 @@ $(FLOW)/stamps/gds: $(FLOW)/final.def FORCE
 $(FLOW)/final.gds: $(FLOW)/stamps/gds
 	rm -f $@
 	klayout -zz -r flow/gds.py -rd platform_lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(FLOW)/final.def \
-		-rd gds_file=$@ -rd top=mar_top -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+		-rd gds_file=$@ -rd top=$(TOP) -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
 		-rd black_boxes="$(BLACK_BOXES)" -rd lyt_file=$(FLOW)/mar.lyt > $(FLOW)/logs/gds.log 2>&1 \
 		|| { tail -20 $(FLOW)/logs/gds.log; exit 1; }
 	@grep -aE "^gds:" $(FLOW)/logs/gds.log
@@ -170,12 +196,16 @@ $(FLOW)/routed_spares.png: $(FLOW)/routed.png flow/picture_marks.py
 
 final: $(FLOW)/final.gds $(FLOW)/routed.png $(FLOW)/routed_spares.png
 
+# the documents' copy of that picture
+doc-picture: $(FLOW)/routed_spares.png
+	cp $< doc/images/routed_spares$(if $(filter mar2k,$(BLOCK)),_2k).png
+.PHONY: doc-picture
+
 # hand-off views for the chip
-VIEWS := build/views
 VIEW_CORNERS := SS TT FF
-GRADES := 1060 1200
 VIEW_THREADS ?= 4
 VIEW_SCRIPTS := flow/abstract.tcl flow/scan_view.tcl flow/mode_sdc.tcl flow/timing_model.tcl
+VIEW_CHECK_ARGS := $(if $(filter mar2k,$(BLOCK)),--top $(TOP) --stitch $(FLOW)/scan_chains.txt)
 # one layout session for the views: $(call view_step,script,log name,settings)
 view_step = $(3) VIEW_DIR=$(VIEWS) VIEW_THREADS=$(VIEW_THREADS) $(STAGE_TIME) $(call layout,$(1)) \
 	> $(VIEWS)/logs/$(2).log 2>&1 || { tail -30 $(VIEWS)/logs/$(2).log; exit 1; }; \
@@ -193,13 +223,13 @@ $(VIEWS)/check.txt: $(VIEWS)/stamps/views
 	@for grade in $(GRADES); do for mode in $(MODES); do \
 		$(call view_step,flow/mode_sdc.tcl,sdc_$${grade}_$$mode,VIEW_GRADE=$$grade VIEW_MODE=$$mode); done; done
 	@for corner in $(VIEW_CORNERS); do $(call view_step,flow/timing_model.tcl,model_$$corner,VIEW_CORNER=$$corner); done
-	cp $(FLOW)/final.v $(VIEWS)/mar_top.v
-	cp $(FLOW)/final.spef $(VIEWS)/mar_top.spef
-	cp $(FLOW)/final.gds $(VIEWS)/mar_top.gds
-	python3 checks/views.py $(VIEWS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	cp $(FLOW)/final.v $(VIEWS)/$(TOP).v
+	cp $(FLOW)/final.spef $(VIEWS)/$(TOP).spef
+	cp $(FLOW)/final.gds $(VIEWS)/$(TOP).gds
+	python3 checks/views.py $(VIEWS) $(VIEW_CHECK_ARGS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mkdir -p $(VIEWS)/tables
-	python3 doc/tables.py chains $(VIEWS)/mar_top.scan_chains > $(VIEWS)/tables/chains.rst
-	python3 doc/tables.py pins $(VIEWS)/mar_top.lef > $(VIEWS)/tables/pins.rst
+	python3 doc/tables.py chains $(VIEWS)/$(TOP).scan_chains > $(VIEWS)/tables/chains.rst
+	python3 doc/tables.py pins $(VIEWS)/$(TOP).lef > $(VIEWS)/tables/pins.rst
 	python3 doc/tables.py clocks $(VIEWS) > $(VIEWS)/tables/clocks.rst
 	@mv $@.new $@; cat $@
 
@@ -241,10 +271,14 @@ unit-latency:
 check: $(FLOW)/placed.def
 	python3 flow/check_floorplan.py --def $(FLOW)/placed.def --netlist $(FLOW)/synth/synth.v --settings flow/settings.tcl
 
-# constraints and taps at sign-off, before routing, at both grades
+# constraints and taps at sign-off, before routing: the base at both grades, the derivative at its own
 early: $(FLOW)/placed.def
+ifeq ($(BLOCK),mar)
 	signoff run signoff/mar.toml --early $(FLOW)/placed.def --out build/signoff-early
 	signoff run signoff/mar1200.toml --early $(FLOW)/placed.def --out build/signoff-early-1200
+else
+	signoff run signoff/mar2k.toml --early $(FLOW)/placed.def --out build/so2k-early
+endif
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -255,9 +289,6 @@ clean:
 		$(FLOW)/mar.lyt $(FLOW)/routed.png build/signoff/mar build/signoff/mar1200
 
 # values of the own checks for each block; the derivative's write to build/checks2k and build/scan2k
-BLOCK ?= mar
-TOP ?= mar_top
-MACRO_MASTERS ?= fakeram_256x128 fakeram7_256x32
 ifeq ($(BLOCK),mar2k)
 CHECKS := build/checks2k
 SCAN := build/scan2k
@@ -265,8 +296,8 @@ REVISION_ID := 4D320108
 REVISION_IDCODE := 14D32001
 # the grade that the layout closes at, which the clock report and the drop estimate read
 LAYOUT_GRADE := constraints/mar_grade_1060.sdc
-# two spare flops in each of 47 groups
-SPARE_FLOPS := 94
+# two spare flops in each of 48 groups
+SPARE_FLOPS := 96
 # width 12, height 11, threshold 8, epsilon and alpha core
 DECODE_FLOPS := 54
 # macro power added to the Liberty views in the drop estimate, as the locked limits add it
