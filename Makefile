@@ -149,10 +149,11 @@ check-hold-buffers: $(FLOW)/final.def
 POWER_SIGNOFF ?= build/signoff-power
 POWER_GRADE ?= constraints/mar_grade_1060.sdc
 POWER_LIMITS ?= signoff/mar.limits.toml
-POWER_OUT ?= build/checks/power_breakdown
+POWER_OUT ?= $(CHECKS)/power_breakdown
 power-breakdown: $(FLOW)/final.def
 	@mkdir -p $(POWER_OUT)
 	POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_GRADE=$(POWER_GRADE) POWER_LIMITS=$(POWER_LIMITS) POWER_OUT=$(POWER_OUT) \
+		POWER_DESIGN=$(FLOW)/final.def POWER_HOLD_LIST=$(CHECKS)/hold_buffers/buffers_final.tsv POWER_MACROS="$(MACRO_MASTERS)" \
 		timeout 1800 openroad -no_init -exit checks/power_breakdown.tcl > $(POWER_OUT)/power_breakdown.log 2>&1; status=$$?; \
 		grep -a '^power_breakdown' $(POWER_OUT)/power_breakdown.log; exit $$status
 .PHONY: power-breakdown
@@ -205,7 +206,7 @@ doc-picture: $(FLOW)/routed_spares.png
 VIEW_CORNERS := SS TT FF
 VIEW_THREADS ?= 4
 VIEW_SCRIPTS := flow/abstract.tcl flow/scan_view.tcl flow/mode_sdc.tcl flow/timing_model.tcl
-VIEW_CHECK_ARGS := $(if $(filter mar2k,$(BLOCK)),--top $(TOP) --stitch $(FLOW)/scan_chains.txt)
+VIEW_CHECK_ARGS := --top $(TOP) --grades $(GRADES) --stitch $(FLOW)/scan_chains.txt
 # one layout session for the views: $(call view_step,script,log name,settings)
 view_step = $(3) VIEW_DIR=$(VIEWS) VIEW_THREADS=$(VIEW_THREADS) $(STAGE_TIME) $(call layout,$(1)) \
 	> $(VIEWS)/logs/$(2).log 2>&1 || { tail -30 $(VIEWS)/logs/$(2).log; exit 1; }; \
@@ -229,31 +230,38 @@ $(VIEWS)/check.txt: $(VIEWS)/stamps/views
 	python3 checks/views.py $(VIEWS) $(VIEW_CHECK_ARGS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mkdir -p $(VIEWS)/tables
 	python3 doc/tables.py chains $(VIEWS)/$(TOP).scan_chains > $(VIEWS)/tables/chains.rst
-	python3 doc/tables.py pins $(VIEWS)/$(TOP).lef > $(VIEWS)/tables/pins.rst
-	python3 doc/tables.py clocks $(VIEWS) > $(VIEWS)/tables/clocks.rst
+	python3 doc/tables.py pins $(VIEWS)/$(TOP).lef --top $(TOP) > $(VIEWS)/tables/pins.rst
+	python3 doc/tables.py clocks $(VIEWS) --top $(TOP) --grades $(GRADES) > $(VIEWS)/tables/clocks.rst
 	@mv $@.new $@; cat $@
 
 views: $(VIEWS)/check.txt
 .PHONY: views
 
-# Sign-off of the whole block from its sources. The stamps rebuild every stage that a
-# checkout lacks or that changed; OWN_CHECKS lists the project's own check targets,
-# which run once after the sign-off command, since both levels share the layout.
+# Sign-off of both blocks from their sources. The stamps rebuild every stage that a
+# checkout lacks or that changed. The base's layout serves levels mar (1.06 GHz) and
+# mar1200 (1.2 GHz), the derivative's level mar2k; OWN_CHECKS lists the project's own
+# check targets, which run once on each layout after the sign-off command.
 OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-power-sources \
 	check-hold-buffers check-spares check-revision
 SIGNOFF_ARGS ?=
-# The hold-buffer table comes first, since a planted fault of the sign-off run damages it.
-# Levels: mar at 1.06 GHz and mar1200 at 1.2 GHz, on one layout.
-signoff: final views
-	$(MAKE) hold-report HOLD_STAGE=final
+# The hold-buffer tables come first, since planted faults of the sign-off runs damage them.
+signoff:
+	$(MAKE) BLOCK=mar final views
+	$(MAKE) BLOCK=mar2k final views
+	$(MAKE) BLOCK=mar hold-report HOLD_STAGE=final
+	$(MAKE) BLOCK=mar2k hold-report HOLD_STAGE=final
 	status=0; \
 	signoff run signoff/mar.toml --out build/signoff/mar $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/mar1200.toml --out build/signoff/mar1200 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) power-breakdown POWER_SIGNOFF=build/signoff/mar POWER_GRADE=constraints/mar_grade_1060.sdc \
+	signoff run signoff/mar2k.toml --out build/signoff/mar2k $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) BLOCK=mar -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) BLOCK=mar2k -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) BLOCK=mar power-breakdown POWER_SIGNOFF=build/signoff/mar POWER_GRADE=constraints/mar_grade_1060.sdc \
 		POWER_LIMITS=signoff/mar.limits.toml POWER_OUT=build/checks/power_breakdown/mar || status=1; \
-	$(MAKE) power-breakdown POWER_SIGNOFF=build/signoff/mar1200 POWER_GRADE=constraints/mar_grade_1200.sdc \
+	$(MAKE) BLOCK=mar power-breakdown POWER_SIGNOFF=build/signoff/mar1200 POWER_GRADE=constraints/mar_grade_1200.sdc \
 		POWER_LIMITS=signoff/mar1200.limits.toml POWER_OUT=build/checks/power_breakdown/mar1200 || status=1; \
+	$(MAKE) BLOCK=mar2k power-breakdown POWER_SIGNOFF=build/signoff/mar2k POWER_GRADE=constraints/mar_grade_1060.sdc \
+		POWER_LIMITS=signoff/mar2k.limits.toml POWER_OUT=build/checks2k/power_breakdown/mar2k || status=1; \
 	exit $$status
 
 # unit benches of the TAP, the register file and the BIST

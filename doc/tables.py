@@ -12,6 +12,7 @@ import views  # noqa: E402
 CORNERS = ["SS", "TT", "FF"]
 CLOCKS = ["clk_isp", "clk_cfg", "tck"]
 GRADES = [("1060", "1.06 GHz"), ("1200", "1.2 GHz")]
+TOP = "mar_top"
 
 
 def table(header, rows):
@@ -69,7 +70,7 @@ def chains(path):
 # pins of the abstract
 
 def pins(path):
-    macro = views.lef_macro(path, "mar_top")
+    macro = views.lef_macro(path, TOP)
     width, height = macro["size"]
     edge_limit = 1e-3
     found = {}
@@ -150,10 +151,10 @@ def clocks(folder):
     rows = []
     for clock in CLOCKS:
         for corner in CORNERS:
-            path = os.path.join(folder, "mar_top_%s.lib" % corner)
+            path = os.path.join(folder, "%s_%s.lib" % (TOP, corner))
             library = views.liberty_parse(path)
             templates = {node["args"][0]: node for node in library["groups"] if node["kind"] == "lu_table_template"}
-            _, pins_found = views.liberty_pins(library, "mar_top", path)
+            _, pins_found = views.liberty_pins(library, TOP, path)
             if clock not in pins_found:
                 raise views.Failure("%s: no pin %s" % (path, clock))
             delays = {}
@@ -273,10 +274,19 @@ def tap(path):
 
 
 def main():
+    global TOP, GRADES
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("kind", choices=["chains", "pins", "clocks", "tap"])
     parser.add_argument("path", help="scan chain view, abstract LEF, views folder or TAP log of the BIST check")
+    parser.add_argument("--top", default=TOP, help="block of the views (default: %(default)s)")
+    parser.add_argument("--grades", nargs="+", default=[grade for grade, _ in GRADES],
+                        help="grades whose SDC sets the views folder holds (default: %(default)s)")
     args = parser.parse_args()
+    TOP = args.top
+    GRADES = [(grade, label) for grade, label in GRADES if grade in args.grades]
+    if len(GRADES) != len(args.grades):
+        print("tables: FAIL: unknown grade in %s" % " ".join(args.grades), file=sys.stderr)
+        return 1
     try:
         print({"chains": chains, "pins": pins, "clocks": clocks, "tap": tap}[args.kind](args.path))
     except (views.Failure, OSError, KeyError, ValueError) as error:
