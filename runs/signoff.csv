@@ -39,3 +39,23 @@ mar1200,synth_cells,47160
 mar1200,throughput_ratio,1.00293
 mar1200,timed_endpoints,120144
 mar1200,wire_length_um,362413
+mar2k,bench_band_from_ns,77683.6
+mar2k,bench_band_to_ns,185993
+mar2k,bench_bist_cycles,2715
+mar2k,bench_cycles,246218
+mar2k,bench_cycles_per_pixel,8.0117
+mar2k,bench_solve_cycles,8
+mar2k,cell_area_um2,9690.32
+mar2k,core_area_um2,53277.4
+mar2k,die_area_um2,54378.6
+mar2k,excepted_endpoints,2097
+mar2k,exceptions,31
+mar2k,hold_slack_ns,0.002165
+mar2k,max_delays_ns,14.943
+mar2k,period_ns,0.943
+mar2k,power_mw,102.386
+mar2k,setup_slack_ns,0.031194
+mar2k,synth_cells,51845
+mar2k,throughput_ratio,1.00146
+mar2k,timed_endpoints,146061
+mar2k,wire_length_um,523380
