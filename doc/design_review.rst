@@ -450,31 +450,31 @@ The status column says where each fix is implemented and what covers it in relea
      - serious
      - The last guide and band-history word of a line is written no later than the slot of pixel W - 1 wherever the padding slots do not reach its last lane, as the output unit does for the coefficient lines
      - the derivative's cases at widths 1,025, 2,041 to 2,044 and 2,047 and ``lines_2043``; bench and gate simulation at ``mar2k``; planted fault ``dk_last_word_not_written``
-     - fixed in ``mar_linebuf`` (specification, *Line length*); the case generator fails unless a stale last word changes the output; results TBD-RUN
+     - fixed in ``mar_linebuf`` (specification, *Line length*); the case generator fails unless a stale last word changes the output; at ``mar2k`` the bench passed 17 of 17 items and gate simulation 24 of 24, and the planted fault was caught (run record *Release 1.5*)
    * - DK2
      - The bench instantiated ``mar_top`` with no parameter and fixed the base's ``ID``, IDCODE, ``COMMITTED`` with an 11-bit width, the clamp at 1,024 and cases no wider than 1,024, and the sign-off command cannot set a parameter of the bench. At ``mar2k`` it would test the base at 1,024, find no ``mar_top`` in the derivative's netlist and reject every 2K case.
      - serious
      - The bench instantiates the device under test by a name and takes its configuration from defines that each level's design file sets. The bench leaves the lock for this release, and the base's cases stay locked
      - sign-off design, bench, gate simulation, coverage and mutants at ``mar``, ``mar1200`` and ``mar2k``
-     - fixed in the bench and the design files (verification document, *Release 1.5*); results TBD-RUN
+     - fixed in the bench and the design files (verification document, *Release 1.5*); SIGNOFF PASS at ``mar``, ``mar1200`` and ``mar2k`` (run record *Release 1.5*)
    * - DK3
      - The plan counted about 900 new flip-flops. The read registers add 928, the wrappers' write-data registers another 928 and the write assembly about 260, so about 2,100, which with the wider BIST muxes and comparators gives about 9,500 to 9,700 um2 against a bar of 9,600 um2. The 55,600 um2 of the outline formula is core area, not die area.
      - moderate
      - Planned at about 9,600 um2 with the bar at 10,200 um2. The core width is derived from the core height of 148.23 um, about 380 um, for a die of about 382 x 150 um
      - sign-off goal on cell area; the floorplan check of utilization
-     - plan in the specification (*Size and power of the derivative*) and the floorplan document (*The 2K derivative*); cell area TBD-RUN
+     - plan in the specification (*Size and power of the derivative*) and the floorplan document (*The 2K derivative*); 9,690 um2 of standard cells routed, from 7,982 um2 at the first synthesis
    * - DK4
      - A ``mar2k_top`` that instantiates ``mar_top`` moves every path one level down. The fences (``u_stats``, ``u_moment``, ``u_solver``), the macro row order, the crossings (``u_regs.send_data``, ``u_collar_*``) and the prefixes of our own checks then match nothing, or an empty fence lets the covariance inputs cross the corridor.
      - moderate
      - The derivative keeps the base's instance paths: two thin module shells share one body
      - sign-off crossings and early run at ``mar2k``; the floorplan check of the fences; ``check-spares``
-     - fixed in the RTL, where ``mar_top`` and ``mar2k_top`` include the same body (specification, *Line length*); results TBD-RUN
+     - fixed in the RTL, where ``mar_top`` and ``mar2k_top`` include the same body (specification, *Line length*); crossings 16 of 16 and the early run pass at ``mar2k``, as do the floorplan check and ``check-spares`` on its layout
    * - DK5
      - The requirements give a 1.5:1 outline, and the plan's derivative is about 2.5:1 without saying so. At 1.5:1 it would be about 291 x 194 um, and the macro row with its channels (about 304 um) does not fit.
      - moderate
      - The plan states that 1.5:1 is the base's outline, and that the derivative's outline is set by the row height and 53% utilization at its first synthesis, which its targets state instead
      - the floorplan check of die height and utilization at the first synthesis
-     - floorplan document, *The 2K derivative*; figures TBD-RUN
+     - floorplan document, *The 2K derivative*; die 361.584 x 150.390 um at 53.0% of the first synthesis, and the floorplan check passes
 
 DK1 is a change of the RTL that can be undone in a few lines, so it has a planted
 fault at level ``mar2k`` (``dk_last_word_not_written``) beside those of the word selects

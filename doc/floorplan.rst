@@ -766,9 +766,11 @@ standard cells, planned       9,600        specification, *Size and power of the
 core at 53%                   56,300       about 380 um x 148.230 um
 ============================  ===========  ======================================
 
-With the planned 9,600 um2 the core is about 380 um wide and the die about 382 x 150
-um. The frozen core width is TBD-RUN um, from TBD-RUN um2 of cells at the first
-synthesis, and it stays fixed for later netlists as the base's does. The floorplan
+With the planned 9,600 um2 the core would be about 380 um wide and the die about 382 x
+150 um. The first synthesis gave 7,981.8 um2 of cells (51,853 cells), because the plan's
+figure is closer to the routed area, which includes scan, the clock tree and repair. At
+53% that is a core of 359.424 um, a site rounded, and a die of 361.584 x 150.390 um
+(54,379 um2). This width stays fixed for later netlists as the base's does. The floorplan
 check holds the placed die to the 150.390 um height and the core to 53% at the cell
 area of the first synthesis.
 
@@ -816,7 +818,7 @@ The corridor is 18 um wide and keeps the base's distance from the east edge, so 
 east region is 20.5 um wide as in the base. With a core wider than the macro row needs,
 this leaves a zone of logic rows between the row's keep-out and the corridor, rather
 than a wide east region that only the output port buffers may use. The corridor runs
-from x = TBD-RUN to TBD-RUN um in the frozen core. The same two fences close it and
+from x = 322.05 to 340.05 um in the frozen core. The same two fences close it and
 the region east of it, and the floorplan check applies the same rules to ``u_stats``,
 ``u_moment`` and ``u_solver``, whose instance paths are those of the base.
 
@@ -833,10 +835,10 @@ The grid is the base's (*Power grid*): the same straps, pitches and widths, the 
 and M9 mesh at 6.25 um under bumps on a 50 um grid in a VDD/VSS checkerboard centred
 on the die, and the 16 um pad model. The bump grid follows the die, so the feed points
 of the derivative's sign-off configuration are written from its own placed DEF. The
-planned all-band power is about 105 mW, 83 mW of it in the macros. Over a die of about
-57,500 um2 that is 1.8 mW for every 1,000 um2, against 1.9 mW for the base's 64.0 mW
-over 33,767 um2, so we expect a drop of about the base's share of the 2.4% limit (0.90%
-and 1.02% in release 1.4).
+planned all-band power is about 105 mW, 83 mW of it in the macros. Over the die of
+54,379 um2 that is 1.9 mW for every 1,000 um2, the same as the base's 64.0 mW over
+33,767 um2, so we expected a drop of about the base's share of the 2.4% limit (0.90%
+and 1.02% in release 1.4). Sign-off measured 102.4 mW and 0.95% and 1.05%.
 
 Taps, end caps, scan flops, the clock tree rules and the routing layers are those of
 the base. The spare groups follow the base's rules (*Spare cells*): the same group of
@@ -845,28 +847,30 @@ um of the register file's write decode, and 0.5 to 1.2% of the standard-cell are
 write decode is taken as the mean of 54 flops in the derivative, whose width register
 has 12 bits. The grid of sites is laid out the same way over the wider strip, its four
 pin channels, the zone west of the corridor, the corridor and the east region, and
-holds TBD-RUN sites against the base's 38. A group takes 2.09 um2, so the share limit
-of 1.2% allows one group for every 174 um2 of standard-cell area in the routed layout,
-and about 47 groups need about 8,200 um2. The
+holds 48 sites against the base's 38, two of them below the band history to bring a
+fourth group within reach of the write decode. A group takes 2.09 um2, so the share
+limit of 1.2% allows one group for every 174 um2 of standard-cell area in the routed
+layout, and 48 groups need about 8,400 um2. The
 twelve revision tie pairs are placed as in the base, and carry the derivative's values
 (``ID`` 0x4D320108 and IDCODE 0x14D32001).
 
 Figures
 -------
 
-These figures come from the derivative's layout:
+These figures come from the derivative's layout at commit 5c70d63 and its sign-off at
+``mar2k`` (run record *Release 1.5*):
 
 =====================================  =============
 figure                                 value
 =====================================  =============
-die                                    TBD-RUN
-core                                   TBD-RUN
-utilization at the floorplan           TBD-RUN
-cells after synthesis                  TBD-RUN
-standard-cell area (LEF)               TBD-RUN
-worst setup slack at placement         TBD-RUN
-spare groups                           TBD-RUN
-spares: share of standard-cell area    TBD-RUN
-spares: farthest cell from a group     TBD-RUN
-static drop at sign-off, VDD / VSS     TBD-RUN
+die                                    361.584 x 150.390 um
+core                                   359.424 x 148.230 um
+utilization at the floorplan           55.2%, taps included
+cells after synthesis                  51,853
+standard-cell area (LEF)               9,690 um2 routed
+worst setup slack at placement         +11.8 ps
+spare groups                           48 (864 cells)
+spares: share of standard-cell area    1.03%
+spares: farthest cell from a group     26.1 um
+static drop at sign-off, VDD / VSS     0.95% / 1.05%
 =====================================  =============

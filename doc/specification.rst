@@ -923,28 +923,29 @@ requirements' 1.5:1, which is the base's outline and which the derivative's macr
 does not fit (floorplan document, *The 2K derivative*).
 
 Besides every sign-off limit of level ``mar2k``, release 1.5 has these targets, at SS
-with OCV as for the base:
+with OCV as for the base. The results are those of the layout at commit 5c70d63 and its
+sign-off (run record *Release 1.5*):
 
 ==============================================  ==============================================  =============
 figure                                          target                                          release 1.5
 ==============================================  ==============================================  =============
-setup at SS, every mode                         at least +20 ps                                 TBD-RUN
-hold at SS, TT and FF, every mode               at least 0                                      TBD-RUN
-power at the all-band rows, TT                  at most 108 mW                                  TBD-RUN
-static IR drop at that power                    within 2.4% a rail                              TBD-RUN
-standard-cell area                              at most 10,200 um2                              TBD-RUN
-SLVT share                                      at most 35% of cells                            TBD-RUN
-hold buffers in the routed layout               at most 1,000                                   TBD-RUN
-clock-pin slew at TT                            at most 60 ps                                   TBD-RUN
-chain lengths                                   within 2%                                       TBD-RUN
-BIST cycles on the final netlist                under 20,000                                    TBD-RUN
-throughput over mid-frame rows of 2,048 pixels  one pixel a slot (at most 1.01 cycles a pixel   TBD-RUN
+setup at SS, every mode                         at least +20 ps                                 +31.2 ps
+hold at SS, TT and FF, every mode               at least 0                                      +2.2 ps (FF)
+power at the all-band rows, TT                  at most 108 mW                                  102.4 mW
+static IR drop at that power                    within 2.4% a rail                              0.95% / 1.05%
+standard-cell area                              at most 10,200 um2                              9,690 um2
+SLVT share                                      at most 35% of cells                            9.2%
+hold buffers in the routed layout               at most 1,000                                   508
+clock-pin slew at TT                            at most 60 ps                                   53.5 ps
+chain lengths                                   within 2%                                       0.09%
+BIST cycles on the final netlist                under 20,000                                    2,712
+throughput over mid-frame rows of 2,048 pixels  one pixel a slot (at most 1.01 cycles a pixel   1.0015
                                                 per ``SOLVE_CYCLES``)
-die height                                      150.390 um (core 148.230 um)                    TBD-RUN
-utilization at the first synthesis              53%                                             TBD-RUN
-pin sides and pin order                         those of the base                               TBD-RUN
-spares and revision fields                      the targets of release 1.3                      TBD-RUN
-base at ``mar`` and ``mar1200``                 the 1.4 netlist byte for byte, every 1.4        TBD-RUN
+die height                                      150.390 um (core 148.230 um)                    150.390 um
+utilization at the first synthesis              53%                                             53.0%
+pin sides and pin order                         those of the base                               equal
+spares and revision fields                      the targets of release 1.3                      met, 13 of 13
+base at ``mar`` and ``mar1200``                 the 1.4 netlist byte for byte, every 1.4        equal, met
                                                 result
 ==============================================  ==============================================  =============
 

@@ -451,8 +451,8 @@ Background 0 is the all-zero word of each width. BIST_STATUS is unchanged: 73 bi
 ``done``, one fail bit and one 8-bit first failing address a macro, in the macro
 numbering of the base. The BIST check on the derivative's final netlist (``make
 check-bist BLOCK=mar2k``) applies the sequence of *Sequence* at 943 ps and reads
-TBD-RUN ``clk_isp`` cycles for both memory starts, against the base's 2,712 at the
-same clock.
+2,712 ``clk_isp`` cycles for both memory starts on the layout of commit 5c70d63, the
+base's figure at the same clock.
 
 Chains
 ------
@@ -462,7 +462,7 @@ handed over by the rules of *Chains*, with the ``clk_cfg`` flops behind a lockup
 at the end of one chain. It has about 2,100 more flip-flops than the base
 (specification, *Size and power of the derivative*), so its chains are about 175
 flops longer. Its chain view is ``mar2k_top.scan_chains``, and its chains hold
-TBD-RUN flops, TBD-RUN apart (TBD-RUN%).
+1,119 to 1,120 flops, one apart (0.09%), on the layout of commit 5c70d63.
 
 The masking rule of *Capture* applies with the derivative's widths. The read registers
 behind the macros, which capture an undefined word when their gate is enabled, are
