@@ -747,6 +747,9 @@ classes at 833 ps and RTL cuts*).
 The 2K derivative
 =================
 
+.. image:: images/routed_spares_2k.png
+   :alt: routed layout of the 2K derivative, macro row along the north edge, logic strip below, statistics corridor near the east edge, spare groups as circles and revision tie pairs as squares
+
 Outline
 -------
 
