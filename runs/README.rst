@@ -38,6 +38,7 @@ ECO 1.3                GDS         +37.3 (+41.9)          0         +5.2 (+3.6) 
 release 1.4            GDS         +19.3 (+22.0)          0         +6.0 (+6.1)          6         0    18,819      53,067
 2K first form          GDS         +40.6 (+43.1)          0         +7.2 (+6.3)          40        0    30,155      65,795
 2K final form          GDS         +26.9 (+31.2)          0         +9.3 (+2.2)          19        0    30,109      65,124
+release 1.5, 2K        GDS         +26.9 (+31.2)          0         +9.3 (+2.2)          19        0    30,109      65,124
 =====================  ==========  =====================  ========  ===================  ========  ===  ==========  ======
 
 Every run used 8 threads but "macro clocks" and "fenced corridor", which used 4. The
@@ -63,6 +64,9 @@ stitched after global placement. The two "2K" rows are the derivative ``mar2k_to
 (``make BLOCK=mar2k``) at the 1.06 GHz grade on 8 threads, with the sign-off figures of
 ``--only slack,electrical`` at level ``mar2k`` (run record *First layouts of the 2K
 block*). The first form was timed with a 5% derate on its macros, the final form with 10%.
+"release 1.5, 2K" is the clean-checkout ``make signoff`` of commit 5c70d63, whose
+derivative has the final form's ``final.def`` byte for byte, with the figures of the whole
+command at level ``mar2k``; its base is the "release 1.4" layout, byte for byte.
 
 ========================================  =============================================
 record                                    runs
@@ -90,6 +94,8 @@ Release 1.3                               release 1.3 base; ECO 1.3
 Metal-only ECO of release 1.3             ECO 1.3
 Placement classes at 833 ps and RTL cuts  1.4 RTL synth. 943 ps (placement runs A to E)
 Release 1.4                               release 1.4
+First layouts of the 2K block              2K first form; 2K final form
+Release 1.5                               release 1.5, 2K; release 1.4 (base)
 ========================================  =============================================
 
 The choice of S itself is recorded in "Trial synthesis and the choice of S".
