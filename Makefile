@@ -23,9 +23,10 @@ FLOW := build/flow2k
 TOP := mar2k_top
 MACRO_MASTERS := fakeram7_256x256 fakeram_256x64
 VIEWS := build/views2k
-GRADES := 1060
+GRADES := 1060 1200
 PIN_LIST := flow/pins_2k.txt
-SYNTH_GRADE := constraints/mar_grade_1060.sdc
+# Release 1.6: the derivative, too, closes synthesis and layout at the 1.2 GHz grade.
+SYNTH_GRADE := constraints/mar_grade_1200.sdc
 else
 $(error BLOCK is $(BLOCK); it must be mar or mar2k)
 endif
@@ -55,7 +56,7 @@ endef
 
 # synthesis
 $(FLOW)/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(RTL_INCLUDES) $(SDC_FILES) tools/synth.tcl,SOLVE_CYCLES=$(SOLVE_CYCLES))
+	$(call stamp,$(RTL_FILES) $(RTL_INCLUDES) $(SDC_FILES) tools/synth.tcl,SOLVE_CYCLES=$(SOLVE_CYCLES) SYNTH_GRADE=$(SYNTH_GRADE))
 
 $(FLOW)/synth/synth.v: $(FLOW)/stamps/synth
 	@mkdir -p $(FLOW)/synth $(FLOW)/logs
@@ -254,6 +255,7 @@ signoff:
 	signoff run signoff/mar.toml --out build/signoff/mar $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/mar1200.toml --out build/signoff/mar1200 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/mar2k.toml --out build/signoff/mar2k $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mar2k1200.toml --out build/signoff/mar2k1200 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) BLOCK=mar -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) BLOCK=mar2k -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) BLOCK=mar power-breakdown POWER_SIGNOFF=build/signoff/mar POWER_GRADE=constraints/mar_grade_1060.sdc \
@@ -262,6 +264,8 @@ signoff:
 		POWER_LIMITS=signoff/mar1200.limits.toml POWER_OUT=build/checks/power_breakdown/mar1200 || status=1; \
 	$(MAKE) BLOCK=mar2k power-breakdown POWER_SIGNOFF=build/signoff/mar2k POWER_GRADE=constraints/mar_grade_1060.sdc \
 		POWER_LIMITS=signoff/mar2k.limits.toml POWER_OUT=build/checks2k/power_breakdown/mar2k || status=1; \
+	$(MAKE) BLOCK=mar2k power-breakdown POWER_SIGNOFF=build/signoff/mar2k1200 POWER_GRADE=constraints/mar_grade_1200.sdc \
+		POWER_LIMITS=signoff/mar2k1200.limits.toml POWER_OUT=build/checks2k/power_breakdown/mar2k1200 || status=1; \
 	exit $$status
 
 # unit benches of the TAP, the register file and the BIST
@@ -279,13 +283,14 @@ unit-latency:
 check: $(FLOW)/placed.def
 	python3 flow/check_floorplan.py --def $(FLOW)/placed.def --netlist $(FLOW)/synth/synth.v --settings flow/settings.tcl
 
-# constraints and taps at sign-off, before routing: the base at both grades, the derivative at its own
+# constraints and taps at sign-off, before routing: each block at both grades
 early: $(FLOW)/placed.def
 ifeq ($(BLOCK),mar)
 	signoff run signoff/mar.toml --early $(FLOW)/placed.def --out build/signoff-early
 	signoff run signoff/mar1200.toml --early $(FLOW)/placed.def --out build/signoff-early-1200
 else
 	signoff run signoff/mar2k.toml --early $(FLOW)/placed.def --out build/so2k-early
+	signoff run signoff/mar2k1200.toml --early $(FLOW)/placed.def --out build/so2k-early-1200
 endif
 
 versions:
@@ -303,13 +308,13 @@ SCAN := build/scan2k
 REVISION_ID := 4D320108
 REVISION_IDCODE := 14D32001
 # the grade that the layout closes at, which the clock report and the drop estimate read
-LAYOUT_GRADE := constraints/mar_grade_1060.sdc
+LAYOUT_GRADE := constraints/mar_grade_1200.sdc
 # two spare flops in each of 48 groups
 SPARE_FLOPS := 96
 # width 12, height 11, threshold 8, epsilon and alpha core
 DECODE_FLOPS := 54
 # macro power added to the Liberty views in the drop estimate, as the locked limits add it
-IR_MACRO_MW := fakeram7_256x256 8.4 fakeram_256x64 0.4
+IR_MACRO_MW := fakeram7_256x256 9.5 fakeram_256x64 0.4
 else
 CHECKS := build/checks
 SCAN := build/scan

@@ -40,11 +40,9 @@ set mode_sdc constraints/mar_%s.sdc
 # Synthesis, placement, the tree, repair and routing close at the 1.2 GHz grade, whose
 # budgets are tighter on every path than the 1.06 GHz grade's.
 set grade_sdc constraints/mar_grade_1200.sdc
-# The derivative has only the 1.06 GHz grade.
 if {$flow_block eq "mar2k"} {
     set top mar2k_top
     set out_dir build/flow2k
-    set grade_sdc constraints/mar_grade_1060.sdc
 }
 source $grade_sdc
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF*}

@@ -43,7 +43,7 @@ workload = "test=workload"
 from_ns = "band_from_ns"
 to_ns = "band_to_ns"
 
-# release 1.5 targets of the derivative; the slack figures are the least over every mode at SS, TT and FF
+# release 1.6 targets of the derivative at 1.06 GHz; the slack figures are the least over every mode at SS, TT and FF
 [[goal]]
 figure = "power_mw"
 max = 108
