@@ -2,6 +2,7 @@
  "top": "mar_top",
  "files": [
   "rtl/mar_pkg.sv",
+  "rtl/mar_alpha_slice.sv",
   "rtl/mar_band.sv",
   "rtl/mar_bist.sv",
   "rtl/mar_bist_collar.sv",

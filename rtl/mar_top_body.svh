@@ -162,6 +162,13 @@
   logic signed [15:0] a_b;
   logic signed [15:0] b_coef;
 
+  // alpha stream of the output unit
+  logic [7:0]   out_tdata;
+  logic         out_tvalid;
+  logic         out_tuser;
+  logic         out_tlast;
+  logic         out_tready;
+
   // Read by nothing in RTL: scan_in until the chains are stitched, the set-arrival pulse
   // (the set is taken at each frame start) and the solver's own valid.
   logic         unused;
@@ -421,14 +428,42 @@
     .coef_rdata1  (coef_rdata[1]),
     .coef_rdata2  (coef_rdata[2]),
     .coef_rdata3  (coef_rdata[3]),
-    .m_tdata      (m_axis_tdata),
-    .m_tvalid     (m_axis_tvalid),
-    .m_tuser      (m_axis_tuser),
-    .m_tlast      (m_axis_tlast),
-    .m_tready     (m_axis_tready),
+    .m_tdata      (out_tdata),
+    .m_tvalid     (out_tvalid),
+    .m_tuser      (out_tuser),
+    .m_tlast      (out_tlast),
+    .m_tready     (out_tready),
     .room         (out_room),
     .busy         (out_busy)
   );
+
+  // The derivative's output unit sits 150 to 180 um from the east pins, so a register
+  // slice near the pins cuts both handshake paths across the die. Nothing waits for the
+  // FIFO to empty (out_busy ends with the frame's last push), so a beat in the slice
+  // needs no count of its own.
+  if (WIDE) begin : g_alpha_slice
+    mar_alpha_slice u_alpha_slice (
+      .clk        (clk_isp),
+      .rst        (isp_rst),
+      .port_block (test_mode),
+      .s_tdata    (out_tdata),
+      .s_tvalid   (out_tvalid),
+      .s_tuser    (out_tuser),
+      .s_tlast    (out_tlast),
+      .s_tready   (out_tready),
+      .m_tdata    (m_axis_tdata),
+      .m_tvalid   (m_axis_tvalid),
+      .m_tuser    (m_axis_tuser),
+      .m_tlast    (m_axis_tlast),
+      .m_tready   (m_axis_tready)
+    );
+  end else begin : g_alpha_port
+    assign m_axis_tdata  = out_tdata;
+    assign m_axis_tvalid = out_tvalid;
+    assign m_axis_tuser  = out_tuser;
+    assign m_axis_tlast  = out_tlast;
+    assign out_tready    = m_axis_tready;
+  end
 
   // statistics pass-through
   mar_stats_pipe u_stats (
