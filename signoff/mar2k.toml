@@ -139,6 +139,11 @@ fails = "bench"
 patch = "tests/faults/dk_collar_half_word.patch"
 fails = "bench"
 
+# the alpha slice near the east pins loses a beat that arrives while the port stalls
+[[fault]]
+patch = "tests/faults/dk_slice_drops_held_beat.patch"
+fails = "bench"
+
 # planted faults of the own checks at mar2k: the base's rows on the derivative's layout,
 # netlist, views and hold-buffer table, with its ID, IDCODE, grade and macros
 
