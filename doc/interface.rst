@@ -79,6 +79,9 @@ pixel every ``SOLVE_CYCLES`` cycles. Every output frame has exactly
 TLAST on the last of each line, whatever the input framing (the specification,
 *Stream framing*). The output of a frame is complete without further input:
 the block drains its pipeline at the end of each frame.
+In the derivative the alpha stream leaves through a two-entry register slice near
+the pins, which adds one ``clk_isp`` cycle of latency and keeps the handshake and one
+transfer a cycle (the specification, *Alpha slice of the derivative*).
 
 Pass-through
 ============

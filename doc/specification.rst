@@ -196,7 +196,8 @@ the last cycle of a slot, or continuously while the engine waits), or nothing
 for padding, flush and drain slots. Otherwise ``run`` falls and every slot
 pipeline register in the datapath holds until a slot can start. ``run`` is the
 only stall, it reaches the datapath as a registered enable, and
-``m_axis_tready`` reaches only the output FIFO.
+``m_axis_tready`` reaches only the output FIFO, or in the derivative only its alpha
+slice (*Alpha slice of the derivative*).
 
 Each line of the frame takes W + 3 slots: W slots that carry input pixels and
 three padding slots that carry the line's last pixel again, which replicates
@@ -351,6 +352,32 @@ padding slots would have. This is the case for every width whose last word holds
 pixels (W mod 8 from 1 to 4), 1,025 and 2,041 to 2,044 among them. At 2,048 the last
 word is full and its lane 7 is pixel 2,047 itself. Edge replication, the three
 padding slots of a line and the three flush lines of a frame are unchanged.
+
+Alpha slice of the derivative
+-----------------------------
+
+The derivative's output unit is placed 150 to 180 um from the east pins, so both
+stream handshake paths (``m_axis_tready`` into the FIFO's count and read pointer, and
+the FIFO's output registers to ``m_axis_*``) would cross the die within one cycle. A
+two-entry register slice, ``mar_alpha_slice`` (instance
+``g_alpha_slice.u_alpha_slice``), is therefore placed between the output unit's stream
+master and the ports. The base has no slice, and its output unit drives the ports as
+before.
+
+A beat from the output unit goes into the slice's port register, or into its skid
+register when the port register is full and the port is not ready. The ready toward
+the output unit is a register that is high while the skid register is empty, so the
+slice passes one beat a cycle under constant ready and adds exactly one ``clk_isp``
+cycle of latency. The four ``m_axis_*`` outputs are registers of the slice, and
+``m_axis_tready`` reaches only the slice's own registers. As in the output unit, the
+valids reset with ``isp_rst``, TUSER and TLAST reset to 0, and test mode holds
+``m_axis_tvalid`` and both readies low.
+
+Nothing in the block waits for the FIFO to empty. ``out_busy`` falls when the last
+alpha of a frame is pushed, and the slot engine looks only at the FIFO's room, which
+the slice does not change. A beat held in the slice therefore needs no count of its
+own, and across a BIST run the slice keeps its beats and passes them on, as the FIFO
+does.
 
 Size and power of the derivative
 --------------------------------
@@ -677,6 +704,7 @@ module                     clock       what it does
 ``mar_solver``             clk_isp     covariance to a and b' (``mar_pkg::solver_slots(S)`` slots)
 ``mar_output``             clk_isp     coefficient line memories, 3x3 means, alpha, coring, bypass, blend,
                                        FIFO, master
+``mar_alpha_slice``        clk_isp     two-entry register slice of the alpha stream, in the derivative only
 ``mar_stats_pipe``         clk_isp     two register stages of the statistics bus
 ``mar_regs``               both        register port, register file, committed set, set crossing, status
 ``mar_tap``                tck         IEEE 1149.1 controller, IR and data registers
