@@ -1,7 +1,7 @@
 # Fences east of the macro row: the statistics corridor and the strip beside the m_axis pins
 
 set fence_bits {corridor 1 east 2 other 4}
-set fence_modules [dict create corridor $corridor_modules east {}]
+set fence_modules [dict create corridor $corridor_modules east $east_modules]
 set fence_ports [dict create corridor [concat $north_ports $south_ports] east $east_ports]
 
 # A register, clock gate or macro belongs to the module that starts its name. Any other

@@ -64,6 +64,7 @@ set macro_halo 1.0
 set corridor_width 18.0
 set corridor_gap 2.0
 set corridor_modules {u_stats}
+set east_modules {}
 set west_modules {u_moment u_solver}
 set scan_enable_pins {SE}
 set scan_cfg_chain 11
@@ -82,6 +83,8 @@ if {$flow_block eq "mar2k"} {
     set pin_list flow/pins_2k.txt
     set corridor_gap 15.018
     set channel_mouth {8.0 16.0 0.0}
+    # the alpha stream's register slice stands beside the m_axis pins
+    set east_modules {g_alpha_slice}
 }
 
 # pins
@@ -112,6 +115,11 @@ set place_density 0.66
 set place_threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set clock_wire_layer M5
 set place_repair_timing 1
+# Price of speed in area for the repairs, left at the tool's default where empty
+set area_per_period {}
+if {$flow_block eq "mar2k"} {
+    set area_per_period 10
+}
 # Input ports whose port buffer is a delay cell, under dont_touch so that the repairs keep
 # it. In the derivative the corridor's registers are clocked about 25 ps after the
 # reference register of the stats_in budgets at FF, and hold repair gave each stats_in bit
