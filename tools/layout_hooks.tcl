@@ -7,9 +7,14 @@ proc layout_hook_session {} {
     set_joint_inputs 0
 }
 
-# Port buffers stay through the later repairs.
+# Port buffers stay through the later repairs. The repairs trade slack for area at a price
+# of speed, which the settings can raise (area_per_period, percent of area a percent of
+# period is worth).
 proc layout_hook_design {} {
     set_opt_config -keep_port_buffers 1
+    if {[info exists ::area_per_period] && $::area_per_period ne ""} {
+        set_opt_config -area_per_period $::area_per_period
+    }
 }
 
 # The tree builder spends skew on timing unless it is bounded, and aims the sink slew lower
