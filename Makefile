@@ -115,11 +115,13 @@ cts: $(FLOW)/cts.def
 
 # routing, fill and the final database, netlists and parasitics
 $(FLOW)/stamps/route: $(FLOW)/cts.def FORCE
-	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/report.tcl flow/slack.tcl flow/fence.tcl flow/route.tcl flow/spares.tcl,FLOW_THREADS=$(FLOW_THREADS))
+	$(call stamp,$< $(SDC_FILES) $(FLOW_SCRIPTS) flow/report.tcl flow/slack.tcl flow/fence.tcl flow/route.tcl flow/extract.tcl flow/spares.tcl,FLOW_THREADS=$(FLOW_THREADS))
 
 $(FLOW)/final.def: $(FLOW)/stamps/route
 	$(STAGE_TIME) $(call layout,flow/route.tcl) > $(FLOW)/logs/route.log 2>&1 || { tail -30 $(FLOW)/logs/route.log; exit 1; }
 	@grep -aE "^(grt|route|stage):" $(FLOW)/logs/route.log
+	openroad -no_init -exit flow/extract.tcl > $(FLOW)/logs/extract.log 2>&1 || { tail -30 $(FLOW)/logs/extract.log; exit 1; }
+	@grep -aE "^extract:" $(FLOW)/logs/extract.log
 	@$(call slack_by_mode,final)
 
 route: $(FLOW)/final.def
@@ -145,6 +147,22 @@ check-hold-buffers: $(FLOW)/final.def
 	$(MAKE) hold-report HOLD_STAGE=final
 	python3 checks/hold_budget.py $(CHECKS)/hold_buffers/buffers_final.tsv --limit $(HOLD_BUFFER_LIMIT)
 .PHONY: check-hold-buffers
+
+# hold of the flow's extracted layout against sign-off's, endpoint by endpoint, in the
+# repair scenes (tap and shift at SS and FF); HOLD_SIGNOFF is the sign-off folder of the
+# layout's own grade
+HOLD_SIGNOFF ?= build/signoff/$(if $(filter mar2k,$(BLOCK)),mar2k1200,mar1200)
+check-hold-agreement: $(FLOW)/final.def
+	@mkdir -p $(CHECKS)/hold_agreement
+	status=0; for mode in tap shift; do \
+	  HOLD_MODE=$$mode HOLD_OUT=$(CHECKS)/hold_agreement/$$mode $(call layout,flow/hold_ends.tcl) \
+	    > $(CHECKS)/hold_agreement/$$mode.log 2>&1 || { tail -20 $(CHECKS)/hold_agreement/$$mode.log; exit 1; }; \
+	  for corner in ss ff; do \
+	    python3 flow/hold_agreement.py $(CHECKS)/hold_agreement/$${mode}_$$corner.tsv \
+	      $(HOLD_SIGNOFF)/timing/$$mode/$${corner^^}/sta.tsv --label "$$mode $${corner^^}" \
+	      > $(CHECKS)/hold_agreement/$${mode}_$$corner.txt || status=1; \
+	    tail -1 $(CHECKS)/hold_agreement/$${mode}_$$corner.txt; done; done; exit $$status
+.PHONY: check-hold-agreement
 
 # power at the all-band rows by unit and by kind, from the folder of a sign-off power check
 POWER_SIGNOFF ?= build/signoff-power
@@ -243,7 +261,7 @@ views: $(VIEWS)/check.txt
 # mar1200 (1.2 GHz), the derivative's level mar2k; OWN_CHECKS lists the project's own
 # check targets, which run once on each layout after the sign-off command.
 OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-power-sources \
-	check-hold-buffers check-spares check-revision
+	check-hold-buffers check-spares check-revision check-hold-agreement
 SIGNOFF_ARGS ?=
 # The hold-buffer tables come first, since planted faults of the sign-off runs damage them.
 signoff:

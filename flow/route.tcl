@@ -76,13 +76,13 @@ write_verilog $out_dir/final.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $out_dir/final_pg.v
 spares_write $out_dir/spares.tsv routed
 
-# final timing on extracted wires
+# the router's own look at the extracted wires; final.spef comes from flow/extract.tcl
 # M8 and M9 carry only the mesh, and the platform gives them no resistance.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/final.spef
-read_spef $out_dir/final.spef
+write_spef $out_dir/route/route.spef
+read_spef $out_dir/route/route.spef
 write_scene_slacks [lmap scene [lsort [get_scenes]] { get_name $scene }] $out_dir/route/slack.rpt route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/route/electrical.rpt
 report_design_area > $out_dir/route/area.rpt

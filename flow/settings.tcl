@@ -217,6 +217,10 @@ if {$flow_block eq "mar2k"} {
     set route_repair_options {-slew_margin 20}
     set route_repair_again 1
 }
+# Resistance of one via on each cut layer in ohms, the platform's timing values. The
+# router's own extraction leaves vias out, and its routed hold at FF read up to 5.5 ps
+# above sign-off's, so the final parasitics are extracted with them by OpenROAD.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 # Filler cells of each threshold flavour, which fill the gaps next to cells of that flavour.
 set fill_cells {}
 foreach vt {R L SL} {
