@@ -39,6 +39,10 @@ release 1.4            GDS         +19.3 (+22.0)          0         +6.0 (+6.1) 
 2K first form          GDS         +40.6 (+43.1)          0         +7.2 (+6.3)          40        0    30,155      65,795
 2K final form          GDS         +26.9 (+31.2)          0         +9.3 (+2.2)          19        0    30,109      65,124
 release 1.5, 2K        GDS         +26.9 (+31.2)          0         +9.3 (+2.2)          19        0    30,109      65,124
+2K 833, first place    placement   -16.0                  -44.1                                                  29,892      n/r
+2K 833, speed price    GDS         +35.4                  0         +2.5                 n/r       0    n/r         n/r
+2K 833, place margin   GDS         +17.4                  0         +7.2                 35        0    30,390      n/r
+2K 833, alpha slice    GDS         +41.9 (+41.9)          0         +6.9 (+7.0)          36        0    30,331      n/r
 =====================  ==========  =====================  ========  ===================  ========  ===  ==========  ======
 
 Every run used 8 threads but "macro clocks" and "fenced corridor", which used 4. The
@@ -66,7 +70,11 @@ stitched after global placement. The two "2K" rows are the derivative ``mar2k_to
 block*). The first form was timed with a 5% derate on its macros, the final form with 10%.
 "release 1.5, 2K" is the clean-checkout ``make signoff`` of commit 5c70d63, whose
 derivative has the final form's ``final.def`` byte for byte, with the figures of the whole
-command at level ``mar2k``; its base is the "release 1.4" layout, byte for byte.
+command at level ``mar2k``; its base is the "release 1.4" layout, byte for byte. The four
+"2K 833" rows are the derivative at the 1.2 GHz grade on 8 threads (run record *The 2K
+derivative at 833 ps*); their slack is at 833 ps, the first row is placement alone
+(design area placed), and the figures of the last row are on the final SPEF of
+OpenROAD, with sign-off's ``--only slack,electrical`` at level ``mar2k1200``.
 
 ========================================  =============================================
 record                                    runs
@@ -96,6 +104,8 @@ Placement classes at 833 ps and RTL cuts  1.4 RTL synth. 943 ps (placement runs 
 Release 1.4                               release 1.4
 First layouts of the 2K block              2K first form; 2K final form
 Release 1.5                               release 1.5, 2K; release 1.4 (base)
+The 2K derivative at 833 ps               2K 833 (all four rows)
+Routed hold of the flow and of sign-off   2K 833, alpha slice
 ========================================  =============================================
 
 The choice of S itself is recorded in "Trial synthesis and the choice of S".

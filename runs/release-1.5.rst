@@ -59,7 +59,7 @@ make run went on with ``mar1200`` and ``mar2k``, and ``signoff run signoff/mar.t
 
    ERROR faults       11 of 39 items passed, 218 s
            error dr1_band_read_register_every_cycle: the project could not be copied: [Errno 28]
-           No space left on device: '/work/clean9/build/flow2k/synth/stages/w7.v' -> ...
+           No space left on device: 'build/flow2k/synth/stages/w7.v' -> ...
    SIGNOFF FAIL mar (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
 
 .. code-block:: text
