@@ -119,9 +119,9 @@ reason = "IEEE 1149.1 asynchronous reset of the TAP; the tester releases trst_n 
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.*", "u_cfg_reset_sync.*"]
+from = ["u_cfg_reset_sync.*"]
 to = ["scan_out*"]
-reason = "the chain that carries the clk_cfg flops ends on one of them, the register file's or the second stage of its reset synchronizer, whichever the scan order puts last; scan_out is observed only in shift, where the tester runs both clocks in phase"
+reason = "the chain that carries the clk_cfg flops ends on the last of them in its scan order, in this layout the second stage of the clk_cfg reset synchronizer; scan_out is observed only in shift, where the tester runs both clocks in phase"
 
 # The planted faults run at level mar2k alone. They test the RTL, the testbench and the
 # project's own checks, which the grade does not change.
