@@ -154,10 +154,10 @@ check-hold-buffers: $(FLOW)/final.def
 HOLD_SIGNOFF ?= build/signoff/$(if $(filter mar2k,$(BLOCK)),mar2k1200,mar1200)
 check-hold-agreement: $(FLOW)/final.def
 	@mkdir -p $(CHECKS)/hold_agreement
-	status=0; for mode in tap shift; do \
-	  HOLD_MODE=$$mode HOLD_OUT=$(CHECKS)/hold_agreement/$$mode $(call layout,flow/hold_ends.tcl) \
-	    > $(CHECKS)/hold_agreement/$$mode.log 2>&1 || { tail -20 $(CHECKS)/hold_agreement/$$mode.log; exit 1; }; \
-	  for corner in ss ff; do \
+	status=0; for mode in tap shift; do for corner in ss ff; do \
+	    HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_OUT=$(CHECKS)/hold_agreement/$${mode}_$$corner.tsv \
+	      $(call layout,flow/hold_ends.tcl) > $(CHECKS)/hold_agreement/$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(CHECKS)/hold_agreement/$${mode}_$$corner.log; exit 1; }; \
 	    python3 flow/hold_agreement.py $(CHECKS)/hold_agreement/$${mode}_$$corner.tsv \
 	      $(HOLD_SIGNOFF)/timing/$$mode/$${corner^^}/sta.tsv --label "$$mode $${corner^^}" \
 	      > $(CHECKS)/hold_agreement/$${mode}_$$corner.txt || status=1; \
