@@ -14,8 +14,9 @@ the whole mask through. The block is one flat ASAP7 macro
 IEEE 1149.1 TAP. Its datapath clock runs at 1.06 GHz (level ``mar``), and from
 release 1.4 the same layout is also signed off at 1.2 GHz (level ``mar1200``,
 *Speed grades*). Release 1.5 adds a derivative for preview lines of up to 2,048
-pixels, ``mar2k_top`` (level ``mar2k``, 1.06 GHz only), built from the same RTL
-with memories of twice the word width (*Line length*). Ports, registers and protocols are specified in
+pixels, ``mar2k_top``, built from the same RTL with memories of twice the word width
+(*Line length*), and from release 1.6 its one layout is signed off at both grades as
+well (levels ``mar2k`` and ``mar2k1200``). Ports, registers and protocols are specified in
 *Scallop-MAR interface* (the interface document); this document covers the
 function, the arithmetic, the micro-architecture, the clocks and the floorplan.
 
@@ -356,12 +357,13 @@ padding slots of a line and the three flush lines of a frame are unchanged.
 Alpha slice of the derivative
 -----------------------------
 
-The derivative's output unit is placed 150 to 180 um from the east pins, so both
+The derivative's output unit is placed 100 to 170 um from the east pins, so both
 stream handshake paths (``m_axis_tready`` into the FIFO's count and read pointer, and
-the FIFO's output registers to ``m_axis_*``) would cross the die within one cycle. A
-two-entry register slice, ``mar_alpha_slice`` (instance
+the FIFO's output registers to ``m_axis_*``) would cross the die within one cycle. At
+833 ps the ready path would read about -21 ps on the layout of release 1.5. A two-entry register slice, ``mar_alpha_slice`` (instance
 ``g_alpha_slice.u_alpha_slice``), is therefore placed between the output unit's stream
-master and the ports. The base has no slice, and its output unit drives the ports as
+master and the ports, in the strip beside the east pins (floorplan document, *The 2K
+derivative*). The base has no slice, and its output unit drives the ports as
 before.
 
 A beat from the output unit goes into the slice's port register, or into its skid
@@ -408,6 +410,23 @@ gated and load once in four or eight slots, so we expect about 22 mW in the cell
 about 105 mW for the all-band frame, 83 mW of it in the macro row. The power limit is
 108 mW (the macros' 83.0 mW and 25 mW for the cells), and the static drop is judged
 at 2.4% of that power, which is the requirements' 3% at 1.25 times it.
+
+At 1.2 GHz the estimates scale with the clock to 12.79 mW a 256x256 macro and 3.74 mW
+the 256x64, and each Liberty view gives about 3.36 mW, so the limits of level
+``mar2k1200`` add 9.5 and 0.4 mW:
+
+======================  ========  =========  =============  ==========
+macro at 1.2 GHz        count     estimate   Liberty view   added
+======================  ========  =========  =============  ==========
+``fakeram7_256x256``    7         12.79 mW   3.36 mW        9.5 mW
+``fakeram_256x64``      1         3.74 mW    3.36 mW        0.4 mW
+======================  ========  =========  =============  ==========
+
+The macros then count 8 x 3.36 + 7 x 9.5 + 0.4 = 93.8 mW. Release 1.5 measured 19.3 mW
+in the cells at 1.06 GHz, which is about 22 mW at 1.2 GHz, and the alpha slice and the
+faster netlist add a little, so we expect about 117 mW for the all-band frame. The
+limit at ``mar2k1200`` is that of ``mar2k`` at the same energy a pixel, 108 mW x 943 /
+833 = 122.3 mW.
 
 Configuration
 -------------
@@ -586,8 +605,8 @@ flip-flop has a synchronous reset or none, except the TAP's, which
 ``cfg_rst_n`` pass through two-flop reset synchronizers.
 
 =========  ==================  =======  =======  ==========================================
-mode       clk_isp             clk_cfg  tck      case analysis
-           (mar / mar1200)
+mode       clk_isp (1.06 /     clk_cfg  tck      case analysis
+           1.2 GHz)
 =========  ==================  =======  =======  ==========================================
 func       943 ps / 833 ps     4 ns     20 ns    scan_en 0, test mode 0, BIST select 0
 mbist      943 ps / 833 ps     4 ns     20 ns    scan_en 0, test mode 0, BIST select 1
@@ -604,21 +623,22 @@ layout are signed off at two grades. Level ``mar`` is the specification's grade 
 1.06 GHz, with the limits as before, and level ``mar1200`` is the 1.2 GHz grade. The
 grades differ only in ``clk_isp`` in func, mbist and tap, and in the budgets of its
 ports. ``clk_cfg``, ``tck`` and the scan clocks are the same at both. The derivative
-``mar2k_top`` has the 1.06 GHz grade alone (level ``mar2k``), with the figures of the
-``mar`` column below.
+``mar2k_top`` had the 1.06 GHz grade alone in release 1.5. From release 1.6 it has both,
+with the same figures: level ``mar2k`` at 1.06 GHz and level ``mar2k1200`` at 1.2 GHz.
 
-==================================  ===========  ===========
-figure                              ``mar``      ``mar1200``
-==================================  ===========  ===========
-``clk_isp`` period                  943 ps       833 ps
-setup uncertainty                   28.3 ps      25 ps
-hold uncertainty                    8 ps         8 ps
-pixel stream ``s_axis_*``           330 ps       292 ps
-alpha stream ``m_axis_*``           472 ps       417 ps
-pass-through ``stats_*``            424 ps       375 ps
-register port, on ``clk_cfg``       2.0 ns       2.0 ns
-TAP, on ``tck``                     10 ns        10 ns
-==================================  ===========  ===========
+==================================  ===============  ===================
+figure                              ``mar``,         ``mar1200``,
+                                    ``mar2k``        ``mar2k1200``
+==================================  ===============  ===================
+``clk_isp`` period                  943 ps           833 ps
+setup uncertainty                   28.3 ps          25 ps
+hold uncertainty                    8 ps             8 ps
+pixel stream ``s_axis_*``           330 ps           292 ps
+alpha stream ``m_axis_*``           472 ps           417 ps
+pass-through ``stats_*``            424 ps           375 ps
+register port, on ``clk_cfg``       2.0 ns           2.0 ns
+TAP, on ``tck``                     10 ns            10 ns
+==================================  ===============  ===================
 
 Each port budget is the outside share, set as the maximum input and output delay on
 both sides of the interface. The streams keep the shares of the 1.06 GHz grade (pixel
@@ -629,7 +649,8 @@ The inside time is larger at 1.06 GHz on every port (pixel in 613 against 541 ps
 alpha out 471 against 416 ps, pass-through 519 against 458 ps), and hold does not
 depend on the period. So every path at 1.06 GHz has at least the margin that it has at
 1.2 GHz, and synthesis, placement, the clock tree, the repairs and routing all close
-against the 1.2 GHz set. Sign-off checks each level against its own.
+against the 1.2 GHz set, for the base from release 1.4 and for the derivative from
+release 1.6. Sign-off checks each level against its own.
 
 A grade file sets the period, the setup uncertainty and the three port delays of
 ``clk_isp`` in ps (``::isp_period_ps``, ``::isp_setup_uncertainty_ps``,
@@ -983,3 +1004,50 @@ written as die height and utilization rather than as an aspect ratio, and the
 floorplan check holds the layout to both. ``check-revision`` reads 0x4D320108 and
 0x14D32001 on the derivative's final netlist and on a copy for each revision bit
 moved.
+
+Release 1.6 is the derivative's next layout. It closes at 1.2 GHz, and the one layout
+is signed off at both grades, level ``mar2k`` at 1.06 GHz and level ``mar2k1200`` at
+1.2 GHz, as release 1.4 did for the base. The base keeps the synthesized netlist and the
+routed DEF of release 1.5 byte for byte, and with them its results at ``mar`` and
+``mar1200``. The derivative keeps its outline of 361.584 x 150.390 um, its pin sides,
+pin order and pin positions, its macros and their order, its ports, modes and test
+architecture, and the spare and revision rules. ``ID`` 0x4D320108 and IDCODE
+0x14D32001 are the same at both grades, and the chip tells the grades apart by its test
+program.
+
+In the derivative, synthesis, placement, the clock tree, the repairs and routing now
+read the 1.2 GHz grade file. Synthesized at 833 ps it has 54,686 cells, 9.6% of them
+SLVT. Its alpha stream leaves through a register slice beside the east pins (*Alpha
+slice of the derivative*), which adds one cycle of latency at the same throughput
+(8.0117 cycles a pixel at S = 8, a ratio of 1.0015). Its repairs weigh speed against
+area by a setting of the layout, and the macro row keeps its order, because no class
+of the guide read or of the macro feeds failed at 833 ps (floorplan document, *The 2K
+derivative*). For both blocks the final parasitics are now extracted by OpenROAD with
+the platform's via resistances, and an own check compares the flow's routed hold with
+sign-off's endpoint by endpoint (verification document, *Release 1.6*).
+
+Besides every sign-off limit of levels ``mar2k`` and ``mar2k1200``, release 1.6 has the
+targets below, at SS with OCV as before. The limits add a die area of at most 54,400
+um2 at both levels, which the outline of release 1.5 meets. The other targets of release
+1.5 stand at both levels, and the README gives their figures.
+
+=================================  ===============================  ==========================  ==========================
+figure                             target                           ``mar2k``                   ``mar2k1200``
+=================================  ===============================  ==========================  ==========================
+setup at SS, every mode            at least +20 ps at ``mar2k``,    FIG{mar2k setup ps}         +41.9 ps
+                                   +10 ps at ``mar2k1200``
+hold at SS, TT and FF, every mode  at least 0                       FIG{mar2k hold ps}          +7.0 ps (FF)
+power at the all-band rows, TT     at most 108 mW at ``mar2k``,     FIG{mar2k power mW}         FIG{mar2k1200 power mW}
+                                   122.3 mW at ``mar2k1200``
+static IR drop at that power       within 2.4% a rail               FIG{mar2k drop VDD / VSS}   FIG{mar2k1200 drop VDD / VSS}
+standard-cell area                 at most 10,200 um2               FIG{mar2k cell area um2}    (the same layout)
+die area                           at most 54,400 um2               54,379 um2                  54,379 um2
+hold buffers in the routed layout  at most 1,000                    699                         699
+throughput over rows of 2,048      at most 1.01 cycles a pixel per  1.0015                      1.0015
+pixels                             ``SOLVE_CYCLES``
+=================================  ===============================  ==========================  ==========================
+
+Setup and hold at ``mar2k1200`` are those of sign-off's slack group on the layout (run
+record *The 2K derivative at 833 ps*). The other figures come from the release run. The
+base must pass at ``mar`` and ``mar1200`` with the netlist (md5 83215447...) and the
+routed DEF (md5 9698a9a8...) of release 1.5 (design review, DG4).
