@@ -39,6 +39,12 @@ is laid out by the same scripts in a build folder of its own, and it takes a slo
 the same ISP row, so it keeps the base's height and pins and grows east-west
 (*The 2K derivative*).
 
+Release 1.6 lays the derivative out again, closed at 1.2 GHz like the base. Its outline,
+pins, macro row, corridor and fences stay those of release 1.5. The new netlist carries
+a register slice of the alpha stream, which stands in the strip east of the corridor,
+and the derivative's repairs take a price of speed in area from the settings (*Layout
+at 1.2 GHz*). The base keeps its routed DEF of release 1.5.
+
 Outline
 =======
 
@@ -661,8 +667,12 @@ floorplan put them. The kit has no antenna rules, so the antenna check finds not
 repair.
 
 The final database is written as ``final.odb`` and ``final.def``, with ``final.v`` (no
-supply pins) and ``final_pg.v`` (supply pins, no fillers), before extraction. The flow's
-final slack comes from its own extraction (``final.spef``). The GDS merges the kit's
+supply pins) and ``final_pg.v`` (supply pins, no fillers), before extraction. From
+release 1.6 the final parasitics (``final.spef``) are extracted by OpenROAD from the
+routed DEF with the platform's via resistances (``flow/extract.tcl``), as sign-off does,
+and the flow's final slack, the views and the clock report read them. The router's own
+extraction gives the vias no resistance and read hold at FF up to 5.5 ps above
+sign-off's (run record *Routed hold of the flow and of sign-off*). The GDS merges the kit's
 cell layouts into the routed DEF. The fakeram macros have no layout in the kit, so they
 stay empty cells there, black boxes that sign-off takes as their LEF pins. ``make
 picture-routed`` draws the routed layout to ``routed.png``.
@@ -742,13 +752,19 @@ at +17.0 ps (TNS 0) with no cut, because synthesis now works to 833 ps: before t
 repair only three endpoints of ``u_coefficient``'s slice product fail, by 5.1 ps, and
 after it the worst classes are the slice products of the solver's multipliers. The same
 RTL synthesized at 943 ps and placed at 833 ps reads -0.2 ps (run record *Placement
-classes at 833 ps and RTL cuts*).
+classes at 833 ps and RTL cuts*). At 833 ps the base then gained only 5 ps from
+placement to sign-off (+17.0 to +22.0 ps), so release 1.6 asks the derivative's
+placement for about +15 ps and gives its port and long-wire classes no credit for a
+gain (design review, DG1).
 
 The 2K derivative
 =================
 
 .. image:: images/routed_spares_2k.png
-   :alt: routed layout of the 2K derivative, macro row along the north edge, logic strip below, statistics corridor near the east edge, spare groups as circles and revision tie pairs as squares
+   :alt: routed layout of the 2K derivative in release 1.6, macro row along the north edge, logic strip below, statistics corridor near the east edge with the alpha slice east of it, spare groups as circles and revision tie pairs as squares
+
+The picture shows the routed layout of release 1.6, which ``make final BLOCK=mar2k``
+draws to ``build/flow2k/routed_spares.png``.
 
 Outline
 -------
@@ -841,7 +857,9 @@ of the derivative's sign-off configuration are written from its own placed DEF. 
 planned all-band power is about 105 mW, 83 mW of it in the macros. Over the die of
 54,379 um2 that is 1.9 mW for every 1,000 um2, the same as the base's 64.0 mW over
 33,767 um2, so we expected a drop of about the base's share of the 2.4% limit (0.90%
-and 1.02% in release 1.4). Sign-off measured 102.4 mW and 0.95% and 1.05%.
+and 1.02% in release 1.4). Sign-off measured 102.4 mW and 0.95% and 1.05%. At 1.2 GHz
+the expected 117 mW (specification, *Size and power of the derivative*) is 2.2 mW for
+every 1,000 um2, as the base's 72.3 mW at 1.2 GHz, whose drop is 1.02% and 1.16%.
 
 Taps, end caps, scan flops, the clock tree rules and the routing layers are those of
 the base. The spare groups follow the base's rules (*Spare cells*): the same group of
@@ -857,23 +875,73 @@ layout, and 48 groups need about 8,400 um2. The
 twelve revision tie pairs are placed as in the base, and carry the derivative's values
 (``ID`` 0x4D320108 and IDCODE 0x14D32001).
 
+Layout at 1.2 GHz
+-----------------
+
+From release 1.6 the derivative's synthesis, placement, tree, repairs and routing read
+the 1.2 GHz grade file, and its one layout is signed off at both grades. The first
+placement at 833 ps, on the RTL of release 1.5, failed before timing repair at 44
+endpoints in five classes (run record *The 2K derivative at 833 ps*). The worst was the
+BIST compare of a wide read word into a collar's fail address (-19.7 ps), three more were
+solver arithmetic inside one unit, and the last was the alpha stream's handshake
+(-0.3 ps), which crossed about 180 um from the east pins to the output unit. No class
+came from the guide read, which runs from the macros' read registers through the 8:1
+select into the line buffer, or from the macro feeds. So the macro row keeps its order,
+and the lane select stays where it is (design review, DG2).
+
+Two changes came out of that placement. The repairs' default price of speed traded the
+solver's slack for area, and left placement at -16.0 ps, worse than before the repair.
+The derivative's settings now value 1% of the period at 10% of area
+(``area_per_period``), and with nothing else changed placement then read +13.4 ps at
+the same area. The alpha handshake, a port class, gets no credit for a gain between
+placement and sign-off, because the base's alpha class lost 7.4 ps there at 833 ps. The
+RTL therefore adds a register slice between the output unit and the pins
+(specification, *Alpha slice of the derivative*), and the east fence, which held only
+the port buffers of ``m_axis_*`` in release 1.5, now also takes the slice's module
+(``g_alpha_slice`` in ``east_modules``). Its 24 registers are placed at x = 342 um,
+beside the pins, and the output unit reaches them through a full cycle. A placement
+repair aimed 10 ps above zero was tried as well and dropped, because it gave less
+routed slack for more area.
+
+On the netlist with the slice, placement left one solver class at -15.8 ps, six
+endpoints of the product in ``u_second_step``, 25 cells deep. That is below the +15 ps
+that the review asked of placement (design review, DG1), but it is arithmetic inside
+one unit, not a port or long-wire class. After the tree and its repair, before routing,
+the worst setup slack was +30.1 ps at SS with propagated clocks. The clock-gate enables
+read -76.5 ps after the tree and before its repair (the gate of the line buffer's write
+buffer) and +101.0 ps after it. Global routing ended with 36 edges over their adjusted
+capacity, all with free tracks, and the router with no violations. The routed layout
+reads +41.9 ps of setup at SS and +6.9 ps of hold at FF in the flow, on the final SPEF,
+with 699 hold buffers, and sign-off read +41.9 ps and +7.0 ps at ``mar2k1200``.
+
 Figures
 -------
 
-These figures come from the derivative's layout at commit 5c70d63 and its sign-off at
-``mar2k`` (run record *Release 1.5*):
+The figures of release 1.5 come from the derivative's layout at commit 5c70d63 and its
+sign-off at ``mar2k`` (run record *Release 1.5*), laid out at 943 ps. Those of release
+1.6 come from its layout at 833 ps (run record *The 2K derivative at 833 ps*) and the
+release run. Setup and hold give the flow's figure on its final SPEF, which release 1.5
+took from the router's own extraction, and sign-off's in parentheses, at ``mar2k`` in
+release 1.5 and at ``mar2k1200`` in release 1.6.
 
-=====================================  =============
-figure                                 value
-=====================================  =============
-die                                    361.584 x 150.390 um
-core                                   359.424 x 148.230 um
-utilization at the floorplan           55.2%, taps included
-cells after synthesis                  51,853
-standard-cell area (LEF)               9,690 um2 routed
-worst setup slack at placement         +11.8 ps
-spare groups                           48 (864 cells)
-spares: share of standard-cell area    1.03%
-spares: farthest cell from a group     26.1 um
-static drop at sign-off, VDD / VSS     0.95% / 1.05%
-=====================================  =============
+=====================================  ======================  ====================================
+figure                                 release 1.5             release 1.6
+=====================================  ======================  ====================================
+die                                    361.584 x 150.390 um    361.584 x 150.390 um
+core                                   359.424 x 148.230 um    359.424 x 148.230 um
+utilization at the floorplan           55.2%, taps included    FIG{mar2k utilization at floorplan}
+cells after synthesis                  51,853                  54,686
+standard-cell area (LEF), routed       9,690 um2               FIG{mar2k cell area um2}
+design area, macros included           30,109 um2              30,331 um2
+worst setup slack at placement         +11.8 ps at 943 ps      -15.8 ps at 833 ps
+after the tree and its repair, SS      n/r                     +30.1 ps
+worst setup at SS, routed              +26.9 (+31.2) ps        +41.9 (+41.9) ps
+worst hold at FF, routed               +9.3 (+2.2) ps          +6.9 (+7.0) ps
+hold buffers                           508                     699
+global route, edges over               19                      36
+spare groups                           48 (864 cells)          48 (864 cells)
+spares: share of standard-cell area    1.03%                   FIG{mar2k spare share}
+spares: farthest cell from a group     26.1 um                 FIG{mar2k spare distance um}
+static drop at 1.06 GHz, VDD / VSS     0.95% / 1.05%           FIG{mar2k drop VDD / VSS}
+static drop at 1.2 GHz, VDD / VSS      not signed off          FIG{mar2k1200 drop VDD / VSS}
+=====================================  ======================  ====================================
