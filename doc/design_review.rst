@@ -483,3 +483,59 @@ and the collars
 sign-off runs. DK3 and DK5 concern the plan and the layout, and DK4 the structure of
 the RTL, so the testbench cannot see one undone. The sign-off goals and crossings and the
 floorplan check cover them.
+
+Release 1.6 change
+==================
+
+Release 1.6 lays the derivative out again at 1.2 GHz and signs the one layout off at
+both grades (levels ``mar2k`` and ``mar2k1200``), while the base keeps the netlist and
+routed DEF of release 1.5. The review of the plan for this change found the four cases
+below, which concern how placed timing is read at 833 ps, a cut that the plan offered
+for the guide read, a hold rule that could not be measured, and the lock's pending list.
+
+The status column says where each fix is implemented and what covers it in release
+1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 24 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DG1
+     - The plan let placed timing at 833 ps stop at about -10 ps, counting on the gain of 21 to 28 ps from placement to sign-off that release 1.3 showed at 943 ps. At 833 ps the base gained only 5 ps (+17.0 ps placed, +22.0 ps at sign-off), and its alpha port class lost 7.4 ps (+29.4 to +22.0 ps), so a derivative placed at -10 ps would land at about -5 to -17 ps, below the +10 ps goal. Placement's ideal clocks also hide the gate-enable family: in release 1.4 the tree took placed slack from +17.0 to -1.4 ps before its repair.
+     - serious
+     - Placed timing at SS at 833 ps of about +15 ps or better before routing, no credit for a gain on port and long-wire classes, and the gate enables checked after the tree
+     - run record *The 2K derivative at 833 ps* (placement classes); sign-off slack and goals at ``mar2k1200``
+     - the port classes moved into the alpha slice (specification, *Alpha slice of the derivative*). Placement alone reads -15.8 ps, which is below +15 ps, on one solver class inside ``u_second_step`` that is neither a port nor a long-wire class; after the tree and its repair, before routing, +30.1 ps. Gate enables -76.5 ps after the tree before its repair, +101.0 ps after. Sign-off setup +41.9 ps at ``mar2k1200``
+   * - DG2
+     - "A stage after the 8:1 select" cannot cut the guide read path. It runs from each macro's 256-bit read register in its pin channel through the row rotation and the lane select into the column registers, which are registers already, over up to about 150 um. The flush write-back uses the same wires, and the BIST mux stands ahead of the wrappers' input registers.
+     - moderate
+     - If that family fails, the lane is selected beside each macro's read register and 32 bits are registered there, a phase earlier
+     - placement classes at 833 ps; sign-off slack at both grades; locked bench and gate simulation
+     - not needed: no class of the guide read family appeared in the first placement at 833 ps (run record *The 2K derivative at 833 ps*), so the change was not made, and the macro row keeps its order (floorplan document, *Layout at 1.2 GHz*)
+   * - DG3
+     - "Flow hold within 2 ps of sign-off at every mode and corner" cannot be measured. The flow times hold only in its repair scenes (tap and shift at SS and FF) and never loads TT, and the 7 ps gap of release 1.5 compared different worst paths. On the shift path into the ``clk_cfg`` synchronizer the repair saw about 14 ps where sign-off read +2.2 ps.
+     - moderate
+     - Agreement endpoint by endpoint in tap and shift at SS and FF, on the same routed database; func, mbist, capture and TT are left to sign-off
+     - run record *Routed hold of the flow and of sign-off*; own check ``check-hold-agreement``; sign-off slack at FF
+     - cause found in the router's own extraction, which gives the vias no resistance; fixed by the final extraction in OpenROAD with the platform's via resistances (floorplan document, *Routing*). Every endpoint under 50 ps agrees within 1.7 ps (-0.25 to +0.75 ps at FF, -0.13 to +1.70 ps at SS)
+   * - DG4
+     - The lock's bench pending list holds the bare row ``*``, which could let misses at ``mar`` and ``mar1200`` stand as pending while the plan says that the base keeps its results.
+     - minor
+     - No change to the lock. The base must pass at ``mar`` and ``mar1200`` with its netlist and DEF unchanged, and every pending row that the project adds is read at review
+     - sign-off at ``mar`` and ``mar1200``; the checksums of the base's netlist and DEF
+     - ``signoff/pending`` is empty; the lock's pending list is not copied, because the copy command leaves it out, as in release 1.4
+
+The alpha slice that DG1 led to is a change of the RTL that can be undone in a few
+lines, so it has a planted fault at level ``mar2k`` (``dk_slice_drops_held_beat``,
+verification document, *Release 1.6*). DG1 and DG2 concern timing and the plan, and DG4
+the lock, so the testbench cannot see one undone, and sign-off's slack and goals and the
+base's checksums cover them. DG3 is covered by its own check, which has no planted fault.
+It was seen to fail on the router's own extraction, where 4 of the 10 worst endpoints in
+tap at FF differed by more than 2 ps (run record *Routed hold of the flow and of
+sign-off*).
