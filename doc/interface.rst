@@ -64,7 +64,7 @@ register port (``cfg_*``)     2.0 ns     2.0 ns
 TAP                           10 ns      10 ns
 ============================  =========  =========
 
-The derivative is signed off at 943 ps alone. Inputs are driven by
+From release 1.6 the derivative is signed off at both grades too. Inputs are driven by
 ``BUFx4_ASAP7_75t_R``; outputs see 10 fF, and ``m_axis_*`` 20 fF. ``clk_cfg``, ``tck`` and everything that this document counts in cycles are
 the same at both grades.
 

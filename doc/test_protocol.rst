@@ -17,7 +17,8 @@ database, and from the BIST check on the final netlist (``make check-bist``). Ea
 one names the command and the build output that makes it. They show the release 1.2
 sign-off build and must be made again from any other layout that is handed over.
 
-Release 1.5 adds the 2K derivative ``mar2k_top`` (level ``mar2k``, 1.06 GHz). Its
+Release 1.5 adds the 2K derivative ``mar2k_top`` (level ``mar2k``, 1.06 GHz), and
+release 1.6 signs its one layout off at 1.2 GHz as well (level ``mar2k1200``). Its
 test architecture is the base's, with its own IDCODE and wider memories, and
 everything here holds for it except where *The 2K derivative* says otherwise.
 
@@ -130,7 +131,7 @@ Running
 -------
 
 BIST needs no test mode. It runs at the functional clock of the grade, 943 ps at
-level ``mar`` and 833 ps at ``mar1200``, with both functional resets released after
+levels ``mar`` and ``mar2k`` and 833 ps at ``mar1200`` and ``mar2k1200``, with both functional resets released after
 their power-up reset and ``scan_en`` low.
 ``isp_rst_n`` clears the results, so it must stay high from the start of a run
 to the last read of BIST_STATUS. The run starts at the rising edge of the run
@@ -452,7 +453,8 @@ Background 0 is the all-zero word of each width. BIST_STATUS is unchanged: 73 bi
 numbering of the base. The BIST check on the derivative's final netlist (``make
 check-bist BLOCK=mar2k``) applies the sequence of *Sequence* at 943 ps and reads
 2,712 ``clk_isp`` cycles for both memory starts on the layout of commit 5c70d63, the
-base's figure at the same clock.
+base's figure at the same clock. From release 1.6 it runs at 833 ps as well, and reads
+FIG{mar2k check-bist cycles at 833 ps} on the new layout.
 
 Chains
 ------
