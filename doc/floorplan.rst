@@ -929,9 +929,9 @@ figure                                 release 1.5             release 1.6
 =====================================  ======================  ====================================
 die                                    361.584 x 150.390 um    361.584 x 150.390 um
 core                                   359.424 x 148.230 um    359.424 x 148.230 um
-utilization at the floorplan           55.2%, taps included    FIG{mar2k utilization at floorplan}
+utilization at the floorplan           55.2%, taps included    55.6%, taps included
 cells after synthesis                  51,853                  54,686
-standard-cell area (LEF), routed       9,690 um2               FIG{mar2k cell area um2}
+standard-cell area (LEF), routed       9,690 um2               9,912 um2
 design area, macros included           30,109 um2              30,331 um2
 worst setup slack at placement         +11.8 ps at 943 ps      -15.8 ps at 833 ps
 after the tree and its repair, SS      n/r                     +30.1 ps
@@ -940,8 +940,8 @@ worst hold at FF, routed               +9.3 (+2.2) ps          +6.9 (+7.0) ps
 hold buffers                           508                     699
 global route, edges over               19                      36
 spare groups                           48 (864 cells)          48 (864 cells)
-spares: share of standard-cell area    1.03%                   FIG{mar2k spare share}
-spares: farthest cell from a group     26.1 um                 FIG{mar2k spare distance um}
+spares: share of standard-cell area    1.03%                   1.01%
+spares: farthest cell from a group     26.1 um                 27.4 um
 static drop at 1.06 GHz, VDD / VSS     0.95% / 1.05%           FIG{mar2k drop VDD / VSS}
-static drop at 1.2 GHz, VDD / VSS      not signed off          FIG{mar2k1200 drop VDD / VSS}
+static drop at 1.2 GHz, VDD / VSS      not signed off          0.94% / 1.18%
 =====================================  ======================  ====================================

@@ -1034,13 +1034,13 @@ um2 at both levels, which the outline of release 1.5 meets. The other targets of
 =================================  ===============================  ==========================  ==========================
 figure                             target                           ``mar2k``                   ``mar2k1200``
 =================================  ===============================  ==========================  ==========================
-setup at SS, every mode            at least +20 ps at ``mar2k``,    FIG{mar2k setup ps}         +41.9 ps
+setup at SS, every mode            at least +20 ps at ``mar2k``,    +132.3 ps                   +41.9 ps
                                    +10 ps at ``mar2k1200``
-hold at SS, TT and FF, every mode  at least 0                       FIG{mar2k hold ps}          +7.0 ps (FF)
-power at the all-band rows, TT     at most 108 mW at ``mar2k``,     FIG{mar2k power mW}         FIG{mar2k1200 power mW}
+hold at SS, TT and FF, every mode  at least 0                       +7.0 ps (FF)                +7.0 ps (FF)
+power at the all-band rows, TT     at most 108 mW at ``mar2k``,     102.8 mW                    116.1 mW
                                    122.3 mW at ``mar2k1200``
-static IR drop at that power       within 2.4% a rail               FIG{mar2k drop VDD / VSS}   FIG{mar2k1200 drop VDD / VSS}
-standard-cell area                 at most 10,200 um2               FIG{mar2k cell area um2}    (the same layout)
+static IR drop at that power       within 2.4% a rail               FIG{mar2k drop VDD / VSS}   0.94% / 1.18%
+standard-cell area                 at most 10,200 um2               9,912 um2                   (the same layout)
 die area                           at most 54,400 um2               54,379 um2                  54,379 um2
 hold buffers in the routed layout  at most 1,000                    699                         699
 throughput over rows of 2,048      at most 1.01 cycles a pixel per  1.0015                      1.0015

@@ -454,7 +454,7 @@ numbering of the base. The BIST check on the derivative's final netlist (``make
 check-bist BLOCK=mar2k``) applies the sequence of *Sequence* at 943 ps and reads
 2,712 ``clk_isp`` cycles for both memory starts on the layout of commit 5c70d63, the
 base's figure at the same clock. From release 1.6 it runs at 833 ps as well, and reads
-FIG{mar2k check-bist cycles at 833 ps} on the new layout.
+2,782 cycles on the new layout.
 
 Chains
 ------
@@ -464,7 +464,8 @@ handed over by the rules of *Chains*, with the ``clk_cfg`` flops behind a lockup
 at the end of one chain. It has about 2,100 more flip-flops than the base
 (specification, *Size and power of the derivative*), so its chains are about 175
 flops longer. Its chain view is ``mar2k_top.scan_chains``, and its chains hold
-1,119 to 1,120 flops, one apart (0.09%), on the layout of commit 5c70d63.
+1,121 to 1,122 flops, one apart (0.09%), on the layout of commit 9703a46, which has the
+alpha slice's 24 flops more than release 1.5's.
 
 The masking rule of *Capture* applies with the derivative's widths. The read registers
 behind the macros, which capture an undefined word when their gate is enabled, are

@@ -39,7 +39,7 @@ release 1.4            GDS         +19.3 (+22.0)          0         +6.0 (+6.1) 
 2K first form          GDS         +40.6 (+43.1)          0         +7.2 (+6.3)          40        0    30,155      65,795
 2K final form          GDS         +26.9 (+31.2)          0         +9.3 (+2.2)          19        0    30,109      65,124
 release 1.5, 2K        GDS         +26.9 (+31.2)          0         +9.3 (+2.2)          19        0    30,109      65,124
-2K 833, first place    placement   -16.0                  -44.1                                                  29,892      n/r
+2K 833, first place    placement   -16.0                  -44.1                                         29,892      n/r
 2K 833, speed price    GDS         +35.4                  0         +2.5                 n/r       0    n/r         n/r
 2K 833, place margin   GDS         +17.4                  0         +7.2                 35        0    30,390      n/r
 2K 833, alpha slice    GDS         +41.9 (+41.9)          0         +6.9 (+7.0)          36        0    30,331      n/r
