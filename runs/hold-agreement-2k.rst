@@ -13,9 +13,9 @@ derivative (run record *The 2K derivative at 833 ps*).
 Method
 ======
 
-``flow/hold_ends.tcl`` loads the routed database in the flow's own session (both
-corners, the hooks, the mode's SDC read again after the parasitics) and writes the hold
-slack of every endpoint under 50 ps. ``flow/hold_agreement.py`` pairs these with the
+``flow/hold_ends.tcl`` loads the routed database in the flow's own session (the hooks,
+the mode's SDC read again after the parasitics, at first both corners and now one a
+session, below) and writes the hold slack of every endpoint under 50 ps. ``flow/hold_agreement.py`` pairs these with the
 hold rows of sign-off's timing table for the same mode and corner, and fails when any of
 sign-off's ten worst endpoints differs by more than 2 ps. ``make check-hold-agreement``
 runs both for tap and shift at SS and FF against the sign-off folder of the layout's
@@ -79,3 +79,23 @@ synchronizer path of release 1.5 now reads +12.1 ps at FF in both timers
 (``u_regs.u_event_sync.stage1[1]``, flow +12.07 ps, sign-off +12.10 ps).
 Func, mbist, capture and TT are left to sign-off, which times every mode at every
 corner.
+
+One corner a session
+====================
+
+Run on the base's layout (against ``--only slack`` at ``mar1200``), the same check
+failed at SS: the base's ``stats_in`` registers read 2.2 to 2.5 ps less hold in the flow
+than at sign-off.
+
+.. code-block:: text
+
+   hold_agreement: tap SS 544 endpoints under 50 ps in both, min -2.51, max 0.21 ps; 5 of the 10 worst differ by more than 2.0 ps: FAIL
+
+With SS alone loaded the same endpoints agreed within 0.3 ps. With both corners in one
+session, the budgets of the input ports, which count from the register nearest the
+mean clock arrival, mix the corners. The check therefore times each corner in a session
+of its own, as sign-off does, and then passes on both layouts (base -1.24 to +1.50 ps,
+derivative -0.25 to +0.75 ps). The flow's repair still loads both corners, so its view of
+the input ports' hold stays about 2 ps on the safe side. The derivative's ``stats_in``
+inputs have delay cells and lie above 50 ps at SS, which is why the first comparison
+did not show it.
