@@ -523,7 +523,7 @@ The status column says where each fix is implemented and what covers it in relea
      - moderate
      - Agreement endpoint by endpoint in tap and shift at SS and FF, on the same routed database; func, mbist, capture and TT are left to sign-off
      - run record *Routed hold of the flow and of sign-off*; own check ``check-hold-agreement``; sign-off slack at FF
-     - cause found in the router's own extraction, which gives the vias no resistance; fixed by the final extraction in OpenROAD with the platform's via resistances (floorplan document, *Routing*). Every endpoint under 50 ps agrees within 1.7 ps (-0.25 to +0.75 ps at FF, -0.13 to +1.70 ps at SS)
+     - cause found in the router's own extraction, which gives the vias no resistance; fixed by the final extraction in OpenROAD with the platform's via resistances (floorplan document, *Routing*). Timed one corner a session, as sign-off does, every endpoint under 50 ps agrees within 0.8 ps on the derivative (-0.25 to +0.75 ps at FF, -0.13 to +0.15 ps at SS) and within 1.5 ps on the base
    * - DG4
      - The lock's bench pending list holds the bare row ``*``, which could let misses at ``mar`` and ``mar1200`` stand as pending while the plan says that the base keeps its results.
      - minor

@@ -53,8 +53,8 @@ scene                                       router's extraction (flow - s/o)    
 ==========================================  ==================================  ==========================
 tap, FF, endpoints under 50 ps              -2.89 to +5.55 ps                   -0.25 to +0.75 ps
 shift, FF                                   -4.15 to +5.55 ps                   -0.25 to +0.75 ps
-tap, SS                                     none under 50 ps in the flow        -0.13 to +1.70 ps
-shift, SS (synchronizer first stages)       -5.36 to -2.66 ps                   -0.12 ps
+tap, SS                                     none under 50 ps in the flow        -0.13 to +0.15 ps
+shift, SS (synchronizer first stages)       -5.36 to -2.66 ps                   -0.12 ps (all: -0.13 to +0.15)
 ==========================================  ==================================  ==========================
 
 Worst endpoints at FF in shift, flow and sign-off on the final SPEF:
