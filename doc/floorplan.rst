@@ -942,6 +942,6 @@ global route, edges over               19                      36
 spare groups                           48 (864 cells)          48 (864 cells)
 spares: share of standard-cell area    1.03%                   1.01%
 spares: farthest cell from a group     26.1 um                 27.4 um
-static drop at 1.06 GHz, VDD / VSS     0.95% / 1.05%           FIG{mar2k drop VDD / VSS}
+static drop at 1.06 GHz, VDD / VSS     0.95% / 1.05%           0.83% / 1.04%
 static drop at 1.2 GHz, VDD / VSS      not signed off          0.94% / 1.18%
 =====================================  ======================  ====================================

@@ -1039,7 +1039,7 @@ setup at SS, every mode            at least +20 ps at ``mar2k``,    +132.3 ps   
 hold at SS, TT and FF, every mode  at least 0                       +7.0 ps (FF)                +7.0 ps (FF)
 power at the all-band rows, TT     at most 108 mW at ``mar2k``,     102.8 mW                    116.1 mW
                                    122.3 mW at ``mar2k1200``
-static IR drop at that power       within 2.4% a rail               FIG{mar2k drop VDD / VSS}   0.94% / 1.18%
+static IR drop at that power       within 2.4% a rail               0.83% / 1.04%               0.94% / 1.18%
 standard-cell area                 at most 10,200 um2               9,912 um2                   (the same layout)
 die area                           at most 54,400 um2               54,379 um2                  54,379 um2
 hold buffers in the routed layout  at most 1,000                    699                         699
