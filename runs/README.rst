@@ -43,6 +43,7 @@ release 1.5, 2K        GDS         +26.9 (+31.2)          0         +9.3 (+2.2) 
 2K 833, speed price    GDS         +35.4                  0         +2.5                 n/r       0    n/r         n/r
 2K 833, place margin   GDS         +17.4                  0         +7.2                 35        0    30,390      n/r
 2K 833, alpha slice    GDS         +41.9 (+41.9)          0         +6.9 (+7.0)          36        0    30,331      n/r
+release 1.6, 2K        GDS         +41.9 (+41.9)          0         +6.9 (+7.0)          36        0    30,331      n/r
 =====================  ==========  =====================  ========  ===================  ========  ===  ==========  ======
 
 Every run used 8 threads but "macro clocks" and "fenced corridor", which used 4. The
@@ -74,7 +75,10 @@ command at level ``mar2k``; its base is the "release 1.4" layout, byte for byte.
 "2K 833" rows are the derivative at the 1.2 GHz grade on 8 threads (run record *The 2K
 derivative at 833 ps*); their slack is at 833 ps, the first row is placement alone
 (design area placed), and the figures of the last row are on the final SPEF of
-OpenROAD, with sign-off's ``--only slack,electrical`` at level ``mar2k1200``.
+OpenROAD, with sign-off's ``--only slack,electrical`` at level ``mar2k1200``. "release
+1.6, 2K" is the clean-checkout ``make signoff`` of commit 9703a46, whose derivative has
+that ``final.def`` byte for byte, with the figures of the whole command at level
+``mar2k1200``; its base is the "release 1.4" layout, byte for byte.
 
 ========================================  =============================================
 record                                    runs
@@ -106,6 +110,7 @@ First layouts of the 2K block              2K first form; 2K final form
 Release 1.5                               release 1.5, 2K; release 1.4 (base)
 The 2K derivative at 833 ps               2K 833 (all four rows)
 Routed hold of the flow and of sign-off   2K 833, alpha slice
+Release 1.6                               release 1.6, 2K; release 1.4 (base)
 ========================================  =============================================
 
 The choice of S itself is recorded in "Trial synthesis and the choice of S".
