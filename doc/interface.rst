@@ -87,9 +87,9 @@ Pass-through
 ============
 
 ``stats_out_data`` and ``stats_out_valid`` equal ``stats_in_data`` and
-``stats_in_valid`` two ``clk_isp`` cycles earlier, in every functional state
-of the block, BIST included. The valid is low during a ``clk_isp`` reset and in
-test mode.
+``stats_in_valid`` two ``clk_isp`` cycles earlier, BIST included. The valid is
+low during a ``clk_isp`` reset and in test mode, and the first beats after the
+reset are dropped (*Resets*).
 
 Register port
 =============
@@ -99,7 +99,8 @@ A transfer takes place in each ``clk_cfg`` cycle in which ``cfg_req`` and
 ``cfg_addr`` and ``cfg_wdata`` steady from raising ``cfg_req`` until that
 cycle, and may present the next request in the following cycle. ``cfg_ack`` is
 high for one cycle a transfer and never two cycles in a row. A read or an
-ordinary write is acknowledged in the second cycle of its request. A write to
+ordinary write is acknowledged in the second cycle of its request, except just
+after a ``clk_cfg`` reset (*Resets*). A write to
 ``COMMIT`` is acknowledged once the set has crossed into ``clk_isp``, at most 20
 ``clk_cfg`` cycles after the request with both clocks running (about 9), and no
 other transfer is served meanwhile.
@@ -213,10 +214,11 @@ At power-up ``isp_rst_n`` and ``cfg_rst_n`` must be asserted together and held
 for at least 8 ``clk_cfg`` cycles, because each domain samples the other's
 handshake levels as soon as it leaves reset, and those are defined only once
 the other domain's reset has taken effect. After that, each reset may be
-asserted alone, together with the others or in any order. After ``isp_rst_n`` or
-``cfg_rst_n`` ends, the port of that domain accepts a transfer from the next
-cycle on (``cfg_req`` is served from the first cycle; a pixel as soon as the
-set has arrived).
+asserted alone, together with the others or in any order. Each functional
+domain leaves reset at the second rising edge of its clock after its pin rises,
+and its ports take a transfer from the third edge on (the pixel port once the
+set has arrived). A register request raised earlier completes at the fourth
+edge, and the pass-through drops the beats of the first two edges.
 
 Test access port
 ================
