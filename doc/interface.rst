@@ -202,8 +202,9 @@ reset          minimum length          what it does
                                        ``cfg_ack`` is low from the third ``clk_cfg`` edge of the reset. The
                                        datapath keeps its set, c and ``BYPASS`` included, and its frame.
 ``trst_n``     one ``tck`` period      TAP controller to Test-Logic-Reset, instruction to IDCODE, BIST run bit and
-                                       test mode cleared (Test-Logic-Reset reached through ``tms`` does the same). A BIST run in progress is aborted; one that has
-                                       finished keeps its results. The datapath is undisturbed.
+                                       test mode cleared (Test-Logic-Reset reached through ``tms`` does the same).
+                                       A BIST run in progress is aborted, and ``done`` falls with the run bit. The
+                                       datapath is undisturbed.
 =============  ======================  =========================================================================
 
 The received set and the datapath's frame copy of it have no reset, for c and
@@ -229,7 +230,8 @@ take their next-state values there, so that they change on the same edge as
 the shift registers and the controller state. The chip must retime ``tdo`` and
 ``tdo_en`` on the falling edge of its TCK pin, where IEEE 1149.1 places the
 change; the bit then reaches the tester at the next rising edge, as the
-standard requires.
+standard requires. ``tdo`` is defined only while ``tdo_en`` is high, in
+Shift-IR and Shift-DR.
 
 ===========  =====  ======  ===================================================================================
 instruction  code   length  data register
@@ -255,13 +257,20 @@ A rising edge of the BIST run bit, seen in ``clk_isp`` through a
 synchronizer, starts March C- on all eight macros (about 2,600 ``clk_isp``
 cycles in both tops, whose macros have the same 256 words). The datapath stops at once: ``s_axis_tready`` is low, the frame in
 progress is abandoned and ``STATUS.BIST_ABORT`` is set if one was in progress.
-The output FIFO keeps its contents and ``m_axis_tvalid``. When the run ends,
-the output completes the interrupted frame to its configured size with alpha
-0, and the datapath waits for the next start of frame. ``done`` is high once the
-run has finished and while the run bit stays set; the results hold until the
-next run. Clearing the run bit, or ``trst_n``, during a run aborts it; the
-datapath then resumes as above, and ``done`` stays low. Neither reset starts a
-run, because the edge detector is loaded from the synchronizer during reset.
+A frame is in progress from its first pixel until its last alpha enters the
+output FIFO. The output FIFO keeps its contents and ``m_axis_tvalid``. When the
+run ends, the output completes the interrupted frame to its configured size with
+alpha 0, and the datapath waits for the next start of frame. A frame whose first
+pixel waits behind an early start of frame when the run starts is dropped whole.
+``done`` is high once the run has finished and while the run bit stays set; the
+results hold until the next run. Clearing the run bit, or ``trst_n``, during a
+run aborts it; the datapath then resumes as above, and ``done`` stays low.
+Neither reset starts a run, because the edge detector is loaded from the
+synchronizer during reset.
+
+BIST_STATUS is valid only while ``isp_rst_n`` has stayed high since the run
+started. A capture within two ``tck`` periods after a ``clk_isp`` reset can show
+``done`` with partly cleared results.
 
 Test mode
 ---------
@@ -269,7 +278,8 @@ Test mode
 The TEST_MODE bit must be static during scan. It holds ``m_axis_tvalid``,
 ``s_axis_tready``, ``cfg_ack`` and ``stats_out_valid`` low, so the neighbours
 see no transfer, and together with ``scan_en`` it forms the internal scan
-enable.
+enable. The streams are not kept across test mode, and function resumes only
+after ``isp_rst_n`` and ``cfg_rst_n``.
 
 When requests meet
 ==================
@@ -292,5 +302,6 @@ register access during a ``clk_cfg`` reset     no ``cfg_ack``; the request is se
 register access during a ``clk_isp`` reset     reads and ordinary writes are served; ``COMMIT`` waits for the datapath
 BIST started during a frame                    see *Memory BIST*
 TAP instruction change during a BIST run       the run continues; the run bit changes only at Update-DR of BIST_CTRL
-``trst_n`` after a finished BIST                nothing starts; results are kept
+``trst_n`` after a finished BIST               nothing starts, and ``done`` falls with the run bit, so BIST_STATUS
+                                               reads 0
 =============================================  ===========================================================================

@@ -79,8 +79,10 @@ and clears the run bit, test mode, ``tdo`` and ``tdo_en``. It must be held for a
 least one ``tck`` period. Its release is not synchronized to ``tck``, so it must
 come with ``tms`` high and away from a rising edge of ``tck``. Five ``tck``
 periods with ``tms`` high reach Test-Logic-Reset as well, and the next rising edge
-of ``tck`` in that state clears the same registers. A BIST run in progress is aborted
-by either, and the results of a finished run are kept.
+of ``tck`` in that state selects IDCODE and clears the run bit, test mode and
+``tdo_en``. ``tdo`` is defined only while ``tdo_en`` is high (interface, *Test
+access port*). A BIST run in progress is aborted by either. After a finished run
+nothing starts, and ``done`` falls with the run bit, so BIST_STATUS reads 0.
 
 TDO
 ---
@@ -225,7 +227,8 @@ The same data scan repeated reads back 1 on ``tdo``. The internal scan enable is
 ``scan_en`` and test mode together, so ``scan_en`` has no effect outside test
 mode. Test mode must stay set for the whole scan test, and ``tck`` can stop in
 Run-Test/Idle meanwhile. ``isp_rst_n``, ``cfg_rst_n`` and ``trst_n`` are held
-high.
+high. After test mode, function resumes only once ``isp_rst_n`` and ``cfg_rst_n``
+have been asserted (interface, *Test mode*).
 
 Test mode holds the handshake outputs low. ``cfg_ack`` is gated after its
 register and goes low at once. ``m_axis_tvalid``, ``s_axis_tready`` and
