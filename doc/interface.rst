@@ -120,8 +120,8 @@ address  name               top   access  reset       fields
 0x04     ``FRAME_WIDTH``    2K    RW      2048        [11:0] pixels a line, 8 to 2048; writes outside are clamped
 0x05     ``FRAME_HEIGHT``   both  RW      768         [10:0] lines a frame, 8 to 2047; writes outside are clamped
 0x06     ``THRESHOLD``      both  RW      128         [7:0] T = mask >= ``THRESHOLD``
-0x07     ``EPSILON``        both  RW      64          [15:0] regularization in intensity squared, at least 16; writes below
-                                                      are clamped to 16
+0x07     ``EPSILON``        both  RW      64          [15:0] regularization in intensity squared, 16 to 65535; writes
+                                                      outside are clamped
 0x08     ``COMMIT``         both  WO                  any write sends the register file to the datapath; reads return 0
 0x09     ``STATUS``         both  RW1C    0           [0] ``EARLY_SOF``, [1] ``SHORT_LINE``, [2] ``DROPPED``, [3] ``BIST_ABORT``
 0x0A     ``COMMITTED``      base  RO      see fields  [31:21] height, [20:10] width, [7:0] threshold of the committed set

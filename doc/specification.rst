@@ -104,7 +104,7 @@ leading one plus one.
 Ranges. S\ :sub:`i` and S\ :sub:`p` lie in 0..2295 (12 bits), the product sums
 in 0..585,225 (20 bits). ``EPSILON`` is an integer in intensity squared, at
 least 16. C is then symmetric positive definite with entries in 24-bit two's
-complement (diagonal at most 6.63 M), and v fits 22 bits.
+complement (diagonal at most 6.61 M), and v fits 22 bits.
 
 1. Covariance: C (six unique entries) and v from the formulas above. Nine
    12 x 12-bit products.
@@ -139,12 +139,12 @@ complement (diagonal at most 6.63 M), and v fits 22 bits.
    a\ :sub:`i` = sat16((n'\ :sub:`i` r2 + 2\ :sup:`k-1`) >> k) with k = 12 + e - sN.
    a is signed Q4.11 (range -16 to +16). Three products.
 7. Offset b': X = S\ :sub:`p` 2\ :sup:`11` - sum\ :sub:`i` a\ :sub:`i` (S\ :sub:`i` - 1152)
-   and b' = sat16(((X + 2304) x 3641) >> 24), which is X / 4608 rounded, in
-   signed Q13.2. Three products.
+   and b' = sat16(((X + 2304) x 3641) >> 24), which is within one of X / 4608
+   rounded, in signed Q13.2. Three products.
 8. Output: with SA\ :sub:`i` and SB' the sums of a\ :sub:`i` and b' over the nine
    windows that cover the pixel,
    num = sum\ :sub:`i` SA\ :sub:`i` (I\ :sub:`i` - 128) + SB' 2\ :sup:`9` and
-   alpha = clamp(((num + 9216) x 14564) >> 28, 0, 255), which is
+   alpha = clamp(((num + 9216) x 14564) >> 28, 0, 255), which is within one of
    num / 18432 rounded.
 9. Coring and blend as in *Coring*.
 
@@ -170,8 +170,9 @@ block always stays aligned to the stream:
   current line is completed by replicating the last pixel, its missing lines by
   replicating the last line, and then the new frame starts with that pixel.
   ``STATUS.EARLY_SOF`` is set. A TUSER in the first column of a line leaves
-  that line empty, so the last complete line is repeated. A TUSER right after
-  the last pixel of a frame is an ordinary start of frame.
+  that line empty, so the last complete line is repeated. A TUSER after the
+  last line's pixel W - 1 is an ordinary start of frame, also after dropped
+  pixels.
 * A TLAST before column W - 1 ends the line, which is completed by
   replication. ``STATUS.SHORT_LINE`` is set.
 * Pixels after column W - 1 up to and including the one with TLAST are
