@@ -2,14 +2,25 @@
 """Supply feed points of mar_top from the bump grid, for the own IR estimate and for the sign-off [power] table."""
 
 import argparse
+import os
 import re
 import sys
 
 NETS = ("VDD", "VSS")
+SETTINGS = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow", "settings.tcl")
 
 
 def fail(message):
     sys.exit("power_sources: FAIL: %s" % message)
+
+
+def settings_pitch(path):
+    """The bump pitch that the power grid is built on, from the flow's settings."""
+    for line in open(path):
+        match = re.match(r"set\s+bump_pitch\s+([\d.]+)\s*$", line)
+        if match:
+            return float(match.group(1))
+    fail("%s sets no bump_pitch" % path)
 
 
 def read_def(path, layers):
@@ -100,7 +111,7 @@ def pad_points(stripes, top, below, x, y, half):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="DEF with the power grid")
-    parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch in um")
+    parser.add_argument("--pitch", type=float, help="bump pitch in um; default: the flow settings' bump_pitch")
     parser.add_argument("--origin", type=float, nargs=2, help="centre of the lower left bump in um; default: grid centred on the die")
     parser.add_argument("--pad", type=float, default=16.0, help="side of a bump's square landing pad in um")
     parser.add_argument("--single", action="store_true", help="one feed point a bump, the one under its pad nearest its centre")
@@ -109,6 +120,11 @@ def main():
     parser.add_argument("--toml", default="build/checks/power_sources.toml", help="fragment for the sign-off [power] table")
     parser.add_argument("--list", default="build/checks/power_sources.txt", help="feed points for the IR estimate")
     args = parser.parse_args()
+    if args.pitch is None:
+        try:
+            args.pitch = settings_pitch(SETTINGS)
+        except OSError as error:
+            fail(error)
 
     try:
         die, stripes = read_def(args.def_file, (args.layer, args.below))

@@ -96,15 +96,23 @@ set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 
 # power grid
+# bumps, straps and mesh
+set bump_pitch 50.0
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
+set m5_offset 0.300
 set m6_width 0.288
 set m6_pitch 5.4
+set m6_offset 0.513
 set m7_width 0.544
-set m7_pitch 10.8
-set mesh_width 1.6
-set mesh_pitch 25.0
+set m7_pitch 7.2
+set m7_offset 1.0
+set mesh_width 2.0
+set mesh_pitch [expr {$bump_pitch / 8}]
+set macro_m5_width 0.12
+set macro_m5_pitch 1.08
+set macro_m5_offset 1.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
