@@ -105,7 +105,7 @@ reason = "the committed set, held from the rising request to the falling acknowl
 [[crossing]]
 scheme = "qualified"
 from = ["u_collar_*.fail", "u_collar_*.fail_addr"]
-reason = "BIST results, static while done is high, captured into the TAP only when the synchronized done is high"
+reason = "BIST results, static while done is high and captured into the TAP only when the synchronized done is high, provided isp_rst_n stays high from the start of a run to the last read of BIST_STATUS, as the test protocol (Running) requires. A clk_isp reset clears done and the results at one edge, while the synchronized done still qualifies the capture for two more tck edges"
 
 [[crossing]]
 scheme = "static"
