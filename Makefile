@@ -224,15 +224,28 @@ doc-picture: $(FLOW)/routed_spares.png
 # hand-off views for the chip
 VIEW_CORNERS := SS TT FF
 VIEW_THREADS ?= 4
-VIEW_SCRIPTS := flow/abstract.tcl flow/scan_view.tcl flow/mode_sdc.tcl flow/timing_model.tcl
+VIEW_SCRIPTS := flow/abstract.tcl flow/scan_view.tcl flow/mode_sdc.tcl flow/icg_liberty.py flow/timing_model.tcl
 VIEW_CHECK_ARGS := --top $(TOP) --grades $(GRADES) --stitch $(FLOW)/scan_chains.txt
 # one layout session for the views: $(call view_step,script,log name,settings)
 view_step = $(3) VIEW_DIR=$(VIEWS) VIEW_THREADS=$(VIEW_THREADS) $(STAGE_TIME) $(call layout,$(1)) \
 	> $(VIEWS)/logs/$(2).log 2>&1 || { tail -30 $(VIEWS)/logs/$(2).log; exit 1; }; \
 	grep -E "^(abstract|scan_view|mode_sdc|timing_model|stage):" $(VIEWS)/logs/$(2).log
 
+# The mode constraints take one session for each grade, mode and corner, as sign-off
+# times them, and run side by side: $(call mode_sdc_sessions,layout folder,views folder).
+# They read the sequential libraries with the clock gates' enabled arc unconditional.
+VIEW_JOBS ?= 8
+mode_sdc_sessions = mkdir -p $(2)/liberty; for corner in $(VIEW_CORNERS); do for vt in R L SL; do \
+	name=asap7sc7p5t_SEQ_$${vt}VT_$${corner}_nldm_220123.lib; \
+	python3 flow/icg_liberty.py $(PLATFORM_DIR)/lib/NLDM/$$name $(2)/liberty/$$name > /dev/null || exit 1; done; done; \
+	for grade in $(GRADES); do for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
+	echo $$grade $$mode $$corner; done; done; done | xargs -P $(VIEW_JOBS) -L 1 bash -c \
+	'log=$(2)/logs/sdc_$$0_$$1_$$2.log; VIEW_FROM=$(1) VIEW_DIR=$(2) VIEW_THREADS=1 VIEW_GRADE=$$0 VIEW_MODE=$$1 \
+	VIEW_CORNER=$$2 FLOW_BLOCK=$(BLOCK) $(STAGE_TIME) openroad -no_init -exit flow/mode_sdc.tcl > $$log 2>&1 \
+	|| { tail -30 $$log; exit 1; }; grep -E "^mode_sdc:" $$log'
+
 $(VIEWS)/stamps/views: $(FLOW)/final.def $(FLOW)/final.gds FORCE
-	$(call stamp,$(addprefix $(FLOW)/,final.odb final.v final.spef final.gds scan_chains.txt) $(SDC_FILES) \
+	$(call stamp,$(addprefix $(FLOW)/,final.odb final.def final.v final.spef final.gds scan_chains.txt) $(SDC_FILES) \
 		$(FLOW_SCRIPTS) $(VIEW_SCRIPTS) checks/views.py doc/tables.py,VIEW_CORNERS=$(VIEW_CORNERS) GRADES=$(GRADES))
 
 $(VIEWS)/check.txt: $(VIEWS)/stamps/views
@@ -240,8 +253,7 @@ $(VIEWS)/check.txt: $(VIEWS)/stamps/views
 	@mkdir -p $(VIEWS)/logs
 	@$(call view_step,flow/abstract.tcl,abstract,)
 	@$(call view_step,flow/scan_view.tcl,scan_view,)
-	@for grade in $(GRADES); do for mode in $(MODES); do \
-		$(call view_step,flow/mode_sdc.tcl,sdc_$${grade}_$$mode,VIEW_GRADE=$$grade VIEW_MODE=$$mode); done; done
+	@$(call mode_sdc_sessions,$(FLOW),$(VIEWS))
 	@for corner in $(VIEW_CORNERS); do $(call view_step,flow/timing_model.tcl,model_$$corner,VIEW_CORNER=$$corner); done
 	cp $(FLOW)/final.v $(VIEWS)/$(TOP).v
 	cp $(FLOW)/final.spef $(VIEWS)/$(TOP).spef
@@ -251,6 +263,7 @@ $(VIEWS)/check.txt: $(VIEWS)/stamps/views
 	python3 doc/tables.py chains $(VIEWS)/$(TOP).scan_chains > $(VIEWS)/tables/chains.rst
 	python3 doc/tables.py pins $(VIEWS)/$(TOP).lef --top $(TOP) > $(VIEWS)/tables/pins.rst
 	python3 doc/tables.py clocks $(VIEWS) --top $(TOP) --grades $(GRADES) > $(VIEWS)/tables/clocks.rst
+	python3 doc/tables.py references $(VIEWS) --top $(TOP) --grades $(GRADES) > $(VIEWS)/tables/references.rst
 	@mv $@.new $@; cat $@
 
 views: $(VIEWS)/check.txt
@@ -261,7 +274,7 @@ views: $(VIEWS)/check.txt
 # mar1200 (1.2 GHz), the derivative's level mar2k; OWN_CHECKS lists the project's own
 # check targets, which run once on each layout after the sign-off command.
 OWN_CHECKS ?= check-floorplan scan-check check-bist check-xprop check-slvt check-clocks check-power-sources \
-	check-hold-buffers check-spares check-revision check-hold-agreement
+	check-hold-buffers check-spares check-revision check-hold-agreement check-views
 SIGNOFF_ARGS ?=
 # The hold-buffer tables come first, since planted faults of the sign-off runs damage them.
 signoff:
@@ -409,9 +422,11 @@ check-power-sources: $(FLOW)/placed.def
 	@diff <(grep -v '^#' $(CHECKS)/$(BLOCK).power.toml) <(grep -v '^#' signoff/$(BLOCK).power.toml) > /dev/null \
 		|| { echo "signoff/$(BLOCK).power.toml differs from the layout's bump grid: regenerate it"; exit 1; }
 
-# agreement of the hand-off views, with the SDC set of each grade of the block
+# agreement of the hand-off views, with the SDC set of each grade of the block, and the
+# reference registers of their port budgets against sign-off's at each grade, mode and corner
+VIEW_SIGNOFF ?= $(if $(filter mar2k,$(BLOCK)),1060=build/signoff/mar2k 1200=build/signoff/mar2k1200,1060=build/signoff/mar 1200=build/signoff/mar1200)
 check-views:
-	python3 checks/views.py $(VIEWS) --top $(TOP) --grades $(GRADES)
+	python3 checks/views.py $(VIEWS) --top $(TOP) --grades $(GRADES) --signoff $(VIEW_SIGNOFF)
 .PHONY: check-views
 
 # Metal-only ECO on the routed layout. A release that takes one commits its source patch,
@@ -609,7 +624,7 @@ eco_view_step = $(3) VIEW_FROM=$(ECO) VIEW_DIR=$(ECO_VIEWS) VIEW_THREADS=$(VIEW_
 	grep -E "^(abstract|scan_view|mode_sdc|timing_model|stage):" $(ECO_VIEWS)/logs/$(2).log
 
 $(ECO_VIEWS)/stamps/views: $(ECO)/final.def $(ECO)/final.gds FORCE
-	$(call stamp,$(addprefix $(ECO)/,final.odb final.v final.spef final.gds scan_chains.txt) $(SDC_FILES) \
+	$(call stamp,$(addprefix $(ECO)/,final.odb final.def final.v final.spef final.gds scan_chains.txt) $(SDC_FILES) \
 		$(FLOW_SCRIPTS) $(VIEW_SCRIPTS) checks/views.py doc/tables.py,VIEW_CORNERS=$(VIEW_CORNERS) GRADES=$(GRADES))
 
 $(ECO_VIEWS)/check.txt: $(ECO_VIEWS)/stamps/views
@@ -617,8 +632,7 @@ $(ECO_VIEWS)/check.txt: $(ECO_VIEWS)/stamps/views
 	@mkdir -p $(ECO_VIEWS)/logs
 	@$(call eco_view_step,flow/abstract.tcl,abstract,)
 	@$(call eco_view_step,flow/scan_view.tcl,scan_view,)
-	@for grade in $(GRADES); do for mode in $(MODES); do \
-		$(call eco_view_step,flow/mode_sdc.tcl,sdc_$${grade}_$$mode,VIEW_GRADE=$$grade VIEW_MODE=$$mode); done; done
+	@$(call mode_sdc_sessions,$(ECO),$(ECO_VIEWS))
 	@for corner in $(VIEW_CORNERS); do $(call eco_view_step,flow/timing_model.tcl,model_$$corner,VIEW_CORNER=$$corner); done
 	cp $(ECO)/final.v $(ECO_VIEWS)/mar_top.v
 	cp $(ECO)/final.spef $(ECO_VIEWS)/mar_top.spef
@@ -628,6 +642,7 @@ $(ECO_VIEWS)/check.txt: $(ECO_VIEWS)/stamps/views
 	python3 doc/tables.py chains $(ECO_VIEWS)/mar_top.scan_chains > $(ECO_VIEWS)/tables/chains.rst
 	python3 doc/tables.py pins $(ECO_VIEWS)/mar_top.lef > $(ECO_VIEWS)/tables/pins.rst
 	python3 doc/tables.py clocks $(ECO_VIEWS) > $(ECO_VIEWS)/tables/clocks.rst
+	python3 doc/tables.py references $(ECO_VIEWS) > $(ECO_VIEWS)/tables/references.rst
 	@mv $@.new $@; cat $@
 
 eco-views: $(ECO_VIEWS)/check.txt

@@ -553,6 +553,64 @@ def check_chains(folder, top, stitch_path, problems, notes):
                                      len(tap), len(held), len(spares)))
 
 
+# reference registers of the port budgets
+
+BUDGET = re.compile(r"^set_(?:input|output)_delay\b.*?-clock\s+\[get_clocks\s+\{?([\w]+)\}?\](.*)$", re.M)
+REFERENCE = re.compile(r"-reference_pin\s+\[get_pins\s+(\{[^}]*\}|[^\s\]]+)\]")
+
+
+def reference_registers(text, label, problems):
+    """{clock: register clock pin} of the port budgets; every budget of a clock counts from one register."""
+    found = {}
+    for clock, rest in BUDGET.findall(text):
+        match = REFERENCE.search(rest)
+        found.setdefault(clock, set()).add(match.group(1).strip("{}") if match else None)
+    registers = {}
+    for clock in sorted(CLOCKS):
+        pins = found.get(clock, set())
+        if None in pins:
+            problems.append("%s: a %s budget counts from the clock edge, not from a register" % (label, clock))
+        pins.discard(None)
+        if len(pins) != 1:
+            problems.append("%s: %s budgets count from %d registers: %s" % (label, clock, len(pins), " ".join(sorted(pins))))
+        else:
+            registers[clock] = pins.pop()
+    return registers
+
+
+def check_references(references, signoff, problems, notes):
+    """The registers that each file's budgets count from, against those of sign-off at the same
+    grade, mode and corner (its timing folder holds the constraints as it read them)."""
+    for corner in CORNERS:
+        named = {}
+        for (grade, mode, at), registers in references.items():
+            if at == corner:
+                for clock, pin in registers.items():
+                    named.setdefault(clock, set()).add(pin)
+        notes.append("budgets at %s count from %s" % (corner, "; ".join(
+            "%s %s" % (clock, " or ".join(sorted(named[clock]))) for clock in sorted(named))))
+    if not signoff:
+        notes.append("reference registers not compared with sign-off: no sign-off folder given")
+        return
+    compared = 0
+    for (grade, mode, corner), registers in sorted(references.items()):
+        if grade not in signoff:
+            continue
+        path = os.path.join(signoff[grade], "timing", mode, corner, "effective.sdc")
+        label = "mar%s_%s_%s.sdc" % (grade, mode, corner)
+        theirs = reference_registers(read(path), path, problems)
+        for clock in sorted(CLOCKS):
+            if registers.get(clock) != theirs.get(clock):
+                problems.append("%s: %s budgets count from %s, sign-off's from %s"
+                                % (label, clock, registers.get(clock), theirs.get(clock)))
+        compared += 1
+    missing = sorted(set(grade for grade, _, _ in references) - set(signoff))
+    if missing:
+        problems.append("no sign-off folder for grade %s" % " ".join(missing))
+    notes.append("reference registers of %d files compared with sign-off's (%s)"
+                 % (compared, ", ".join("%s %s" % item for item in sorted(signoff.items()))))
+
+
 # comparison
 
 def compare_ports(reference, other, label, problems):
@@ -573,7 +631,7 @@ def grade_period(grade):
     return float(found.group(1))
 
 
-def check(folder, top, stitch_path, grades):
+def check(folder, top, stitch_path, grades, signoff):
     problems = []
     notes = []
     grade_periods = {grade: grade_period(grade) for grade in grades}
@@ -638,10 +696,12 @@ def check(folder, top, stitch_path, grades):
     if None not in values and not values[0] > values[1] > values[2]:
         problems.append("timing models: clk_isp tree delay is not SS > TT > FF: %s" % values)
 
-    for grade, mode in [(grade, mode) for grade in grades for mode in MODES]:
-        path = os.path.join(folder, "mar%s_%s.sdc" % (grade, mode))
+    references = {}
+    for grade, mode, corner in [(grade, mode, corner) for grade in grades for mode in MODES for corner in CORNERS]:
+        path = os.path.join(folder, "mar%s_%s_%s.sdc" % (grade, mode, corner))
         text = read(path)
         label = os.path.basename(path)
+        references[grade, mode, corner] = reference_registers(text, label, problems)
         clocks = set(re.findall(r"^create_clock\s+-name\s+(\S+)", text, re.M))
         if clocks != CLOCKS:
             problems.append("%s: clocks are %s" % (label, sorted(clocks)))
@@ -661,6 +721,7 @@ def check(folder, top, stitch_path, grades):
         if re.search(r"^set_driving_cell.*-library", text, re.M):
             problems.append("%s: set_driving_cell names a library of one corner" % label)
 
+    check_references(references, signoff, problems, notes)
     check_chains(folder, top, stitch_path, problems, notes)
     return problems, notes
 
@@ -672,12 +733,21 @@ def main():
     parser.add_argument("--grades", nargs="+", default=GRADES, help="grades whose SDC sets the folder holds (default: %(default)s)")
     parser.add_argument("--stitch", help="stitch report of the same build (default: scan_chains.txt of the layout "
                         "folder beside the views, build/flow for build/views and build/flow2k for build/views2k)")
+    parser.add_argument("--signoff", nargs="+", default=[], metavar="GRADE=FOLDER",
+                        help="sign-off folder of each grade, such as 1060=build/signoff/mar, whose timing the "
+                        "reference registers of the SDC files must match")
     args = parser.parse_args()
+    signoff = {}
+    for item in args.signoff:
+        grade, _, path = item.partition("=")
+        if not path:
+            parser.error("--signoff takes GRADE=FOLDER, not %s" % item)
+        signoff[grade] = path
     folder = os.path.abspath(args.folder)
     layout = re.sub(r"^views", "flow", os.path.basename(folder))
     stitch = args.stitch or os.path.join(os.path.dirname(folder), layout, "scan_chains.txt")
     try:
-        problems, notes = check(args.folder, args.top, stitch, args.grades)
+        problems, notes = check(args.folder, args.top, stitch, args.grades, signoff)
     except Failure as error:
         print("views: FAIL: cannot check: %s" % error)
         return 1
