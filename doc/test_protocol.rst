@@ -265,14 +265,13 @@ and the same order as the layout's stitch report. The chains of release 1.2:
 =======  =====  ======================================================================================  ============
 chain    flops  elements from ``scan_in``                                                               ``scan_out``
 =======  =====  ======================================================================================  ============
-0 to 1   943    943 on ``clk_isp``                                                                      inverted
-2 to 10  942    942 on ``clk_isp``                                                                      true
-11       942    720 on ``clk_isp``, lockup latch ``scan_lockup_11`` on ``clk_isp``, 222 on ``clk_cfg``  true
+0 to 6   943    943 on ``clk_isp``                                                                      inverted
+7 to 10  942    942 on ``clk_isp``                                                                      true
+11       942    717 on ``clk_isp``, lockup latch ``scan_lockup_11`` on ``clk_isp``, 225 on ``clk_cfg``  true
 =======  =====  ======================================================================================  ============
 
-That makes 11,306 flops and one lockup latch in release 1.2 (11,305 in release 1.1).
-Release 1.4 adds the five flops of the bypass, which makes 11,311 flops and the lockup
-latch: chains 0 to 6 and 11 hold 943 cells and chains 7 to 10 hold 942.
+That makes 11,311 flops and one lockup latch, 943 cells on chains 0 to 6 and 11 and 942
+on chains 7 to 10.
 The chains are stitched after the first global placement, each across a horizontal
 stripe of the core from ``scan_in[i]`` on the west edge and back to ``scan_out[i]``. Lengths differ by
 at most one flop. The ``clk_cfg`` flops are kept together at the end of chain 11,
