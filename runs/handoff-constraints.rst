@@ -45,7 +45,9 @@ constraints are read. Two more differences from sign-off came to light on the wa
 - In shift at SS the session took ``u_output.valid[4]`` where sign-off took
   ``q[276]``. The kit's clock gates make the enabled falling ``GCLK`` arc conditional
   on ``(ENA) + (!ENA * SE)``, and the timer passes no rising edge through a gate whose
-  ``SE`` is held at 1, so the gated registers left the mean. Sign-off times them. The
+  ``SE`` is held at 1, so the gated registers left the mean: with the kit's libraries
+  OpenROAD gave a clock to 828 of the 11,090 ``clk_isp`` registers in shift at SS, and
+  to all of them in func. Sign-off times them. The
   sessions read copies of the sequential libraries with that condition removed
   (``flow/icg_liberty.py``), and then took ``q[276]`` too.
 
@@ -71,6 +73,8 @@ from corner to corner (integration notes, *Budgets*).
 Left as they are
 ================
 
+- The flow's own timing, its repairs included, reads the kit's libraries and so leaves
+  the gated registers without a clock in shift. Sign-off times them.
 - ``flow/slack.tcl`` reads the final SPEF but loads SS and FF together, so its port
   budgets count from ``u_coef0.rdata[34]``, 0.10 ps and 0.12 ps from sign-off's
   register. It only reports, and its figures are not the ones of record.
