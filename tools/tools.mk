@@ -30,6 +30,9 @@ SIM_THREADS ?= 4
 simulate_unit = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	--timescale 1ps/1ps
 
+# option of simulate_unit that starts every register at 0 instead of unknown
+SIM_ZERO_START := --x-initial 0
+
 # equivalence: $(call equivalence,job file)
 equivalence = eqcheck --config $(1)
 
