@@ -310,6 +310,13 @@ unit-latency:
 	$(MAKE) -C tests/unit/latency run
 .PHONY: unit-latency
 
+# the alpha port of each block across a clk_isp reset, from an unknown and a zero start,
+# and a copy of the derivative with the slice's skid valid bit out of the reset, which
+# must fail
+unit-ports:
+	$(MAKE) -C tests/unit/ports run
+.PHONY: unit-ports
+
 # floorplan and scan targets
 check: $(FLOW)/placed.def
 	python3 flow/check_floorplan.py --def $(FLOW)/placed.def --netlist $(FLOW)/synth/synth.v --settings flow/settings.tcl
