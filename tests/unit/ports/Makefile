@@ -14,6 +14,8 @@ include $(ROOT)/tools/tools.mk
 # 0 (zero). The fault dk_slice_skid_valid_not_reset leaves the slice's skid valid bit out
 # of the reset: from an unknown start m_axis_tvalid is unknown after the power-up reset,
 # and from a zero start a beat held in the skid register leaves the port after a reset.
+# The fault dk_slice_port_valid_not_reset leaves the port register's valid bit out of the
+# reset, and from either start the beat held there is offered at the port after a reset.
 #   pass            the run ends in the bench's PASS line
 #   x_power_up      the bench fails on m_axis_tvalid unknown after the power-up reset
 #   one_after_stall the bench fails on m_axis_tvalid high after the reset of the stalled port
@@ -23,7 +25,9 @@ RUNS := \
   mar:design.json::x:pass \
   mar_zero:design.json::zero:pass \
   skid_not_reset:design_2k.json:tests/faults/dk_slice_skid_valid_not_reset.patch:x:x_power_up \
-  skid_not_reset_zero:design_2k.json:tests/faults/dk_slice_skid_valid_not_reset.patch:zero:one_after_stall
+  skid_not_reset_zero:design_2k.json:tests/faults/dk_slice_skid_valid_not_reset.patch:zero:one_after_stall \
+  port_valid_not_reset:design_2k.json:tests/faults/dk_slice_port_valid_not_reset.patch:x:one_after_stall \
+  port_valid_not_reset_zero:design_2k.json:tests/faults/dk_slice_port_valid_not_reset.patch:zero:one_after_stall
 
 RUN_TIMEOUT ?= 300
 
