@@ -18,7 +18,8 @@ include $(ROOT)/tools/tools.mk
 # reset, and from either start the beat held there is offered at the port after a reset.
 #   pass            the run ends in the bench's PASS line
 #   x_power_up      the bench fails on m_axis_tvalid unknown after the power-up reset
-#   one_after_stall the bench fails on m_axis_tvalid high after the reset of the stalled port
+#   one_after_stall the bench fails on m_axis_tvalid high after the reset of the stalled
+#                   port, while m_axis_tready is still low
 RUNS := \
   mar2k:design_2k.json::x:pass \
   mar2k_zero:design_2k.json::zero:pass \
@@ -53,7 +54,7 @@ run:
 	  seconds=$$(awk -v a=$$start_time -v b=$$(date +%s.%N) 'BEGIN { print b - a }'); \
 	  case $$outcome in \
 	    x_power_up)      pattern='^ERROR cycle [0-9]+: after the power-up reset: m_axis_tvalid is x ' ;; \
-	    one_after_stall) pattern='^ERROR cycle [0-9]+: after a clk_isp reset with the alpha stream stalled: m_axis_tvalid is 1 ' ;; \
+	    one_after_stall) pattern='^ERROR cycle [0-9]+: after a clk_isp reset with the alpha stream stalled, m_axis_tready low: m_axis_tvalid is 1 ' ;; \
 	    *)               pattern= ;; \
 	  esac; \
 	  if [ $$outcome = pass ] && [ $$code -eq 0 ] && grep -q '^tb_mar_port_reset: PASS$$' $$log \

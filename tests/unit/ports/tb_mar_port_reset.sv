@@ -7,8 +7,9 @@
 //   2. a frame is sent with m_axis_tready low until the alpha stream stalls (in the
 //      derivative the slice then holds a beat in its port register and one in its skid
 //      register), and clk_isp is reset with both held;
-//   3. after the reset m_axis_tvalid stays 0 for QUIET_CYCLES with m_axis_tready high and
-//      no input, since the frame was lost with the reset;
+//   3. after the reset m_axis_tvalid stays 0, first for STALLED_CYCLES with m_axis_tready
+//      still low, where a held beat would be offered and kept, then for QUIET_CYCLES with
+//      m_axis_tready high, with no input, since the frame was lost with the reset;
 //   4. a new frame then brings output beats again, with m_axis_tready high.
 // Registers start unknown, or at 0 in the Makefile's zero-start runs. Inputs change and
 // ports are read after the falling edge of clk_isp.
@@ -23,6 +24,7 @@ module tb_mar_port_reset;
 
   localparam int ISP_PERIOD = 943;
   localparam int QUIET_CYCLES = 300;
+  localparam int STALLED_CYCLES = 20;
   localparam int POWER_UP_CYCLES = 50;
   // output of the first row needs some rows of input (about three at 2,048 pixels)
   localparam int FILL_LIMIT = 40_000;
@@ -109,13 +111,14 @@ module tb_mar_port_reset;
     repeat (count) @(negedge clk_isp);
   endtask
 
-  // m_axis_tvalid must read 0 in each of the next count cycles
-  task automatic expect_quiet(input int count, input string what);
+  // m_axis_tvalid must read 0 in each of the next count cycles, which begin first cycles
+  // after the reset
+  task automatic expect_quiet(input int count, input int first, input string what);
     for (int i = 0; i < count; i++) begin
       @(negedge clk_isp);
       if (m_axis_tvalid !== 1'b0) begin
         fail($sformatf("%s: m_axis_tvalid is %b in cycle %0d after the reset, with no input since",
-                       what, m_axis_tvalid, i + 1));
+                       what, m_axis_tvalid, first + i + 1));
         return;
       end
     end
@@ -159,7 +162,7 @@ module tb_mar_port_reset;
     cfg_rst_n = 1'b1;
     isp_cycles(2);
     isp_rst_n = 1'b1;
-    expect_quiet(POWER_UP_CYCLES, "after the power-up reset");
+    expect_quiet(POWER_UP_CYCLES, 0, "after the power-up reset");
 
     // 2. stall the alpha stream and reset clk_isp with beats held
     send_until_output(STALL_CYCLES, seen);
@@ -173,11 +176,15 @@ module tb_mar_port_reset;
 `endif
     isp_rst_n = 1'b0;
     isp_cycles(8);
-    m_axis_tready = 1'b1;
     isp_rst_n = 1'b1;
 
-    // 3. nothing leaves after the reset
-    expect_quiet(QUIET_CYCLES, "after a clk_isp reset with the alpha stream stalled");
+    // 3. nothing is offered after the reset, first with the port still stalled, so that a
+    // held beat cannot leave unseen, then with the port ready
+    expect_quiet(STALLED_CYCLES, 0,
+                 "after a clk_isp reset with the alpha stream stalled, m_axis_tready low");
+    m_axis_tready = 1'b1;
+    expect_quiet(QUIET_CYCLES, STALLED_CYCLES,
+                 "after a clk_isp reset with the alpha stream stalled, m_axis_tready high");
 
     // 4. a new frame brings output again
     send_until_output(1, seen);
